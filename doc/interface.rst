@@ -1,0 +1,585 @@
+Alvine-TSA interface
+====================
+
+This page gives everything that can be seen at the ports and registers of
+``tsa``, and is the reference the testbench is written from. Arithmetic that
+produces the record fields is defined in the plan (sections *Arithmetic* and
+*Tracking*), and the reference model in ``model/`` follows both.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - south
+     - sample clock, 1.2 GHz
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 600 MHz, rises with every second ``clk_smp`` edge
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - north
+     - configuration ring clock, 200 MHz, asynchronous
+   * - ``rst_smp_n``, ``rst_fab_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     -
+     - south, south, north
+     - domain resets, active low, asynchronous
+   * - ``smp_data``
+     - in
+     - 12
+     - clk_smp
+     - west
+     - IF sample, two's complement, one per cycle
+   * - ``smp_marker``
+     - in
+     - 1
+     - clk_smp
+     - west
+     - high with the first sample after a frequency hop of the source
+   * - ``trc_tdata``
+     - out
+     - 64
+     - clk_fab
+     - east
+     - trace record
+   * - ``trc_tvalid``, ``trc_tlast``
+     - out
+     - 1 each
+     - clk_fab
+     - east
+     - AXI4-Stream valid, and last record of a history dump
+   * - ``trc_tready``
+     - in
+     - 1
+     - clk_fab
+     - east
+     - AXI4-Stream ready
+   * - ``ring_in_data``, ``ring_in_first``, ``ring_in_valid``
+     - in
+     - 8, 1, 1
+     - clk_ring
+     - north
+     - ring flit from the upstream node
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - clk_ring
+     - north
+     - this node takes the flit
+   * - ``ring_out_data``, ``ring_out_first``, ``ring_out_valid``
+     - out
+     - 8, 1, 1
+     - clk_ring
+     - north
+     - ring flit to the downstream node
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - clk_ring
+     - north
+     - the downstream node takes the flit
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - clk_scan
+     - south
+     - scan chain ends
+
+A transfer on the trace and ring ports happens on a clock edge where valid and
+ready are both high. A valid output stays high with its data unchanged until it
+is taken. All three clocks must run while any reset is applied.
+
+Samples and frames
+------------------
+
+``smp_data`` is captured on every ``clk_smp`` edge. Samples are grouped into
+frames of eight. Frame *m* holds samples 8\ *m* to 8\ *m*\ +7, and the sample
+index within a frame is its *position* (0 to 7).
+
+Frame 0 is fixed by the reset. Let edge *E* be the first ``clk_smp`` rising
+edge at which ``rst_smp_n`` is sampled high. Frame 0 starts with the sample
+captured at the first ``clk_smp`` edge at or after *E* + 6 that coincides with
+a ``clk_fab`` rising edge, provided the fabric domain is out of reset by then.
+If it is not, frame 0 starts at the first such coincident edge after the
+fabric domain leaves reset. Frame numbers then count up by one every eight
+``clk_smp`` cycles, whether the channelizer runs or not. Because frame 0
+always starts on a coincident edge, every reset gives the same phase between
+frames and ``clk_fab`` edges, and so the same record latency.
+
+``smp_marker`` marks the sample that it accompanies. A frame whose samples
+carry a marker reports it with the position of the first marked sample.
+
+Trace records
+-------------
+
+Records leave on ``trc_tdata``, one per transfer. Bits 63:62 give the type.
+
+Live record (type 0)
+~~~~~~~~~~~~~~~~~~~~
+
+One live record is made for every frame while the channelizer runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - type
+     - 0
+   * - 61:56
+     - sequence
+     - frame number modulo 64
+   * - 55
+     - marker
+     - a sample of this frame carried ``smp_marker``
+   * - 54:52
+     - marker position
+     - position of the first marked sample, 0 when there is none
+   * - 51:49
+     - channel
+     - tracked channel 1 to 7, or 0 when no channel is tracked
+   * - 48
+     - settled
+     - the settling check has passed since the last marker
+   * - 47
+     - timeout
+     - the settling timeout has expired since the last marker
+   * - 46
+     - dropped
+     - at least one live record was lost since the previous one written
+   * - 45
+     - handoff
+     - the tracker changed channel in this frame
+   * - 44:29
+     - phase
+     - continuous phase, 2\ :sup:`-16` turn, 0 with no channel
+   * - 28:11
+     - frequency
+     - absolute frequency, 1.2 GHz / 2\ :sup:`19` (2.289 kHz), 0 with no channel
+   * - 10:0
+     - magnitude
+     - tracked channel's magnitude divided by 2\ :sup:`9`, rounded down
+
+The latency of a live record is counted in ``clk_smp`` cycles from the edge
+that captures position 0 of its frame to the ``clk_fab`` edge on which the
+record is taken. With ``trc_tready`` held high and no backlog it is the same
+for every record, and it must not exceed 96 cycles.
+
+History record (type 1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The history recorder stores eight 64-bit words per frame. Word 0 describes the
+tracker and words 1 to 7 describe channels 1 to 7. A history dump sends the
+stored words unchanged as history records.
+
+.. list-table:: Channel word (word *k*, *k* = 1 to 7)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - type
+     - 1
+   * - 61:59
+     - word
+     - *k*
+   * - 58:52
+     - frame
+     - frame number modulo 128
+   * - 51
+     - pass
+     - channel *k* passed the arbiter in this frame
+   * - 50:35
+     - phase
+     - channel *k* phase from the CORDIC, 2\ :sup:`-16` turn
+   * - 34:19
+     - difference
+     - channel *k* phase difference from the discriminator, signed
+   * - 18:0
+     - magnitude
+     - channel *k* magnitude divided by 2, rounded down
+
+.. list-table:: Tracker word (word 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:62
+     - type
+     - 1
+   * - 61:59
+     - word
+     - 0
+   * - 58:52
+     - frame
+     - frame number modulo 128
+   * - 51:49
+     - channel
+     - tracked channel, as in the live record
+   * - 48
+     - settled
+     - as in the live record
+   * - 47
+     - timeout
+     - as in the live record
+   * - 46
+     - marker
+     - as in the live record
+   * - 45:43
+     - marker position
+     - as in the live record
+   * - 42:27
+     - phase
+     - continuous phase, as in the live record
+   * - 26:9
+     - frequency
+     - absolute frequency, as in the live record
+   * - 8:0
+     - magnitude
+     - tracked channel's magnitude divided by 2\ :sup:`11`, rounded down
+
+A dump sends the 128 stored frames oldest first, words 0 to 7 of each frame in
+order, 1024 records in all. ``trc_tlast`` is high on the last of them and low
+on every other record, live ones included. Entries that were not written since
+power-up hold unknown data, so a dump is only meaningful once 128 frames have
+been recorded since the history was armed.
+
+Order on the trace port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Live records leave in frame order, and history records in dump order. The two
+kinds interleave. A live record is taken in any ``clk_fab`` cycle in which one
+is waiting, and a history record is offered only while no live record is
+waiting and never in the ``clk_fab`` cycle before a live record becomes due,
+so with ``trc_tready`` high a history record never delays a live one. After a
+stall, waiting live records go out back to back and the latency returns to its
+constant.
+
+The live and history buffers hold 128 records each. When a live record finds
+the live buffer full it is lost. The loss is counted in ``DROP_COUNT`` and the
+next live record written carries the dropped flag. A full history buffer
+pauses the dump without losing anything.
+
+Configuration ring
+------------------
+
+Each analyzer is one node on a ring of 8-bit flits. A flit has data, a first
+bit that marks the first flit of a packet, and valid and ready. The node
+forwards packets that are not its own, in order, and never splits a packet.
+Its own read responses are inserted between forwarded packets.
+
+Packets
+~~~~~~~
+
+.. list-table:: Command packet
+   :header-rows: 1
+
+   * - flit
+     - content
+   * - 0 (first)
+     - bit 7 = 0, bits 6:0 = hop count
+   * - 1
+     - opcode
+   * - 2
+     - address
+   * - 3 onwards
+     - data, least significant byte first
+
+A node that receives a command with a hop count above zero forwards it with
+the count reduced by one. A command with a hop count of zero is for this node
+and is not forwarded. The number of data flits follows from the opcode.
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - address
+     - data flits
+     - action
+   * - 0x01
+     - REG_WRITE
+     - register number
+     - 4
+     - write a register
+   * - 0x02
+     - REG_READ
+     - register number
+     - 0
+     - answer with the register's value
+   * - 0x03
+     - COEF_WRITE
+     - word 0 to 63
+     - 32
+     - write one coefficient word, refused while running
+   * - 0x04
+     - COEF_READ
+     - word 0 to 63
+     - 0
+     - answer with one coefficient word, refused while running
+   * - 0x05
+     - STITCH_WRITE
+     - 8 x from + to
+     - 4
+     - write one stitching entry (bits 27:0)
+   * - 0x06
+     - STITCH_READ
+     - 8 x from + to
+     - 0
+     - answer with one stitching entry
+
+.. list-table:: Response packet
+   :header-rows: 1
+
+   * - flit
+     - content
+   * - 0 (first)
+     - 0x80
+   * - 1
+     - status: 0 done, 1 refused while running, 3 unknown opcode
+   * - 2
+     - opcode of the command
+   * - 3
+     - address of the command
+   * - 4 onwards
+     - 4 data flits (32 for COEF_READ), zero unless the status is 0
+
+A node forwards every packet whose flit 0 has bit 7 set, unchanged. Writes are
+posted and get no response. A command with an unknown opcode is consumed and
+answered with status 3 and no data flits beyond the four header flits.
+
+A packet that is cut short by a new first flit is abandoned without any
+effect, and the new packet is decoded normally. Flits beyond a command's
+length, and flits that arrive without a first bit while no packet is open,
+are discarded. A node forwards packets flit by flit as they arrive, so a cut
+packet it was forwarding is passed on cut, and the next node abandons it in
+the same way.
+
+Commands are carried out in the order they arrive. A read takes effect after
+every earlier write to the same node.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
+Reading an undefined register number returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - name
+     - access
+     - bits
+     - reset
+     - meaning
+   * - 0
+     - ID
+     - read
+     - 31:0
+     - 0x54534101
+     - design identifier
+   * - 1
+     - CONTROL
+     - read, write
+     - 0 run, 3:1 bank, 4 marker trigger
+     - 0
+     - channelizer runs; coefficient bank 0 to 7; a marker triggers the
+       history
+   * - 2
+     - THRESHOLD
+     - read, write
+     - 19:0
+     - 0x00400
+     - least magnitude with which a channel passes or is held
+   * - 3
+     - HANDOFF_RATIO
+     - read, write
+     - 7:0
+     - 0x40
+     - in 1/16; a passing channel whose magnitude exceeds the tracked one's
+       by this ratio takes over; 0 turns the rule off
+   * - 4
+     - SETTLE_TARGET
+     - read, write
+     - 17:0
+     - 0
+     - target absolute frequency, in frequency units
+   * - 5
+     - SETTLE_WINDOW
+     - read, write
+     - 15:0
+     - 0x0040
+     - largest distance from the target that counts as settled
+   * - 6
+     - SETTLE_DWELL
+     - read, write
+     - 7:0
+     - 8
+     - frames in a row within the window that settle (0 acts as 1)
+   * - 7
+     - SETTLE_TIMEOUT
+     - read, write
+     - 15:0
+     - 0x0400
+     - frames after a marker before a timeout is flagged
+   * - 8
+     - POST_TRIGGER
+     - read, write
+     - 6:0
+     - 0x40
+     - frames recorded after the trigger frame
+   * - 9
+     - COMMAND
+     - write
+     - 0 trigger, 1 arm, 2 clear
+     - 0
+     - write 1 to trigger the history, to arm it, or to clear STATUS bit 1
+       and DROP_COUNT
+   * - 10
+     - STATUS
+     - read
+     - see below
+     - 0
+     - state flags
+   * - 11
+     - DROP_COUNT
+     - read
+     - 15:0
+     - 0
+     - live records lost, stops at 0xFFFF
+   * - 12
+     - SETTLE_TIME
+     - read
+     - 15:0
+     - 0
+     - frames from the last marker frame to the frame that settled
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - bit
+     - meaning
+   * - 0
+     - the channelizer is running
+   * - 1
+     - a coefficient write or read was refused while running (sticky)
+   * - 2
+     - the history is armed and recording
+   * - 3
+     - the history has triggered and is recording its post-trigger frames
+   * - 4
+     - the history is frozen and being dumped
+   * - 5
+     - the last dump has finished
+   * - 6
+     - settled, as in the live record
+   * - 7
+     - timeout, as in the live record
+   * - 10:8
+     - tracked channel
+
+Writing CONTROL with run set starts the channelizer at the next frame
+boundary. The first live record belongs to the first frame that starts at
+least 2 x TAPS + 2 frames after that boundary, so the delay line and the
+pipeline hold only samples taken while running. Clearing run stops it at the
+next frame boundary. A new bank takes effect at a frame boundary too.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - COEF_WRITE or COEF_READ while running
+     - refused, STATUS bit 1 set, a read answers with status 1; the memory
+       is unchanged
+   * - STITCH_WRITE against a handoff that reads the same entry in the same
+       frame
+     - the handoff uses the entry as it was at the start of the frame; the
+       new value holds from the next frame on
+   * - REG_WRITE of CONTROL, THRESHOLD or the settling registers during a
+       frame
+     - takes effect at the next frame boundary, for the whole frame
+   * - COMMAND trigger while the history is not armed, or already triggered
+     - ignored
+   * - a marker while the history is dumping
+     - ignored by the history; the live record still reports it
+   * - COMMAND arm while a dump is under way
+     - ignored
+   * - a live record and a history record both waiting
+     - the live record goes first
+   * - a response of this node and a forwarded packet both waiting
+     - whichever packet's first flit came first; neither is split
+   * - a marker in each of two consecutive frames
+     - the later one restarts the settling check
+
+Resets
+------
+
+Each reset input is taken through its own synchronizer, so both its assertion
+and its release act on a clock edge of its domain. A reset must be held low
+for at least 100 ns with all three clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_smp_n``
+     - Registers return to their reset values, so the channelizer stops. The
+       tracker, settling check and history recorder return to idle, and the
+       history is disarmed. Both trace buffers are emptied. A record already
+       offered on ``trc_tdata`` stays offered until it is taken. Coefficient
+       and stitching memories keep their contents. A configuration command
+       that reaches the sample domain during the reset waits and is carried
+       out once the reset ends.
+   * - ``rst_fab_n``
+     - ``trc_tvalid`` falls and the record it offered is lost. Both trace
+       buffers are emptied and stay empty during the reset. Live records made
+       meanwhile are lost and counted, and the first one written afterwards
+       carries the dropped flag. A history dump under way is abandoned and the
+       history returns to idle.
+   * - ``rst_ring_n``
+     - ``ring_in_ready`` and ``ring_out_valid`` are low. Packets being
+       received or forwarded are abandoned. A command already passed to the
+       sample domain is still carried out, and its response, if any, is
+       dropped. Register values are kept.
+
+No port takes a transfer while the logic behind it is in reset. A flit offered
+on ``ring_in`` in the first cycle after ``rst_ring_n`` rises waits until
+``ring_in_ready`` rises and is then taken normally. The sample domain leaves
+reset with the channelizer stopped, so a marker in the first cycle after
+``rst_smp_n`` rises appears in no record. A record offered in the first
+``clk_fab`` cycle after ``rst_fab_n`` rises is a new one, never one made
+before the reset.

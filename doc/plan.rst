@@ -1,0 +1,282 @@
+Alvine-TSA plan
+===============
+
+Alvine-TSA measures how the frequency and phase of a signal source settle
+after a hop. It takes one 12-bit real IF sample per ``clk_smp`` cycle at
+1.2 GHz, splits the band into 16 channels that overlap by half, measures
+magnitude, phase and instantaneous frequency in the seven usable channels,
+follows the tone from channel to channel, and writes one 64-bit trace record
+per eight samples to a 600 MHz AXI4-Stream port. The ASIC carries two copies,
+one per receiver path, and nothing in the block depends on which copy it is.
+
+The channelizer follows *A Hardware Efficient Multirate Digital Channelized
+Receiver Architecture* (Zahirniak, Sharpin and Fields), section IV, with
+K = 16 channels and decimation M = 8, so K = 2M (F = 2). The arbitration rule
+is that paper's equation 34. Ports, registers and record formats are in
+:doc:`interface`.
+
+Data flow
+---------
+
+Everything up to the trace buffers runs on ``clk_smp``. A frame is eight
+samples. It yields 16 polyphase branch outputs, one 16-point DFT, seven
+channel readings, one tracker decision and one live record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+     - memory
+   * - ``smp_capture``
+     - input registers, marker kept with its sample
+     -
+   * - ``commutator``
+     - delay line of 16 x TAPS - 7 samples, frame counter and frame position
+       aligned to ``clk_fab``
+     -
+   * - ``coef_store``
+     - coefficient word read every cycle, bank select, writes while stopped
+     - ``u_coef``, 64 x 256
+   * - ``polyphase_mac``
+     - 2 x TAPS multipliers of 12 x 14 bits and two adder trees, two branch
+       outputs per cycle
+     -
+   * - ``fft16``
+     - 16-point DFT of the real branch outputs, two inputs per cycle, bins 1
+       to 7 out one per cycle, with the (-1)\ :sup:`km` term of the odd
+       channels
+     -
+   * - ``cordic``
+     - vectoring CORDIC, one vector per cycle, magnitude and 16-bit phase
+     -
+   * - ``discriminator``
+     - phase difference against the same channel one frame earlier
+     -
+   * - ``arbiter``
+     - passband and threshold test per channel
+     -
+   * - ``hop_tracker``
+     - tracked channel, handoffs with stitching offsets, continuous phase,
+       absolute frequency, settling check
+     - ``u_stitch``, 64 x 28
+   * - ``history_recorder``
+     - eight words per frame into a circular pre-trigger buffer, trigger,
+       post-trigger count, dump
+     - ``u_hist0`` to ``u_hist3``, 256 x 64
+   * - ``trace_formatter``
+     - live records and dump words into the two trace buffers
+     - ``u_trace_live``, ``u_trace_hist``, 128 x 64, two clocks
+   * - ``trace_output``
+     - buffer read side on ``clk_fab``, live before history, AXI4-Stream
+       register stage
+     -
+   * - ``config_ring``
+     - ring node on ``clk_ring``, packet decode and forwarding, coefficient
+       word staging, responses
+     -
+   * - ``config_sync``
+     - toggle handshake to ``clk_smp``, configuration and status registers
+     -
+
+Arithmetic
+----------
+
+All arithmetic is two's complement. ``floor`` rounds toward minus infinity,
+which is what an arithmetic right shift does. The reference model computes
+exactly these expressions, and the RTL must give the same bits.
+
+Branch outputs
+~~~~~~~~~~~~~~
+
+With *x*\ [*n*] the sample captured at index *n* and *h*\ [*i*] the 16 x TAPS
+prototype coefficients of the selected bank (14 bits, signed), branch *p*
+(0 to 15) of frame *m* is
+
+.. math::
+
+   a_p(m) = \sum_{t=0}^{TAPS-1} h[p + 16t]\, x[8m + 7 - p - 16t]
+
+   v_p(m) = \mathrm{sat}_{18}\left(\left\lfloor a_p(m) / 2^{10} \right\rfloor\right)
+
+where sat\ :sub:`18` clips to -2\ :sup:`17` and 2\ :sup:`17` - 1. In cycle *c*
+of a frame (the cycle that captures position *c*) the delay line holds
+*d*\ [*i*] = *x*\ [8\ *m* + *c* - *i*], and the taps at *i* = 16\ *t* and
+8 + 16\ *t* give branches 7 - *c* and 15 - *c* with no sample multiplexer.
+Branches 7 - *c* take the newer half of the data and 15 - *c* the half one
+sample older, which is the paper's split of the commutator for F = 2.
+
+Coefficient word 8\ *b* + *c* of bank *b* holds what cycle *c* needs. Slot
+*j* occupies bits 14\ *j* + 13 to 14\ *j*. Slots 0 to TAPS - 1 hold
+*h*\ [7 - *c* + 16\ *j*], slots TAPS to 2 x TAPS - 1 hold
+*h*\ [15 - *c* + 16(*j* - TAPS)], and higher bits are ignored.
+
+Channel outputs
+~~~~~~~~~~~~~~~
+
+For channels *k* = 1 to 7, with the twiddle tables
+
+========  ======  =====  =====  ====  =====  ======  ======  ======
+*i*        0       1      2      3     4      5       6       7
+C[*i*]     16384   15137  11585  6270  0      -6270   -11585  -15137
+S[*i*]     0       6270   11585  15137 16384  15137   11585   6270
+========  ======  =====  =====  ====  =====  ======  ======  ======
+
+and C[*i* + 8] = -C[*i*], S[*i* + 8] = -S[*i*],
+
+.. math::
+
+   X^r_k = \left\lfloor \sum_{p=0}^{15} v_p\, C[kp \bmod 16] / 2^{16} \right\rfloor
+   \qquad
+   X^i_k = \left\lfloor -\sum_{p=0}^{15} v_p\, S[kp \bmod 16] / 2^{16} \right\rfloor
+
+Both are then negated when *k* and the frame number *m* are both odd, which
+brings the odd channels to baseband. The result fits in 20 bits. There is no
+rounding inside the sums, so any order of summation gives the same bits. Since
+W\ :sup:`k(p+8)` = (-1)\ :sup:`k` W\ :sup:`kp`, the two branches of a cycle
+enter as their sum (even *k*) or difference (odd *k*), the first radix-2
+stage.
+
+Magnitude and phase
+~~~~~~~~~~~~~~~~~~~
+
+The CORDIC starts from (*x*\ :sub:`0`, *y*\ :sub:`0`, *z*\ :sub:`0`) =
+(4\ *X*\ :sup:`r`, 4\ *X*\ :sup:`i`, 0) when *X*\ :sup:`r` >= 0, and from
+(-4\ *X*\ :sup:`r`, -4\ *X*\ :sup:`i`, 32768) otherwise. Fourteen iterations
+*i* = 0 to 13 follow:
+
+- if *y*\ :sub:`i` >= 0: *x* += floor(*y* / 2\ :sup:`i`), *y* -= floor(*x* / 2\ :sup:`i`), *z* += A\ :sub:`i`
+- otherwise: *x* -= floor(*y* / 2\ :sup:`i`), *y* += floor(*x* / 2\ :sup:`i`), *z* -= A\ :sub:`i`
+
+where both updates use the values before the iteration, and
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 (the
+arctangent of 2\ :sup:`-i` in 2\ :sup:`-16` turn, rounded). The magnitude is
+floor(*x*\ :sub:`14` / 8), 20 bits unsigned, which is 0.823 times \|\ *X*\ \|.
+The phase is *z*\ :sub:`14` modulo 2\ :sup:`16`. Twenty-four bits hold *x*
+and *y* throughout.
+
+Frequency and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The discriminator gives *d*\ :sub:`k`\ (*m*) = (phase\ :sub:`k`\ (*m*) -
+phase\ :sub:`k`\ (*m* - 1)) modulo 2\ :sup:`16`, read as a signed 16-bit
+number. A quarter turn is 2\ :sup:`14`, so the channel's own passband is
+-2\ :sup:`14` <= *d* < 2\ :sup:`14`, half-open as in equation 34. Channel *k*
+passes when that holds and its magnitude is at least THRESHOLD.
+
+Tracking
+--------
+
+The tracker decides once per frame, from the frame's seven readings and the
+settings latched at the frame's start. T is the tracked channel, 0 for none.
+The tracked channel is *held* when all of these are true:
+
+- its magnitude is at least THRESHOLD,
+- its difference lies in -3 x 2\ :sup:`13` <= *d* < 3 x 2\ :sup:`13` (3/8 turn,
+  which F = 2 keeps unambiguous),
+- HANDOFF_RATIO is 0, or no other passing channel *j* has
+  16 x mag\ :sub:`j` > HANDOFF_RATIO x mag\ :sub:`T`.
+
+With T = 0, the passing channel with the largest magnitude is taken (ties to
+the lower number), and the phase offset is cleared. With T held, nothing
+changes. When T is not held and another channel passes, the tracker hands off
+to the passing channel with the largest magnitude (ties to the lower number)
+and adds the stitching entry for (old, new) to the phase offset. When T is not
+held and no other channel passes, T becomes 0.
+
+A tone parked on a crossover reads about +2\ :sup:`14` in one channel and
+-2\ :sup:`14` in the other. The lower one keeps passing its own half-open
+test, and the tracked one is held up to 3/8 turn, so it stays in one channel.
+The ratio rule catches the case where a hop lands far from the tracked
+channel but its leakage still clears the threshold with a reading inside
+3/8 turn. For example channel 2 (150 MHz) reads a tone at 247.5 MHz as
+-0.35 turn, and channel 3 sees it far stronger.
+
+The bandpass phase of channel *k* in frame *m* is phase\ :sub:`k` +
+2\ :sup:`15` x (*km* modulo 2), modulo 2\ :sup:`16`. It undoes the
+(-1)\ :sup:`km` term, so that channels an odd distance apart agree in odd
+frames and only the static filter term is left for the stitching table. The
+live record's phase is the tracked channel's bandpass phase plus the offset,
+modulo 2\ :sup:`16`. The absolute frequency is *T* x 2\ :sup:`15` + *d*\
+:sub:`T`, in units of 1.2 GHz / 2\ :sup:`19`. Entry (*a*, *b*) of the
+stitching table is at address 8\ *a* + *b*, and its bits 15:0 are the offset.
+Bits 27:16 are stored and read back but not used.
+
+Settling
+~~~~~~~~
+
+A frame that carries a marker starts a new settling check: age 0, count 0,
+settled and timeout clear. In that frame and each later one, while not
+settled, the count goes up by one when a channel is tracked and its absolute
+frequency lies within SETTLE_WINDOW of SETTLE_TARGET (inclusive), and returns
+to 0 otherwise. When the count reaches SETTLE_DWELL (at least 1), the check
+is settled and SETTLE_TIME takes the age. If the age reaches SETTLE_TIMEOUT
+while not settled, timeout is set. Age stops at 65535. Settled and timeout
+stay until the next marker.
+
+History
+-------
+
+While armed, the recorder writes eight words for every running frame. Words
+2\ *j* and 2\ *j* + 1 of frame *m* go to ``u_hist``\ *j* at addresses
+2(*m* mod 128) and 2(*m* mod 128) + 1. A trigger (a marker frame while
+CONTROL bit 4 is set, or COMMAND bit 0) is followed by POST_TRIGGER more
+frames, after which the buffer is frozen and dumped as 1024 history records,
+oldest frame first. The recorder then returns to idle with STATUS bit 5 set,
+and COMMAND bit 1 arms it again.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_fab`` is the same PLL divided by two and is phase-aligned with
+``clk_smp`` at the pins, so both are created at time zero and every path
+between them is timed in both directions with no synchronizer. A toggle
+register on ``clk_fab``, sampled on ``clk_smp``, tells the frame counter which
+``clk_smp`` edges coincide with ``clk_fab`` edges. ``clk_ring`` is
+asynchronous to both. Configuration crosses between ``clk_ring`` and
+``clk_smp`` by a toggle handshake through two-stage synchronizers, with the
+data held stable until the other side answers.
+
+Each reset input passes through a two-stage synchronizer in its own domain,
+for assertion as well as release, and only the synchronizer's output reaches
+registers and clock-gate enables. A domain therefore enters and leaves reset
+on one clock edge. The handshake registers on either side of a crossing are
+cleared only while both domains are in reset, which each side sees through a
+synchronizer. A reset of one domain alone leaves them as they are, so it can
+neither invent nor repeat a transfer. The trace buffers are emptied from both
+sides when either ``clk_smp`` or ``clk_fab`` is in reset, which each side sees
+over a timed path.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - clocks
+     - use per cycle
+   * - ``u_coef``
+     - fakeram7_64x256
+     - clk_smp
+     - one read every cycle while running; ring writes and reads only while
+       stopped
+   * - ``u_hist0`` to ``u_hist3``
+     - fakeram_256x64
+     - clk_smp
+     - two writes per frame while recording; reads during a dump
+   * - ``u_trace_live``, ``u_trace_hist``
+     - fakeregfile_128x64
+     - write clk_smp, read clk_fab
+     - one write and one read per cycle at most
+   * - ``u_stitch``
+     - fakeram7_64x28
+     - clk_smp
+     - one handoff read per frame in a fixed slot; ring accesses in another
+
+Each macro sits behind a wrapper, and the project has its own simulation model
+of each. Read data appears after the clock edge that takes the address. Chip
+enables are forced off while ``scan_en`` is high. The macro views are
+typical-only, so their timing carries a 10% derate, and every figure that
+rests on them is an estimate.

@@ -1,0 +1,21 @@
+// History memory wrapper
+module ram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_mem (
+    .clk     (clk),
+    .ce_in   (enable & ~scan_en),
+    .we_in   (write & ~scan_en),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// Stitching table wrapper
+module ram_64x28 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  address,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  fakeram7_64x28 u_mem (
+    .clk     (clk),
+    .ce_in   (enable & ~scan_en),
+    .we_in   (write & ~scan_en),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+// Trace buffer wrapper, written on clk_smp and read on clk_fab
+module regfile_128x64 (
+  input  logic        write_clk,
+  input  logic        read_clk,
+  input  logic        scan_en,
+  input  logic        write,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_mem (
+    .wclk      (write_clk),
+    .wen_in    (write & ~scan_en),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read & ~scan_en),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
