@@ -1,0 +1,386 @@
+"""Property tests of the reference model, run by pytest or directly."""
+
+import math
+import os
+import random
+import sys
+import tempfile
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import make_cases  # noqa: E402
+import tsa_model as model  # noqa: E402
+
+CORDIC_GAIN = 4 / 8 * math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(14))
+
+
+def tone_run(hz, taps=8, amplitude=1000, frames=48, registers=None):
+    words = model.bank_words(make_cases.kaiser_prototype(taps, 5.0), taps) + [0] * 56
+    samples = [round(amplitude * math.cos(2 * math.pi * hz / make_cases.SAMPLE_RATE * n))
+               for n in range(8 * frames)]
+    return model.run(samples, [False] * len(samples), words, [0] * 64,
+                     registers or make_cases.registers(0), taps)
+
+
+# arithmetic
+
+def test_zero_frame_phase():
+    assert model.cordic(0, 0) == (0, 18181)
+    assert model.ZERO_PHASE == 18181
+
+
+def test_branch_outputs_match_numpy():
+    rng = np.random.default_rng(1)
+    for taps in range(6, 10):
+        prototype = [int(v) for v in rng.integers(-8192, 8192, 16 * taps)]
+        samples = [int(v) for v in rng.integers(-2048, 2048, 8 * 40)]
+        for frame in (0, 1, 7, 39):
+            padded = np.concatenate([np.zeros(16 * taps, dtype=np.int64),
+                                     np.array(samples, dtype=np.int64)])
+            newest = 8 * frame + 7 + 16 * taps
+            for p, value in enumerate(model.branch_outputs(prototype, samples, frame, taps)):
+                indices = p + 16 * np.arange(taps)
+                total = int(np.dot(np.array(prototype)[indices], padded[newest - indices]))
+                assert value == max(-(1 << 17), min((1 << 17) - 1, total // 1024))
+
+
+def test_branch_saturation():
+    taps = 9
+    prototype = [8191] * (16 * taps)
+    samples = [2047] * (8 * 30)
+    assert set(model.branch_outputs(prototype, samples, 29, taps)) == {(1 << 17) - 1}
+    assert set(model.branch_outputs(prototype, [-2048] * 240, 29, taps)) == {-(1 << 17)}
+
+
+def test_dft_matches_float():
+    rng = np.random.default_rng(2)
+    for trial in range(200):
+        branches = [int(v) for v in rng.integers(-(1 << 17), 1 << 17, 16)]
+        frame = trial % 4
+        spectrum = np.fft.fft(np.array(branches, dtype=float)) / 4
+        # each twiddle is within half an LSB of 2^14 cos and sin
+        tolerance = 1 + sum(abs(v) for v in branches) * 0.5 / 65536
+        outputs = model.channel_outputs(branches, frame)
+        for k in model.CHANNELS:
+            real, imaginary = outputs[k]
+            sign = -1 if k & frame & 1 else 1
+            assert abs(real - sign * spectrum[k].real) <= tolerance
+            assert abs(imaginary - sign * spectrum[k].imag) <= tolerance
+            assert -(1 << 19) <= real < 1 << 19 and -(1 << 19) <= imaginary < 1 << 19
+
+
+def test_cordic_phase_and_magnitude():
+    # The rounded angle table and the last step's residue leave up to about
+    # 3.8 LSB, so the bound here is 4 LSB and not 2.
+    rng = random.Random(3)
+    errors = []
+    for _ in range(20000):
+        radius = rng.uniform(1 << 12, (1 << 19) - 1)
+        angle = rng.uniform(-math.pi, math.pi)
+        real = max(-(1 << 19), min((1 << 19) - 1, round(radius * math.cos(angle))))
+        imaginary = max(-(1 << 19), min((1 << 19) - 1, round(radius * math.sin(angle))))
+        magnitude, phase = model.cordic(real, imaginary)
+        exact = math.atan2(imaginary, real) / (2 * math.pi) * 65536
+        error = (phase - exact + 32768) % 65536 - 32768
+        errors.append(abs(error))
+        size = math.hypot(real, imaginary)
+        assert abs(magnitude - CORDIC_GAIN * size) <= 2 + 2e-4 * size
+        assert 0 <= magnitude < 1 << 20
+    assert max(errors) <= 4
+    assert sum(errors) / len(errors) < 1.5
+    assert abs(CORDIC_GAIN - 0.823) < 1e-3
+
+
+def test_cordic_axes():
+    size = 300000
+    for real, imaginary, phase in ((size, 0, 0), (-size, 0, 32768),
+                                   (0, size, 16384), (0, -size, 49152)):
+        magnitude, result = model.cordic(real, imaginary)
+        assert abs(model.to_signed(result - phase, 16)) <= 4
+        assert abs(magnitude - CORDIC_GAIN * size) <= 2 + 2e-4 * size
+
+
+# channels and tracking
+
+def test_centre_tone_tracked():
+    for taps in range(6, 10):
+        for k in model.CHANNELS:
+            result = tone_run(k * make_cases.CHANNEL_SPACING, taps)
+            for frame in result.frames[2 * taps + 4:]:
+                assert frame.channel == k
+                assert abs(frame.frequency - k * 32768) <= 3
+                expected = CORDIC_GAIN * 1000 / 2 * sum(make_cases.kaiser_prototype(taps, 5.0)) / 4096
+                assert abs(frame.magnitude - expected) < 0.01 * expected
+
+
+def test_offset_tone_reads_mirrored():
+    # The plan's DFT picks each channel's negative-frequency image, so an
+    # offset from the centre reads with its sign reversed.
+    offset = 12e6
+    result = tone_run(3 * make_cases.CHANNEL_SPACING + offset)
+    expected = make_cases.reading(3 * make_cases.CHANNEL_SPACING + offset, 3)
+    assert expected == 3 * 32768 - round(offset / make_cases.FREQUENCY_UNIT)
+    for frame in result.frames[24:]:
+        assert frame.channel == 3
+        assert abs(frame.frequency - expected) <= 3
+
+
+def readings(magnitudes, differences):
+    magnitude = [0] + list(magnitudes)
+    difference = [0] + list(differences)
+    passing = [False] + [model.passes(m, d, 100) for m, d in zip(magnitudes, differences)]
+    return model.Readings(magnitude, [0] * 8, difference, passing)
+
+
+def test_pass_boundaries():
+    assert model.passes(100, -16384, 100)
+    assert model.passes(100, 16383, 100)
+    assert not model.passes(100, 16384, 100)
+    assert not model.passes(100, -16385, 100)
+    assert not model.passes(99, 0, 100)
+
+
+def test_tracker_rules():
+    settings = model.Settings(make_cases.registers(0, threshold=100, ratio=0x40))
+    stitch = [(0xABC << 16) | (8 * a + b) * 0x101 for a in range(8) for b in range(8)]
+    tracker = model.Tracker(settings, [entry & 0xFFFF for entry in stitch])
+
+    # ties go to the lower channel
+    assert not tracker.step(readings([0, 500, 0, 500, 0, 0, 0], [0] * 7))
+    assert tracker.channel == 2 and tracker.offset == 0
+
+    # held up to 3/8 turn, then a handoff adds the entry
+    assert not tracker.step(readings([0, 500, 490, 0, 0, 0, 0], [0, -24576, 0, 0, 0, 0, 0]))
+    assert tracker.channel == 2
+    assert tracker.step(readings([0, 500, 490, 0, 0, 0, 0], [0, -24577, 0, 0, 0, 0, 0]))
+    assert tracker.channel == 3 and tracker.offset == (8 * 2 + 3) * 0x101
+
+    # held at exactly the threshold, then lost below it
+    assert not tracker.step(readings([0, 0, 100, 0, 0, 0, 0], [0] * 7))
+    assert tracker.channel == 3
+    assert not tracker.step(readings([0, 0, 99, 0, 0, 0, 0], [0] * 7))
+    assert tracker.channel == 0
+    tracker.step(readings([0, 0, 400, 0, 0, 0, 0], [0] * 7))
+    assert tracker.channel == 3 and tracker.offset == 0
+
+    # ratio rule, exactly 4 times is not enough
+    assert not tracker.step(readings([0, 0, 400, 1600, 0, 0, 0], [0] * 7))
+    assert tracker.step(readings([0, 0, 400, 1601, 0, 0, 0], [0] * 7))
+    assert tracker.channel == 4
+
+    # loss, then acquisition clears the offset
+    assert not tracker.step(readings([0] * 7, [0] * 7))
+    assert tracker.channel == 0
+    assert not tracker.step(readings([0, 0, 0, 0, 0, 300, 0], [0] * 7))
+    assert tracker.channel == 6 and tracker.offset == 0
+
+
+def test_ratio_case():
+    case = make_cases.build("ratio")
+    hop = next(f.frame for f in case.result.frames if f.marker)
+    tail = case.result.frames[hop + 24:]
+    assert all(f.channel == 3 for f in tail)
+    assert sum(f.handoff for f in case.result.frames[hop:]) == 1
+
+    control, threshold = case.registers[:2]
+    without = case.run(make_cases.registers(1, threshold=threshold, ratio=0))
+    kept = without.frames[hop - 8:]
+    assert all(f.channel == 2 for f in kept)
+    # 247.5 MHz is 97.5 MHz above channel 2 and reads as 202.5 MHz there,
+    # mirrored like every offset
+    stuck = make_cases.reading(247.5e6, 2)
+    assert abs(stuck * make_cases.FREQUENCY_UNIT - 202.5e6) < 0.01e6
+    # channel 2 sees only the weak leakage, so single readings scatter by
+    # about 2 MHz
+    reported = [f.frequency for f in without.frames[hop + 24:]]
+    megahertz = 1e6 / make_cases.FREQUENCY_UNIT
+    assert abs(sum(reported) / len(reported) - stuck) < 0.5 * megahertz
+    assert all(abs(value - stuck) < 3 * megahertz for value in reported)
+
+
+def test_crossover_tone_stays():
+    case = make_cases.build("crossover")
+    frames = case.result.frames
+    two_tones = next(f.frame for f in frames if f.marker and f.frame > 200)
+    channels = {f.channel for f in frames[2 * case.taps + 4:two_tones]}
+    assert len(channels) == 1 and channels <= {1, 2}
+    assert not any(f.handoff for f in frames[2 * case.taps + 4:two_tones])
+    assert any(f.settled for f in frames[:two_tones])
+    assert frames[-1].timeout and not frames[-1].settled
+
+
+def test_handoff_phase_continuity():
+    case = make_cases.build("handoff")
+    frames = case.result.frames
+    handoffs = [f for f in frames[1:] if f.handoff]
+    assert len(handoffs) >= 3
+    assert {f.frame % 2 for f in handoffs} == {0, 1}
+    for frame in handoffs:
+        before = frames[frame.frame - 1]
+        t = frame.channel
+        step = frame.readings.difference[t] + 32768 * (t & 1)
+        assert abs(model.to_signed(frame.phase - before.phase - step, 16)) < 400
+    lost = next(f.frame for f in frames if f.frame > handoffs[-1].frame and f.channel == 0)
+    acquired = next(f for f in frames[lost:] if f.channel)
+    assert not acquired.handoff
+    assert acquired.phase == model.bandpass_phase(
+        acquired.readings.phase[acquired.channel], acquired.channel, acquired.frame)
+
+
+# settling and history
+
+def test_settling_and_history():
+    case = make_cases.build("workload")
+    result = case.result
+    marker = next(f for f in result.frames if f.marker)
+    assert marker.frame >= 128 and marker.marker_position == 5
+    assert len(result.frames) - marker.frame >= 300
+    settled = next(f for f in result.frames if f.settled)
+    assert result.settle_time == settled.frame - marker.frame
+    assert all(f.settled for f in result.frames[settled.frame:])
+
+    assert result.trigger_frame == marker.frame
+    assert result.freeze_frame == marker.frame + case.registers[7]
+    assert len(result.history) == 1024
+    oldest = result.freeze_frame - 127
+    for index, word in enumerate(result.history):
+        frame = result.frames[oldest + index // 8]
+        fields = model.unpack(model.TRACKER_WORD_FIELDS, word)
+        assert fields["type"] == 1 and fields["word"] == index % 8
+        assert fields["frame"] == frame.frame % 128
+        if index % 8 == 0:
+            live = model.unpack(model.LIVE_FIELDS, result.live[frame.frame])
+            for name in ("channel", "settled", "timeout", "marker", "marker_position",
+                         "phase", "frequency"):
+                assert fields[name] == live[name]
+            assert fields["magnitude"] == frame.magnitude >> 11
+        else:
+            channel = model.unpack(model.CHANNEL_WORD_FIELDS, word)
+            k = index % 8
+            assert channel["magnitude"] == frame.readings.magnitude[k] >> 1
+            assert model.to_signed(channel["difference"], 16) == frame.readings.difference[k]
+
+
+def test_settling_dwell_and_timeout():
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=0,
+                                                   timeout=3))
+    assert settings.settle_dwell == 1
+    settling = model.Settling(settings)
+
+    # nothing before the first marker
+    settling.step(False, 1, 1000)
+    assert not settling.settled
+
+    # timeout once the age reaches SETTLE_TIMEOUT
+    settling.step(True, 1, 2000)
+    settling.step(False, 1, 2000)
+    settling.step(False, 1, 2000)
+    assert not settling.timeout
+    settling.step(False, 1, 2000)
+    assert settling.timeout and settling.age == 3
+
+    # settling after the timeout keeps both flags
+    settling.step(False, 1, 1010)
+    assert settling.settled and settling.timeout and settling.settle_time == 4
+
+    # a marker clears them
+    settling.step(True, 0, 0)
+    assert not settling.settled and not settling.timeout and settling.age == 0
+
+
+# layouts and files
+
+def test_record_round_trip():
+    rng = random.Random(4)
+    for fields in (model.LIVE_FIELDS, model.TRACKER_WORD_FIELDS, model.CHANNEL_WORD_FIELDS):
+        assert sum(width for _, _, width in fields) == 64
+        covered = 0
+        for _, low, width in fields:
+            mask = ((1 << width) - 1) << low
+            assert covered & mask == 0
+            covered |= mask
+        for _ in range(200):
+            values = {name: rng.getrandbits(width) for name, _, width in fields}
+            word = model.pack(fields, values)
+            assert word < 1 << 64
+            assert model.unpack(fields, word) == values
+        name, _, width = fields[-1]
+        values[name] = 1 << width
+        try:
+            model.pack(fields, values)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("out-of-range field packed")
+
+
+def test_coefficient_layout():
+    rng = random.Random(5)
+    for taps in range(6, 10):
+        prototype = [rng.randrange(-8192, 8192) for _ in range(16 * taps)]
+        words = model.bank_words(prototype, taps)
+        assert all(word < 1 << (28 * taps) for word in words)
+        for cycle, word in enumerate(words):
+            for slot in range(2 * taps):
+                value = model.to_signed(word >> (14 * slot), 14)
+                if slot < taps:
+                    assert value == prototype[7 - cycle + 16 * slot]
+                else:
+                    assert value == prototype[15 - cycle + 16 * (slot - taps)]
+        garbage = [word | (rng.getrandbits(256 - 28 * taps) << (28 * taps)) for word in words]
+        bank = 3
+        memory = [0] * 64
+        memory[8 * bank:8 * bank + 8] = garbage
+        assert model.bank_prototype(memory, bank, taps) == prototype
+
+
+def test_case_files():
+    case = make_cases.build("ratio")
+    with tempfile.TemporaryDirectory() as directory:
+        make_cases.write_case(directory, case)
+        expected = {
+            "info.hex": (3, 8), "regs.hex": (8, 8), "coef.hex": (64, 64),
+            "stitch.hex": (64, 7), "stimulus.hex": (8 * case.stream.frames, 4),
+            "live.hex": (case.stream.frames, 16), "hist.hex": (0, 16),
+        }
+        contents = {}
+        for name, (count, digits) in expected.items():
+            with open(os.path.join(directory, name)) as handle:
+                lines = handle.read().splitlines()
+            assert lines[0].startswith("//") and "model/make_cases.py" in lines[0]
+            assert len(lines) - 1 == count
+            assert all(len(line) == digits and int(line, 16) >= 0 for line in lines[1:])
+            contents[name] = [int(line, 16) for line in lines[1:]]
+    assert contents["info.hex"] == [case.stream.frames, 0, case.taps]
+    stimulus = contents["stimulus.hex"]
+    samples = [model.to_signed(word, 12) for word in stimulus]
+    markers = [bool(word >> 12) for word in stimulus]
+    assert all(word >> 13 == 0 for word in stimulus)
+    rerun = model.run(samples, markers, contents["coef.hex"], contents["stitch.hex"],
+                      contents["regs.hex"], contents["info.hex"][2])
+    assert rerun.live == contents["live.hex"]
+
+
+def test_run_checks_inputs():
+    for bad in (dict(taps=5), dict(taps=10)):
+        try:
+            model.run([0] * 8, [False] * 8, [0] * 64, [0] * 64, make_cases.registers(0), **bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"accepted {bad}")
+
+
+if __name__ == "__main__":
+    failed = 0
+    tests = [(name, test) for name, test in sorted(globals().items())
+             if name.startswith("test_") and callable(test)]
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
