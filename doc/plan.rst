@@ -128,10 +128,14 @@ and C[*i* + 8] = -C[*i*], S[*i* + 8] = -S[*i*],
 
    X^r_k = \left\lfloor \sum_{p=0}^{15} v_p\, C[kp \bmod 16] / 2^{16} \right\rfloor
    \qquad
-   X^i_k = \left\lfloor -\sum_{p=0}^{15} v_p\, S[kp \bmod 16] / 2^{16} \right\rfloor
+   X^i_k = \left\lfloor \sum_{p=0}^{15} v_p\, S[kp \bmod 16] / 2^{16} \right\rfloor
 
-Both are then negated when *k* and the frame number *m* are both odd, which
-brings the odd channels to baseband. The result fits in 20 bits. There is no
+This is the inverse DFT's sign, because channel *k* is mixed down by
+e\ :sup:`-j2πkn/16` before the lowpass, which leaves e\ :sup:`+j2πkp/16` on
+branch *p*. With the other sign every channel would read its offsets mirrored
+(a tone at 76 MHz in channel 1 would read 74 MHz). Both are then negated when
+*k* and the frame number *m* are both odd, which brings the odd channels to
+baseband. The result fits in 20 bits. There is no
 rounding inside the sums, so any order of summation gives the same bits. Since
 W\ :sup:`k(p+8)` = (-1)\ :sup:`k` W\ :sup:`kp`, the two branches of a cycle
 enter as their sum (even *k*) or difference (odd *k*), the first radix-2
