@@ -192,10 +192,10 @@ def ramp(start, stop, frames):
 def reading(hz, channel):
     """Absolute frequency the model reports for a steady tone tracked in channel.
 
-    The DFT of the plan selects the negative-frequency image of each channel,
-    so an offset from the channel centre reads with its sign reversed.
+    The channel's difference wraps at half a turn, so a tone far outside the
+    channel reads as an alias.
     """
-    difference = -round(frequency_units(hz - channel * CHANNEL_SPACING))
+    difference = round(frequency_units(hz - channel * CHANNEL_SPACING))
     return channel * 32768 + model.to_signed(difference, 16)
 
 

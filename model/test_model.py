@@ -58,7 +58,8 @@ def test_dft_matches_float():
     for trial in range(200):
         branches = [int(v) for v in rng.integers(-(1 << 17), 1 << 17, 16)]
         frame = trial % 4
-        spectrum = np.fft.fft(np.array(branches, dtype=float)) / 4
+        # inverse DFT sign, scaled by 16 / 4
+        spectrum = np.fft.ifft(np.array(branches, dtype=float)) * 16 / 4
         # each twiddle is within half an LSB of 2^14 cos and sin
         tolerance = 1 + sum(abs(v) for v in branches) * 0.5 / 65536
         outputs = model.channel_outputs(branches, frame)
@@ -114,16 +115,36 @@ def test_centre_tone_tracked():
                 assert abs(frame.magnitude - expected) < 0.01 * expected
 
 
-def test_offset_tone_reads_mirrored():
-    # The plan's DFT picks each channel's negative-frequency image, so an
-    # offset from the centre reads with its sign reversed.
-    offset = 12e6
-    result = tone_run(3 * make_cases.CHANNEL_SPACING + offset)
-    expected = make_cases.reading(3 * make_cases.CHANNEL_SPACING + offset, 3)
-    assert expected == 3 * 32768 - round(offset / make_cases.FREQUENCY_UNIT)
-    for frame in result.frames[24:]:
-        assert frame.channel == 3
-        assert abs(frame.frequency - expected) <= 3
+def test_offset_tone_reads_its_offset():
+    for k, offset in ((1, 1e6), (3, 12e6), (3, -12e6), (6, -30e6)):
+        hz = k * make_cases.CHANNEL_SPACING + offset
+        expected = k * 32768 + round(offset / make_cases.FREQUENCY_UNIT)
+        assert make_cases.reading(hz, k) == expected
+        # a difference of two CORDIC phases, each within 4 LSB
+        for frame in tone_run(hz).frames[24:]:
+            assert frame.channel == k
+            assert abs(frame.frequency - expected) <= 8
+
+
+def test_crossover_frequency_continuous():
+    # One LSB off a crossover and with HANDOFF_RATIO at 1, rounding noise
+    # alone hands a stationary tone back and forth between the two channels.
+    handoffs = 0
+    for lower in range(1, 7):
+        for delta in (-1, 1):
+            crossover = lower * 32768 + 16384 + delta
+            hz = crossover * make_cases.FREQUENCY_UNIT
+            frames = tone_run(hz, frames=160, registers=make_cases.registers(0, ratio=0x10)).frames
+            for frame in frames[24:]:
+                below = lower * 32768 + frame.readings.difference[lower]
+                above = (lower + 1) * 32768 + frame.readings.difference[lower + 1]
+                assert abs(below - above) <= 16
+                assert frame.channel in (lower, lower + 1)
+                assert abs(frame.frequency - crossover) <= 16
+                if frame.handoff:
+                    handoffs += 1
+                    assert abs(frame.frequency - frames[frame.frame - 1].frequency) <= 16
+    assert handoffs >= 10
 
 
 def readings(magnitudes, differences):
@@ -182,19 +203,21 @@ def test_ratio_case():
     tail = case.result.frames[hop + 24:]
     assert all(f.channel == 3 for f in tail)
     assert sum(f.handoff for f in case.result.frames[hop:]) == 1
+    megahertz = 1e6 / make_cases.FREQUENCY_UNIT
+    tracked = make_cases.reading(247.5e6, 3)
+    assert all(abs(f.frequency - tracked) < 0.1 * megahertz for f in tail)
 
     control, threshold = case.registers[:2]
     without = case.run(make_cases.registers(1, threshold=threshold, ratio=0))
     kept = without.frames[hop - 8:]
     assert all(f.channel == 2 for f in kept)
-    # 247.5 MHz is 97.5 MHz above channel 2 and reads as 202.5 MHz there,
-    # mirrored like every offset
+    # 97.5 MHz above channel 2 is past half a turn, so channel 2 reads the
+    # alias at -0.35 turn and reports 97.5 MHz
     stuck = make_cases.reading(247.5e6, 2)
-    assert abs(stuck * make_cases.FREQUENCY_UNIT - 202.5e6) < 0.01e6
+    assert abs(stuck * make_cases.FREQUENCY_UNIT - 97.5e6) < 0.01e6
     # channel 2 sees only the weak leakage, so single readings scatter by
     # about 2 MHz
     reported = [f.frequency for f in without.frames[hop + 24:]]
-    megahertz = 1e6 / make_cases.FREQUENCY_UNIT
     assert abs(sum(reported) / len(reported) - stuck) < 0.5 * megahertz
     assert all(abs(value - stuck) < 3 * megahertz for value in reported)
 
@@ -206,6 +229,17 @@ def test_crossover_tone_stays():
     channels = {f.channel for f in frames[2 * case.taps + 4:two_tones]}
     assert len(channels) == 1 and channels <= {1, 2}
     assert not any(f.handoff for f in frames[2 * case.taps + 4:two_tones])
+
+    # each step reads at its own frequency on average, single readings
+    # scatter by a few tens of LSB with the noise
+    crossover = 3 * 16384
+    step_up = next(f.frame for f in frames if f.marker)
+    step_down = (step_up + two_tones) // 2
+    for start, stop, delta in ((2 * case.taps + 4, step_up, 0), (step_up, step_down, 3),
+                               (step_down, two_tones, -3)):
+        reported = [f.frequency for f in frames[start + 4:stop]]
+        assert abs(sum(reported) / len(reported) - crossover - delta) < 4
+
     assert any(f.settled for f in frames[:two_tones])
     assert frames[-1].timeout and not frames[-1].settled
 
@@ -221,6 +255,9 @@ def test_handoff_phase_continuity():
         t = frame.channel
         step = frame.readings.difference[t] + 32768 * (t & 1)
         assert abs(model.to_signed(frame.phase - before.phase - step, 16)) < 400
+        # the sweep moves 26 LSB a frame there, and the weaker channel's
+        # reading scatters by a few tens more
+        assert abs(frame.frequency - before.frequency) < 96
     lost = next(f.frame for f in frames if f.frame > handoffs[-1].frame and f.channel == 0)
     acquired = next(f for f in frames[lost:] if f.channel)
     assert not acquired.handoff
@@ -236,14 +273,28 @@ def test_settling_and_history():
     marker = next(f for f in result.frames if f.marker)
     assert marker.frame >= 128 and marker.marker_position == 5
     assert len(result.frames) - marker.frame >= 300
+    hop = next(f for f in result.frames[marker.frame:] if f.handoff)
+    assert hop.channel - result.frames[hop.frame - 1].channel >= 3
+    target, window = case.registers[3:5]
+    assert target == make_cases.reading(385e6, 5)
     settled = next(f for f in result.frames if f.settled)
     assert result.settle_time == settled.frame - marker.frame
     assert all(f.settled for f in result.frames[settled.frame:])
+    assert abs(settled.frequency - target) <= window
+
+    # the error decays, so the worst reading of each 40 frames shrinks
+    errors = [abs(f.frequency - target) for f in result.frames[hop.frame:settled.frame]]
+    worst = [max(errors[start:start + 40]) for start in range(0, len(errors) - 39, 40)]
+    assert len(worst) >= 3 and worst == sorted(worst, reverse=True)
 
     assert result.trigger_frame == marker.frame
     assert result.freeze_frame == marker.frame + case.registers[7]
     assert len(result.history) == 1024
     oldest = result.freeze_frame - 127
+    assert oldest < marker.frame and hop.frame <= result.freeze_frame
+    # A history record is sent only in the two clk_fab cycles of a frame that
+    # neither carry nor precede a live record, so the dump needs 512 frames.
+    assert len(result.frames) - result.freeze_frame > 512
     for index, word in enumerate(result.history):
         frame = result.frames[oldest + index // 8]
         fields = model.unpack(model.TRACKER_WORD_FIELDS, word)

@@ -122,7 +122,7 @@ def channel_outputs(branches, frame):
             i = k * p % 16
             sign = -1 if i >= 8 else 1
             real += value * sign * TWIDDLE_COS[i % 8]
-            imaginary -= value * sign * TWIDDLE_SIN[i % 8]
+            imaginary += value * sign * TWIDDLE_SIN[i % 8]
         real >>= 16
         imaginary >>= 16
         if k & frame & 1:
