@@ -1,0 +1,72 @@
+# Functional mode. Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_smp -period 833 [get_ports clk_smp]
+create_clock -name clk_fab -period 1666 [get_ports clk_fab]
+create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 25 [get_clocks clk_smp]
+set_clock_uncertainty -setup 50 [get_clocks {clk_fab clk_ring}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_smp clk_fab clk_ring}]
+
+# Scan held off
+# Shift mode has its own file, so scan_en is 0 in this one only.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
+
+# Sample input, against the clk_smp edge at the pin
+set_input_delay -clock clk_smp -max 300 [get_ports {smp_data[*] smp_marker}]
+set_input_delay -clock clk_smp -min 40 [get_ports {smp_data[*] smp_marker}]
+
+# Trace output, against the mean clk_fab arrival
+set fabric [at_mean_arrival clk_fab]
+set_input_delay {*}$fabric -max 800 [get_ports trc_tready]
+set_input_delay {*}$fabric -min 0 [get_ports trc_tready]
+set_output_delay {*}$fabric -max 850 [get_ports {trc_tdata[*] trc_tvalid trc_tlast}]
+set_output_delay {*}$fabric -min -60 [get_ports {trc_tdata[*] trc_tvalid trc_tlast}]
+
+# Configuration ring
+set ring [at_mean_arrival clk_ring]
+set_input_delay {*}$ring -max 2200 [get_ports {ring_in_data[*] ring_in_first ring_in_valid ring_out_ready}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_first ring_in_valid ring_out_ready}]
+set_output_delay {*}$ring -max 2200 [get_ports {ring_out_data[*] ring_out_first ring_out_valid ring_in_ready}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_first ring_out_valid ring_in_ready}]
+
+# Scan ports, idle in this mode
+set sample [at_mean_arrival clk_smp]
+set_input_delay {*}$sample -max 300 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$sample -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$sample -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$sample -min 0 [get_ports {scan_out[*]}]
+
+# Reset inputs
+# Each reset is asynchronous and enters its domain through a two-stage
+# synchronizer, so only the delay to the first stage is bounded, to one period
+# of that domain, and hold is not checked.
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_smp_n]
+set_false_path -hold -from [get_ports rst_smp_n]
+set_max_delay 1666 -ignore_clock_latency -from [get_ports rst_fab_n]
+set_false_path -hold -from [get_ports rst_fab_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# Ring and sample handshake
+# clk_ring is asynchronous to clk_smp. The request and acknowledge toggles pass
+# two-stage synchronizers, and the data beside them is held until the other
+# side answers, so every path between the two clocks is bounded to one clk_smp
+# period, which keeps the data ahead of the toggle, and hold is not checked.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]

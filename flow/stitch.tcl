@@ -1,0 +1,163 @@
+# Scan stitching by location into balanced chains
+source [file dirname [info script]]/settings.tcl
+load_checkpoint 4_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The port a clock pin hangs from, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Flops and their domains
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {$domain eq ""} { error "no clock port found for [$inst getName]" }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops [list $inst $domain $x $y]
+}
+set total [llength $flops]
+if {$total < $scan_chains} { error "only $total scan flops" }
+
+# Snake order
+# Bands of 5.4 um are walked bottom to top, left to right and back, and the
+# path is cut into chains of equal length.
+set band [expr {round(5.4 * $dbu)}]
+set keyed {}
+foreach flop $flops {
+  lassign $flop inst domain x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend keyed [list $row $along [$inst getName] $flop]
+}
+set ordered [lmap item [lsort -integer -index 0 [lsort -index 2 [lsort -integer -index 1 [lsort -index 2 $keyed]]]] { lindex $item 3 }]
+
+# Within a chain, the other domains come first, each followed by part of the
+# clk_smp flops, so that every chain ends in clk_smp.
+proc order_by_domain {chain} {
+  set groups [dict create clk_ring {} clk_fab {} clk_smp {}]
+  foreach flop $chain {
+    set domain [lindex $flop 1]
+    if {![dict exists $groups $domain]} { error "unexpected clock $domain" }
+    dict lappend groups $domain $flop
+  }
+  set sample [dict get $groups clk_smp]
+  if {[llength $sample] < 2} { error "a chain needs clk_smp flops to end on" }
+  set half [expr {[llength $sample] / 2}]
+  set result [concat [dict get $groups clk_ring] [lrange $sample 0 $half-1] \
+    [dict get $groups clk_fab] [lrange $sample $half end]]
+
+  # A chain must not end on the first stage of a synchronizer
+  set last [expr {[llength $result] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $result $index 0] getName]]} break
+  }
+  if {$index != $last} {
+    set keep [lindex $result $index]
+    set result [lreplace $result $index $index]
+    lappend result $keep
+  }
+  return $result
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} { error "net $name exists" }
+  return $net
+}
+
+proc output_net {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set report [open $results_dir/scan_chains.rpt w]
+puts $report "chain flops lockups domains last"
+set per_chain [expr {double($total) / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {round($chain * $per_chain)}]
+  set next [expr {round(($chain + 1) * $per_chain)}]
+  set members [order_by_domain [lrange $ordered $first $next-1]]
+
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
+  set lockups 0
+  set domains {}
+  foreach flop $members {
+    lassign $flop inst domain x y
+    if {$previous ne "" && [lindex $previous 1] ne $domain} {
+      set source [lindex $previous 0]
+      set latch [add_cell $lockup_cell scan_lockup_${chain}_$lockups {*}[$source getLocation]]
+      [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [new_net scan_lockup_${chain}_${lockups}_q]
+      [$latch findITerm Q] connect $previous_net
+      incr lockups
+    }
+    if {$domain ni $domains} { lappend domains $domain }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [output_net $inst QN scan_chain_${chain}_[llength $domains]_[incr unnamed]]
+    set previous $flop
+  }
+
+  # The port was tied low until now
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match TIELO* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set last [lindex $previous 0]
+  set buffer [add_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain {*}[$last getLocation]]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+
+  puts $report "$chain [llength $members] $lockups [join $domains ,] [$last getName]"
+}
+close $report
+
+global_connect
+estimate_parasitics -placement
+check_macros
+check_supplies global
+check_constrained
+
+save_checkpoint 5_stitch
+write_verilog -remove_cells $tap_cell $results_dir/5_stitch.v
