@@ -1,8 +1,9 @@
-// Frame timing and the polyphase delay line. Frame 0 is placed on the first
-// clk_smp edge, at least E + 6, that coincides with a clk_fab rising edge;
-// from then on the position and frame number run freely. The channelizer
-// starts and stops at frame boundaries, and every frame leaves with its
-// settings, marker summary and warm-up state for the result stage.
+// Frame timing and the polyphase delay line. Frame 0 starts on the first
+// clk_smp edge that coincides with a clk_fab rising edge and comes at least
+// four edges after the first one out of reset, and the position and frame
+// number then run freely. The channelizer starts and stops at frame
+// boundaries, and each frame hands its settings, marker summary and warm-up
+// state on to the result stage.
 module commutator #(
   parameter int TAPS = 8
 ) (
@@ -107,13 +108,13 @@ module commutator #(
   end
 
   // run state and frame settings
-  logic       frame_clk;
-  logic [4:0] warm;
-  logic [4:0] warm_next;
-  logic       produce;
-  logic       current_produce;
-  logic       current_restart;
-  logic [6:0] current_frame;
+  logic        frame_clk;
+  logic [4:0]  warm;
+  logic [4:0]  warm_next;
+  logic        produce;
+  logic        current_produce;
+  logic        current_restart;
+  logic [6:0]  current_frame;
   logic [19:0] current_threshold;
 
   clock_gate u_frame_gate (
@@ -130,7 +131,7 @@ module commutator #(
       warm_next = (warm == WARM_UP) ? warm : warm + 5'd1;
   end
 
-  assign produce = run && warm_next == WARM_UP;
+  assign produce = warm_next == WARM_UP;
 
   always_ff @(posedge frame_clk) begin
     if (reset) begin

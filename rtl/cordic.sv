@@ -59,9 +59,9 @@ module cordic (
     return r;
   endfunction
 
-  vector_t    state [STAGES];
+  vector_t    state [1:STAGES-1];
   logic       valid [STAGES];
-  logic [2:0] channel [STAGES];
+  logic [2:0] channel [1:STAGES-1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,43 +75,58 @@ module cordic (
   end
 
   // pre-rotation
+  logic               entry_clk;
   logic signed [19:0] real_value;
   logic signed [19:0] imag_value;
   logic               keep;
-  logic signed [23:0] real_size;
-  logic signed [23:0] imag_scaled;
+  logic [19:0]        entry_size;
+  logic signed [20:0] entry_imag;
+  logic               entry_half_turn;
+  logic [2:0]         entry_channel;
   vector_t            entry;
 
   assign real_value = in_real;
   assign imag_value = in_imag;
   assign keep = in_negate ? (real_value <= 0) : (real_value >= 0);
-  assign real_size = real_value[19] ? -24'(real_value) : 24'(real_value);
-  assign imag_scaled = 24'(imag_value) <<< 2;
-  assign entry.x = real_size <<< 2;
-  assign entry.y = (keep == in_negate) ? -imag_scaled : imag_scaled;
-  assign entry.z = keep ? 16'h0000 : 16'h8000;
 
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_size <= real_value[19] ? 20'(-real_value) : real_value;
+    entry_imag <= (keep == in_negate) ? -21'(imag_value) : 21'(imag_value);
+    entry_half_turn <= !keep;
+    entry_channel <= in_channel;
+  end
+
+  assign entry.x = 24'(entry_size) << 2;
+  assign entry.y = 24'(entry_imag) <<< 2;
+  assign entry.z = {entry_half_turn, 15'd0};
+
+  // iterations
+  for (genvar s = 1; s < STAGES; s++) begin : g_stage
     logic       stage_clk;
-    logic       enable;
     vector_t    next;
     logic [2:0] next_channel;
     vector_t    state_q;
     logic [2:0] channel_q;
 
-    if (s == 0) begin : g_entry
-      assign enable = in_valid;
-      assign next = entry;
-      assign next_channel = in_channel;
-    end else begin : g_rotate
-      assign enable = valid[s-1];
+    if (s == 1) begin : g_first
+      assign next = rotate(rotate(entry, 0), 1);
+      assign next_channel = entry_channel;
+    end else begin : g_later
       assign next = rotate(rotate(state[s-1], 2*s - 2), 2*s - 1);
       assign next_channel = channel[s-1];
     end
 
     clock_gate u_stage_gate (
       .clk       (clk),
-      .enable    (enable),
+      .enable    (valid[s-1]),
       .reset     (reset),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)

@@ -40,12 +40,12 @@ module fft16 (
   logic signed [17:0] older;
   logic signed [18:0] sum;
   logic signed [18:0] difference;
-  logic signed [35:0] sum_by_16384;
-  logic signed [35:0] sum_by_11585;
-  logic signed [35:0] difference_by_16384;
-  logic signed [35:0] difference_by_15137;
-  logic signed [35:0] difference_by_11585;
-  logic signed [35:0] difference_by_6270;
+  logic signed [18:0] sum_q;
+  logic signed [18:0] difference_q;
+  logic signed [32:0] sum_by_11585;
+  logic signed [32:0] difference_by_15137;
+  logic signed [32:0] difference_by_11585;
+  logic signed [31:0] difference_by_6270;
 
   assign newer = newer_branch;
   assign older = older_branch;
@@ -68,12 +68,12 @@ module fft16 (
   );
 
   always_ff @(posedge product_clk) begin
-    sum_by_16384 <= sum * 36'sd16384;
-    sum_by_11585 <= sum * 36'sd11585;
-    difference_by_16384 <= difference * 36'sd16384;
-    difference_by_15137 <= difference * 36'sd15137;
-    difference_by_11585 <= difference * 36'sd11585;
-    difference_by_6270 <= difference * 36'sd6270;
+    sum_q <= sum;
+    difference_q <= difference;
+    sum_by_11585 <= sum * 33'sd11585;
+    difference_by_15137 <= difference * 33'sd15137;
+    difference_by_11585 <= difference * 33'sd11585;
+    difference_by_6270 <= difference * 32'sd6270;
     product_position <= in_position;
   end
 
@@ -141,13 +141,13 @@ module fft16 (
     assign imag_base = (product_position == 3'd0) ? '0 : imag_sum[k];
 
     if (k % 2 == 0) begin : g_even
-      assign real_term = twiddle_term(real_index, sum_by_16384, '0, sum_by_11585, '0);
-      assign imag_term = twiddle_term(imag_index, sum_by_16384, '0, sum_by_11585, '0);
+      assign real_term = twiddle_term(real_index, 36'(sum_q) <<< 14, '0, 36'(sum_by_11585), '0);
+      assign imag_term = twiddle_term(imag_index, 36'(sum_q) <<< 14, '0, 36'(sum_by_11585), '0);
     end else begin : g_odd
-      assign real_term = twiddle_term(real_index, difference_by_16384, difference_by_15137,
-                                      difference_by_11585, difference_by_6270);
-      assign imag_term = twiddle_term(imag_index, difference_by_16384, difference_by_15137,
-                                      difference_by_11585, difference_by_6270);
+      assign real_term = twiddle_term(real_index, 36'(difference_q) <<< 14, 36'(difference_by_15137),
+                                      36'(difference_by_11585), 36'(difference_by_6270));
+      assign imag_term = twiddle_term(imag_index, 36'(difference_q) <<< 14, 36'(difference_by_15137),
+                                      36'(difference_by_11585), 36'(difference_by_6270));
     end
 
     assign real_next[k] = real_base + real_term;
