@@ -3,7 +3,6 @@ source [file dirname [info script]]/settings.tcl
 load_checkpoint 4_place
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # The port a clock pin hangs from, through buffers, inverters and clock gates
@@ -54,7 +53,8 @@ foreach flop $flops {
   set along [expr {$row % 2 ? -$x : $x}]
   lappend keyed [list $row $along [$inst getName] $flop]
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -index 2 [lsort -integer -index 1 [lsort -index 2 $keyed]]]] { lindex $item 3 }]
+set by_position [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+set ordered [lmap item $by_position { lindex $item 3 }]
 
 # Within a chain, the other domains come first, each followed by part of the
 # clk_smp flops, so that every chain ends in clk_smp.
