@@ -7,6 +7,7 @@ export THREADS
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Sign-off groups that CI runs, with mutants to be added once the bench passes
 SIGNOFF_ONLY ?= lock,design,bench
 
 export RESULTS_DIR = $(FLOW_DIR)
