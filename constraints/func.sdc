@@ -12,7 +12,7 @@ set_clock_uncertainty -setup 50 [get_clocks {clk_fab clk_ring}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_smp clk_fab clk_ring}]
 
 # Scan held off
-# Shift mode has its own file, so scan_en is 0 in this one only.
+# scan_en is low in functional mode, and the shift mode file holds it high.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -22,6 +22,7 @@ set_load 10 [all_outputs]
 # OCV
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The memories have typical views only, so they carry 10%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
 

@@ -18,6 +18,7 @@ set_load 10 [all_outputs]
 # OCV
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The memories have typical views only, so they carry 10%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64 */fakeram7_64x28}]
 
