@@ -263,11 +263,13 @@ four memories 10% on their cell delays, because their views are typical-only.
 Placement timing
 ----------------
 
-After detailed placement the setup slack at SS with ideal clocks, scan flops,
-clock gates, derates and uncertainty was -31.3 ps on ``clk_smp`` (TNS
--764 ps). The other clocks and the paths between clocks met timing. The
-worst paths run inside the CORDIC and from the coefficient word register into
-the multipliers.
+After detailed placement we time setup at SS with ideal clocks, scan flops,
+clock gates, derates and uncertainty. The target is -42 ps or better on
+``clk_smp``, with the other clocks and the paths between clocks met. On the
+first full RTL the worst slack was -31.3 ps, inside the CORDIC stages. On the
+latest run (30,476 cells and 6,285 flops after synthesis) it was -5.0 ps with
+a TNS of -9.8 ps, and ``clk_fab``, ``clk_ring`` and every path between clocks
+met timing.
 
 .. list-table::
    :header-rows: 1
@@ -275,18 +277,15 @@ the multipliers.
    * - startpoint
      - endpoint
      - slack (ps)
-   * - ``u_cordic.g_stage[5].state_q[50]``
-     - ``u_cordic.g_stage[6].state_q[62]``
-     - -31.3
-   * - ``u_cordic.g_stage[4].state_q[51]``
-     - ``u_cordic.g_stage[5].state_q[63]``
-     - -26.9
-   * - ``u_coef_store.word[214]``
-     - ``u_polyphase_mac.older_product[7][19]``
-     - -25.5
-   * - ``u_coef_store.word[178]``
-     - ``u_polyphase_mac.older_product[4][24]``
-     - -19.6
+   * - ``u_polyphase_mac.older_branch[0]``
+     - ``u_fft16.sum_by_11585[28]``
+     - -5.0
+   * - ``u_polyphase_mac.older_branch[0]``
+     - ``u_fft16.sum_by_11585[29]``
+     - -3.6
+   * - ``u_polyphase_mac.older_branch[0]``
+     - ``u_fft16.sum_by_11585[31]``
+     - -1.2
 
 All these figures rest on the typical-only memory views and are estimates.
 ``make dplace`` writes the current list to ``build/flow/worst_paths.rpt``.
