@@ -1,0 +1,1078 @@
+// Top-level testbench of tsa
+`timescale 1ns/1ps
+
+module tsa_tb;
+
+  localparam int MAX_SAMPLES = 8 * 16384;
+
+  localparam logic [7:0] ID             = 8'd0;
+  localparam logic [7:0] CONTROL        = 8'd1;
+  localparam logic [7:0] THRESHOLD      = 8'd2;
+  localparam logic [7:0] HANDOFF_RATIO  = 8'd3;
+  localparam logic [7:0] SETTLE_TARGET  = 8'd4;
+  localparam logic [7:0] SETTLE_WINDOW  = 8'd5;
+  localparam logic [7:0] SETTLE_DWELL   = 8'd6;
+  localparam logic [7:0] SETTLE_TIMEOUT = 8'd7;
+  localparam logic [7:0] POST_TRIGGER   = 8'd8;
+  localparam logic [7:0] COMMAND        = 8'd9;
+  localparam logic [7:0] STATUS         = 8'd10;
+  localparam logic [7:0] DROP_COUNT     = 8'd11;
+  localparam logic [7:0] SETTLE_TIME    = 8'd12;
+
+  localparam logic [31:0] RESET_VALUE [13] = '{32'h54534101, 32'h0, 32'h400, 32'h40, 32'h0, 32'h40, 32'h8,
+                                              32'h400, 32'h40, 32'h0, 32'h0, 32'h0, 32'h0};
+  localparam logic [31:0] WRITE_MASK [13] = '{32'h0, 32'h1f, 32'hfffff, 32'hff, 32'h3ffff, 32'hffff, 32'hff,
+                                             32'hffff, 32'h7f, 32'h0, 32'h0, 32'h0, 32'h0};
+
+  // DUT ports
+  logic        clk_smp = 0;
+  logic        clk_fab = 0;
+  logic        clk_ring = 0;
+  logic        rst_smp_n = 0;
+  logic        rst_fab_n = 0;
+  logic        rst_ring_n = 0;
+  logic [11:0] smp_data = '0;
+  logic        smp_marker = 0;
+  logic [63:0] trc_tdata;
+  logic        trc_tvalid;
+  logic        trc_tlast;
+  logic        trc_tready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_first;
+  logic        ring_in_valid;
+  logic        ring_in_ready;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_first;
+  logic        ring_out_valid;
+  logic        ring_out_ready;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  tsa dut (
+    .clk_smp        (clk_smp),
+    .clk_fab        (clk_fab),
+    .clk_ring       (clk_ring),
+    .rst_smp_n      (rst_smp_n),
+    .rst_fab_n      (rst_fab_n),
+    .rst_ring_n     (rst_ring_n),
+    .smp_data       (smp_data),
+    .smp_marker     (smp_marker),
+    .trc_tdata      (trc_tdata),
+    .trc_tvalid     (trc_tvalid),
+    .trc_tlast      (trc_tlast),
+    .trc_tready     (trc_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_first  (ring_in_first),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_data  (ring_out_data),
+    .ring_out_first (ring_out_first),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  tsa_ring_master u_ring (
+    .clk_ring   (clk_ring),
+    .rst_ring_n (rst_ring_n),
+    .in_data    (ring_in_data),
+    .in_first   (ring_in_first),
+    .in_valid   (ring_in_valid),
+    .in_ready   (ring_in_ready),
+    .out_data   (ring_out_data),
+    .out_first  (ring_out_first),
+    .out_valid  (ring_out_valid),
+    .out_ready  (ring_out_ready)
+  );
+
+  tsa_trace_monitor u_trace (
+    .clk_smp   (clk_smp),
+    .clk_fab   (clk_fab),
+    .rst_fab_n (rst_fab_n),
+    .cycle     (cycle),
+    .tdata     (trc_tdata),
+    .tvalid    (trc_tvalid),
+    .tlast     (trc_tlast),
+    .tready    (trc_tready)
+  );
+
+  // Clocks
+  real    period_ns = 0.833;
+  real    smp_high_ns;
+  real    smp_low_ns;
+  real    quarter_ns;
+  real    ring_half_ns = 2.5;
+  longint cycle = 0;
+
+  // clk_fab toggles on every clk_smp rising edge, so it rises on the odd ones
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    smp_high_ns = (period_ps / 2) / 1000.0;
+    smp_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    quarter_ns = (period_ps / 4) / 1000.0;
+    u_trace.quarter_ns = quarter_ns;
+    forever begin
+      #(smp_low_ns);
+      clk_smp = 1;
+      clk_fab = !clk_fab;
+      cycle++;
+      track_smp_reset();
+      #(smp_high_ns);
+      clk_smp = 0;
+    end
+  end
+
+  // An odd offset keeps clk_ring edges off the others for a long stretch
+  initial begin
+    #(1.371);
+    forever begin
+      clk_ring = 1;
+      #(ring_half_ns);
+      clk_ring = 0;
+      #(ring_half_ns);
+    end
+  end
+
+  // Frame numbering after each release of rst_smp_n
+  bit     smp_reset_low = 1;
+  longint release_edge = -1;
+  longint frame0 = -1;
+
+  function automatic void track_smp_reset();
+    if (rst_smp_n !== 1'b1) begin
+      smp_reset_low = 1;
+    end else if (smp_reset_low) begin
+      smp_reset_low = 0;
+      release_edge = cycle;
+      frame0 = cycle + 6 + ((cycle + 6) % 2 == 0);
+      u_trace.new_epoch(frame0);
+    end
+  endfunction
+
+  // Sample player
+  logic [12:0] stimulus [MAX_SAMPLES];
+  longint      stimulus_start = -1;
+  int          stimulus_frames = 0;
+  longint      marker_at = -1;
+
+  always @(posedge clk_smp) begin
+    #(quarter_ns);
+    drive_sample();
+  end
+
+  function automatic void drive_sample();
+    longint capture = cycle + 1;
+    longint offset;
+    logic [12:0] word = '0;
+    if (frame0 >= 0 && stimulus_start >= 0) begin
+      offset = capture - (frame0 + 8 * stimulus_start);
+      if (offset >= 0 && offset < 8 * stimulus_frames)
+        word = stimulus[int'(offset)];
+    end
+    if (capture == marker_at)
+      word[12] = 1;
+    smp_data = word[11:0];
+    smp_marker = word[12];
+    if (word[12] && frame0 >= 0 && capture >= frame0)
+      u_trace.note_marker((capture - frame0) >>> 3, int'((capture - frame0) % 8));
+  endfunction
+
+  // Reporting
+  string test_name = "workload";
+  string cases_root = "tests/cases";
+  int    errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("%0t ns ERROR: %s", $realtime, text);
+  endfunction
+
+  function automatic void check(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  // Timing helpers
+  task automatic smp_point();
+    @(posedge clk_smp);
+    #(quarter_ns);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk_smp);
+    #(quarter_ns);
+  endtask
+
+  task automatic wait_frames(int count);
+    wait_cycles(8 * count);
+  endtask
+
+  task automatic wait_frame(longint frame);
+    while (frame0 < 0 || cycle < frame0 + 8 * frame)
+      @(posedge clk_smp);
+    #(quarter_ns);
+  endtask
+
+  function automatic longint current_frame();
+    return (cycle - frame0) >>> 3;
+  endfunction
+
+  task automatic set_ready(int percent);
+    @(posedge clk_fab);
+    u_trace.ready_percent = percent;
+  endtask
+
+  // Random instants inside a cycle, away from its edges
+  function automatic real fraction(real low, real high);
+    return low + (high - low) * $urandom_range(1000) / 1000.0;
+  endfunction
+
+  task automatic smp_phase();
+    @(posedge clk_smp);
+    #(period_ns * fraction(0.15, 0.85));
+  endtask
+
+  task automatic fab_phase();
+    @(posedge clk_fab);
+    #(period_ns * fraction(0.2, 0.9));
+  endtask
+
+  task automatic ring_phase();
+    @(posedge clk_ring);
+    #(2 * ring_half_ns * fraction(0.1, 0.45));
+  endtask
+
+  // Case data from the reference model
+  int           case_frames = 0;
+  int           case_hist = 0;
+  int           taps = 8;
+  logic [31:0]  case_regs [8];
+  logic [255:0] case_coef [64];
+  logic [27:0]  case_stitch [64];
+  int           first_marker = -1;
+  longint       control_cycle = -1;
+
+  task automatic need_file(string path);
+    int fd = $fopen(path, "r");
+    if (fd == 0)
+      fail({"cannot read ", path});
+    else
+      $fclose(fd);
+  endtask
+
+  task automatic load_case(string name);
+    string directory = {cases_root, "/", name};
+    logic [31:0] info [3];
+    need_file({directory, "/info.hex"});
+    need_file({directory, "/regs.hex"});
+    need_file({directory, "/coef.hex"});
+    need_file({directory, "/stitch.hex"});
+    need_file({directory, "/stimulus.hex"});
+    need_file({directory, "/live.hex"});
+    need_file({directory, "/hist.hex"});
+    if (errors > 0) begin
+      finish_run();
+    end
+    $readmemh({directory, "/info.hex"}, info);
+    case_frames = info[0];
+    case_hist = info[1];
+    taps = info[2];
+    if (case_frames <= 0 || 8 * case_frames > MAX_SAMPLES || !(case_hist inside {0, 1024})) begin
+      fail($sformatf("case %s: %0d frames, %0d history records", name, case_frames, case_hist));
+      finish_run();
+    end
+    $readmemh({directory, "/regs.hex"}, case_regs);
+    $readmemh({directory, "/coef.hex"}, case_coef);
+    $readmemh({directory, "/stitch.hex"}, case_stitch);
+    $readmemh({directory, "/stimulus.hex"}, stimulus, 0, 8 * case_frames - 1);
+    u_trace.load_expected(directory, case_frames, case_hist);
+    u_trace.taps = taps;
+    first_marker = -1;
+    for (int i = 0; i < 8 * case_frames && first_marker < 0; i++)
+      if (stimulus[i][12])
+        first_marker = i / 8;
+    $display("case %s: %0d frames, %0d history records, %0d taps, first marker in frame %0d", name, case_frames,
+             case_hist, taps, first_marker);
+  endtask
+
+  // Bring-up
+  task automatic power_up();
+    rst_smp_n = 0;
+    rst_fab_n = 0;
+    rst_ring_n = 0;
+    #(120);
+    u_ring.drive_point();
+    rst_ring_n = 1;
+    @(posedge clk_fab);
+    #(quarter_ns);
+    rst_fab_n = 1;
+    wait_cycles(12);
+    rst_smp_n = 1;
+    u_ring.idle(10);
+    u_ring.monitor_on = 1;
+    u_trace.monitor_on = 1;
+  endtask
+
+  task automatic start_channelizer(logic [31:0] control);
+    longint begin_cycle = cycle;
+    u_ring.reg_write(CONTROL, control);
+    u_trace.open_live(begin_cycle, cycle);
+    control_cycle = cycle;
+  endtask
+
+  task automatic stop_channelizer(logic [31:0] control);
+    u_ring.reg_write(CONTROL, control & ~32'h1);
+    u_trace.close_live(cycle);
+  endtask
+
+  task automatic write_case_registers();
+    for (int r = 2; r <= 8; r++)
+      u_ring.reg_write(8'(r), case_regs[r - 1]);
+  endtask
+
+  task automatic configure_case();
+    int bank = case_regs[0][3:1];
+    for (int c = 0; c < 8; c++)
+      u_ring.coef_write(6'(8 * bank + c), case_coef[8 * bank + c]);
+    write_case_registers();
+    for (int a = 0; a < 64; a++)
+      u_ring.stitch_write(6'(a), 32'(case_stitch[a]));
+    start_channelizer(case_regs[0]);
+    if (case_regs[0][4])
+      arm_history();
+  endtask
+
+  task automatic arm_history();
+    wait_frames(2 * taps + 4);
+    u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
+  endtask
+
+  // The stimulus starts on a multiple of 128 frames. When the frozen history
+  // reaches back before it, we leave room for those frames to be recorded.
+  task automatic play_case(int frames, int compare_hist);
+    longint earliest;
+    int     lead = 0;
+    if (case_hist > 0 && compare_hist > 0 && first_marker >= 0)
+      lead = 127 - (first_marker + int'(case_regs[7][6:0]));
+    if (lead < 0)
+      lead = 0;
+    earliest = current_frame() + 4 + lead;
+    if (earliest < ((control_cycle - frame0) >>> 3) + 2 * taps + 8)
+      earliest = ((control_cycle - frame0) >>> 3) + 2 * taps + 8;
+    stimulus_start = ((earliest + 127) / 128) * 128;
+    stimulus_frames = frames;
+    u_trace.case_start = stimulus_start;
+    u_trace.compare_frames = frames;
+    u_trace.compare_hist = compare_hist;
+    $display("stimulus of %0d frames from frame %0d", frames, stimulus_start);
+  endtask
+
+  // Wait for the last compared record and, where asked, the dump
+  task automatic wait_case(int frames, bit dump);
+    wait_frame(stimulus_start + frames + 16);
+    if (dump) begin
+      for (int i = 0; i < 1000 && u_trace.dumps == 0; i++)
+        wait_frames(4);
+      check(u_trace.dumps > 0, "no history dump");
+    end
+  endtask
+
+  task automatic expect_compared(int frames, int hist_records);
+    check(u_trace.compared_live == frames,
+          $sformatf("%0d live records compared with the model, expected %0d", u_trace.compared_live, frames));
+    check(u_trace.compared_hist == hist_records,
+          $sformatf("%0d history records compared with the model, expected %0d", u_trace.compared_hist,
+                    hist_records));
+  endtask
+
+  // Stop and read the tracker state back from STATUS
+  task automatic check_status_after_stop(bit dumped);
+    logic [31:0] value;
+    logic [63:0] last;
+    stop_channelizer(case_regs[0]);
+    wait_frames(2 * taps + 8);
+    last = u_trace.last_live;
+    u_ring.reg_read(STATUS, value);
+    check(value[0] == 0, $sformatf("STATUS %h: still running after stop", value));
+    check(value[5] == dumped, $sformatf("STATUS %h: dump finished bit, expected %b", value, dumped));
+    check(value[4:2] == 0, $sformatf("STATUS %h: history not idle", value));
+    check(value[10:6] == {last[51:49], last[47], last[48]},
+          $sformatf("STATUS %h disagrees with the last live record %h", value, last));
+  endtask
+
+  task automatic run_finish_checks();
+    u_ring.expect_quiet(20, "end of run");
+  endtask
+
+  task automatic finish_run();
+    int total;
+    run_finish_checks();
+    total = errors + u_ring.errors + u_trace.errors;
+    $display("live records %0d (compared %0d, dropped flags %0d, frames missing %0d), history records %0d (compared %0d, dumps %0d)",
+             u_trace.live_count, u_trace.compared_live, u_trace.dropped_records, u_trace.missing_frames,
+             u_trace.hist_count, u_trace.compared_hist, u_trace.dumps);
+    $display("latency %0d cycles (largest %0d), handoffs %0d, ring flits %0d in %0d out", u_trace.latency,
+             u_trace.max_latency, u_trace.handoffs, u_ring.flits_sent, u_ring.flits_received);
+    $display("errors: testbench %0d, ring %0d, trace %0d", errors, u_ring.errors, u_trace.errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Runs
+  task automatic run_model_case(string name);
+    power_up();
+    load_case(name);
+    configure_case();
+    play_case(case_frames, case_hist > 0);
+    wait_case(case_frames, case_hist > 0);
+    expect_compared(case_frames, case_hist);
+    u_ring.reg_expect(DROP_COUNT, 0);
+    check_status_after_stop(case_hist > 0);
+  endtask
+
+  task automatic run_workload();
+    real per_record;
+    run_model_case("workload");
+    per_record = (u_trace.last_live_edge - u_trace.first_live_edge) / real'(u_trace.live_count - 1);
+    $display("FIGURE cycles_per_record %.2f", per_record);
+    $display("FIGURE record_latency_cycles %0d", u_trace.max_latency);
+    check(per_record <= 8.0, $sformatf("%.3f cycles per record", per_record));
+    check(u_trace.max_latency <= 96, $sformatf("largest latency %0d cycles", u_trace.max_latency));
+  endtask
+
+  task automatic run_stall();
+    logic [31:0] value;
+    power_up();
+    load_case("workload");
+    configure_case();
+    play_case(case_frames, case_hist > 0);
+
+    // Stalls within the buffer depth while the model is compared, then
+    // stalls during the dump. They never overlap, to stay within 128 records.
+    wait_frame(stimulus_start + 20);
+    set_ready(0);
+    wait_frames(30);
+    set_ready(100);
+    wait_frames(20);
+    set_ready(0);
+    wait_frames(100);
+    set_ready(100);
+    wait_frames(40);
+    set_ready(50);
+    wait_frames(60);
+    set_ready(100);
+    if (case_hist > 0) begin
+      while (u_trace.hist_count < 300 && u_trace.dumps == 0)
+        wait_cycles(16);
+      set_ready(0);
+      wait_frames(40);
+      set_ready(100);
+      wait_frames(40);
+      while (u_trace.hist_count < 700 && u_trace.dumps == 0)
+        wait_cycles(16);
+      set_ready(0);
+      wait_frames(90);
+      set_ready(100);
+    end
+    wait_case(case_frames, case_hist > 0);
+    expect_compared(case_frames, case_hist);
+    u_ring.reg_expect(DROP_COUNT, 0, "after stalls within the buffer");
+    check(u_trace.dropped_records == 0, "dropped flag after stalls within the buffer");
+
+    // A stall longer than the buffer loses records
+    set_ready(0);
+    wait_frames(150);
+    set_ready(100);
+    wait_frames(80);
+    check(u_trace.dropped_records == 1, $sformatf("%0d records with the dropped flag", u_trace.dropped_records));
+    check(u_trace.missing_frames > 0, "no frame lost in a stall of 150 frames");
+    u_ring.reg_expect(DROP_COUNT, u_trace.missing_frames, "after a stall of 150 frames");
+    u_ring.reg_write(COMMAND, 32'h4);
+    u_ring.reg_expect(DROP_COUNT, 0, "after COMMAND clear");
+    check(u_trace.last_live_edge - (frame0 + 8 * u_trace.last_frame) == u_trace.latency,
+          "latency did not return to its constant after the stall");
+  endtask
+
+  // rst_smp_n alone, released once on each clk_fab edge parity
+  task automatic run_smp_reset();
+    logic [31:0] value;
+    logic [31:0] dwell;
+    logic [31:0] target;
+    int          prefix;
+
+    power_up();
+    load_case("workload");
+    configure_case();
+    play_case(case_frames, 0);
+    wait_frame(stimulus_start + 48);
+    u_trace.compare_frames = 48;
+    wait_frames(8);
+    check(u_trace.compared_live == 48, $sformatf("%0d records compared before the reset", u_trace.compared_live));
+    u_trace.compared_live = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      dwell = round ? 32'h13 : 32'h21;
+      target = round ? 32'h2345 : 32'h1234;
+      prefix = round ? 24 : 40;
+
+      // This write is the last one before the reset, and must not come back
+      u_ring.reg_write(POST_TRIGGER, 32'h23);
+
+      // One record waits at the output through the reset
+      set_ready(0);
+      wait_frames(3);
+      check(u_trace.pending, "no record waiting at the output before the reset");
+      smp_phase();
+      rst_smp_n = 0;
+      frame0 = -1;
+      stimulus_start = -1;
+      wait_cycles(4);
+      u_trace.smp_reset_seen();
+
+      fork
+        begin
+          #(30);
+          u_ring.reg_write(SETTLE_DWELL, dwell);
+        end
+        begin
+          #(110);
+          @(posedge clk_smp);
+          while ((cycle + 1) % 2 != (round ? 0 : 1))
+            @(posedge clk_smp);
+          marker_at = cycle + 1;
+          #(quarter_ns);
+          rst_smp_n = 1;
+          u_ring.drive_point();
+          u_ring.reg_write(SETTLE_TARGET, target);
+          u_ring.reg_read(POST_TRIGGER, value);
+        end
+      join
+      check(release_edge % 2 == (round ? 0 : 1), "release edge parity");
+      check(value == RESET_VALUE[POST_TRIGGER], $sformatf("POST_TRIGGER reads %h after the reset", value));
+
+      // The held record leaves, then nothing until the restart
+      wait_cycles(20);
+      check(u_trace.held_pending, "the record offered before the reset was not kept");
+      set_ready(100);
+      wait_frames(30);
+      check(!u_trace.held_pending, "the record offered before the reset was not taken");
+
+      u_ring.reg_expect(ID, RESET_VALUE[ID]);
+      for (int r = 1; r <= 12; r++) begin
+        if (r == SETTLE_DWELL)
+          u_ring.reg_expect(8'(r), dwell, "written during the reset");
+        else if (r == SETTLE_TARGET)
+          u_ring.reg_expect(8'(r), target, "written as the reset ended");
+        else
+          u_ring.reg_expect(8'(r), RESET_VALUE[r], "after rst_smp_n");
+      end
+
+      // Restart and compare a prefix of the case again
+      write_case_registers();
+      start_channelizer(case_regs[0]);
+      play_case(prefix, 0);
+      wait_case(prefix, 0);
+      check(u_trace.compared_live == prefix,
+            $sformatf("%0d records compared after reset %0d, expected %0d", u_trace.compared_live, round, prefix));
+      u_trace.compared_live = 0;
+    end
+  endtask
+
+  // rst_fab_n alone during a stall
+  task automatic run_fab_reset();
+    logic [31:0] value;
+    longint      assert_edge;
+    longint      release_fab;
+    int          lost_low;
+
+    power_up();
+    load_case("workload");
+    configure_case();
+    play_case(case_frames, 0);
+    if (case_hist > 0 && case_regs[0][4]) begin
+      while (u_trace.hist_count < 200)
+        wait_cycles(16);
+    end else begin
+      wait_frame(stimulus_start + 40);
+    end
+
+    set_ready(0);
+    wait_frames(4);
+    fab_phase();
+    rst_fab_n = 0;
+    assert_edge = cycle;
+    #(110);
+    @(posedge clk_fab);
+    u_trace.ready_percent = 100;
+    #(quarter_ns);
+    rst_fab_n = 1;
+    release_fab = cycle;
+
+    wait_case(case_frames, 0);
+    check(u_trace.dropped_records == 1, $sformatf("%0d records with the dropped flag", u_trace.dropped_records));
+    expect_compared(case_frames - u_trace.missing_frames, 0);
+    lost_low = int'((release_fab - assert_edge - 16) / 8) - 1;
+    u_ring.reg_read(DROP_COUNT, value);
+    $display("fabric reset: %0d frames missing, DROP_COUNT %0d", u_trace.missing_frames, value);
+    check(value >= lost_low && value <= u_trace.missing_frames,
+          $sformatf("DROP_COUNT %0d, expected %0d to %0d", value, lost_low, u_trace.missing_frames));
+    u_ring.reg_read(STATUS, value);
+    check(value[4:2] == 0, $sformatf("STATUS %h: history not idle after the fabric reset", value));
+    u_ring.reg_write(COMMAND, 32'h2);
+    wait_frames(4);
+    u_ring.reg_read(STATUS, value);
+    check(value[4:2] == 3'b001, $sformatf("STATUS %h: history not armed again", value));
+  endtask
+
+  // rst_ring_n alone in mid-traffic and in mid-packet
+  int transfers = 0;
+
+  task automatic read_with_parity(bit odd);
+    logic [31:0] value;
+    if ((transfers % 2 == 1) == odd) begin
+      u_ring.reg_read(THRESHOLD, value);
+      transfers++;
+    end
+    u_ring.reg_read(HANDOFF_RATIO, value);
+    transfers++;
+    check(value == case_regs[2], $sformatf("HANDOFF_RATIO reads %h", value));
+  endtask
+
+  task automatic check_case_registers(string what);
+    for (int r = 1; r <= 8; r++)
+      u_ring.reg_expect(8'(r), case_regs[r - 1] & WRITE_MASK[r], what);
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_phase();
+    rst_ring_n = 0;
+    u_ring.abort = 1;
+    #(110);
+    u_ring.abort = 0;
+  endtask
+
+  task automatic run_ring_reset();
+    logic [7:0]  packet [$];
+    logic [7:0]  forwarded [$];
+    logic [31:0] value;
+    int          sent_before;
+
+    power_up();
+    load_case("workload");
+    configure_case();
+    transfers = 8 + 7 + 64 + 1 + (case_regs[0][4] ? 1 : 0);
+    play_case(case_frames, case_hist > 0);
+    wait_frame(stimulus_start + 8);
+
+    // A forwarded packet that completes before the reset
+    u_ring.write_packet(packet, 2, 8'h01, 8'h05, 32'h0badcafe);
+    forwarded = packet;
+    forwarded[0] = 8'h01;
+    u_ring.send_packet(packet);
+    u_ring.expect_packet(forwarded, "forwarded before the reset");
+    u_ring.stitch_write(0, 32'h0123456);
+    transfers++;
+    read_with_parity(1);
+
+    // Reset in the middle of an own command
+    sent_before = u_ring.flits_sent;
+    fork
+      begin
+        u_ring.write_packet(packet, 0, 8'h05, 8'h00, 32'h0fedcba);
+        u_ring.send_packet(packet);
+      end
+      begin
+        while (u_ring.flits_sent < sent_before + 4)
+          u_ring.drive_point();
+        ring_reset_pulse();
+      end
+    join
+    u_ring.drive_point();
+    rst_ring_n = 1;
+    u_ring.stitch_read(0, value);
+    transfers++;
+    check(value == 32'h0123456, $sformatf("stitching entry 0 reads %h after a cut write", value));
+    u_ring.expect_quiet(60, "after the first ring reset");
+    check_case_registers("after the first ring reset");
+    transfers += 8;
+
+    // Reset with a response and a forwarded packet stuck in the node
+    read_with_parity(0);
+    u_ring.ready_percent = 0;
+    fork
+      begin
+        u_ring.command(packet, 0, 8'h02, THRESHOLD);
+        u_ring.send_packet(packet);
+        transfers++;
+        u_ring.coef_packet(packet, 3, 8'h11, {8{32'h5a5aa5a5}});
+        u_ring.send_packet(packet);
+      end
+      begin
+        u_ring.idle(60);
+        ring_reset_pulse();
+      end
+    join
+    u_ring.drive_point();
+    u_ring.ready_percent = 100;
+    rst_ring_n = 1;
+    u_ring.reg_read(SETTLE_WINDOW, value);
+    check(value == (case_regs[4] & WRITE_MASK[SETTLE_WINDOW]), $sformatf("SETTLE_WINDOW reads %h", value));
+    u_ring.expect_quiet(60, "after the second ring reset");
+
+    // Forwarding still works
+    u_ring.write_packet(packet, 1, 8'h01, 8'h02, 32'h00012345);
+    forwarded = packet;
+    forwarded[0] = 8'h00;
+    u_ring.send_packet(packet);
+    u_ring.expect_packet(forwarded, "forwarded after the reset");
+    check_case_registers("after the second ring reset");
+
+    wait_case(case_frames, case_hist > 0);
+    expect_compared(case_frames, case_hist);
+  endtask
+
+  // Registers, memories and packets, with traffic of zero samples
+  task automatic run_config();
+    logic [31:0]  value;
+    logic [255:0] coef [64];
+    logic [255:0] word;
+    logic [7:0]   status;
+    logic [7:0]   packet [$];
+    logic [7:0]   expected [$];
+    logic [31:0]  stitch [64];
+    int           words [$];
+    logic [7:0]   unknown [4] = '{8'h00, 8'h07, 8'h80, 8'hff};
+    logic [7:0]   stray [$];
+
+    power_up();
+
+    // Reset values and undefined registers
+    for (int r = 0; r <= 12; r++)
+      u_ring.reg_expect(8'(r), RESET_VALUE[r], "at reset");
+    u_ring.reg_expect(8'd13, 0, "undefined");
+    u_ring.reg_expect(8'd127, 0, "undefined");
+    u_ring.reg_expect(8'd255, 0, "undefined");
+
+    // Writable bits
+    u_ring.reg_write(CONTROL, 32'hfffffffe);
+    u_ring.reg_expect(CONTROL, 32'h1e);
+    for (int r = 2; r <= 8; r++) begin
+      u_ring.reg_write(8'(r), 32'hffffffff);
+      u_ring.reg_expect(8'(r), WRITE_MASK[r]);
+    end
+    for (int r = 1; r <= 8; r++) begin
+      value = $urandom() & ~32'h1;
+      u_ring.reg_write(8'(r), value);
+      u_ring.reg_expect(8'(r), value & WRITE_MASK[r]);
+    end
+    for (int r = 1; r <= 8; r++)
+      u_ring.reg_write(8'(r), RESET_VALUE[r]);
+    u_ring.reg_write(ID, 32'h0);
+    u_ring.reg_write(COMMAND, 32'hfffffff8);
+    u_ring.reg_write(STATUS, 32'hffffffff);
+    u_ring.reg_write(DROP_COUNT, 32'hffffffff);
+    u_ring.reg_write(SETTLE_TIME, 32'hffffffff);
+    u_ring.reg_write(8'd13, 32'hffffffff);
+    for (int r = 0; r <= 13; r++)
+      u_ring.reg_expect(8'(r), r < 13 ? RESET_VALUE[r] : 0, "after writes to read-only bits");
+
+    // Coefficient banks 2 and 5 while stopped, plus the end words
+    words = {0, 63};
+    for (int w = 16; w < 24; w++)
+      words.push_back(w);
+    for (int w = 40; w < 48; w++)
+      words.push_back(w);
+    foreach (words[i]) begin
+      for (int b = 0; b < 8; b++)
+        coef[words[i]][32 * b +: 32] = $urandom();
+      u_ring.coef_write(6'(words[i]), coef[words[i]]);
+    end
+    foreach (words[i]) begin
+      u_ring.coef_read(6'(words[i]), word, status);
+      check(status == 0 && word == coef[words[i]],
+            $sformatf("coefficient word %0d reads %h with status %0d", words[i], word, status));
+    end
+
+    // Run from bank 2; coefficient accesses are refused
+    u_ring.ready_percent = 70;
+    start_channelizer(32'h5);
+    wait_frames(4);
+    u_ring.reg_expect(STATUS, 32'h1, "running");
+    u_ring.coef_write(6'd17, ~coef[17]);
+    u_ring.reg_expect(STATUS, 32'h3, "after a refused coefficient write");
+    u_ring.reg_write(COMMAND, 32'h4);
+    u_ring.reg_expect(STATUS, 32'h1, "after COMMAND clear");
+    u_ring.coef_read(6'd20, word, status);
+    check(status == 1 && word == 0, $sformatf("COEF_READ while running: status %0d data %h", status, word));
+    u_ring.reg_expect(STATUS, 32'h3, "after a refused coefficient read");
+
+    // Bank switch while running
+    u_ring.reg_write(CONTROL, 32'hb);
+    u_ring.reg_expect(CONTROL, 32'hb);
+    wait_frames(4);
+
+    // Stitching table, written while running
+    for (int a = 0; a < 64; a++) begin
+      stitch[a] = $urandom();
+      u_ring.stitch_write(6'(a), stitch[a]);
+    end
+    for (int a = 0; a < 64; a += 3) begin
+      u_ring.stitch_read(6'(a), value);
+      check(value == (stitch[a] & 32'h0fffffff), $sformatf("stitching entry %0d reads %h", a, value));
+    end
+    u_ring.stitch_read(6'd63, value);
+    check(value == (stitch[63] & 32'h0fffffff), $sformatf("stitching entry 63 reads %h", value));
+
+    // Stop; the refused write left the memory as it was
+    stop_channelizer(32'hb);
+    wait_frames(4);
+    u_ring.reg_expect(STATUS, 32'h2, "stopped, refusal kept");
+    foreach (words[i]) begin
+      if (i % 3 != 0 && words[i] != 17)
+        continue;
+      u_ring.coef_read(6'(words[i]), word, status);
+      check(status == 0 && word == coef[words[i]],
+            $sformatf("coefficient word %0d reads %h with status %0d", words[i], word, status));
+    end
+    u_ring.reg_write(COMMAND, 32'h4);
+    u_ring.reg_expect(STATUS, 32'h0, "after COMMAND clear");
+
+    // Unknown opcodes
+    foreach (unknown[i]) begin
+      u_ring.command(packet, 0, unknown[i], 8'(8'h30 + i));
+      u_ring.send_packet(packet);
+      expected = {8'h80, 8'h03, unknown[i], 8'(8'h30 + i)};
+      u_ring.expect_packet(expected, "unknown opcode");
+    end
+    u_ring.expect_quiet(30, "after unknown opcodes");
+
+    // Cut packets are abandoned
+    packet = {8'h00, 8'h01, THRESHOLD, 8'h11, 8'h22};
+    send_cut(packet);
+    u_ring.reg_expect(THRESHOLD, RESET_VALUE[THRESHOLD], "after a cut write");
+    u_ring.coef_packet(packet, 0, 8'd40, ~coef[40]);
+    packet = packet[0:22];
+    send_cut(packet);
+    u_ring.coef_read(6'd40, word, status);
+    check(word == coef[40], "coefficient word 40 changed by a cut write");
+    packet = {8'h00, 8'h05, 8'h09, 8'h77};
+    send_cut(packet);
+    u_ring.stitch_read(6'd9, value);
+    check(value == (stitch[9] & 32'h0fffffff), "stitching entry 9 changed by a cut write");
+
+    // Flits past the end of a command and stray flits are dropped
+    packet = {8'h00, 8'h02, SETTLE_WINDOW};
+    stray = {8'h00, 8'h01, THRESHOLD};
+    send_stray(packet, stray);
+    expected = {8'h80, 8'h00, 8'h02, SETTLE_WINDOW, 8'h40, 8'h00, 8'h00, 8'h00};
+    u_ring.expect_packet(expected, "read with trailing flits");
+    packet = {8'h00, 8'h01, SETTLE_DWELL, 8'h09, 8'h00, 8'h00, 8'h00};
+    stray = {8'h00, 8'h01, THRESHOLD, 8'h55, 8'h44, 8'h03, 8'h00};
+    send_stray(packet, stray);
+    u_ring.reg_expect(SETTLE_DWELL, 32'h9, "after a write with trailing flits");
+    u_ring.reg_expect(THRESHOLD, RESET_VALUE[THRESHOLD], "after stray flits");
+    u_ring.reg_write(SETTLE_DWELL, RESET_VALUE[SETTLE_DWELL]);
+
+    // Forwarding
+    u_ring.ready_percent = 100;
+    forward_check(1, 8'h01, 8'h02, 4);
+    forward_check(5, 8'h03, 8'h21, 32);
+    forward_check(127, 8'h02, 8'h05, 0);
+    forward_check(3, 8'h44, 8'h06, 2);
+    packet = {8'h80, 8'h00, 8'h02, 8'h05, 8'h01, 8'h02, 8'h03, 8'h04};
+    u_ring.send_packet(packet);
+    u_ring.expect_packet(packet, "forwarded response");
+    packet = {8'h80, 8'h03, 8'h09, 8'h05};
+    u_ring.send_packet(packet);
+    u_ring.expect_packet(packet, "forwarded short response");
+    u_ring.reg_expect(THRESHOLD, RESET_VALUE[THRESHOLD], "after forwarded writes");
+
+    // A forwarded packet cut by the next one is passed on cut
+    packet = {8'h02, 8'h01, THRESHOLD, 8'h66};
+    u_ring.send_packet(packet);
+    packet = {8'h01, 8'h02, 8'h07};
+    u_ring.send_packet(packet);
+    expected = {8'h01, 8'h01, THRESHOLD, 8'h66};
+    u_ring.expect_packet(expected, "forwarded cut packet");
+    expected = {8'h00, 8'h02, 8'h07};
+    u_ring.expect_packet(expected, "packet after a forwarded cut packet");
+    u_ring.reg_expect(THRESHOLD, RESET_VALUE[THRESHOLD], "after a forwarded cut packet");
+
+    // Responses go between forwarded packets, in any order but never inside one
+    interleave_check();
+    u_ring.expect_quiet(30, "after interleaving");
+    u_ring.gap_percent = 0;
+    u_ring.ready_percent = 100;
+  endtask
+
+  task automatic send_cut(logic [7:0] bytes [$]);
+    u_ring.send_packet(bytes);
+  endtask
+
+  // A packet, then flits without the first bit
+  task automatic send_stray(logic [7:0] bytes [$], logic [7:0] stray [$]);
+    logic [8:0] flits [$];
+    int         taken;
+    foreach (bytes[i])
+      flits.push_back({i == 0, bytes[i]});
+    foreach (stray[i])
+      flits.push_back({1'b0, stray[i]});
+    u_ring.send_flits(flits, taken);
+  endtask
+
+  task automatic forward_check(logic [6:0] hop, logic [7:0] opcode, logic [7:0] address, int data_flits);
+    logic [7:0] packet [$];
+    u_ring.command(packet, hop, opcode, address);
+    for (int i = 0; i < data_flits; i++)
+      packet.push_back(8'($urandom()));
+    u_ring.send_packet(packet);
+    packet[0] = {1'b0, hop - 7'd1};
+    u_ring.expect_packet(packet, $sformatf("forwarded packet with hop count %0d", hop));
+  endtask
+
+  task automatic interleave_check();
+    logic [7:0] stream [$][$];
+    logic [7:0] forwarded [$][$];
+    logic [7:0] responses [$][$];
+    logic [7:0] packet [$];
+    logic [8:0] flit;
+    bit         ok;
+    int         received_packets;
+
+    u_ring.ready_percent = 40;
+    u_ring.gap_percent = 30;
+    for (int i = 0; i < 6; i++) begin
+      u_ring.coef_packet(packet, 7'(1 + i), 8'(i), {8{$urandom()}});
+      if (i % 2)
+        packet = packet[0:6];
+      stream.push_back(packet);
+      packet[0] = packet[0] - 1;
+      forwarded.push_back(packet);
+      u_ring.command(packet, 0, 8'h02, 8'(i % 2 ? SETTLE_TIMEOUT : HANDOFF_RATIO));
+      stream.push_back(packet);
+      packet = {8'h80, 8'h00, 8'h02, 8'(i % 2 ? SETTLE_TIMEOUT : HANDOFF_RATIO), 8'h00, 8'h00, 8'h00, 8'h00};
+      packet[4] = i % 2 ? 8'h00 : 8'h40;
+      packet[5] = i % 2 ? 8'h04 : 8'h00;
+      responses.push_back(packet);
+    end
+
+    fork
+      foreach (stream[i])
+        u_ring.send_packet(stream[i]);
+      begin
+        received_packets = 0;
+        while (forwarded.size() + responses.size() > 0) begin
+          u_ring.get_flit(flit, ok);
+          if (!ok) begin
+            fail($sformatf("interleaving: %0d forwarded and %0d responses missing", forwarded.size(),
+                           responses.size()));
+            break;
+          end
+          u_ring.received.push_front(flit);
+          if (flit[7] ? responses.size() == 0 : forwarded.size() == 0) begin
+            fail($sformatf("interleaving: unexpected packet starting with %h", flit));
+            break;
+          end
+          if (flit[7])
+            u_ring.expect_packet(responses.pop_front(), "response among forwarded packets");
+          else
+            u_ring.expect_packet(forwarded.pop_front(), "forwarded packet among responses");
+          received_packets++;
+        end
+      end
+    join
+  endtask
+
+  // All three resets at arbitrary phases in mid-traffic
+  task automatic run_all_reset();
+    logic [31:0] value;
+    power_up();
+    load_case("workload");
+    configure_case();
+    play_case(case_frames, 0);
+    wait_frame(stimulus_start + 32);
+    u_trace.compare_frames = 32;
+
+    fork
+      begin
+        smp_phase();
+        rst_smp_n = 0;
+      end
+      begin
+        fab_phase();
+        rst_fab_n = 0;
+      end
+      begin
+        ring_phase();
+        rst_ring_n = 0;
+      end
+    join
+    frame0 = -1;
+    stimulus_start = -1;
+    wait_cycles(4);
+    u_trace.smp_reset_seen();
+    u_trace.held_pending = 0;
+    #(110);
+    u_ring.drive_point();
+    rst_ring_n = 1;
+    @(posedge clk_fab);
+    #(quarter_ns);
+    rst_fab_n = 1;
+    wait_cycles(16);
+    rst_smp_n = 1;
+    u_ring.idle(4);
+
+    for (int r = 0; r <= 12; r++)
+      u_ring.reg_expect(8'(r), RESET_VALUE[r], "after all resets");
+    write_case_registers();
+    start_channelizer(case_regs[0]);
+    play_case(48, 0);
+    u_trace.compared_live = 0;
+    wait_case(48, 0);
+    check(u_trace.compared_live == 48, $sformatf("%0d records compared after the resets", u_trace.compared_live));
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us = 400;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0.1f us", limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_root));
+    $display("test %s", test_name);
+    case (test_name)
+      "workload":   run_workload();
+      "stall":      run_stall();
+      "smp_reset":  run_smp_reset();
+      "fab_reset":  run_fab_reset();
+      "ring_reset": run_ring_reset();
+      "all_reset":  run_all_reset();
+      "config":     run_config();
+      "handoff", "crossover", "ratio": begin
+        u_ring.ready_percent = 60;
+        u_ring.gap_percent = 10;
+        run_model_case(test_name);
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

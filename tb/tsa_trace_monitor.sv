@@ -1,0 +1,420 @@
+// Trace port sink and scoreboard for the testbench
+`timescale 1ns/1ps
+
+module tsa_trace_monitor (
+  input  logic        clk_smp,
+  input  logic        clk_fab,
+  input  logic        rst_fab_n,
+  input  longint      cycle,
+  input  logic [63:0] tdata,
+  input  logic        tvalid,
+  input  logic        tlast,
+  output logic        tready
+);
+
+  localparam int MAX_LIVE = 16384;
+  localparam int TABLE = 4096;
+  localparam int LATENCY_LIMIT = 96;
+
+  // Ready pattern
+  real         quarter_ns = 0.208;
+  int          ready_percent = 100;
+
+  // Frame timing of the current epoch
+  longint      frame0 = -1;
+  int          taps = 8;
+
+  // Which records may arrive
+  bit          monitor_on = 0;
+  bit          live_open = 0;
+  longint      first_frame_min = 0;
+  longint      first_frame_max = 0;
+  longint      live_close_cycle = -1;
+  bit          hist_open = 0;
+  bit          hist_structure = 1;
+
+  // Model comparison
+  longint      case_start = -1;
+  int          case_frames = 0;
+  int          compare_frames = 0;
+  int          compare_hist = 0;
+  logic [63:0] expect_live [MAX_LIVE];
+  logic [63:0] expect_hist [1024];
+
+  // Results
+  int          errors = 0;
+  int          live_count = 0;
+  int          hist_count = 0;
+  int          dumps = 0;
+  int          compared_live = 0;
+  int          compared_hist = 0;
+  int          handoffs = 0;
+  int          dropped_records = 0;
+  int          missing_frames = 0;
+  longint      first_live_edge = -1;
+  longint      last_live_edge = -1;
+  int          latency = -1;
+  int          max_latency = 0;
+  int          clean_records = 0;
+  longint      last_frame = -1;
+  logic [63:0] last_live;
+
+  // Held record across a sample-domain reset
+  bit          held_pending = 0;
+  logic [63:0] held_record;
+  logic        held_last;
+
+  // Fabric reset bookkeeping
+  logic [7:0]  fab_reset_history = '1;
+  bit          fresh_pending = 0;
+  longint      fab_release_edge = -1;
+
+  // AXI state at the previous sample point
+  logic        pending = 0;
+  logic [64:0] offered;
+
+  // History dump state
+  int          dump_index = 0;
+  int          dump_frame = 0;
+  longint      dump_base = 0;
+
+  bit          ready_table [TABLE];
+  longint      ready_edge [TABLE];
+  int          marker_position [TABLE];
+  longint      marker_frame [TABLE];
+  logic [63:0] live_table [TABLE];
+  longint      live_table_frame [TABLE];
+
+  initial begin
+    tready = 1;
+    clear_tables();
+    for (int i = 0; i < TABLE; i++)
+      ready_edge[i] = -1;
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("%0t ns ERROR trace: %s", $realtime, text);
+  endfunction
+
+  function automatic void clear_tables();
+    for (int i = 0; i < TABLE; i++) begin
+      marker_frame[i] = -1;
+      live_table_frame[i] = -1;
+    end
+  endfunction
+
+  // Frame numbering restarts with every sample-domain reset
+  function automatic void new_epoch(longint first_edge);
+    frame0 = first_edge;
+    last_frame = -1;
+    clear_tables();
+  endfunction
+
+  function automatic void note_marker(longint frame, int position);
+    int slot = int'(frame % TABLE);
+    if (marker_frame[slot] != frame) begin
+      marker_frame[slot] = frame;
+      marker_position[slot] = position;
+    end
+  endfunction
+
+  function automatic longint frame_at(longint at_edge);
+    return (at_edge - frame0) >>> 3;
+  endfunction
+
+  // Live records are expected from the channelizer start onwards
+  function automatic void open_live(longint write_begin, longint write_end);
+    live_open = 1;
+    live_close_cycle = -1;
+    last_frame = -1;
+    first_frame_min = frame_at(write_begin + 7) + 2 * taps + 2;
+    first_frame_max = frame_at(write_end + 7) + 8 + 2 * taps + 2;
+  endfunction
+
+  function automatic void close_live(longint write_end);
+    live_close_cycle = write_end + 64;
+  endfunction
+
+  // Called once a sample-domain reset has acted
+  function automatic void smp_reset_seen();
+    held_pending = pending;
+    held_record = offered[63:0];
+    held_last = offered[64];
+    live_open = 0;
+    hist_open = 0;
+    dump_index = 0;
+    case_start = -1;
+    compare_frames = 0;
+    compare_hist = 0;
+  endfunction
+
+  // tready at every clk_fab edge in a range, edges not yet seen counting as high
+  function automatic bit ready_high(longint from_edge, longint to_edge);
+    for (longint at_edge = from_edge; at_edge <= to_edge; at_edge++) begin
+      int slot = int'(at_edge % TABLE);
+      if (ready_edge[slot] == at_edge && !ready_table[slot])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Ready driver
+  always @(posedge clk_fab) begin
+    #(quarter_ns);
+    tready = ($urandom_range(99) < ready_percent);
+  end
+
+  // Sample half a clk_smp period before every clk_fab edge
+  always @(negedge clk_smp) begin
+    if (clk_fab == 1'b0)
+      sample();
+  end
+
+  function automatic void sample();
+    bit fab_in_reset;
+    bit near_reset;
+    longint at_edge = cycle + 1;
+
+    fab_reset_history = {fab_reset_history[6:0], rst_fab_n === 1'b1};
+    ready_table[int'(at_edge % TABLE)] = tready;
+    ready_edge[int'(at_edge % TABLE)] = at_edge;
+    if (!monitor_on)
+      return;
+
+    // fab_reset_history[k] is rst_fab_n at the edge k edges before the
+    // coming one; see the ring master for the one edge of slack.
+    fab_in_reset = !fab_reset_history[3] && !fab_reset_history[4];
+    near_reset = fab_reset_history[6:0] != 7'h7f;
+    if (!fab_reset_history[3] && fab_reset_history[4])
+      fab_reset_seen();
+    if (fab_reset_history[2] && !fab_reset_history[3]) begin
+      fresh_pending = 1;
+      fab_release_edge = at_edge;
+    end
+
+    if ($isunknown(tvalid))
+      fail($sformatf("trc_tvalid is %b", tvalid));
+    if (fab_in_reset && tvalid === 1'b1)
+      fail("trc_tvalid high while the fabric domain is in reset");
+
+    if (pending && !near_reset) begin
+      if (tvalid !== 1'b1)
+        fail($sformatf("trc_tvalid fell before record %h was taken", offered[63:0]));
+      else if ({tlast, tdata} !== offered)
+        fail($sformatf("record changed from %h to %h before it was taken", offered, {tlast, tdata}));
+    end
+
+    if (tvalid === 1'b1 && tready)
+      take({tlast, tdata}, at_edge);
+
+    pending = (tvalid === 1'b1) && !tready;
+    offered = {tlast, tdata};
+  endfunction
+
+  function automatic void fab_reset_seen();
+    hist_open = 0;
+    dump_index = 0;
+  endfunction
+
+  function automatic void take(logic [64:0] record, longint at_edge);
+    if ($isunknown(record)) begin
+      fail($sformatf("unknown bits in record %h (tlast %b)", record[63:0], record[64]));
+      return;
+    end
+    if (held_pending) begin
+      held_pending = 0;
+      if (record === {held_last, held_record})
+        return;
+      fail($sformatf("record offered during the reset was %h, but %h was taken", held_record, record[63:0]));
+    end
+    case (record[63:62])
+      2'd0: take_live(record[63:0], record[64], at_edge);
+      2'd1: take_hist(record[63:0], record[64], at_edge);
+      default: fail($sformatf("record of type %0d: %h", record[63:62], record[63:0]));
+    endcase
+  endfunction
+
+  function automatic void take_live(logic [63:0] record, logic last, longint at_edge);
+    int     sequence_number = record[61:56];
+    bit     dropped = record[46];
+    longint frame;
+    longint latest;
+    longint position0;
+    int     record_latency;
+    bit     clean;
+    logic [63:0] expected;
+
+    live_count++;
+    if (first_live_edge < 0)
+      first_live_edge = at_edge;
+    if (last)
+      fail($sformatf("trc_tlast high on live record %h", record));
+    if (frame0 < 0 || !live_open) begin
+      fail($sformatf("live record %h while the channelizer is stopped", record));
+      return;
+    end
+
+    // Frame number from the sequence
+    latest = frame_at(at_edge);
+    frame = latest - ((latest - sequence_number) & 63);
+    if (last_frame >= 0 && !dropped) begin
+      if (sequence_number != ((last_frame + 1) & 63))
+        fail($sformatf("sequence %0d follows %0d without the dropped flag", sequence_number, last_frame & 63));
+      frame = last_frame + 1;
+    end else if (last_frame >= 0) begin
+      dropped_records++;
+      if (frame <= last_frame + 1)
+        fail($sformatf("dropped flag on frame %0d, which follows frame %0d", frame, last_frame));
+      else
+        missing_frames += int'(frame - last_frame - 1);
+    end else begin
+      if (dropped && !fresh_pending)
+        fail($sformatf("dropped flag on the first record %h", record));
+      if (frame < first_frame_min || frame > first_frame_max)
+        fail($sformatf("first live record is frame %0d, expected %0d to %0d", frame, first_frame_min,
+                       first_frame_max));
+    end
+    if (live_close_cycle >= 0 && frame0 + 8 * frame > live_close_cycle)
+      fail($sformatf("live record of frame %0d after the channelizer was stopped", frame));
+
+    // Latency
+    position0 = frame0 + 8 * frame;
+    record_latency = int'(at_edge - position0);
+    if (record_latency > max_latency)
+      max_latency = record_latency;
+    if (latency < 0) begin
+      if (ready_high(position0, at_edge)) begin
+        latency = record_latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("record latency %0d cycles is above %0d", latency, LATENCY_LIMIT));
+      end
+    end else begin
+      clean = (last_live_edge < 0 || last_live_edge <= position0 + latency - 8)
+              && ready_high(last_live_edge < position0 ? position0 : last_live_edge + 1, position0 + latency);
+      if (fresh_pending && record_latency != latency)
+        fail($sformatf("first record after the fabric reset (frame %0d) has latency %0d, expected %0d", frame,
+                       record_latency, latency));
+      else if (clean && record_latency != latency)
+        fail($sformatf("frame %0d: latency %0d with no backlog, expected %0d", frame, record_latency, latency));
+      else if (record_latency < latency)
+        fail($sformatf("frame %0d: latency %0d below the constant %0d", frame, record_latency, latency));
+      if (clean)
+        clean_records++;
+    end
+    if (fresh_pending && !dropped && last_frame >= 0)
+      fail("first record after the fabric reset does not carry the dropped flag");
+    fresh_pending = 0;
+
+    check_fields(record, frame);
+
+    // Model comparison, the dropped flag aside
+    if (case_start >= 0 && frame >= case_start && frame < case_start + compare_frames) begin
+      expected = expect_live[int'(frame - case_start)];
+      if ((record & ~(64'd1 << 46)) !== (expected & ~(64'd1 << 46)))
+        fail($sformatf("frame %0d (case frame %0d): record %h, expected %h", frame, frame - case_start, record,
+                       expected));
+      compared_live++;
+    end
+
+    live_table[int'(frame % TABLE)] = record;
+    live_table_frame[int'(frame % TABLE)] = frame;
+    last_frame = frame;
+    last_live = record;
+    last_live_edge = at_edge;
+  endfunction
+
+  // Rules that hold for any stimulus
+  function automatic void check_fields(logic [63:0] record, longint frame);
+    int     slot = int'(frame % TABLE);
+    bit     marked = marker_frame[slot] == frame;
+    logic [2:0] channel = record[51:49];
+    logic [2:0] previous;
+
+    if (record[55] !== marked || record[54:52] !== (marked ? marker_position[slot][2:0] : 3'd0))
+      fail($sformatf("frame %0d: marker %b position %0d, expected %b %0d", frame, record[55], record[54:52],
+                     marked, marked ? marker_position[slot] : 0));
+    if (channel == 0 && record[44:11] !== 0)
+      fail($sformatf("frame %0d: phase or frequency without a channel: %h", frame, record));
+    if (record[45])
+      handoffs++;
+    if (last_frame == frame - 1) begin
+      previous = last_live[51:49];
+      if (record[45] !== (previous != 0 && channel != 0 && previous != channel))
+        fail($sformatf("frame %0d: handoff flag %b with channel %0d after %0d", frame, record[45], channel,
+                       previous));
+      if (!marked && last_live[48] && !record[48])
+        fail($sformatf("frame %0d: settled cleared without a marker", frame));
+      if (!marked && last_live[47] && !record[47])
+        fail($sformatf("frame %0d: timeout cleared without a marker", frame));
+    end
+  endfunction
+
+  function automatic void take_hist(logic [63:0] record, logic last, longint at_edge);
+    int     word = record[61:59];
+    int     frame_field = record[58:52];
+    longint frame;
+    int     slot;
+    logic [63:0] live;
+
+    hist_count++;
+    if (!hist_open) begin
+      fail($sformatf("history record %h with no dump expected", record));
+      return;
+    end
+    if (last !== (dump_index == 1023))
+      fail($sformatf("trc_tlast %b on history record %0d of a dump", last, dump_index));
+
+    if (dumps < compare_hist) begin
+      if (record !== expect_hist[dump_index])
+        fail($sformatf("history record %0d is %h, expected %h", dump_index, record, expect_hist[dump_index]));
+      compared_hist++;
+    end
+
+    if (hist_structure) begin
+      if (dump_index == 0) begin
+        dump_frame = frame_field;
+        frame = frame_at(at_edge) - 128;
+        dump_base = frame - ((frame - frame_field) & 127);
+      end
+      if (word != dump_index % 8 || frame_field != (dump_frame + dump_index / 8) % 128)
+        fail($sformatf("history record %0d has word %0d of frame %0d", dump_index, word, frame_field));
+
+      // Cross-check with the live record of the same frame
+      frame = dump_base + dump_index / 8;
+      slot = int'(frame % TABLE);
+      live = live_table[slot];
+      if (live_table_frame[slot] == frame) begin
+        if (word == 0) begin
+          if (record[51:27] !== {live[51:47], live[55:52], live[44:29]} || record[26:9] !== live[28:11]
+              || record[8:0] !== live[10:2])
+            fail($sformatf("tracker word %h disagrees with live record %h of frame %0d", record, live, frame));
+        end else if (word == live[51:49]) begin
+          if (record[18:8] !== live[10:0]
+              || live[28:11] !== 18'(word * 32768 + 32'(signed'(record[34:19]))))
+            fail($sformatf("channel word %h disagrees with live record %h of frame %0d", record, live, frame));
+        end
+      end
+    end
+
+    dump_index++;
+    if (dump_index == 1024) begin
+      dump_index = 0;
+      dumps++;
+    end
+  endfunction
+
+  task automatic load_expected(string directory, int frames, int hist_records);
+    if (frames > MAX_LIVE) begin
+      fail($sformatf("case has %0d frames, the testbench holds %0d", frames, MAX_LIVE));
+      frames = MAX_LIVE;
+    end
+    case_frames = frames;
+    if (frames > 0)
+      $readmemh({directory, "/live.hex"}, expect_live, 0, frames - 1);
+    if (hist_records > 0)
+      $readmemh({directory, "/hist.hex"}, expect_hist, 0, 1023);
+  endtask
+
+endmodule
