@@ -8,11 +8,17 @@ SYNTHESIS = gatesyn --no-guess
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR = poppy
 
+# Largest share of SLVT cells, in percent
+SLVT_LIMIT ?= 35
+
 # $(call run_synthesis,OUT_DIR,SDC,RTL_FILES)
 define run_synthesis
 	@mkdir -p $(1)
 	$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(1)/synthesis.log 2>&1 || (tail -20 $(1)/synthesis.log; exit 1)
 	@grep -E '^Note: \[FLOW-040\]' $(1)/synthesis.log
+	@awk '$$3 ~ /_ASAP7_75t_/ { all += $$1 } $$3 ~ /_ASAP7_75t_SL$$/ { slvt += $$1 } \
+	  END { if (!all) { print "no cells counted"; exit 1 } share = 100 * slvt / all; \
+	        printf "SLVT cells: %.1f%% of %d (limit $(SLVT_LIMIT)%%)\n", share, all; exit share > $(SLVT_LIMIT) }' $(1)/cells.rpt
 endef
 
 # $(call run_layout,STAGE,LOG)
