@@ -21,7 +21,6 @@ module hop_tracker (
   input  logic        result_marker,
   input  logic [2:0]  result_marker_position,
 
-  output logic [6:0]  settings_frame,
   input  logic [19:0] threshold,
   input  logic [7:0]  handoff_ratio,
   input  logic [17:0] settle_target,
@@ -56,7 +55,7 @@ module hop_tracker (
   output logic [15:0] record_phase,
   output logic [17:0] record_frequency,
   output logic [19:9] record_magnitude,
-  output logic        busy,
+  output logic        record_next,
 
   output logic [2:0]  tracked_channel,
   output logic        settled,
@@ -64,7 +63,7 @@ module hop_tracker (
   output logic [15:0] settle_time
 );
 
-  // The slot count is 3 when the tracker reads the table, so a ring access
+  // The slot count is 4 when the tracker reads the table, so a ring access
   // in slot 7 lands between two handoff reads and is seen from the next
   // frame on.
   localparam logic [2:0] RING_SLOT = 3'd7;
@@ -121,7 +120,6 @@ module hop_tracker (
   assign reading_phase = in_phase;
   assign reading_difference = in_difference;
   assign reading_magnitude = in_magnitude[19:1];
-  assign settings_frame = in_frame;
 
   // per-channel readings and the two strongest passing channels
   logic reading_clk;
@@ -297,34 +295,67 @@ module hop_tracker (
   end
 
   // step strobes
-  logic [5:1] step;
+  logic [6:1] step;
 
   always_ff @(posedge clk) begin
     if (reset)
       step <= '0;
     else
-      step <= {step[4:1], frame_done};
+      step <= {step[5:1], frame_done};
   end
 
-  // step 1: strongest other channel, ratio product, hold window
+  // step 1: strongest other channel, hold window, ratio product
+  // The product is kept in carry-save form for a step, so that no carry
+  // chain runs in the same cycle as the partial products.
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b,
+                                           input logic [27:0] c);
+    compress = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
   logic use_second;
-  logic [27:0] ratio_product;
   logic old_in_window;
   logic signed [15:0] tracked_difference_signed;
+  logic [27:0] partial [8];
+  logic [27:0] level1 [4];
+  logic [27:0] level2 [4];
+  logic [27:0] level3 [2];
+  logic [27:0] level4 [2];
+  logic [27:0] product_sum;
+  logic [27:0] product_carry;
 
   assign tracked_difference_signed = frame_tracked_difference;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      partial[k] = frame_ratio[k] ? 28'(frame_tracked_magnitude) << k : 28'd0;
+    {level1[1], level1[0]} = compress(partial[0], partial[1], partial[2]);
+    {level1[3], level1[2]} = compress(partial[3], partial[4], partial[5]);
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], partial[6], partial[7]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level2[3]);
+  end
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
       use_second <= (frame_best1_channel == frame_tracked);
-      ratio_product <= frame_ratio * frame_tracked_magnitude;
+      product_sum <= level4[0];
+      product_carry <= level4[1];
       old_in_window <= frame_tracked_magnitude >= frame_threshold
                        && tracked_difference_signed >= -HOLD_LIMIT
                        && tracked_difference_signed < HOLD_LIMIT;
     end
   end
 
-  // step 2: decision
+  // step 2: ratio product
+  logic [27:0] ratio_product;
+
+  always_ff @(posedge clk) begin
+    if (step[2])
+      ratio_product <= product_sum + product_carry;
+  end
+
+  // step 3: decision
   logic [2:0] other_channel;
   logic [19:0] other_magnitude;
   logic overtaken;
@@ -348,13 +379,13 @@ module hop_tracker (
   always_ff @(posedge clk) begin
     if (reset) begin
       tracked <= 3'd0;
-    end else if (step[2]) begin
+    end else if (step[3]) begin
       tracked <= hold ? frame_tracked : other_channel;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
+    if (step[3]) begin
       handoff <= !hold && frame_tracked != 3'd0 && other_channel != 3'd0;
       acquire <= frame_tracked == 3'd0 && other_channel != 3'd0;
       if (hold)
@@ -371,12 +402,16 @@ module hop_tracker (
   assign new_channel = tracked;
   assign tracked_channel = tracked;
 
-  // step 3: stitching read, frequency, bandpass phase
+  // step 4: stitching read, frequency, distance from the target, phase
+  // without the stitching entry
   logic [19:9] chosen_magnitude;
   logic [15:0] chosen_difference;
   logic [15:0] chosen_phase;
   logic [17:0] frequency;
-  logic [15:0] bandpass_phase;
+  logic [18:0] distance;
+  logic [15:0] offset;
+  logic [15:0] kept_offset;
+  logic [15:0] phase_base;
   logic [19:9] magnitude;
 
   always_comb begin
@@ -404,10 +439,14 @@ module hop_tracker (
     endcase
   end
 
+  assign kept_offset = acquire ? 16'd0 : offset;
+
   always_ff @(posedge clk) begin
-    if (step[3]) begin
+    if (step[4]) begin
       frequency <= {new_channel, 15'd0} + {{2{chosen_difference[15]}}, chosen_difference};
-      bandpass_phase <= chosen_phase + {new_channel[0] & frame_number[0], 15'd0};
+      distance <= {1'b0, new_channel, 15'd0} + {{3{chosen_difference[15]}}, chosen_difference}
+                  - {1'b0, frame_target};
+      phase_base <= chosen_phase + {new_channel[0] & frame_number[0], 15'd0} + kept_offset;
       magnitude <= chosen_magnitude;
     end
   end
@@ -427,7 +466,7 @@ module hop_tracker (
   end
 
   assign stitch_grant = stitch_request && slot_count == RING_SLOT;
-  assign stitch_enable = stitch_grant || (step[3] && handoff);
+  assign stitch_enable = stitch_grant || (step[4] && handoff);
   assign stitch_port_address = stitch_grant ? stitch_address : {frame_tracked, new_channel};
 
   ram_64x28 u_stitch (
@@ -440,81 +479,82 @@ module hop_tracker (
     .read_data  (stitch_read_data)
   );
 
-  // step 4: offset, continuous phase, distance from the target
-  logic [15:0] offset;
-  logic [15:0] next_offset;
+  // step 5: offset and continuous phase, settling comparisons
+  logic [15:0] stitch_term;
   logic [15:0] phase;
-  logic signed [18:0] distance;
+  logic in_window;
+  logic signed [18:0] distance_signed;
+  logic signed [18:0] window_signed;
+  logic checking;
+  logic [15:0] next_age;
+  logic [7:0] count;
+  logic fresh;
+  logic [15:0] check_age;
+  logic [7:0] count_if_in;
+  logic [15:0] frame_age;
+  logic [7:0] frame_count;
+  logic age_reaches;
+  logic count_reaches;
 
-  always_comb begin
-    next_offset = offset;
-    if (acquire)
-      next_offset = 16'd0;
-    else if (handoff)
-      next_offset = offset + stitch_read_data[15:0];
-  end
+  assign stitch_term = handoff ? stitch_read_data[15:0] : 16'd0;
+  assign distance_signed = distance;
+  assign window_signed = {3'b000, frame_window};
+  assign fresh = frame_restart || frame_marker;
+  assign check_age = frame_marker ? 16'd0 : next_age;
+  assign count_if_in = fresh ? 8'd1 : count + 8'd1;
 
   always_ff @(posedge clk) begin
     if (reset)
       offset <= 16'd0;
-    else if (step[4])
-      offset <= next_offset;
+    else if (step[5])
+      offset <= kept_offset + stitch_term;
   end
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
-      phase <= (new_channel == 3'd0) ? 16'd0 : bandpass_phase + next_offset;
-      distance <= {1'b0, frequency} - {1'b0, frame_target};
+    if (step[5]) begin
+      phase <= (new_channel == 3'd0) ? 16'd0 : phase_base + stitch_term;
+      in_window <= new_channel != 3'd0 && distance_signed <= window_signed
+                   && distance_signed >= -window_signed;
+      frame_age <= check_age;
+      frame_count <= count_if_in;
+      age_reaches <= check_age >= frame_timeout;
+      count_reaches <= count_if_in >= frame_dwell;
     end
   end
 
-  // step 5: settling check
-  logic checking;
-  logic [15:0] age;
-  logic [7:0] count;
-  logic in_window;
-  logic [18:0] distance_size;
-  logic fresh;
+  // step 6: settling check
+  // A frame counts only inside the window, so a dwell of 0 acts as 1.
   logic active;
-  logic [15:0] check_age;
-  logic [7:0] check_count;
   logic was_settled;
+  logic reached;
   logic now_settled;
   logic now_timed_out;
-  logic reached;
-  logic [7:0] dwell;
 
-  assign distance_size = distance[18] ? 19'(-distance) : 19'(distance);
-  assign in_window = new_channel != 3'd0 && distance_size <= {3'b000, frame_window};
-  assign fresh = frame_restart || frame_marker;
   assign active = frame_marker || (!frame_restart && checking);
-  assign check_age = frame_marker ? 16'd0 : (age == 16'hFFFF ? age : age + 16'd1);
-  assign check_count = in_window ? (fresh ? 8'd1 : count + 8'd1) : 8'd0;
-  assign dwell = (frame_dwell == 8'd0) ? 8'd1 : frame_dwell;
   assign was_settled = !fresh && settled;
-  assign reached = active && !was_settled && check_count >= dwell;
+  assign reached = active && !was_settled && in_window && count_reaches;
   assign now_settled = was_settled || reached;
-  assign now_timed_out = (!fresh && timed_out) || (active && !now_settled && check_age >= frame_timeout);
+  assign now_timed_out = (!fresh && timed_out) || (active && !now_settled && age_reaches);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       checking <= 1'b0;
-      age <= 16'd0;
+      next_age <= 16'd0;
       count <= 8'd0;
       settled <= 1'b0;
       timed_out <= 1'b0;
       settle_time <= 16'd0;
-    end else if (step[5]) begin
+    end else if (step[6]) begin
       checking <= active;
       settled <= now_settled;
       timed_out <= now_timed_out;
       if (active) begin
-        age <= check_age;
+        next_age <= (frame_age == 16'hFFFF) ? frame_age : frame_age + 16'd1;
         if (!was_settled)
-          count <= check_count;
+          count <= in_window ? frame_count : 8'd0;
       end
       if (reached)
-        settle_time <= check_age;
+        settle_time <= frame_age;
     end
   end
 
@@ -523,11 +563,11 @@ module hop_tracker (
     if (reset)
       record_valid <= 1'b0;
     else
-      record_valid <= step[5];
+      record_valid <= step[6];
   end
 
   always_ff @(posedge clk) begin
-    if (step[5]) begin
+    if (step[6]) begin
       record_frame <= frame_number;
       record_marker <= frame_marker;
       record_marker_position <= frame_marker_position;
@@ -541,18 +581,6 @@ module hop_tracker (
     end
   end
 
-  // frames between their first reading and their record
-  logic [1:0] open_frames;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      open_frames <= 2'd0;
-    else if (in_valid && first_reading && !record_valid)
-      open_frames <= open_frames + 2'd1;
-    else if (record_valid && !(in_valid && first_reading))
-      open_frames <= open_frames - 2'd1;
-  end
-
-  assign busy = open_frames != 2'd0;
+  assign record_next = step[6];
 
 endmodule
