@@ -1,17 +1,14 @@
-// Write side of the two trace buffers. A live record waits for the frame
-// position where live records are written, so that the read side knows the
-// one clk_fab cycle in which it must not start a history word. A record that
-// finds the buffer full, or the fabric domain in reset, is counted and flagged
-// in the next record written. History words from a dump go straight in.
-module trace_formatter #(
-  parameter logic [2:0] WRITE_POSITION = 3'd7
-) (
+// Write side of the two trace buffers. A live record is written in the cycle
+// the tracker hands it over, and the read side is told a cycle ahead so that
+// it starts no history word just before it. A record that finds the buffer
+// full, or the fabric domain in reset, is lost, counted and flagged in the
+// next record written. History words from a dump go straight in.
+module trace_formatter (
   input  logic        clk,
   input  logic        clk_fab,
   input  logic        reset,
   input  logic        fab_reset,
   input  logic        scan_en,
-  input  logic [2:0]  frame_position,
 
   input  logic        record_valid,
   input  logic [5:0]  record_frame,
@@ -24,7 +21,7 @@ module trace_formatter #(
   input  logic [15:0] record_phase,
   input  logic [17:0] record_frequency,
   input  logic [19:9] record_magnitude,
-  input  logic        tracker_busy,
+  input  logic        record_next,
 
   input  logic        history_write,
   input  logic [63:0] history_word,
@@ -32,7 +29,7 @@ module trace_formatter #(
 
   input  logic        clear_drops,
   output logic [15:0] drop_count,
-  output logic        live_expected,
+  output logic        live_soon,
 
   output logic [7:0]  live_write_pointer,
   output logic [7:0]  history_write_pointer,
@@ -46,43 +43,15 @@ module trace_formatter #(
   output logic [63:0] history_read_data
 );
 
-  // pending live record
-  logic record_clk;
-  logic pending;
-  logic [60:0] pending_record;
-
-  clock_gate u_record_gate (
-    .clk       (clk),
-    .enable    (record_valid),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
-    pending_record <= {record_frame, record_marker, record_marker_position,
-                       record_channel, record_settled, record_timeout, record_handoff,
-                       record_phase, record_frequency, record_magnitude};
-  end
-
   // live write
-  logic live_slot;
   logic live_full;
   logic live_write;
   logic dropped;
+  logic lost;
 
-  assign live_slot = pending && frame_position == WRITE_POSITION;
   assign live_full = live_write_pointer == {~live_read_pointer[7], live_read_pointer[6:0]};
-  assign live_write = live_slot && !live_full && !fab_reset;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      pending <= 1'b0;
-    else if (record_valid)
-      pending <= 1'b1;
-    else if (live_slot)
-      pending <= 1'b0;
-  end
+  assign live_write = record_valid && !live_full && !fab_reset;
+  assign live_soon = record_next || record_valid;
 
   always_ff @(posedge clk) begin
     if (reset || fab_reset)
@@ -94,18 +63,32 @@ module trace_formatter #(
   always_ff @(posedge clk) begin
     if (reset) begin
       dropped <= 1'b0;
-      drop_count <= 16'd0;
+      lost <= 1'b0;
     end else begin
-      if (live_slot)
+      if (record_valid)
         dropped <= !live_write;
-      if (clear_drops)
-        drop_count <= 16'd0;
-      else if (live_slot && !live_write && drop_count != 16'hFFFF)
-        drop_count <= drop_count + 16'd1;
+      lost <= record_valid && !live_write;
     end
   end
 
-  assign live_expected = pending || tracker_busy;
+  // The count follows a cycle after the loss, to keep its adder off the path
+  // from the clk_fab read pointer.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (lost || clear_drops),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset || clear_drops)
+      drop_count <= 16'd0;
+    else if (lost && drop_count != 16'hFFFF)
+      drop_count <= drop_count + 16'd1;
+  end
 
   regfile_128x64 u_trace_live (
     .write_clk     (clk),
@@ -113,7 +96,9 @@ module trace_formatter #(
     .scan_en       (scan_en),
     .write         (live_write),
     .write_address (live_write_pointer[6:0]),
-    .write_data    ({2'b00, pending_record[60:46], dropped, pending_record[45:0]}),
+    .write_data    ({2'b00, record_frame, record_marker, record_marker_position, record_channel,
+                     record_settled, record_timeout, dropped, record_handoff, record_phase,
+                     record_frequency, record_magnitude}),
     .read          (live_read),
     .read_address  (live_read_address),
     .read_data     (live_read_data)

@@ -2,17 +2,14 @@
 // A record goes from a buffer's read register to the output register, with a
 // skid register beside it, so trc_tready only steers the enables of those two
 // and the buffer reads depend on registered state alone. Live records always
-// win, and no history word is started on the edge before the one that reads
-// a live record, which keeps the live latency constant with trc_tready high.
-module trace_output #(
-  parameter logic [2:0] HOLD_POSITION = 3'd6
-) (
+// win, and no history word is started on an edge at or just before the write
+// of a live record, which keeps the live latency constant with trc_tready high.
+module trace_output (
   input  logic        clk,
   input  logic        reset,
   input  logic        smp_reset,
   input  logic        scan_en,
-  input  logic [2:0]  frame_position,
-  input  logic        live_expected,
+  input  logic        live_soon,
 
   input  logic [7:0]  live_write_pointer,
   input  logic [7:0]  history_write_pointer,
@@ -46,14 +43,12 @@ module trace_output #(
   logic can_read;
   logic live_waiting;
   logic history_waiting;
-  logic history_hold;
 
   assign can_read = !smp_reset && (!read_valid || !skid_valid);
   assign live_waiting = live_write_pointer != live_read_pointer;
   assign history_waiting = history_write_pointer != history_read_pointer;
-  assign history_hold = live_expected && frame_position == HOLD_POSITION;
   assign live_read = can_read && live_waiting;
-  assign history_read = can_read && !live_waiting && history_waiting && !history_hold;
+  assign history_read = can_read && !live_waiting && history_waiting && !live_soon;
 
   always_ff @(posedge clk) begin
     if (reset || smp_reset) begin

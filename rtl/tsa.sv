@@ -122,7 +122,6 @@ module tsa #(
   );
 
   // tracker
-  logic [6:0] settings_frame;
   logic [19:0] tracker_threshold;
   logic [7:0] tracker_ratio;
   logic [17:0] tracker_target;
@@ -154,7 +153,7 @@ module tsa #(
   logic [15:0] record_phase;
   logic [17:0] record_frequency;
   logic [19:9] record_magnitude;
-  logic tracker_busy;
+  logic record_next;
   logic [2:0] tracked_channel;
   logic settled;
   logic timed_out;
@@ -175,7 +174,6 @@ module tsa #(
     .result_pass            (result_pass),
     .result_marker          (result_marker),
     .result_marker_position (result_marker_position),
-    .settings_frame         (settings_frame),
     .threshold              (tracker_threshold),
     .handoff_ratio          (tracker_ratio),
     .settle_target          (tracker_target),
@@ -207,7 +205,7 @@ module tsa #(
     .record_phase           (record_phase),
     .record_frequency       (record_frequency),
     .record_magnitude       (record_magnitude),
-    .busy                   (tracker_busy),
+    .record_next            (record_next),
     .tracked_channel        (tracked_channel),
     .settled                (settled),
     .timed_out              (timed_out),
@@ -266,7 +264,7 @@ module tsa #(
   // trace buffers
   logic clear_drops;
   logic [15:0] drop_count;
-  logic live_expected;
+  logic live_soon;
   logic [7:0] live_write_pointer;
   logic [7:0] history_write_pointer;
   logic [7:0] live_read_pointer;
@@ -282,7 +280,6 @@ module tsa #(
     .reset                  (smp_reset),
     .fab_reset              (fab_reset),
     .scan_en                (scan_en),
-    .frame_position         (frame_position),
     .record_valid           (record_valid),
     .record_frame           (record_frame[5:0]),
     .record_marker          (record_marker),
@@ -294,13 +291,13 @@ module tsa #(
     .record_phase           (record_phase),
     .record_frequency       (record_frequency),
     .record_magnitude       (record_magnitude),
-    .tracker_busy           (tracker_busy),
+    .record_next            (record_next),
     .history_write          (history_write),
     .history_word           (history_word),
     .history_space          (history_space),
     .clear_drops            (clear_drops),
     .drop_count             (drop_count),
-    .live_expected          (live_expected),
+    .live_soon              (live_soon),
     .live_write_pointer     (live_write_pointer),
     .history_write_pointer  (history_write_pointer),
     .live_read_pointer      (live_read_pointer),
@@ -318,8 +315,7 @@ module tsa #(
     .reset                 (fab_reset),
     .smp_reset             (smp_reset),
     .scan_en               (scan_en),
-    .frame_position        (frame_position),
-    .live_expected         (live_expected),
+    .live_soon             (live_soon),
     .live_write_pointer    (live_write_pointer),
     .history_write_pointer (history_write_pointer),
     .live_read_pointer     (live_read_pointer),
@@ -395,7 +391,7 @@ module tsa #(
     .stitch_write_data      (stitch_write_data),
     .stitch_grant           (stitch_grant),
     .stitch_read_data       (stitch_read_data),
-    .settings_frame         (settings_frame),
+    .result_frame           (result_frame),
     .tracker_threshold      (tracker_threshold),
     .tracker_ratio          (tracker_ratio),
     .tracker_target         (tracker_target),
