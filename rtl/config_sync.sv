@@ -37,7 +37,7 @@ module config_sync (
   input  logic         stitch_grant,
   input  logic [27:0]  stitch_read_data,
 
-  input  logic [6:0]   settings_frame,
+  input  logic [6:0]   result_frame,
   output logic [19:0]  tracker_threshold,
   output logic [7:0]   tracker_ratio,
   output logic [17:0]  tracker_target,
@@ -110,25 +110,43 @@ module config_sync (
   } state_t;
 
   state_t state;
+  logic captured;
+  logic [2:0] operation;
+  logic [7:0] address;
+  logic [27:0] write_value;
   logic start;
   logic answer;
   logic refuse;
   logic coefficient_busy;
-  logic [27:0] write_value;
   logic [31:0] read_value;
 
-  assign start = !reset && state == IDLE && request_seen != answer_toggle;
+  // The held command is copied into this domain before it is decoded, so the
+  // paths from clk_ring end at these registers.
+  always_ff @(posedge clk) begin
+    if (reset || answer)
+      captured <= 1'b0;
+    else if (request_seen != answer_toggle)
+      captured <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!captured) begin
+      operation <= command_operation;
+      address <= command_address;
+      write_value <= command_data[251:224];
+    end
+  end
+
+  assign start = !reset && state == IDLE && captured;
   assign coefficient_busy = run || running;
   assign refuse = start && coefficient_busy
-                  && (command_operation == OPERATION_COEF_WRITE
-                      || command_operation == OPERATION_COEF_READ);
-  assign write_value = command_data[251:224];
+                  && (operation == OPERATION_COEF_WRITE || operation == OPERATION_COEF_READ);
 
-  assign coef_address = command_address[5:0];
+  assign coef_address = address[5:0];
   assign coef_write_data = command_data;
-  assign stitch_address = command_address[5:0];
+  assign stitch_address = address[5:0];
   assign stitch_write_data = write_value;
-  assign stitch_write = command_operation == OPERATION_STITCH_WRITE;
+  assign stitch_write = operation == OPERATION_STITCH_WRITE;
   assign stitch_request = state == STITCH_WAIT;
 
   always_ff @(posedge clk) begin
@@ -141,7 +159,7 @@ module config_sync (
       case (state)
         IDLE: begin
           if (start && !refuse) begin
-            case (command_operation)
+            case (operation)
               OPERATION_COEF_WRITE: begin
                 coef_request <= 1'b1;
                 coef_write <= 1'b1;
@@ -179,9 +197,9 @@ module config_sync (
     answer = 1'b0;
     if (!reset) begin
       case (state)
-        IDLE: answer = start && (refuse || !(command_operation == OPERATION_COEF_READ
-                                             || command_operation == OPERATION_STITCH_WRITE
-                                             || command_operation == OPERATION_STITCH_READ));
+        IDLE: answer = start && (refuse || !(operation == OPERATION_COEF_READ
+                                             || operation == OPERATION_STITCH_WRITE
+                                             || operation == OPERATION_STITCH_READ));
         COEF_WAIT: answer = coef_read_valid;
         STITCH_WAIT: answer = stitch_grant && stitch_write;
         STITCH_READ: answer = 1'b1;
@@ -203,7 +221,7 @@ module config_sync (
   logic answer_clk;
   logic capture;
 
-  assign capture = !reset && ((start && (refuse || command_operation == OPERATION_REG_READ))
+  assign capture = !reset && ((start && (refuse || operation == OPERATION_REG_READ))
                               || (state == COEF_WAIT && coef_read_valid) || state == STITCH_READ);
 
   clock_gate u_answer_gate (
@@ -241,7 +259,7 @@ module config_sync (
   logic refused_sticky;
   logic register_write;
 
-  assign register_write = start && command_operation == OPERATION_REG_WRITE;
+  assign register_write = start && operation == OPERATION_REG_WRITE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -256,7 +274,7 @@ module config_sync (
       settle_timeout <= 16'h0400;
       post_trigger <= 7'h40;
     end else if (register_write) begin
-      case (command_address)
+      case (address)
         REGISTER_CONTROL: begin
           run <= write_value[0];
           bank <= write_value[3:1];
@@ -277,7 +295,7 @@ module config_sync (
   // COMMAND bits act once per write
   logic command_write;
 
-  assign command_write = register_write && command_address == REGISTER_COMMAND;
+  assign command_write = register_write && address == REGISTER_COMMAND;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -301,7 +319,7 @@ module config_sync (
   end
 
   always_comb begin
-    case (command_address)
+    case (address)
       REGISTER_ID: read_value = DESIGN_ID;
       REGISTER_CONTROL: read_value = {27'd0, marker_trigger, bank, run};
       REGISTER_THRESHOLD: read_value = {12'd0, threshold};
@@ -346,13 +364,13 @@ module config_sync (
   logic [6:0] change_frame;
   logic [2:0] change_age;
   logic settings_write;
-  logic [SETTINGS_WIDTH-1:0] frame_settings;
+  logic [SETTINGS_WIDTH-1:8] frame_settings;
   logic frame_before;
 
   assign settings_now = {threshold, handoff_ratio, settle_target, settle_window, settle_dwell,
                          settle_timeout, marker_trigger, post_trigger};
-  assign settings_write = register_write && command_address >= REGISTER_CONTROL
-                          && command_address <= REGISTER_POST_TRIGGER;
+  assign settings_write = register_write && address >= REGISTER_CONTROL
+                          && address <= REGISTER_POST_TRIGGER;
 
   // Ring commands are at least five frames apart, and seven frame starts
   // after a change no frame in flight uses the old values any more.
@@ -375,11 +393,31 @@ module config_sync (
       settings_before <= settings_now;
   end
 
-  // frames before the change frame use the earlier values
-  assign frame_before = 7'(settings_frame - change_frame) >= 7'd64;
-  assign frame_settings = frame_before ? settings_before : settings_now;
+  // Frames before the change frame use the earlier values. The choice is
+  // made a cycle ahead, from the channelizer's result, and lines up with the
+  // tracker's input register. Every frame in flight at a write is earlier.
+  always_ff @(posedge clk) begin
+    if (reset || settings_write)
+      frame_before <= 1'b1;
+    else
+      frame_before <= 7'(result_frame - change_frame) >= 7'd64;
+  end
+
+  assign frame_settings = frame_before ? settings_before[SETTINGS_WIDTH-1:8]
+                                       : settings_now[SETTINGS_WIDTH-1:8];
 
   assign {tracker_threshold, tracker_ratio, tracker_target, tracker_window, tracker_dwell,
-          tracker_timeout, history_marker_trigger, history_post_trigger} = frame_settings;
+          tracker_timeout} = frame_settings;
+
+  // The history's two settings get their own copy of the choice, so its
+  // state logic starts from registers.
+  always_ff @(posedge clk) begin
+    if (reset)
+      {history_marker_trigger, history_post_trigger} <= {1'b0, 7'h40};
+    else if (!settings_write && 7'(result_frame - change_frame) >= 7'd64)
+      {history_marker_trigger, history_post_trigger} <= settings_before[7:0];
+    else
+      {history_marker_trigger, history_post_trigger} <= settings_now[7:0];
+  end
 
 endmodule
