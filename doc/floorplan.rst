@@ -106,10 +106,11 @@ Macros
 ------
 
 Every memory has all its signal pins on its left edge in M4, so R0 faces
-them west and MY faces them east. MX and R180 are allowed by the plan, but MX
-moves the pins off the M4 tracks, so only R0 and MY are used. Macro
-positions are on the 2.16 um step in y (the common step of the 0.27 um rows
-and the 0.048 um M4 tracks), which keeps every pin on track.
+them west and MY faces them east. MX and R180 are allowed by the plan, but
+both flip the macro in y, and every memory's height then puts its pins half
+a track off the M4 grid, so only R0 and MY are used. Macro positions are on
+the 2.16 um step in y (the common step of the 0.27 um rows and the 0.048 um
+M4 tracks), which keeps every pin on track.
 
 .. list-table::
    :header-rows: 1

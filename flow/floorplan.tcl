@@ -51,7 +51,7 @@ proc size_of {inst} {
 }
 
 # Every memory has its signal pins on the left edge in R0, so MY turns them
-# east. MX would put them off the M4 tracks.
+# east. MX and R180 would put them half a track off the M4 grid.
 set coef [instances_of fakeram7_64x256]
 place_on_grid $coef 0 0 MY
 lassign [size_of $coef] coef_width coef_height
