@@ -50,7 +50,7 @@ module tsa_ring_master (
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
-      $display("%0t ns ERROR ring: %s", $realtime, text);
+      $display("%0.1f ns ERROR ring: %s", $realtime, text);
   endfunction
 
   // Downstream ready
@@ -66,10 +66,10 @@ module tsa_ring_master (
       logic in_reset;
       logic near_reset;
 
-      // reset_history[k] holds rst_ring_n at the edge k cycles back. Outputs
-      // after the last edge are in reset when the input was low two edges
-      // before it, and we allow one more edge of delay on assertion.
-      in_reset = !reset_history[2] && !reset_history[3];
+      // reset_history[k] holds rst_ring_n at the edge k + 1 edges before the
+      // coming one. The node is in reset at that edge when the input was
+      // sampled low two edges earlier.
+      in_reset = !reset_history[1];
       near_reset = (reset_history[4:0] != 5'h1f) || (rst_ring_n !== 1'b1);
 
       if ($isunknown(in_ready) || $isunknown(out_valid))
@@ -93,7 +93,7 @@ module tsa_ring_master (
         received.push_back({out_first, out_data});
         flits_received++;
         if (debug)
-          $display("%0t ns ring out %b %h", $realtime, out_first, out_data);
+          $display("%0.1f ns ring out %b %h", $realtime, out_first, out_data);
       end
 
       out_pending = (out_valid === 1'b1) && !out_ready;
@@ -134,7 +134,7 @@ module tsa_ring_master (
     if (taken) begin
       flits_sent++;
       if (debug)
-        $display("%0t ns ring in  %b %h", $realtime, flit[8], flit[7:0]);
+        $display("%0.1f ns ring in  %b %h", $realtime, flit[8], flit[7:0]);
     end
   endtask
 
@@ -152,7 +152,7 @@ module tsa_ring_master (
       put_flit(flits[i], taken);
       if (taken)
         taken_count++;
-      if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+      if (i + 1 < flits.size() && gap_percent > 0 && $urandom_range(99) < gap_percent)
         idle($urandom_range(1, 3));
     end
     sending = 0;

@@ -49,6 +49,9 @@ module tsa_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // clk_smp rising edges so far
+  longint      cycle = 0;
+
   tsa dut (
     .clk_smp        (clk_smp),
     .clk_fab        (clk_fab),
@@ -105,7 +108,6 @@ module tsa_tb;
   real    smp_low_ns;
   real    quarter_ns;
   real    ring_half_ns = 2.5;
-  longint cycle = 0;
 
   // clk_fab toggles on every clk_smp rising edge, so it rises on the odd ones
   initial begin
@@ -190,7 +192,7 @@ module tsa_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
-      $display("%0t ns ERROR: %s", $realtime, text);
+      $display("%0.1f ns ERROR: %s", $realtime, text);
   endfunction
 
   function automatic void check(bit condition, string text);
@@ -321,9 +323,8 @@ module tsa_tb;
   endtask
 
   task automatic start_channelizer(logic [31:0] control);
-    longint begin_cycle = cycle;
     u_ring.reg_write(CONTROL, control);
-    u_trace.open_live(begin_cycle, cycle);
+    u_trace.open_live(cycle);
     control_cycle = cycle;
   endtask
 
@@ -439,6 +440,7 @@ module tsa_tb;
     expect_compared(case_frames, case_hist);
     u_ring.reg_expect(DROP_COUNT, 0);
     check_status_after_stop(case_hist > 0);
+    u_ring.reg_expect(SETTLE_TIME, u_trace.settle_time, "from the live records");
   endtask
 
   task automatic run_workload();
@@ -1044,8 +1046,9 @@ module tsa_tb;
   endtask
 
   // Watchdog
+  real limit_us = 80;
+
   initial begin
-    real limit_us = 400;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0.1f us", limit_us);

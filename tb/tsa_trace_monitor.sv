@@ -58,6 +58,8 @@ module tsa_trace_monitor (
   int          clean_records = 0;
   longint      last_frame = -1;
   logic [63:0] last_live;
+  longint      last_marker_frame = -1;
+  int          settle_time = 0;
 
   // Held record across a sample-domain reset
   bit          held_pending = 0;
@@ -85,7 +87,10 @@ module tsa_trace_monitor (
   logic [63:0] live_table [TABLE];
   longint      live_table_frame [TABLE];
 
+  bit          debug = 0;
+
   initial begin
+    debug = $test$plusargs("trace_debug");
     tready = 1;
     clear_tables();
     for (int i = 0; i < TABLE; i++)
@@ -95,7 +100,7 @@ module tsa_trace_monitor (
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
-      $display("%0t ns ERROR trace: %s", $realtime, text);
+      $display("%0.1f ns ERROR trace: %s", $realtime, text);
   endfunction
 
   function automatic void clear_tables();
@@ -109,6 +114,8 @@ module tsa_trace_monitor (
   function automatic void new_epoch(longint first_edge);
     frame0 = first_edge;
     last_frame = -1;
+    last_marker_frame = -1;
+    settle_time = 0;
     clear_tables();
   endfunction
 
@@ -124,13 +131,15 @@ module tsa_trace_monitor (
     return (at_edge - frame0) >>> 3;
   endfunction
 
-  // Live records are expected from the channelizer start onwards
-  function automatic void open_live(longint write_begin, longint write_end);
+  // Live records are expected from the channelizer start onwards. The write
+  // ends at the drive point after its last flit, and we allow four frames for
+  // the crossing from the ring.
+  function automatic void open_live(longint write_end);
     live_open = 1;
     live_close_cycle = -1;
     last_frame = -1;
-    first_frame_min = frame_at(write_begin + 7) + 2 * taps + 2;
-    first_frame_max = frame_at(write_end + 7) + 8 + 2 * taps + 2;
+    first_frame_min = frame_at(write_end + 7) + 2 * taps + 2;
+    first_frame_max = first_frame_min + 4;
   endfunction
 
   function automatic void close_live(longint write_end);
@@ -184,10 +193,12 @@ module tsa_trace_monitor (
       return;
 
     // fab_reset_history[k] is rst_fab_n at the edge k edges before the
-    // coming one; see the ring master for the one edge of slack.
-    fab_in_reset = !fab_reset_history[3] && !fab_reset_history[4];
+    // coming one. The synchronizer puts the domain in reset two edges after
+    // the input was sampled low, and takes it out two edges after it was
+    // sampled high.
+    fab_in_reset = !fab_reset_history[2];
     near_reset = fab_reset_history[6:0] != 7'h7f;
-    if (!fab_reset_history[3] && fab_reset_history[4])
+    if (!fab_reset_history[2] && fab_reset_history[3])
       fab_reset_seen();
     if (fab_reset_history[2] && !fab_reset_history[3]) begin
       fresh_pending = 1;
@@ -275,6 +286,8 @@ module tsa_trace_monitor (
       if (frame < first_frame_min || frame > first_frame_max)
         fail($sformatf("first live record is frame %0d, expected %0d to %0d", frame, first_frame_min,
                        first_frame_max));
+      if (debug)
+        $display("first live record: frame %0d, %0d frames after the earliest", frame, frame - first_frame_min);
     end
     if (live_close_cycle >= 0 && frame0 + 8 * frame > live_close_cycle)
       fail($sformatf("live record of frame %0d after the channelizer was stopped", frame));
@@ -339,6 +352,10 @@ module tsa_trace_monitor (
       fail($sformatf("frame %0d: phase or frequency without a channel: %h", frame, record));
     if (record[45])
       handoffs++;
+    if (marked)
+      last_marker_frame = frame;
+    if (record[48] && !(last_frame == frame - 1 && last_live[48] && !marked) && last_marker_frame >= 0)
+      settle_time = int'(frame - last_marker_frame > 65535 ? 65535 : frame - last_marker_frame);
     if (last_frame == frame - 1) begin
       previous = last_live[51:49];
       if (record[45] !== (previous != 0 && channel != 0 && previous != channel))
