@@ -42,47 +42,89 @@ foreach inst [$block getInsts] {
 set total [llength $flops]
 if {$total < $scan_chains} { error "only $total scan flops" }
 
+# Synchronizer pairs
+# A first stage may feed nothing but its second stage (synthesis may put an
+# inverter between them), so it is stitched straight into that second stage,
+# and the pair stays together in every ordering below.
+set by_name {}
+foreach flop $flops { dict set by_name [[lindex $flop 0] getName] $flop }
+set second_of {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {![string match *stage1* [$inst getName]]} continue
+  set loads {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        lappend loads [$load getName]
+      }
+    }
+  }
+  if {[llength $loads] != 1 || ![string match *stage2* [lindex $loads 0]]} {
+    error "[$inst getName] drives $loads, not one second stage"
+  }
+  dict set second_of [$inst getName] [dict get $by_name [lindex $loads 0]]
+}
+set seconds [lmap flop [dict values $second_of] { [lindex $flop 0] getName }]
+
 # Snake order
-# Bands of 5.4 um are walked bottom to top, left to right and back, and the
-# path is cut into chains of equal length.
+# Bands of 5.4 um are walked bottom to top, left to right and back. Each item
+# is one flop, or a first stage with its second stage.
 set band [expr {round(5.4 * $dbu)}]
 set keyed {}
 foreach flop $flops {
   lassign $flop inst domain x y
+  set name [$inst getName]
+  if {$name in $seconds} continue
+  set item [list $flop]
+  if {[dict exists $second_of $name]} { lappend item [dict get $second_of $name] }
   set row [expr {$y / $band}]
   set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list $row $along [$inst getName] $flop]
+  lappend keyed [list $row $along $name $item]
 }
 set by_position [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-set ordered [lmap item $by_position { lindex $item 3 }]
+set ordered [lmap entry $by_position { lindex $entry 3 }]
 
 # Within a chain, the other domains come first, each followed by part of the
 # clk_smp flops, so that every chain ends in clk_smp.
-proc order_by_domain {chain} {
+proc order_by_domain {items} {
   set groups [dict create clk_ring {} clk_fab {} clk_smp {}]
-  foreach flop $chain {
-    set domain [lindex $flop 1]
+  foreach item $items {
+    set domain [lindex $item 0 1]
     if {![dict exists $groups $domain]} { error "unexpected clock $domain" }
-    dict lappend groups $domain $flop
+    dict lappend groups $domain $item
   }
   set sample [dict get $groups clk_smp]
   if {[llength $sample] < 2} { error "a chain needs clk_smp flops to end on" }
   set half [expr {[llength $sample] / 2}]
-  set result [concat [dict get $groups clk_ring] [lrange $sample 0 $half-1] \
-    [dict get $groups clk_fab] [lrange $sample $half end]]
-
-  # A chain must not end on the first stage of a synchronizer
-  set last [expr {[llength $result] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $result $index 0] getName]]} break
-  }
-  if {$index != $last} {
-    set keep [lindex $result $index]
-    set result [lreplace $result $index $index]
-    lappend result $keep
+  set result {}
+  foreach item [concat [dict get $groups clk_ring] [lrange $sample 0 $half-1] \
+      [dict get $groups clk_fab] [lrange $sample $half end]] {
+    lappend result {*}$item
   }
   return $result
 }
+
+# Chains of equal length, cut between items
+set chains {}
+set members {}
+set per_chain [expr {double($total) / $scan_chains}]
+set counted 0
+foreach item $ordered {
+  lappend members $item
+  incr counted [llength $item]
+  if {$counted >= round(([llength $chains] + 1) * $per_chain) && [llength $chains] < $scan_chains - 1} {
+    lappend chains $members
+    set members {}
+  }
+}
+lappend chains $members
 
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -109,11 +151,8 @@ proc add_cell {master name x y} {
 
 set report [open $results_dir/scan_chains.rpt w]
 puts $report "chain flops lockups domains last"
-set per_chain [expr {double($total) / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {round($chain * $per_chain)}]
-  set next [expr {round(($chain + 1) * $per_chain)}]
-  set members [order_by_domain [lrange $ordered $first $next-1]]
+  set members [order_by_domain [lindex $chains $chain]]
 
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous ""

@@ -351,6 +351,8 @@ def check_chains(design, settings, faults, figures):
                 last = instance
                 net = outputs.get((instance, "QN"))
             else:
+                if last and "stage1" in last:
+                    faults.append(f"chain {chain} leads a synchronizer first stage {unescape(last)} into a lockup latch")
                 net = outputs.get((instance, "Q"))
             if net is None:
                 faults.append(f"chain {chain} stops at an open output of {unescape(instance)}")
