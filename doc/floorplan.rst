@@ -269,8 +269,8 @@ After detailed placement we time setup at SS with ideal clocks, scan flops,
 clock gates, derates and uncertainty. The target is -42 ps or better on
 ``clk_smp``, with the other clocks and the paths between clocks met. On the
 first full RTL the worst slack was -31.3 ps, inside the CORDIC stages. On the
-latest run (30,476 cells and 6,285 flops after synthesis) it was -5.0 ps with
-a TNS of -9.8 ps, and ``clk_fab``, ``clk_ring`` and every path between clocks
+latest run (30,476 cells and 6,285 flops after synthesis) it was -3.6 ps with
+a TNS of -5.6 ps, and ``clk_fab``, ``clk_ring`` and every path between clocks
 met timing.
 
 .. list-table::
@@ -281,13 +281,13 @@ met timing.
      - slack (ps)
    * - ``u_polyphase_mac.older_branch[0]``
      - ``u_fft16.sum_by_11585[28]``
-     - -5.0
-   * - ``u_polyphase_mac.older_branch[0]``
-     - ``u_fft16.sum_by_11585[29]``
      - -3.6
    * - ``u_polyphase_mac.older_branch[0]``
+     - ``u_fft16.sum_by_11585[29]``
+     - -2.0
+   * - ``u_polyphase_mac.older_branch[0]``
      - ``u_fft16.sum_by_11585[31]``
-     - -1.2
+     - 0.3
 
 All these figures rest on the typical-only memory views and are estimates.
 ``make dplace`` writes the current list to ``build/flow/worst_paths.rpt``.
