@@ -481,6 +481,9 @@ module tsa_tb;
       wait_frames(40);
       set_ready(100);
       wait_frames(40);
+      while (u_trace.hist_count < 500 && u_trace.dumps == 0)
+        wait_cycles(16);
+      u_ring.reg_write(COMMAND, 32'h2);
       while (u_trace.hist_count < 700 && u_trace.dumps == 0)
         wait_cycles(16);
       set_ready(0);
@@ -490,6 +493,10 @@ module tsa_tb;
     wait_case(case_frames, case_hist > 0);
     expect_compared(case_frames, case_hist);
     u_ring.reg_expect(DROP_COUNT, 0, "after stalls within the buffer");
+    if (case_hist > 0) begin
+      u_ring.reg_read(STATUS, value);
+      check(value[5:2] == 4'b1000, $sformatf("STATUS %h: arming during the dump was not ignored", value));
+    end
     check(u_trace.dropped_records == 0, "dropped flag after stalls within the buffer");
 
     // A stall longer than the buffer loses records
@@ -597,6 +604,8 @@ module tsa_tb;
     longint      assert_edge;
     longint      release_fab;
     int          lost_low;
+    longint      trigger_from;
+    longint      trigger_to;
 
     power_up();
     load_case("workload");
@@ -631,10 +640,32 @@ module tsa_tb;
           $sformatf("DROP_COUNT %0d, expected %0d to %0d", value, lost_low, u_trace.missing_frames));
     u_ring.reg_read(STATUS, value);
     check(value[4:2] == 0, $sformatf("STATUS %h: history not idle after the fabric reset", value));
+
+    // A trigger is ignored until the history is armed again
+    u_ring.reg_write(COMMAND, 32'h1);
+    wait_frames(8);
+    u_ring.reg_write(POST_TRIGGER, 32'h0);
     u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
     wait_frames(4);
     u_ring.reg_read(STATUS, value);
-    check(value[4:2] == 3'b001, $sformatf("STATUS %h: history not armed again", value));
+    check(value[5:2] == 4'b0001, $sformatf("STATUS %h: history not armed again", value));
+
+    // Trigger from COMMAND with no post-trigger frames, so the trigger frame
+    // is the newest one in the dump
+    wait_frames(132);
+    trigger_from = current_frame();
+    u_ring.reg_write(COMMAND, 32'h1);
+    trigger_to = current_frame() + 4;
+    for (int i = 0; i < 200 && u_trace.dumps == 0; i++)
+      wait_frames(4);
+    check(u_trace.dumps == 1, "no dump after COMMAND trigger");
+    check(u_trace.dump_base + 127 >= trigger_from && u_trace.dump_base + 127 <= trigger_to,
+          $sformatf("dump ends with frame %0d, trigger written in frames %0d to %0d", u_trace.dump_base + 127,
+                    trigger_from, trigger_to));
+    wait_frames(4);
+    u_ring.reg_read(STATUS, value);
+    check(value[5:2] == 4'b1000, $sformatf("STATUS %h after the dump", value));
   endtask
 
   // rst_ring_n alone in mid-traffic and in mid-packet
@@ -675,6 +706,15 @@ module tsa_tb;
     configure_case();
     transfers = 8 + 7 + 64 + 1 + (case_regs[0][4] ? 1 : 0);
     play_case(case_frames, case_hist > 0);
+
+    // A trigger while the history already counts its post-trigger frames
+    // must leave the dump as the model has it
+    if (case_hist > 0 && case_regs[0][4] && case_regs[7][6:0] > 8) begin
+      wait_frame(stimulus_start + first_marker + 4);
+      u_ring.reg_write(COMMAND, 32'h1);
+      check(current_frame() < stimulus_start + first_marker + case_regs[7][6:0],
+            "COMMAND trigger came after the post-trigger frames");
+    end
     wait_frame(stimulus_start + 8);
 
     // A forwarded packet that completes before the reset
