@@ -1,12 +1,10 @@
 #!/bin/bash
 # Four-state reset check of tsa (tb/xcheck_tb.sv)
-#
-# The simulator command comes from FOUR_STATE_SIM, taken from the environment
-# or from tools/tools.mk. It is given the top module and then "-f FILE_LIST",
-# and must start registers and memories unknown.
 set -u
 cd "$(dirname "$0")/.."
 
+# The simulator command is followed by the top module and "-f FILE_LIST". It
+# must start every register and memory unknown.
 sim=${FOUR_STATE_SIM:-}
 if [ -z "$sim" ] && [ -f tools/tools.mk ]; then
   sim=$(printf 'print:\n\t@echo $(FOUR_STATE_SIM)\n' | make -s -f tools/tools.mk -f - print 2>/dev/null)

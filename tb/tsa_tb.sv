@@ -269,6 +269,19 @@ module tsa_tb;
       $fclose(fd);
   endtask
 
+  // TAPS alone, for runs without a case
+  task automatic read_taps(string name);
+    logic [31:0] info [3];
+    string path = {cases_root, "/", name, "/info.hex"};
+    int fd = $fopen(path, "r");
+    if (fd == 0)
+      return;
+    $fclose(fd);
+    $readmemh(path, info);
+    taps = info[2];
+    u_trace.taps = taps;
+  endtask
+
   task automatic load_case(string name);
     string directory = {cases_root, "/", name};
     logic [31:0] info [3];
@@ -712,6 +725,7 @@ module tsa_tb;
     if (case_hist > 0 && case_regs[0][4] && case_regs[7][6:0] > 8) begin
       wait_frame(stimulus_start + first_marker + 4);
       u_ring.reg_write(COMMAND, 32'h1);
+      transfers++;
       check(current_frame() < stimulus_start + first_marker + case_regs[7][6:0],
             "COMMAND trigger came after the post-trigger frames");
     end
@@ -798,6 +812,7 @@ module tsa_tb;
     logic [7:0]   stray [$];
 
     power_up();
+    read_taps("workload");
 
     // Reset values and undefined registers
     for (int r = 0; r <= 12; r++)
