@@ -468,6 +468,7 @@ module tsa_tb;
 
   task automatic run_stall();
     logic [31:0] value;
+    int          missing;
     power_up();
     load_case("workload");
     configure_case();
@@ -524,6 +525,26 @@ module tsa_tb;
     u_ring.reg_expect(DROP_COUNT, 0, "after COMMAND clear");
     check(u_trace.last_live_edge - (frame0 + 8 * u_trace.last_frame) == u_trace.latency,
           "latency did not return to its constant after the stall");
+
+    // A shorter loss, counted from zero, then cleared by rst_smp_n
+    missing = u_trace.missing_frames;
+    set_ready(0);
+    wait_frames(139);
+    set_ready(100);
+    wait_frames(80);
+    missing = u_trace.missing_frames - missing;
+    check(missing > 0, "no frame lost in a stall of 139 frames");
+    u_ring.reg_expect(DROP_COUNT, missing, "after a stall of 139 frames");
+    smp_phase();
+    rst_smp_n = 0;
+    frame0 = -1;
+    wait_cycles(4);
+    u_trace.smp_reset_seen();
+    #(110);
+    smp_point();
+    rst_smp_n = 1;
+    u_ring.reg_expect(DROP_COUNT, 0, "after rst_smp_n");
+    u_ring.reg_expect(STATUS, 0, "after rst_smp_n");
   endtask
 
   // rst_smp_n alone, released once on each clk_fab edge parity
@@ -810,6 +831,9 @@ module tsa_tb;
     int           words [$];
     logic [7:0]   unknown [4] = '{8'h00, 8'h07, 8'h80, 8'hff};
     logic [7:0]   stray [$];
+    logic [7:0]   stream_bytes [$];
+    logic [7:0]   first_forward [$];
+    logic [7:0]   second_forward [$];
 
     power_up();
     read_taps("workload");
@@ -969,8 +993,36 @@ module tsa_tb;
     // Responses go between forwarded packets, in any order but never inside one
     interleave_check();
     u_ring.expect_quiet(30, "after interleaving");
+
+    // A response that became ready during a forwarded packet goes before the
+    // next forwarded packet, whose first flit came later
+    u_ring.ready_percent = 50;
+    u_ring.command(packet, 0, 8'h02, HANDOFF_RATIO);
+    stream_bytes = packet;
+    u_ring.coef_packet(packet, 1, 8'h07, {8{32'h3c3c_c3c3}});
+    stream_bytes = {stream_bytes, packet};
+    packet[0] = 8'h00;
+    first_forward = packet;
+    u_ring.write_packet(packet, 2, 8'h01, THRESHOLD, 32'h0000_1234);
+    stream_bytes = {stream_bytes, packet};
+    packet[0] = 8'h01;
+    second_forward = packet;
+    send_stream(stream_bytes, '{0, 3, 38});
+    u_ring.expect_packet(first_forward, "forwarded packet older than the response");
+    expected = {8'h80, 8'h00, 8'h02, HANDOFF_RATIO, 8'h40, 8'h00, 8'h00, 8'h00};
+    u_ring.expect_packet(expected, "response older than the next forwarded packet");
+    u_ring.expect_packet(second_forward, "forwarded packet younger than the response");
     u_ring.gap_percent = 0;
     u_ring.ready_percent = 100;
+  endtask
+
+  // Packets back to back, each starting at one of the given offsets
+  task automatic send_stream(logic [7:0] bytes [$], int starts [3]);
+    logic [8:0] flits [$];
+    int         taken;
+    foreach (bytes[i])
+      flits.push_back({i inside {starts[0], starts[1], starts[2]}, bytes[i]});
+    u_ring.send_flits(flits, taken);
   endtask
 
   task automatic send_cut(logic [7:0] bytes [$]);
