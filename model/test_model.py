@@ -216,7 +216,7 @@ def test_ratio_case():
     stuck = make_cases.reading(247.5e6, 2)
     assert abs(stuck * make_cases.FREQUENCY_UNIT - 97.5e6) < 0.01e6
     # channel 2 sees only the weak leakage, so single readings scatter by
-    # about 2 MHz
+    # up to about 0.5 MHz
     reported = [f.frequency for f in without.frames[hop + 24:]]
     assert abs(sum(reported) / len(reported) - stuck) < 0.5 * megahertz
     assert all(abs(value - stuck) < 3 * megahertz for value in reported)
@@ -255,7 +255,7 @@ def test_handoff_phase_continuity():
         t = frame.channel
         step = frame.readings.difference[t] + 32768 * (t & 1)
         assert abs(model.to_signed(frame.phase - before.phase - step, 16)) < 400
-        # the sweep moves 26 LSB a frame there, and the weaker channel's
+        # the sweep moves 17 LSB a frame there, and the weaker channel's
         # reading scatters by a few tens more
         assert abs(frame.frequency - before.frequency) < 96
     lost = next(f.frame for f in frames if f.frame > handoffs[-1].frame and f.channel == 0)
