@@ -385,13 +385,20 @@ module config_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (forward_flit) begin
+    if (forward_flit)
       ring_out_data <= forward_data;
-      ring_out_first <= head_first;
-    end else if (response_flit) begin
+    else if (response_flit)
       ring_out_data <= response_data;
+  end
+
+  // first is a control output, so it is reset like valid
+  always_ff @(posedge clk) begin
+    if (reset)
+      ring_out_first <= 1'b0;
+    else if (forward_flit)
+      ring_out_first <= head_first;
+    else if (response_flit)
       ring_out_first <= response_index == 6'd0;
-    end
   end
 
   assign ring_out_valid = output_valid && !reset;

@@ -123,10 +123,17 @@ module trace_output (
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
+    if (output_free)
       trc_tdata <= skid_valid ? skid_data : read_data;
-      trc_tlast <= skid_valid ? skid_last : read_last;
-    end
+  end
+
+  // Last is a control output, so it is reset like valid and is taken from a
+  // buffer word only when that word is a record.
+  always_ff @(posedge clk) begin
+    if (reset)
+      trc_tlast <= 1'b0;
+    else if (output_free)
+      trc_tlast <= skid_valid ? skid_last : read_valid && read_last;
   end
 
   // The synchronized reset rises one edge before the output register can
