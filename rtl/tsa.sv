@@ -1,6 +1,6 @@
 // Transient settling analyzer
 module tsa #(
-  parameter int TAPS = 8
+  parameter int TAPS = 9
 ) (
   input  logic        clk_smp,
   input  logic        clk_fab,
