@@ -284,3 +284,61 @@ of each. Read data appears after the clock edge that takes the address. Chip
 enables are forced off while ``scan_en`` is high. The macro views are
 typical-only, so their timing carries a 10% derate, and every figure that
 rests on them is an estimate.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the ``clk_smp`` edge that captures position 0 of a
+frame. The frame's last sample is captured seven cycles later, and its last
+branch pair leaves the MAC's two stages and enters the DFT sum in the same
+pass. The DFT's last sum goes straight into a holding register, from which the
+seven bins leave one per cycle into the CORDIC (a pre-rotation stage and seven
+stages of two iterations). The discriminator and arbiter add one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - position 7 captured
+     - 7
+   * - channel 1 result from the arbiter
+     - 21
+   * - channel 7 result from the arbiter
+     - 27
+   * - live record written to ``u_trace_live``
+     - 35
+   * - live record taken on ``trc_*`` (``trc_tready`` high)
+     - 42
+
+The 42 cycles are what the testbench measures in every run with ready high,
+against the limit of 96, so a backlog of six frames can still drain without
+breaking the limit. The tracker decides in a six-stage pipeline after
+channel 7, because the stitching read and the ratio comparison do not fit one
+833 ps cycle at SS.
+
+The trace buffers are written on ``clk_smp`` and read on ``clk_fab``. A live
+record is written at a fixed position of the frame, so its read falls on the
+same ``clk_fab`` edge of every frame. The read side is told a cycle ahead and
+starts no history word on that edge or the one before it.
+
+Size
+----
+
+TAPS is the only size setting. The first synthesis gave about 30,500 cells at
+TAPS 8. Since 6 to 9 taps are accepted and even 9 cannot reach the 50,000 cells
+first estimated, TAPS is 9, which comes nearest. Synthesis then gives 31,100
+cells, of which 6,500 are registers. The three arithmetic units hold about
+60% of the cells (MAC 7,300, DFT 6,100, CORDIC 5,400 at TAPS 8). The core
+derived from this count is given in :doc:`floorplan`.
+
+Scan
+----
+
+Every register is a scan flop (SDFH, QN only, so chains invert) after the
+floorplan, and the flops are stitched by location into eight chains of about
+790 flops after global placement. A chain passes a DLLx1 lockup latch where it
+leaves one clock tree, and never ends on a synchronizer's first stage, which
+stays chained straight into its own second stage. In shift mode one 10 ns
+clock is applied to all three clock ports. ``scan_en`` forces every memory's
+enables off and opens every clock gate through its test pin.
