@@ -7,6 +7,10 @@ export THREADS
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CORNERS = ss tt ff
+REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(corner)/summary.tsv)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 # Sign-off groups that CI runs, with mutants to be added once the bench passes
 SIGNOFF_ONLY ?= lock,design,bench
 
@@ -14,7 +18,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func.sdc
 
-.PHONY: test synth floorplan pdn scan place stitch dplace flow-ci eqcheck early check-floorplan signoff-function clean-flow FORCE
+.PHONY: test synth floorplan pdn scan place stitch dplace cts repair groute route eco finish gds reports picture own-checks signoff flow-ci eqcheck early check-floorplan signoff-function clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -27,6 +31,15 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 stitch: $(FLOW_DIR)/5_stitch.odb
 dplace: $(FLOW_DIR)/6_dplace.odb
+cts: $(FLOW_DIR)/7_cts.odb
+repair: $(FLOW_DIR)/8_repair.odb
+groute: $(FLOW_DIR)/9_groute.odb
+route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
+finish: $(FLOW_DIR)/12_final.def
+gds: $(FLOW_DIR)/12_final.gds
+reports: $(REPORTS)
+picture: $(FLOW_DIR)/layout.png
 flow-ci: stitch
 
 # Content stamps
@@ -40,6 +53,14 @@ INPUTS_scan = flow/scan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_pdn.odb
 INPUTS_place = flow/place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan.odb
 INPUTS_stitch = flow/stitch.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_place.odb
 INPUTS_dplace = flow/dplace.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_stitch.odb
+LAYOUT_SCENES = $(LAYOUT_COMMON) constraints/shift.sdc
+INPUTS_cts = flow/cts.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/6_dplace.odb
+INPUTS_repair = flow/repair.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/7_cts.odb
+INPUTS_groute = flow/groute.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/8_repair.odb
+INPUTS_route = flow/route.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/9_groute.odb
+INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
+INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_eco.odb
+INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
 INPUTS_eqcheck = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/synth/tsa.v
 
 $(FLOW_DIR)/stamps/%: $$(INPUTS_$$*) FORCE
@@ -70,6 +91,64 @@ $(FLOW_DIR)/5_stitch.odb $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def &: $(FL
 
 $(FLOW_DIR)/6_dplace.odb: $(FLOW_DIR)/stamps/dplace
 	$(call run_layout,dplace,$(FLOW_DIR)/logs/dplace.log)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/stamps/cts
+	$(call run_layout,cts,$(FLOW_DIR)/logs/cts.log)
+
+$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/stamps/repair
+	$(call run_layout,repair,$(FLOW_DIR)/logs/repair.log)
+
+$(FLOW_DIR)/9_groute.odb: $(FLOW_DIR)/stamps/groute
+	$(call run_layout,groute,$(FLOW_DIR)/logs/groute.log)
+
+$(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/stamps/route
+	$(call run_layout,route,$(FLOW_DIR)/logs/route.log)
+
+$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef &: $(FLOW_DIR)/stamps/eco
+	$(call run_layout,eco,$(FLOW_DIR)/logs/eco.log)
+
+$(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final.def $(FLOW_DIR)/12_final.v &: $(FLOW_DIR)/stamps/finish
+	$(call run_layout,finish,$(FLOW_DIR)/logs/finish.log)
+
+# Timing of the final layout, one corner a session
+define report_rule
+$(FLOW_DIR)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)
+$(FLOW_DIR)/reports/$(1)/summary.tsv: $(FLOW_DIR)/stamps/report
+	$$(call run_layout,report,$(FLOW_DIR)/logs/report_$(1).log)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call report_rule,$(corner))))
+
+# GDS merge and picture, with the open tools
+# The technology file names its LEFs relative to the DEF's folder, or the
+# merged GDS loses its vias.
+$(FLOW_DIR)/12_final.gds: $(FLOW_DIR)/12_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tsa -rd in_def=$(FLOW_DIR)/12_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/12_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# The project's own checks of the final layout
+own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
+	@status=0; \
+	for check in hold_report.py clock_report.py; do \
+	  echo "== $$check"; python3 scripts/$$check --reports $(FLOW_DIR)/reports || status=1; \
+	done; \
+	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(FLOW_DIR)/12_final.v || status=1; \
+	echo "== utilization.py"; python3 scripts/utilization.py --def $(FLOW_DIR)/12_final.def || status=1; \
+	exit $$status
+
+# Full sign-off of the final layout, then the project's own checks
+signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v
+	@status=0; signoff run signoff/tsa.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Equivalence of the stitched netlist with the RTL
 eqcheck: $(FLOW_DIR)/equivalence/report.json

@@ -160,3 +160,235 @@ proc check_macros {} {
   }
   if {$faults} { error "$faults macro placement faults" }
 }
+
+# Clock tree
+# Clock wires are estimated as M5, whose resistance is under half of the
+# platform's clock figure. A BUFx12 tree reaches about 190 ps at TT, and
+# BUFx4 stages at each root lift every clock to the 300 ps target.
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_sink_cluster 24
+set clock_domains {clk_smp clk_fab clk_ring}
+set clock_insertion_target 300
+set clock_lift_buffer BUFx4_ASAP7_75t_R
+set clock_lift_step 20
+
+# Repair
+set hold_margin 12
+set setup_margin 5
+set eco_hold_margin 5
+
+# Routing and finish
+set routing_adjustment 0.25
+# Each threshold voltage has its own implant layer, so a gap is filled with
+# cells of the flavour beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Parasitics of the routed layout, handed to the timer through a SPEF file
+proc read_extracted_parasitics {spef} {
+  global rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Corners and modes
+# Setup is repaired at SS and hold at every corner, in both modes. The
+# memories have one typical view, which every corner shares.
+set corner_names {ss tt ff}
+set mode_sdc [dict create func constraints/func.sdc shift constraints/shift.sdc]
+
+proc corner_lib_files {corner} {
+  global lib_dir macro_masters
+  set tag [string toupper $corner]
+  set files {}
+  foreach vt {R L SL} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  foreach master $macro_masters { lappend files $lib_dir/$master.lib }
+  return $files
+}
+
+# A checkpoint timed in the given modes at the given corners, one scene for
+# each pair (func_ss and so on). Port budgets count from the tree's mean
+# arrival once ::clock_tree_built is set, so that is set before the
+# constraints are read.
+proc load_scenes {name {modes {func shift}} {corners {}} {built 1}} {
+  global tech_lef cell_lefs macro_masters platform_dir results_dir corner_names mode_sdc clock_wire_layer
+  if {$corners eq ""} { set corners $corner_names }
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
+  set read {}
+  foreach corner $corners {
+    foreach lib [corner_lib_files $corner] {
+      if {$lib in $read} continue
+      read_liberty $lib
+      lappend read $lib
+    }
+  }
+  read_db $results_dir/$name.odb
+  foreach mode $modes { set_mode $mode }
+  foreach mode $modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_lib_files $corner]
+    }
+  }
+  set ::clock_tree_built $built
+  foreach mode $modes { read_mode_constraints $mode }
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
+proc read_mode_constraints {mode} {
+  global mode_sdc
+  set sdc [dict get $mode_sdc $mode]
+  with_output_to_variable messages { read_sdc -mode $mode $sdc }
+  foreach line [split $messages \n] {
+    # Several scenes for one mode are expected. The FF RVT library lacks an
+    # arc group of XNOR2x2 and XOR2x2, which the timer passes by.
+    if {[regexp {STA-1556|STA-1122} $line]} continue
+    if {[regexp {WARNING|ERROR} $line]} {
+      puts $messages
+      error "$sdc does not read cleanly"
+    }
+  }
+}
+
+# Mean clock arrival at the rising-edge flops of each clock in one scene,
+# midway between early and late as the port budgets take it
+proc clock_means {scene} {
+  set means {}
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set head "($name ^) r "
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [$pin instance] ref_name] in $::macro_masters} continue
+      with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+      set at [string first $head $text]
+      if {$at < 0} continue
+      if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} continue
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+    if {$count} { dict set means $name [expr {$sum / $count}] }
+  }
+  return $means
+}
+
+# Path classes for the hold report
+# A memory pin at the end is sram, an SI pin is scan, and launch and capture
+# under different clock ports is cross. In shift mode one clock runs on all
+# three ports, so the domain is the port that the clock pin hangs from.
+proc clock_port_of {inst_name} {
+  global clock_ports_seen
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return "" }
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk wclk}} { set clock_pin $iterm }
+  }
+  if {$clock_pin eq ""} { return "" }
+  set net [$clock_pin getNet]
+  set visited {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set name [$net getName]
+    if {[info exists clock_ports_seen($name)]} { return $clock_ports_seen($name) }
+    lappend visited $name
+    set port ""
+    foreach bterm [$net getBTerms] { set port [$bterm getName] }
+    if {$port ne ""} {
+      foreach seen $visited { set clock_ports_seen($seen) $port }
+      return $port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set next [$cell findITerm $input]
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc path_class {path} {
+  set end [get_property $path endpoint]
+  set start [get_property $path startpoint]
+  if {[get_property $end is_port]} { return port }
+  if {[get_property [$end instance] ref_name] in $::macro_masters} { return sram }
+  if {[get_name [$end liberty_port]] eq "SI"} { return scan }
+  if {[get_property $start is_port]} { return port }
+  set launch [clock_port_of [get_full_name [$start instance]]]
+  set capture [clock_port_of [get_full_name [$end instance]]]
+  if {$launch ne $capture} { return cross }
+  return other
+}
+
+# Buffers added since the instance list before, with the class and slack of
+# the worst hold path through each
+proc write_hold_buffers {file before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out "instance\tcell\tarea_um2\tclass\thold_slack_ps"
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set path [lindex [find_timing_paths -path_delay min -through [get_pins [$inst getName]/Y]] 0]
+    if {$path eq ""} {
+      set class none
+      set slack ""
+    } else {
+      set class [path_class $path]
+      set slack [format %.1f [get_property $path slack]]
+    }
+    puts $out [format "%s\t%s\t%.4f\t%s\t%s" [$inst getName] [$master getName] $area $class $slack]
+  }
+  close $out
+}
+
+# Setup and hold of every scene
+proc report_scenes {file} {
+  set out [open $file w]
+  puts $out [format "%-10s %10s %12s %10s %12s %8s" scene setup_wns setup_tns hold_wns hold_tns hold_ends]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set figures {}
+    foreach side {max min} {
+      set worst 0.0
+      set total 0.0
+      set count 0
+      foreach path [find_timing_paths -scenes $name -path_delay $side -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr count
+      }
+      lappend figures $worst $total $count
+    }
+    lassign $figures setup_wns setup_tns setup_count hold_wns hold_tns hold_count
+    set line [format "%-10s %10.1f %12.1f %10.1f %12.1f %8d" $name $setup_wns $setup_tns $hold_wns $hold_tns $hold_count]
+    puts $out $line
+    puts $line
+  }
+  close $out
+}

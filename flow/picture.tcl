@@ -1,0 +1,13 @@
+# Layout picture from the final DEF, in the open timer's viewer
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results_dir $::env(RESULTS_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach master {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28} {
+  read_lef $platform_dir/lef/$master.lef
+}
+read_def $results_dir/12_final.def
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/V1" visible false
+save_image -width 1200 $results_dir/layout.png
