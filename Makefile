@@ -144,9 +144,11 @@ own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
 	echo "== utilization.py"; python3 scripts/utilization.py --def $(FLOW_DIR)/12_final.def || status=1; \
 	exit $$status
 
-# Full sign-off of the final layout, then the project's own checks
+# Full sign-off of the final layout, then the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v
-	@status=0; signoff run signoff/tsa.toml || status=1; \
+	@status=0; signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -1,4 +1,5 @@
-# Layout picture from the final DEF, in the open timer's viewer
+# Layout pictures from the final DEF, in the open timer's viewer: the whole
+# layout, and the clock nets alone over the macros
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set results_dir $::env(RESULTS_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -7,7 +8,7 @@ foreach master {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28
   read_lef $platform_dir/lef/$master.lef
 }
 read_def $results_dir/12_final.def
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/V1" visible false
+
 save_image -width 1200 $results_dir/layout.png
+save_image -width 640 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $results_dir/clock_nets.png

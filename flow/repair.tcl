@@ -8,6 +8,47 @@ foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
+
+# Port buffers
+# Sign-off wants a repeater between every switching port and the logic, and
+# setup repair takes out a few that synthesis put there. Ports that reach
+# logic get a buffer at the pin, and every port repeater is kept from here on.
+set dbu [$block getDbUnitsPerMicron]
+set kept {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in [concat $clock_domains scan_en]} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend kept [$inst getName]
+    } else {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set label [regsub -all {\W} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$label]
+  set pin_net [odb::dbNet_create $block port_net_$label]
+  $bterm connect $pin_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend kept [$buffer getName]
+  puts "port buffer on $name"
+}
+global_connect
+detailed_placement
+set_dont_touch $kept
 estimate_parasitics -placement
 
 repair_design -case_ports

@@ -175,6 +175,7 @@ set clock_lift_buffer BUFx4_ASAP7_75t_R
 set clock_lift_step 20
 
 # Repair
+set port_buffer BUFx4_ASAP7_75t_R
 set hold_margin 12
 set setup_margin 5
 set eco_hold_margin 5
