@@ -5,7 +5,8 @@ related_clocks = [["clk_smp", "clk_fab"]]
 
 [files]
 synth = "build/flow/synth/tsa.v"
-def = "build/flow/6_dplace.def"
+def = "build/flow/12_final.def"
+gds = "build/flow/12_final.gds"
 
 [[mode]]
 name = "func"
