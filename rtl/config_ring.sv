@@ -352,12 +352,13 @@ module config_ring (
   end
 
   // A response is older than a forwarded packet whose first flit was not
-  // yet waiting when the response became ready.
+  // yet waiting when the response became ready. A waiting first flit that
+  // leaves in the same cycle is already ahead of the response.
   always_ff @(posedge clk) begin
     if (reset)
       response_older <= 1'b0;
     else if (engine != ENGINE_RESPOND)
-      response_older <= !head_forwards;
+      response_older <= !head_forwards || forward_flit;
     else if (forward_flit && head_first)
       response_older <= 1'b1;
   end
