@@ -11,18 +11,18 @@ CORNERS = ss tt ff
 REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(corner)/summary.tsv)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
-# Sign-off groups that CI runs, with mutants to be added once the bench passes
-SIGNOFF_ONLY ?= lock,design,bench
+# Sign-off groups that CI runs
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func.sdc
 
-.PHONY: test synth floorplan pdn scan place stitch dplace cts repair groute route eco finish gds reports picture own-checks signoff flow-ci eqcheck early check-floorplan signoff-function clean-flow FORCE
+.PHONY: test synth floorplan pdn scan place stitch dplace cts repair groute route eco finish gds reports picture own-checks signoff flow-ci eqcheck early check-floorplan signoff-function model-test xcheck clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: signoff-function flow-ci eqcheck early check-floorplan
+test: model-test xcheck signoff-function flow-ci eqcheck early check-floorplan
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -158,9 +158,17 @@ eqcheck: $(FLOW_DIR)/equivalence/report.json
 $(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/stamps/eqcheck
 	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_stitch.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
 
-# Sign-off checks that CI runs
+# Reference model and four-state reset check
+model-test:
+	python3 model/test_model.py
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# Sign-off checks that CI runs, in a folder of their own so that a whole run's
+# results are kept
 signoff-function:
-	signoff run signoff/tsa.toml --only $(SIGNOFF_ONLY)
+	signoff run signoff/tsa.toml --only $(SIGNOFF_ONLY) --out build/signoff/ci
 
 early: $(FLOW_DIR)/5_stitch.def
 	signoff run signoff/tsa.toml --early $(FLOW_DIR)/5_stitch.def
