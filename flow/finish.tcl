@@ -2,6 +2,19 @@
 source [file dirname [info script]]/settings.tcl
 load_checkpoint 11_eco
 
+set block [ord::get_db_block]
+
+# Every port on the net of its own name, or the written netlist joins a port
+# to another net that carries its name
+set renamed 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getName] ne [$bterm getName]} {
+    puts "port [$bterm getName] is on net [[$bterm getNet] getName]"
+    incr renamed
+  }
+}
+if {$renamed} { error "$renamed ports are on nets of other names" }
+
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -13,7 +13,8 @@ foreach mode [dict keys $mode_sdc] {
 # Sign-off wants a repeater between every switching port and the logic, and
 # setup repair takes out a few that synthesis put there. Ports that reach
 # logic get a buffer at the pin, and every port repeater is kept from here on.
-set dbu [$block getDbUnitsPerMicron]
+# The port keeps its own net and the logic moves to a new one, since a net
+# left with a port's name joins that port in the written netlist.
 set kept {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -30,22 +31,25 @@ foreach bterm [$block getBTerms] {
   }
   if {!$bare} continue
   set label [regsub -all {\W} $name _]
+  set logic_net [odb::dbNet_create $block port_net_$label]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$label]
-  set pin_net [odb::dbNet_create $block port_net_$label]
-  $bterm connect $pin_net
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $pin_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $pin_net
+    [$buffer findITerm Y] connect $logic_net
+  } else {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
   }
   lassign [$bterm getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend kept [$buffer getName]
-  puts "port buffer on $name"
 }
+puts "port buffers added: [llength [lsearch -all $kept port_buffer_*]]"
 global_connect
 detailed_placement
 set_dont_touch $kept
