@@ -265,6 +265,48 @@ def test_handoff_phase_continuity():
         acquired.readings.phase[acquired.channel], acquired.channel, acquired.frame)
 
 
+def test_rounding_case():
+    # Every bin sum that can be odd lies at -1 modulo 2^16 in a dumped frame
+    # of each parity, where one LSB more would change the channel word of
+    # the history.
+    case = make_cases.build("rounding")
+    result = case.result
+    prototype = model.bank_prototype(case.words, make_cases.ROUNDING_BANK, case.taps)
+    assert prototype == [1024] * 16 + [0] * (16 * (case.taps - 1))
+    oldest = result.freeze_frame - 127
+    reached = set()
+    for m in range(oldest, result.freeze_frame + 1):
+        branches = model.branch_outputs(prototype, case.stream.samples, m, case.taps)
+        for k in model.CHANNELS:
+            sums = []
+            for table in (model.TWIDDLE_COS, model.TWIDDLE_SIN):
+                sums.append(sum(value * (-1 if k * p % 16 >= 8 else 1) * table[k * p % 8]
+                                for p, value in enumerate(branches)))
+            if k == 4:
+                assert all(total % (1 << 14) == 0 for total in sums)
+            sign = -1 if k & m & 1 else 1
+            word = model.unpack(model.CHANNEL_WORD_FIELDS, result.history[8 * (m - oldest) + k])
+            magnitude, phase = model.cordic(sign * (sums[0] >> 16), sign * (sums[1] >> 16))
+            assert (word["magnitude"], word["phase"]) == (magnitude >> 1, phase)
+            for part in (0, 1):
+                if sums[part] % (1 << 16) != (1 << 16) - 1:
+                    continue
+                raised = list(sums)
+                raised[part] += 1
+                changed = model.cordic(sign * (raised[0] >> 16), sign * (raised[1] >> 16))
+                if (changed[0] >> 1, changed[1]) != (magnitude >> 1, phase):
+                    reached.add((k, part == 1, m % 2))
+    assert reached == {(k, imaginary, parity) for k, imaginary in make_cases.floor_edge_sums()
+                       for parity in (0, 1)}
+    assert len(reached) == 24
+
+    # the tone after the patterns is acquired, settles and triggers the dump
+    marker = next(f for f in result.frames if f.marker)
+    assert result.trigger_frame == marker.frame
+    assert all(f.channel == 3 for f in result.frames[marker.frame + 2:])
+    assert result.frames[-1].settled
+
+
 # settling and history
 
 def test_settling_and_history():
