@@ -52,7 +52,8 @@
       "+test=config",
       "+test=handoff",
       "+test=crossover",
-      "+test=ratio"
+      "+test=ratio",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

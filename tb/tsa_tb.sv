@@ -162,6 +162,23 @@ module tsa_tb;
   int          stimulus_frames = 0;
   longint      marker_at = -1;
 
+  // Tones at the centres of channels 2 and 5, for runs that need a tracked
+  // channel outside a case. Through the boxcar bank of the rounding case
+  // both clear the reset THRESHOLD. Channel 5 rises over 32 frames from
+  // rise_at on to nearly twice the level of channel 2, slowly enough to keep
+  // channel 2 in its hold window, and HANDOFF_RATIO 4 keeps channel 2 held.
+  bit     tones_on = 0;
+  longint rise_at = -1;
+
+  function automatic logic [11:0] tone_sample(longint n);
+    real pi = 3.14159265358979;
+    real level = 0.0;
+    if (rise_at >= 0 && n > rise_at)
+      level = n - rise_at < 256 ? (n - rise_at) / 256.0 : 1.0;
+    return 12'(int'(700.0 * $cos(2.0 * pi * (n % 8) / 8.0)
+                    + 1300.0 * level * $cos(2.0 * pi * 5.0 * (n % 16) / 16.0 + 0.3)));
+  endfunction
+
   always @(posedge clk_smp) begin
     #(quarter_ns);
     drive_sample();
@@ -176,6 +193,8 @@ module tsa_tb;
       if (offset >= 0 && offset < 8 * stimulus_frames)
         word = stimulus[int'(offset)];
     end
+    if (tones_on)
+      word[11:0] = tone_sample(capture);
     if (capture == marker_at)
       word[12] = 1;
     smp_data = word[11:0];
@@ -1152,6 +1171,48 @@ module tsa_tb;
     check(u_trace.compared_live == 48, $sformatf("%0d records compared after the resets", u_trace.compared_live));
   endtask
 
+  // The rounding case, then rst_smp_n at every position of a frame while a
+  // second channel passes beside the tracked one
+  task automatic run_rounding();
+    logic [31:0] value;
+    logic [31:0] control;
+
+    u_ring.ready_percent = 60;
+    u_ring.gap_percent = 10;
+    run_model_case("rounding");
+    u_ring.ready_percent = 100;
+    u_ring.gap_percent = 0;
+
+    control = 32'(case_regs[0][3:1]) << 1 | 32'h1;
+    tones_on = 1;
+    for (int position = 0; position < 8; position++) begin
+      // Channel 2 acquired alone, then held beside a stronger channel 5
+      rise_at = -1;
+      start_channelizer(control);
+      wait_frames(2 * taps + 8);
+      rise_at = cycle;
+      wait_frames(40);
+      u_ring.reg_read(STATUS, value);
+      check(value[10:8] == 3'd2, $sformatf("STATUS %h: channel 2 not held before reset %0d", value, position));
+
+      // Reset at this position of a frame
+      wait_frame(current_frame() + 1);
+      repeat (position)
+        @(posedge clk_smp);
+      #(period_ns * fraction(0.15, 0.85));
+      rst_smp_n = 0;
+      frame0 = -1;
+      wait_cycles(4);
+      u_trace.smp_reset_seen();
+      #(110);
+      smp_point();
+      rst_smp_n = 1;
+      u_ring.reg_expect(STATUS, 0, $sformatf("after rst_smp_n at position %0d", position));
+      u_ring.reg_expect(CONTROL, 0, $sformatf("after rst_smp_n at position %0d", position));
+    end
+    tones_on = 0;
+  endtask
+
   // Watchdog
   real limit_us = 80;
 
@@ -1175,6 +1236,7 @@ module tsa_tb;
       "ring_reset": run_ring_reset();
       "all_reset":  run_all_reset();
       "config":     run_config();
+      "rounding":   run_rounding();
       "handoff", "crossover", "ratio": begin
         u_ring.ready_percent = 60;
         u_ring.gap_percent = 10;
