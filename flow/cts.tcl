@@ -102,7 +102,8 @@ foreach clock $clock_domains {
   lassign [$port getFirstPinLocation] found port_x port_y
   set location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]]
   set stages 0
-  while {[dict get $means $clock] < $clock_insertion_target - $clock_lift_step / 2 && $stages < 20} {
+  set aim [expr {$clock_insertion_target + $clock_estimate_margin - $clock_lift_step / 2}]
+  while {[dict get $means $clock] < $aim && $stages < 20} {
     insert_buffer -buffer_cell $clock_lift_buffer -net [[$port getNet] getName] -location $location \
       -buffer_name clkbuf_lift_${clock}_$stages -net_name clknet_lift_${clock}_$stages
     incr stages

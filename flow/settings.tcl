@@ -171,6 +171,9 @@ set clock_max_skew 40
 set clock_sink_cluster 24
 set clock_domains {clk_smp clk_fab clk_ring}
 set clock_insertion_target 300
+# Estimated clock wires read 10 to 25 ps slower at TT than the extracted
+# ones after routing, so the lift aims this much over the target.
+set clock_estimate_margin 15
 set clock_lift_buffer BUFx4_ASAP7_75t_R
 set clock_lift_step 20
 
