@@ -342,3 +342,24 @@ leaves one clock tree, and never ends on a synchronizer's first stage, which
 stays chained straight into its own second stage. In shift mode one 10 ns
 clock is applied to all three clock ports. ``scan_en`` forces every memory's
 enables off and opens every clock gate through its test pin.
+
+Floorplan and outline
+---------------------
+
+The logic runs west to east: samples enter on the west edge, records leave
+on the east edge, the ring enters from the north, and clocks, resets and scan
+come from the south. ``u_coef`` stands at the west edge with its pins facing
+east towards the coefficient register and the MAC. The history memories line
+the south edge in mirrored pairs, the trace buffers stand at the east edge
+around the AXI4-Stream pins, and ``u_stitch`` sits next to the hop tracker.
+The grid has M1 rails, M5 and M6 stripes and M7 straps, which are the
+block's supply pins, and nothing is routed above M7. :doc:`floorplan` gives
+the placement, channels, halos, pins and grid in detail.
+
+The outline was fixed at RTL freeze from the synthesized area. Standard cells
+(4,390 um\ :sup:`2` at TAPS 8, with scan flops, taps and 5% for placement
+growth about 5,220 um\ :sup:`2`) and the memories (5,015 um\ :sup:`2`) at 54%
+utilization need 18,950 um\ :sup:`2` of core. At 1.6:1 this is a core of
+174.096 x 108.81 um (3,224 sites by 403 rows), which sits 2.16 um inside a
+die of 178.416 x 113.13 um, or 20,184 um\ :sup:`2`. TAPS 9 fills the same
+core to 54.0% after placement.
