@@ -1,0 +1,112 @@
+Runs
+====
+
+Each row is one pass of the layout flow of ``tsa`` from the placed database
+to the GDS. Timing is setup at SS in func mode and hold at each corner over
+both modes. Rows 2, 4 and 5 take slack from the full sign-off, and rows 1
+and 3 from the flow's own reports on the ECO stage's extracted parasitics.
+Insertion is the mean clock arrival at the flops at TT, and skew is the
+spread of those arrivals at the worst corner, both from
+``scripts/clock_report.py``. Overflow is that of global routing, and DRC
+counts the router's markers and, where a sign-off ran, the deck's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold SS / TT / FF (ps)
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+     - hold buffers
+     - SLVT
+     - insertion clk_smp / clk_fab (ps)
+     - skew (ps)
+   * - 1
+     - 358d254, stages uncommitted
+     - ECO and timing reports
+     - +3.5
+     - 0
+     - -44.7 / -32.2 / -26.3
+     - 0
+     - 0
+     - 5,605, 56.5%
+     - 6.3%
+     - 21.0%
+     - 296 / 297
+     - 34
+   * - 2
+     - 804ed98
+     - full sign-off, FAIL
+     - +6.5
+     - 0
+     - -51.3 / -36.3 / -29.5
+     - 0
+     - 0 / 0
+     - 5,643, 56.7%
+     - 6.6%
+     - 19.1%
+     - 291 / 275
+     - 42
+   * - 3
+     - 57849a1
+     - sign-off stopped
+     - -35.3
+     - -171.2
+     - -11.4 / -7.9 / -7.4
+     - 0
+     - 0
+     - 56.8%
+     -
+     - 20.7%
+     - 293 / 276
+     - 43
+   * - 4
+     - 7af5f3a
+     - full sign-off, FAIL
+     - -20.5
+     - -68.6
+     - -15.6 / -14.2 / -13.4
+     - 0
+     - 0 / 0
+     - 5,672, 56.8%
+     - 7.0%
+     - 21.3%
+     - 279 / 278
+     - 30
+   * - 5
+     - 992b123
+     - full sign-off, OPEN
+     - -55.8
+     - -304.2
+     - -15.2 / -15.0 / -14.8
+     - 0
+     - 0 / 0
+     - 5,677, 56.8%
+     - 7.1%
+     - 21.4%
+     - 300 / 300
+     - 29
+
+Every negative slack from run 2 on is the same class: the SI pins of the
+first flops of the chains that start in ``clk_ring``, reached from
+``scan_in`` (see ``signoff/pending``). Hold-buffer area is given as a share
+of the standard-cell area, against a limit of 8%, and SLVT as a share of the
+standard cells, against 35%.
+
+Records
+-------
+
+- ``01_clock_tree.rst``: how the trees reach 300 ps at TT, and where the
+  memory clock pins hang.
+- ``02_first_signoff.rst``: the first full sign-off and its four failures.
+- ``03_port_buffers.rst``: runs 3 and 4, port buffers and the renamed port
+  nets.
+- ``05_signoff.rst``: the recorded sign-off, the project's own checks and
+  what is left. ``05_clock_nets.png`` shows its clock nets over the macros.
+
+``signoff.csv`` holds run 5's main figures for the sign-off's record check.
