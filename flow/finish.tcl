@@ -21,9 +21,7 @@ check_placement
 check_macros
 check_supplies
 
-set fill_masters {}
-foreach pattern [concat $fill_cells $tap_cell] { lappend fill_masters $pattern }
 write_db $results_dir/12_final.odb
 write_def $results_dir/12_final.def
-write_verilog -remove_cells $fill_masters $results_dir/12_final.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $results_dir/12_final.v
 report_design_area

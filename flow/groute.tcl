@@ -19,7 +19,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/congestion.rpt
 estimate_parasitics -global_routing

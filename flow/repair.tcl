@@ -63,7 +63,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # them, for the hold report.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -47,7 +47,8 @@ foreach mode [dict keys $mode_sdc] {
 # Hold buffers that the repairs added and the layout still holds, with the
 # class of the worst path through each at this corner
 set listed {}
-foreach file [glob -nocomplain $results_dir/hold_buffers*.tsv] {
+foreach stage {repair groute eco} {
+  set file $results_dir/hold_buffers_$stage.tsv
   set in [open $file]
   gets $in
   while {[gets $in line] >= 0} { dict set listed [lindex [split $line \t] 0] 1 }

@@ -178,6 +178,8 @@ set clock_lift_buffer BUFx4_ASAP7_75t_R
 set clock_lift_step 20
 
 # Repair
+# Hold is padded to 12 ps on estimated wires, for what routing and
+# extraction change, and to 5 ps on extracted wires in the ECO round.
 set port_buffer BUFx4_ASAP7_75t_R
 set hold_margin 12
 set setup_margin 5
