@@ -20,8 +20,10 @@ Verdict
         fail hold/shift/FF: -0.014839 ns ... 7 of 13831 endpoints miss
   SIGNOFF OPEN tsa (not signed off): 27 passed; open: slack
 
-Every other check passed. Functional setup at TT has 124 ps to spare, and
-functional hold 31, 19 and 11 ps at SS, TT and FF. The router and the DRC
+Every other check passed. Apart from the ``scan_in`` paths, the worst
+functional setup path at SS has 8.3 ps to spare (from
+``u_cordic.g_stage[2].state_q[16]``), and functional hold has 31, 19 and
+11 ps at SS, TT and FF. The router and the DRC
 deck found nothing (the deck's 20,036 markers in rules that stock blocks
 break are not judged). IR drop is 2.24% at 81.0 mW, the clock pin slew at TT
 is 27.6 ps against 60, and the port registers lie within 9.2 ps of their
@@ -46,27 +48,31 @@ clock's mean.
      - -15.6 / -14.2 / -13.4
      - -15.2 / -15.0 / -14.8
    * - hold-buffer area
+     - 7.0% at most
      - 7.0%
-     - 7.1%
 
 The later tree costs the ``scan_in`` chain heads another 35 ps of setup.
 Their functional budget counts from the mean ``clk_smp`` arrival, which
 moved 31 ps later at SS, under a crossing bound that ignores clock latency. That class is listed as
-it stands; the fix lies in the chain order or in a functional scan budget of
-its own.
+it stands, since the fix lies in the chain order or in a functional scan
+budget of its own.
 
 The project's checks
 --------------------
 
-``scripts/hold_report.py`` prints a table for each corner and mode. At SS::
+``scripts/hold_report.py`` prints a table for each corner and mode. The
+figures below come from a rebuild of the same commit in a fresh clone,
+which gave the same layout. In the run's own build folder a hold-buffer list
+left from run 2 matched reused instance names and read 7.1%, and the report
+stage now reads only the lists of its own build. At SS::
 
   shift at SS
     class          buffers  area um2  worst hold ps  failing
     cross-domain        12       1.0           75.6        0
-    SRAM pins         1485     125.5          101.8        0
-    scan              1817     147.5          -18.8        6
-    other             1617     129.0           32.5        0
-    hold buffers 403.0 um2 of 5677.4 um2 of standard cells, 7.1% against 8%
+    SRAM pins         1393     117.9          101.8        0
+    scan              1812     147.0          -18.8        6
+    other             1616     128.9           32.5        0
+    hold buffers 394.8 um2 of 5677.4 um2 of standard cells, 7.0% against 8%
 
 ``scripts/clock_report.py``::
 
@@ -99,8 +105,8 @@ Left open
   in shift mode, as above.
 - Insertion at SS (413 to 442 ps) and FF (214 to 235 ps) lies outside 250 to
   350 ps, since the trees are built to 300 ps at TT.
-- Hold buffers take 7.1% of the cell area against 8%, and the memory inputs
-  take 31% of that. Hanging the memory clock pins one level higher in the
+- Hold buffers take 7.0% of the cell area against 8%, and the memory inputs
+  take 30% of that. Hanging the memory clock pins one level higher in the
   register trees would arrive about one stage earlier and should shed most
   of those buffers, at some setup into the memories.
 - Not checked: the memories have typical views only, so every path through

@@ -74,7 +74,7 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 0
      - 0 / 0
      - 5,672, 56.8%
-     - 7.0%
+     - 7.0% at most
      - 21.3%
      - 279 / 278
      - 30
@@ -87,7 +87,7 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 0
      - 0 / 0
      - 5,677, 56.8%
-     - 7.1%
+     - 7.0%
      - 21.4%
      - 300 / 300
      - 29
@@ -96,7 +96,9 @@ Every negative slack from run 2 on is the same class: the SI pins of the
 first flops of the chains that start in ``clk_ring``, reached from
 ``scan_in`` (see ``signoff/pending``). Hold-buffer area is given as a share
 of the standard-cell area, against a limit of 8%, and SLVT as a share of the
-standard cells, against 35%.
+standard cells, against 35%. Runs 3 to 5 also counted a hold-buffer list
+left from run 2, which read 0.1 point high in run 5. Run 5's share is from a
+rebuild of the same commit in a fresh clone, and run 4's is not corrected.
 
 Records
 -------
