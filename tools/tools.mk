@@ -11,6 +11,10 @@ SIMULATOR = poppy
 # Four-state simulation: the top module and "-f FILE_LIST" follow
 FOUR_STATE_SIM = $(SIMULATOR) sim --top
 
+# Gate-level simulation with the kit's cell models, whose specify blocks hold
+# only zero delays and checks, so they are left out
+GATE_SIM = $(SIMULATOR) sim -nospecify --threads 4 --top
+
 # Largest share of SLVT cells, in percent
 SLVT_LIMIT ?= 35
 
