@@ -142,6 +142,7 @@ own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
 	done; \
 	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(FLOW_DIR)/12_final.v || status=1; \
 	echo "== utilization.py"; python3 scripts/utilization.py --def $(FLOW_DIR)/12_final.def || status=1; \
+	echo "== scan_shift.py"; $(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
 # Full sign-off of the final layout, then the project's own checks.
@@ -151,6 +152,14 @@ signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v
 	@status=0; signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Scan shift through every chain
+# It reads the netlist as it stands in $(FLOW_DIR) and has no prerequisites,
+# so it never starts a stage of the layout.
+.PHONY: scan-shift
+
+scan-shift:
+	GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(FLOW_DIR)
 
 # Equivalence of the stitched netlist with the RTL
 eqcheck: $(FLOW_DIR)/equivalence/report.json
