@@ -161,6 +161,39 @@ signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v
 scan-shift:
 	GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(FLOW_DIR)
 
+# Hand-off views of the final layout
+# Like scan-shift, they take the layout as it stands and rebuild no stage.
+# Each corner's timing view is written in a session of its own.
+.PHONY: views views-final views-abstract $(foreach corner,$(CORNERS),views-$(corner))
+export VIEWS_DIR = build/views
+FINAL_FILES = 12_final.odb 12_final.gds 12_final.v
+
+views-final:
+	@for file in $(FINAL_FILES); do \
+	  test -s $(FLOW_DIR)/$$file || { echo "views: no $(FLOW_DIR)/$$file"; exit 1; }; \
+	done
+
+views-abstract: views-final
+	$(call run_layout,abstract,$(VIEWS_DIR)/logs/abstract.log)
+
+define view_rule
+views-$(1): export VIEW_CORNER = $(1)
+views-$(1): views-final
+	$$(call run_layout,views,$(VIEWS_DIR)/logs/views_$(1).log)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call view_rule,$(corner))))
+
+views: views-abstract $(foreach corner,$(CORNERS),views-$(corner))
+	cp $(FLOW_DIR)/12_final.gds $(VIEWS_DIR)/tsa.gds
+	cp $(FLOW_DIR)/12_final.v $(VIEWS_DIR)/tsa.v
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	@for corner in $(CORNERS); do \
+	  report=$(FLOW_DIR)/reports/$$corner/clock_latency.tsv; \
+	  if [ -f $$report ]; then cp $$report $(VIEWS_DIR)/clock_latency_$$corner.tsv; \
+	  else echo "views: no $$report, insertion delays at $$corner left out"; fi; \
+	done
+	@ls -l $(VIEWS_DIR) | grep -v '^total'
+
 # Equivalence of the stitched netlist with the RTL
 eqcheck: $(FLOW_DIR)/equivalence/report.json
 
