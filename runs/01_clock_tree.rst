@@ -2,9 +2,9 @@ Run 1: clock trees and the first routed layout
 ==============================================
 
 The first pass took the placed layout of the TAPS 9 RTL, before the reset
-change of 0fdf55b, through the tree, repair, routing and the ECO round,
-with the new stages still uncommitted. It decided how the trees reach the insertion
-target and where the memory clock pins hang.
+change of 0fdf55b, through the tree, repair, routing and the ECO round, with
+the new stages still uncommitted. It decided how the trees reach the
+insertion target and where the memory clock pins hang.
 
 Clock trees
 -----------
