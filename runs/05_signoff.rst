@@ -20,7 +20,9 @@ Verdict
         fail hold/shift/FF: -0.014839 ns ... 7 of 13831 endpoints miss
   SIGNOFF OPEN tsa (not signed off): 27 passed; open: slack
 
-Every other check passed. Apart from the ``scan_in`` paths, the worst
+Every other check passed. Run 6 repeated ``make signoff`` at fe4b151 on the
+same layout and gave OPEN with 28 checks passed, the record check among
+them. Apart from the ``scan_in`` paths, the worst
 functional setup path at SS has 8.3 ps to spare (from
 ``u_cordic.g_stage[2].state_q[16]``), and functional hold has 31, 19 and
 11 ps at SS, TT and FF. The router and the DRC

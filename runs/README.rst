@@ -91,7 +91,22 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 21.4%
      - 300 / 300
      - 29
+   * - 6
+     - fe4b151
+     - full sign-off, OPEN
+     - -55.8
+     - -304.2
+     - -15.2 / -15.0 / -14.8
+     - 0
+     - 0 / 0
+     - 5,677, 56.8%
+     - 7.0%
+     - 21.4%
+     - 300 / 300
+     - 29
 
+Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
+the same layout as run 5, and the record check passed on run 5's figures.
 Every negative slack from run 2 on is the same class: the SI pins of the
 first flops of the chains that start in ``clk_ring``, reached from
 ``scan_in`` (see ``signoff/pending``). Hold-buffer area is given as a share
