@@ -22,10 +22,9 @@ Verdict
 
 Every other check passed. Run 6 repeated ``make signoff`` at fe4b151 on the
 same layout and gave OPEN with 28 checks passed, the record check among
-them. Apart from the ``scan_in`` paths, the worst
-functional setup path at SS has 8.3 ps to spare (from
-``u_cordic.g_stage[2].state_q[16]``), and functional hold has 31, 19 and
-11 ps at SS, TT and FF. The router and the DRC
+them. Apart from the ``scan_in`` paths, the worst functional setup path at
+SS has 8.3 ps to spare (from ``u_cordic.g_stage[2].state_q[16]``), and
+functional hold has 31, 19 and 11 ps at SS, TT and FF. The router and the DRC
 deck found nothing (the deck's 20,036 markers in rules that stock blocks
 break are not judged). IR drop is 2.24% at 81.0 mW, the clock pin slew at TT
 is 27.6 ps against 60, and the port registers lie within 9.2 ps of their

@@ -118,6 +118,7 @@ rebuild of the same commit in a fresh clone, and run 4's is not corrected.
 Records
 -------
 
+- ``00_placement.rst``: the placement runs that set TAPS and the outline.
 - ``01_clock_tree.rst``: how the trees reach 300 ps at TT, and where the
   memory clock pins hang.
 - ``02_first_signoff.rst``: the first full sign-off and its four failures.
