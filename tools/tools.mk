@@ -8,6 +8,9 @@ SYNTHESIS = gatesyn --no-guess
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR = poppy
 
+# Commands that the machine must provide
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
 # Four-state simulation: the top module and "-f FILE_LIST" follow
 FOUR_STATE_SIM = $(SIMULATOR) sim --top
 
