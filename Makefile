@@ -18,11 +18,11 @@ export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func.sdc
 
-.PHONY: test synth floorplan pdn scan place stitch dplace cts repair groute route eco finish gds reports picture own-checks signoff flow-ci eqcheck early check-floorplan signoff-function model-test xcheck clean-flow FORCE
+.PHONY: test synth floorplan pdn scan place stitch dplace cts repair groute route eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck signoff-function flow-ci eqcheck early check-floorplan
+test: model-test xcheck signoff-function flow-ci equivalence early check-floorplan
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -61,7 +61,7 @@ INPUTS_route = flow/route.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/9_groute.odb
 INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
 INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_eco.odb
 INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
-INPUTS_eqcheck = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/synth/tsa.v
+INPUTS_equivalence = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/synth/tsa.v
 
 $(FLOW_DIR)/stamps/%: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -195,10 +195,16 @@ views: views-abstract $(foreach corner,$(CORNERS),views-$(corner))
 	@ls -l $(VIEWS_DIR) | grep -v '^total'
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck: $(FLOW_DIR)/equivalence/report.json
+equivalence: $(FLOW_DIR)/equivalence/report.json
 
-$(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/stamps/eqcheck
+$(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/stamps/equivalence
 	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_stitch.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
+
+# Tools that the flow needs on the machine
+tools-present:
+	@for command in signoff $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
 
 # Reference model and four-state reset check
 model-test:
