@@ -175,7 +175,8 @@ One live record is made for every frame while the channelizer runs.
      - at least one live record was lost since the previous one written
    * - 45
      - handoff
-     - the tracker changed channel in this frame
+     - the tracker moved from one channel to another in this frame
+       (acquisition from 0 and loss to 0 do not count)
    * - 44:29
      - phase
      - continuous phase, 2\ :sup:`-16` turn, 0 with no channel
@@ -463,7 +464,7 @@ Reading an undefined register number returns 0.
      - 0 trigger, 1 arm, 2 clear
      - 0
      - write 1 to trigger the history, to arm it, or to clear STATUS bit 1
-       and DROP_COUNT
+       and DROP_COUNT; reads as 0
    * - 10
      - STATUS
      - read
@@ -567,7 +568,8 @@ for at least 100 ns with all three clocks running.
    * - ``rst_fab_n``
      - ``trc_tvalid`` falls and the record it offered is lost. Both trace
        buffers are emptied and stay empty during the reset. Live records made
-       meanwhile are lost and counted, and the first one written afterwards
+       meanwhile are lost and counted (records emptied out of the buffers are
+       not counted), and the first one written afterwards
        carries the dropped flag. A history dump under way is abandoned and the
        history returns to idle.
    * - ``rst_ring_n``

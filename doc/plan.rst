@@ -215,8 +215,10 @@ settled, the count goes up by one when a channel is tracked and its absolute
 frequency lies within SETTLE_WINDOW of SETTLE_TARGET (inclusive), and returns
 to 0 otherwise. When the count reaches SETTLE_DWELL (at least 1), the check
 is settled and SETTLE_TIME takes the age. If the age reaches SETTLE_TIMEOUT
-while not settled, timeout is set. Age stops at 65535. Settled and timeout
-stay until the next marker.
+in a frame that does not settle, timeout is set. A check that has timed out
+can still settle, and then both flags are set. Age counts the frames after
+the marker frame and stops at 65535. Settled and timeout stay until the next
+marker, and a restart of the channelizer clears them.
 
 History
 -------
