@@ -91,8 +91,10 @@ foreach flop $flops {
 set by_position [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
 set ordered [lmap entry $by_position { lindex $entry 3 }]
 
-# Within a chain, the other domains come first, each followed by part of the
-# clk_smp flops, so that every chain ends in clk_smp.
+# Within a chain, clk_smp flops come first and last, with the other domains
+# between parts of them. A chain that started in clk_ring put scan_in under
+# the clk_smp to clk_ring bound in func mode, which left its port buffer no
+# room and its shift hold no padding.
 proc order_by_domain {items} {
   set groups [dict create clk_ring {} clk_fab {} clk_smp {}]
   foreach item $items {
@@ -101,11 +103,13 @@ proc order_by_domain {items} {
     dict lappend groups $domain $item
   }
   set sample [dict get $groups clk_smp]
-  if {[llength $sample] < 2} { error "a chain needs clk_smp flops to end on" }
-  set half [expr {[llength $sample] / 2}]
+  if {[llength $sample] < 3} { error "a chain needs clk_smp flops to start and end on" }
+  set first_end [expr {[llength $sample] / 3 - 1}]
+  set middle_end [expr {2 * [llength $sample] / 3 - 1}]
   set result {}
-  foreach item [concat [dict get $groups clk_ring] [lrange $sample 0 $half-1] \
-      [dict get $groups clk_fab] [lrange $sample $half end]] {
+  foreach item [concat [lrange $sample 0 $first_end] [dict get $groups clk_ring] \
+      [lrange $sample $first_end+1 $middle_end] [dict get $groups clk_fab] \
+      [lrange $sample $middle_end+1 end]] {
     lappend result {*}$item
   }
   return $result
