@@ -104,6 +104,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 21.4%
      - 300 / 300
      - 29
+   * - 7
+     - see 07_scan_heads.rst
+     - slack, electrical and clocks checks, PASS
+     - +19.5
+     - 0
+     - +31.6 / +18.8 / +11.7
+     - 1 track on 1 edge
+     - 0 / not run
+     - 5,707, 57.0%
+     - 7.4%
+     - 15.4%
+     - 312 / 296
+     - 45
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -124,6 +137,8 @@ Records
 - ``02_first_signoff.rst``: the first full sign-off and its four failures.
 - ``03_port_buffers.rst``: runs 3 and 4, port buffers and the renamed port
   nets.
+- ``07_scan_heads.rst``: the chains that start in ``clk_smp`` and clear the
+  last slack class.
 - ``05_signoff.rst``: the recorded sign-off, the project's own checks and
   what is left. ``05_clock_nets.png`` shows its clock nets over the macros.
 
