@@ -96,3 +96,13 @@ max = 8.0
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 96
+
+# outline: 1.6:1 at 54% utilization of the final layout (cells, taps and
+# macros over the core), with 2.16 um from core to die on every side.
+# The final layout at the freeze holds 10,800 um2, which gives a core of
+# about 179 x 112 um and a die of about 21,270 um2. The window allows
+# about 52.6% to 55.3% at that area.
+[[goal]]
+figure = "die_area_um2"
+min = 20800
+max = 21800
