@@ -49,9 +49,9 @@ def main():
             skew = high - low
             print(f"{corner:6} {clock:9} {len(times):6d} {low:7.1f} {mean:7.1f} {high:7.1f} {skew:6.1f}")
             if clock in args.insertion_clocks and (low < INSERTION[0] or high > INSERTION[1]):
-                misses.append((f"clock_report:insertion/{clock}/{corner}", f"sinks at {low:.0f} to {high:.0f} ps"))
+                misses.append((f"insertion/{clock}/{corner}", f"sinks at {low:.0f} to {high:.0f} ps"))
             if clock in args.skew_clocks and skew > SKEW:
-                misses.append((f"clock_report:skew/{clock}/{corner}", f"{skew:.0f} ps"))
+                misses.append((f"skew/{clock}/{corner}", f"{skew:.0f} ps"))
     return verdict(read_rows(args.pending), misses)
 
 

@@ -3,18 +3,15 @@
 import fnmatch
 import os
 
-PREFIX = "flow:"
-
-
 def read_rows(path):
-    """{key without the prefix: reason} of the rows for these scripts."""
+    """{key: reason} of the rows for these scripts, whose keys have no colon."""
     rows = {}
     if not path or not os.path.exists(path):
         return rows
     for line in open(path):
         words = line.split(None, 1)
-        if words and words[0].startswith(PREFIX):
-            rows[words[0][len(PREFIX):]] = words[1].strip() if len(words) > 1 else ""
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
 
@@ -27,8 +24,8 @@ def verdict(rows, misses):
     open_misses = 0
     for key, text in misses:
         if is_listed(rows, key):
-            print(f"MISS  {PREFIX}{key}  {text} (listed)")
+            print(f"MISS  {key}  {text} (listed)")
         else:
-            print(f"FAIL  {PREFIX}{key}  {text}")
+            print(f"FAIL  {key}  {text}")
             open_misses += 1
     return 1 if open_misses else 0

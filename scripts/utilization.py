@@ -94,7 +94,7 @@ def main():
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         misses.append(("utilization", f"{utilization:.1%}"))
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        misses.append(("utilization:outline", f"{aspect:.2f}:1"))
+        misses.append(("outline", f"{aspect:.2f}:1"))
     return verdict(read_rows(args.pending), misses)
 
 
