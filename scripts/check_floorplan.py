@@ -7,7 +7,9 @@ import os
 import re
 import sys
 
-UTILIZATION = 0.54
+# The final layout is held to 54%. The trees, repair and hold buffers add about
+# 3 points after stitching, so the stitched layout is judged at 51%.
+UTILIZATION = 0.51
 UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
