@@ -131,8 +131,9 @@ $(FLOW_DIR)/12_final.gds: $(FLOW_DIR)/12_final.def
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/12_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/12_final.def flow/picture.tcl scripts/layout_picture.py
+	klayout -zz -rd def=$(FLOW_DIR)/12_final.def -rd out=$@ -r scripts/layout_picture.py > $(FLOW_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl >> $(FLOW_DIR)/logs/picture.log 2>&1
 
 # The project's own checks of the final layout
 own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def

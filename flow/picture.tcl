@@ -1,5 +1,4 @@
-# Layout pictures from the final DEF, in the open timer's viewer: the whole
-# layout, and the clock nets alone over the macros
+# Clock nets of the final DEF over the macros, in the open timer's viewer
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set results_dir $::env(RESULTS_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -9,6 +8,5 @@ foreach master {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28
 }
 read_def $results_dir/12_final.def
 
-save_image -width 1200 $results_dir/layout.png
 save_image -width 640 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $results_dir/clock_nets.png
