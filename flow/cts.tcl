@@ -1,6 +1,6 @@
 # Clock trees, with the memory clock pins hung on the register trees
 source [file dirname [info script]]/settings.tcl
-load_scenes 6_dplace func {ss tt} 0
+load_scenes 6_dplace func $clock_aim_corners 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins taken off: [llength $memory_clocks]"
 
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 
 # The port that a clock net hangs from through tree buffers alone, or
@@ -77,7 +77,7 @@ foreach entry $memory_clocks {
   }
   if {$best eq ""} { error "no leaf of $root for [[$iterm getInst] getName]" }
   set parent [[$best findITerm A] getNet]
-  set sibling [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_memory_$memory_index]
+  set sibling [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_memory_$memory_index]
   $sibling setLocation $x $y
   $sibling setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block clknet_memory_$memory_index]
@@ -92,11 +92,20 @@ foreach entry $memory_clocks {
 global_connect
 
 # Insertion target
-# The tree itself comes out well under the target at TT. A chain of
-# buffers at each root makes up the difference, which moves every sink of
-# that clock alike and leaves the skew as it was.
+# The tree itself comes out under the target. A chain of buffers at each
+# root makes up the difference, which moves every sink of that clock alike
+# and leaves the skew as it was.
+proc aimed_means {} {
+  set found {}
+  foreach corner $::clock_aim_corners {
+    dict for {clock mean} [clock_means func_$corner] { dict lappend found $clock $mean }
+  }
+  dict map {clock values} $found { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
 estimate_parasitics -placement
-set means [clock_means func_tt]
+set means [aimed_means]
+puts "tree alone, mean over $clock_aim_corners: $means"
 foreach clock $clock_domains {
   set port [$block findBTerm $clock]
   lassign [$port getFirstPinLocation] found port_x port_y
@@ -108,9 +117,9 @@ foreach clock $clock_domains {
       -buffer_name clkbuf_lift_${clock}_$stages -net_name clknet_lift_${clock}_$stages
     incr stages
     estimate_parasitics -placement
-    set means [clock_means func_tt]
+    set means [aimed_means]
   }
-  puts [format "%s: %d root stages, mean arrival %.1f ps at TT" $clock $stages [dict get $means $clock]]
+  puts [format "%s: %d root stages, mean arrival %.1f ps over %s" $clock $stages [dict get $means $clock] $clock_aim_corners]
 }
 
 # Constraints again, with port budgets from the tree
@@ -122,7 +131,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_cts -out_file $results_dir/cts.rpt
-foreach scene {func_ss func_tt} {
+foreach scene [lmap corner $clock_aim_corners { string cat func_ $corner }] {
   puts "$scene mean arrivals: [clock_means $scene]"
   report_clock_latency -scenes $scene -digits 1
 }

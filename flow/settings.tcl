@@ -32,8 +32,8 @@ foreach master $macro_masters {
 # lie on track. The core size is derived in doc/floorplan.rst.
 set site asap7sc7p5t
 set core_margin 2.16
-set core_width 174.096
-set core_height 108.81
+set core_width 179.28
+set core_height 112.05
 set macro_halo 1.08
 set pair_channel 12.96
 set edge_channel 8.64
@@ -163,18 +163,22 @@ proc check_macros {} {
 
 # Clock tree
 # Clock wires are estimated as M5, whose resistance is under half of the
-# platform's clock figure. A BUFx12 tree reaches about 190 ps at TT, and
-# BUFx4 stages at each root lift every clock to the 300 ps target.
-set clock_buffer BUFx12_ASAP7_75t_R
+# platform's clock figure. The tree is SLVT, whose buffers change delay
+# least between SS and FF (a ratio of about 1.6 against 1.8 for RVT), and it
+# is lifted at each root until the mean of its SS and FF arrivals reaches
+# the middle of the insertion window, which puts equal misses at both ends.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 40
 set clock_sink_cluster 24
 set clock_domains {clk_smp clk_fab clk_ring}
 set clock_insertion_target 300
+set clock_aim_corners {ss ff}
 # Estimated clock wires read 10 to 25 ps slower at TT than the extracted
 # ones after routing, so the lift aims this much over the target.
 set clock_estimate_margin 15
-set clock_lift_buffer BUFx4_ASAP7_75t_R
+set clock_lift_buffer BUFx4_ASAP7_75t_SL
 set clock_lift_step 20
 
 # Repair
