@@ -164,13 +164,23 @@ scan-shift:
 # Hand-off views of the final layout
 # Like scan-shift, they take the layout as it stands and rebuild no stage.
 # Each corner's timing view is written in a session of its own.
-.PHONY: views views-final views-abstract $(foreach corner,$(CORNERS),views-$(corner))
+MODES = func shift
+HANDOFF_SESSIONS = views-abstract $(foreach corner,$(CORNERS),views-$(corner)) $(foreach mode,$(MODES),views-sdc-$(mode))
+.PHONY: views views-final views-reports sdc-check signoff-slack $(HANDOFF_SESSIONS)
 export VIEWS_DIR = build/views
 FINAL_FILES = 12_final.odb 12_final.gds 12_final.v
+FLOW_TABLES = $(foreach corner,$(CORNERS),$(foreach table,summary hold_buffers hold_func hold_shift clock_latency,reports/$(corner)/$(table).tsv))
+VIEW_FILES = tsa.gds tsa.lef tsa.v clock_insertion.rpt \
+  $(foreach corner,$(CORNERS),tsa_$(corner).lib tsa_$(corner).spef clock_latency_$(corner).tsv) \
+  $(foreach mode,$(MODES),tsa_$(mode).sdc $(foreach corner,$(CORNERS),hold_$(mode)_$(corner).rpt))
 
+# The timing tables come from the ECO stage and must not be older than it.
 views-final:
-	@for file in $(FINAL_FILES); do \
+	@for file in $(FINAL_FILES) $(FLOW_TABLES); do \
 	  test -s $(FLOW_DIR)/$$file || { echo "views: no $(FLOW_DIR)/$$file"; exit 1; }; \
+	done
+	@for file in $(FLOW_TABLES); do \
+	  if [ $(FLOW_DIR)/$$file -ot $(FLOW_DIR)/11_eco.odb ]; then echo "views: $(FLOW_DIR)/$$file is older than the ECO stage"; exit 1; fi; \
 	done
 
 views-abstract: views-final
@@ -183,16 +193,41 @@ views-$(1): views-final
 endef
 $(foreach corner,$(CORNERS),$(eval $(call view_rule,$(corner))))
 
-views: views-abstract $(foreach corner,$(CORNERS),views-$(corner))
+define handoff_sdc_rule
+views-sdc-$(1): export HANDOFF_MODE = $(1)
+views-sdc-$(1): views-final
+	$$(call run_layout,handoff_sdc,$(VIEWS_DIR)/logs/handoff_sdc_$(1).log)
+endef
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+views-reports: views-final
+	@mkdir -p $(VIEWS_DIR)/logs
+	python3 scripts/hold_report.py --reports $(FLOW_DIR)/reports --out $(VIEWS_DIR) > $(VIEWS_DIR)/logs/hold_report.log \
+	  || (cat $(VIEWS_DIR)/logs/hold_report.log; exit 1)
+	python3 scripts/clock_report.py --reports $(FLOW_DIR)/reports --out $(VIEWS_DIR)/clock_insertion.rpt \
+	  > $(VIEWS_DIR)/logs/clock_report.log || (cat $(VIEWS_DIR)/logs/clock_report.log; exit 1)
+	for corner in $(CORNERS); do cp $(FLOW_DIR)/reports/$$corner/clock_latency.tsv $(VIEWS_DIR)/clock_latency_$$corner.tsv; done
+
+# A view that is missing, empty or older than the final layout fails.
+views: $(HANDOFF_SESSIONS) views-reports
 	cp $(FLOW_DIR)/12_final.gds $(VIEWS_DIR)/tsa.gds
 	cp $(FLOW_DIR)/12_final.v $(VIEWS_DIR)/tsa.v
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	@for corner in $(CORNERS); do \
-	  report=$(FLOW_DIR)/reports/$$corner/clock_latency.tsv; \
-	  if [ -f $$report ]; then cp $$report $(VIEWS_DIR)/clock_latency_$$corner.tsv; \
-	  else echo "views: no $$report, insertion delays at $$corner left out"; fi; \
-	done
+	@missing=0; for file in $(VIEW_FILES); do \
+	  view=$(VIEWS_DIR)/$$file; \
+	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; missing=1; \
+	  elif [ $$view -ot $(FLOW_DIR)/12_final.odb ]; then echo "views: $$view is older than the final layout"; missing=1; fi; \
+	done; exit $$missing
 	@ls -l $(VIEWS_DIR) | grep -v '^total'
+
+# Hand-off SDCs read back in a plain timer session at each corner, against
+# sign-off's slack of the same layout, which signoff-slack writes
+SIGNOFF_SLACK = build/signoff/slack
+
+sdc-check:
+	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(FLOW_DIR)/12_final.def
+
+signoff-slack:
+	signoff run signoff/tsa.toml --only slack --out $(SIGNOFF_SLACK)
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/report.json
