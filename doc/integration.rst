@@ -1,0 +1,336 @@
+Chip integration
+================
+
+The ASIC carries two ``tsa`` blocks, one per receiver path. Both are the same
+hard block of 178.416 x 113.13 um with eight memories inside, and nothing in
+it depends on which copy it is. The two are set apart only by their place on
+the configuration ring, where a command reaches a node by its hop count (see
+:doc:`interface`). This page gives what the chip needs around each copy:
+pins and budgets, clocks, resets, scan, supplies and the hand-off files.
+
+Unless a figure says otherwise, it comes from run 7 (commit ``2ccb399``).
+These figures will be replaced by those of the final run.
+
+Ports
+-----
+
+Every budget below is in ps and assumes a BUFx4_ASAP7_75t_R driver on each
+input and 10 fF on each output. Input delays give the external delay before
+the pin, and output delays the time the receiver needs after it, both
+counted from the clock named. "Mean arrival" is the mean arrival of that
+clock at the block's own registers, so the register at the other end must
+see its clock edge at the same time as ours (see `Clocks`_). Pins are on M4
+on the west and east edges and on M5 on the north and south edges. The
+spans are in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span (um)
+     - input (min, max)
+     - output (min, max)
+     - timed against
+   * - west
+     - ``smp_data[11:0]``, ``smp_marker``
+     - y 58.28 to 64.62
+     - 40, 300
+     -
+     - ``clk_smp`` edge at the pin
+   * - east
+     - ``trc_tdata[63:0]``, ``trc_tvalid``, ``trc_tlast``, ``trc_tready``
+     - y 45.32 to 57.80
+     - 0, 800 (``trc_tready``)
+     - -60, 850
+     - mean ``clk_fab`` arrival
+   * - north
+     - ``ring_in_*``, ``ring_out_*``
+     - x 72.11 to 75.47
+     - 0, 2200
+     - 0, 2200
+     - mean ``clk_ring`` arrival
+   * - north
+     - ``clk_ring``, ``rst_ring_n``
+     - x 73.74, 75.08
+     -
+     -
+     - see `Clocks`_ and `Resets`_
+   * - south
+     - ``clk_smp``, ``clk_fab``, ``scan_en``, ``rst_fab_n``, ``rst_smp_n``
+     - x 60.88 to 61.26
+     -
+     -
+     - see `Clocks`_, `Resets`_ and `Scan`_
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 58.86 to 60.30
+     - 0, 300
+     - 0, 300
+     - mean ``clk_smp`` arrival
+
+The sample inputs are the exception. They are timed against the ``clk_smp``
+edge at our pin, and the block pays its own insertion with hold buffers on
+those 13 inputs. In shift mode every port has an input and output budget of
+0 to 2500 ps against the mean arrival of the shift clock.
+
+Clocks
+------
+
+``clk_fab`` is ``clk_smp`` divided by two, and the block expects the two
+phase-aligned at its pins: a ``clk_fab`` rising edge with every second
+``clk_smp`` rising edge. Paths between the two are timed in both directions
+with no synchronizer, so any skew between the two pins comes straight out of
+their setup and hold margins. ``clk_ring``
+(200 MHz) is asynchronous to both.
+
+The insertion from each pin to the registers is given below, as the mean of
+early and late arrival. The chip must balance against the mean: to use the
+``trc_*`` budgets as written, the chip's register at the far end must see
+``clk_fab`` about 296 ps (TT) after our ``clk_fab`` pin does.
+
+.. list-table:: Clock insertion (ps), run 7, commit ``2ccb399``
+   :header-rows: 1
+
+   * - corner
+     - ``clk_smp`` min / mean / max
+     - ``clk_fab`` min / mean / max
+     - ``clk_fab`` mean less ``clk_smp`` mean
+   * - SS
+     - 429.6 / 448.8 / 474.2
+     - 401.1 / 419.4 / 430.2
+     - -29.5
+   * - TT
+     - 299.4 / 311.8 / 329.7
+     - 283.1 / 295.7 / 302.6
+     - -16.1
+   * - FF
+     - 225.2 / 233.9 / 247.9
+     - 215.2 / 224.7 / 229.4
+     - -9.2
+
+The trees were built to 300 ps at TT. Cell delay scales by about 1.45 at SS
+and 0.75 at FF, so the insertion lies outside the 250 to 350 ps window at
+SS and FF. This is an open item of the block.
+
+Resets
+------
+
+Each reset is active low and asynchronous, and enters its own domain
+through a two-stage synchronizer, so both its assertion and its release take
+effect on a clock edge of that domain. A reset must be held low for at
+least 100 ns with all three clocks running. The path from each reset pin to
+its first synchronizer stage is bounded to one period of its domain (833,
+1666 and 5000 ps) and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+     - ports during the reset
+     - ports after the reset
+   * - ``rst_smp_n``
+     - Stops the channelizer and returns the tracker, settling check and
+       history to idle (disarmed). Both trace buffers are emptied. The
+       coefficient and stitching memories keep their contents.
+     - A record already on ``trc_tdata`` stays offered until it is taken.
+       A configuration command that reaches the sample domain waits.
+     - The channelizer is stopped, so a marker in the first cycle after the
+       release appears in no record. A waiting command is carried out.
+   * - ``rst_fab_n``
+     - Abandons a history dump. Live records made meanwhile are lost and
+       counted.
+     - ``trc_tvalid`` falls and the offered record is lost. Both trace
+       buffers stay empty.
+     - A record offered in the first ``clk_fab`` cycle is a new one. The
+       first live record written carries the dropped flag.
+   * - ``rst_ring_n``
+     - Abandons packets being received or forwarded. Register values are
+       kept, and a command already passed to the sample domain is still
+       carried out, but its response is dropped.
+     - ``ring_in_ready`` and ``ring_out_valid`` are low.
+     - A flit offered in the first cycle waits until ``ring_in_ready``
+       rises and is then taken normally.
+
+No port takes a transfer while the logic behind it is in reset. The scan
+outputs carry the last flop of each chain in functional mode and change
+with functional data, so the chip must not use them there.
+
+Scan
+----
+
+Every register is a scan flop, stitched into eight chains that start and
+end in ``clk_smp``. Within a chain, a third of its ``clk_smp`` flops come
+first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
+``clk_fab`` flops and the last third. A DLLx1 lockup latch sits at each
+change of domain. The flops have QN outputs only, and chain 3 delivers its
+pattern inverted at ``scan_out[3]``.
+
+.. list-table:: Chains of the final netlist (run 7), in shift order
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockups
+     - flops by domain, in order
+   * - 0
+     - 816
+     - 2
+     - smp 241, ring 92, smp 483
+   * - 1
+     - 816
+     - 4
+     - smp 228, ring 37, smp 228, fab 94, smp 229
+   * - 2
+     - 816
+     - 4
+     - smp 232, ring 68, smp 233, fab 50, smp 233
+   * - 3
+     - 817
+     - 2
+     - smp 256, ring 48, smp 513
+   * - 4
+     - 816
+     - 4
+     - smp 245, ring 82, smp 244, fab 1, smp 244
+   * - 5
+     - 816
+     - 4
+     - smp 265, ring 11, smp 266, fab 8, smp 266
+   * - 6
+     - 816
+     - 0
+     - smp 816
+   * - 7
+     - 816
+     - 2
+     - smp 271, ring 2, smp 543
+
+``scan_en`` is low in functional mode. Held high, it makes every flop
+shift, opens every clock gate through its test pin and forces the chip
+enables of all eight memories off, so the memories neither read nor write
+during shift. The shift clock is one 10 ns clock, applied to ``clk_smp``,
+``clk_fab`` and ``clk_ring`` together, best from one source. Shift timing
+was signed off with that clock arriving at all three pins at once.
+
+Supplies
+--------
+
+The supply pins are ``VDD`` and ``VSS``, each 16 straps on M7 of 0.544 um at
+a 10.8 um pitch, running the height of the core (y 2.151 to 110.979). The
+first ``VDD`` strap starts at x 4.56 and the first ``VSS`` strap at
+x 3.888. Nothing in the block is drawn above M7, so the chip can run M8 and
+M9 over it and drop onto the straps. Below them the grid has M1 rails
+doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
+5.4 um pitch. The memories' supply bars on M4 are joined to the M5 stripes
+that pass over them.
+
+At the testbench's sustained workload the block draws 81.0 mW, and the
+static drop with the supply fed at the M7 straps is 2.24% against a limit of
+3% (run 6, the last full sign-off). The memories enter that power as fixed
+figures (8, 5, 4 and 1.5 mW for each instance of the four memory types,
+37.5 mW in all), so both figures are estimates.
+
+Hand-off files
+--------------
+
+``make views`` writes the files below into ``build/views`` from the final
+layout, without running any layout stage, and fails if any of them is
+missing, empty or older than the layout. ``make sdc-check`` reads the two
+SDCs back, and needs a sign-off slack run of the same layout first
+(``make signoff-slack``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - checked with
+   * - ``tsa.gds``
+     - layout, the memories as empty cells
+     - sign-off's DRC and LVS on run 6, the router's checker on run 7
+   * - ``tsa.lef``
+     - abstract with pins, M7 supply straps and obstructions
+     - not checked
+   * - ``tsa.v``
+     - final netlist
+     - scan shift simulation through all eight chains (run 7), equivalence
+       of the stitched netlist with the RTL (CI)
+   * - ``tsa_ss.lib``, ``tsa_tt.lib``, ``tsa_ff.lib``
+     - timing models, functional mode
+     - read without warning by OpenSTA
+   * - ``tsa_ss.spef``, ``tsa_tt.spef``, ``tsa_ff.spef``
+     - parasitics of the final layout
+     - ``make sdc-check``
+   * - ``tsa_func.sdc``, ``tsa_shift.sdc``
+     - constraints of both modes, port budgets tied to a register clock pin
+     - ``make sdc-check``: no warning, slack as sign-off's (see below)
+   * - ``clock_insertion.rpt``, ``clock_latency_*.tsv``
+     - insertion of ``clk_smp`` and ``clk_fab``, and every sink's arrival
+     - ``scripts/clock_report.py``
+   * - ``hold_MODE_CORNER.rpt``
+     - hold slack and hold buffers by path class, both modes, SS, TT and FF
+     - ``scripts/hold_report.py``
+
+.. list-table:: Results on the final layout (run 7, ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode (sign-off)
+     - +19.5
+     - +184.4
+     - +238.1
+   * - hold, functional and shift mode (sign-off)
+     - +31.6
+     - +18.8
+     - +11.7
+   * - setup, functional mode, hand-off SDC and views in OpenSTA
+     - +14.3
+     - +185.8
+     - +239.2
+   * - hold, functional mode, hand-off SDC and views in OpenSTA
+     - +31.9
+     - +19.3
+     - +11.1
+   * - hold buffers, share of the standard-cell area (limit 8%)
+     - 7.4%
+     - 7.4%
+     - 7.4%
+
+On sign-off's own parasitics, the hand-off SDCs give every worst setup and
+hold slack, to registers and to outputs, within 3.4 ps of sign-off's, in
+both modes. What is left comes from the reference pins. Sign-off takes the
+pin nearest the mean at each corner on its own, and the hand-off SDC one pin
+for all three corners, up to 3 ps (``clk_fab``) and 18.6 ps (``clk_ring``)
+off the mean.
+
+What the views leave out
+------------------------
+
+- The timing models are written in functional mode. Each reset input appears
+  as a setup check against its own clock, with no hold check, and the
+  one-period bound to the synchronizer, which ignores clock latency, is not
+  in them. The bounds between ``clk_ring`` and ``clk_smp`` lie inside the
+  block and are not in the models either. The chip must treat the reset
+  pins as asynchronous inputs.
+- ASAP7 has one set of extraction rules, so the three SPEF files hold the
+  same parasitics and the corners differ only in the cell libraries. The
+  views' extraction is not sign-off's own, and the worst setup at SS reads
+  5 ps lower on it (14.3 against 19.5 ps).
+- The memories have typical views only, and carry a 10% derate at every
+  corner. Every figure that rests on them is an estimate: slack through the
+  memory pins, hold repair at those pins, and the power and IR drop.
+- ``tsa.gds`` has the memories as empty cells, since the kit's memories have
+  no layout.
+- In shift mode ``scan_en`` holds the clock gates open. With the kit's
+  clock-gate views, OpenSTA then passes no clock edge through a gate, so a
+  plain session leaves the registers behind the 29 gates untimed. Sign-off
+  drops the condition on the gate's clock arc that causes it, and the chip's
+  timing should do the same. Without that, shift-mode hold reads up to 7 ps
+  and output hold up to 34 ps too optimistic. The reference pins of the
+  hand-off SDCs are taken from registers that no clock gate drives, so the
+  ports stay timed either way.
