@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Read the hand-off SDCs back in a plain timer session at each corner and set
-their worst slack against sign-off's."""
+"""Hand-off SDCs read back in a plain timer session, against sign-off's slack."""
 
 import argparse
 import concurrent.futures

@@ -1,7 +1,4 @@
-# A hand-off SDC read back in a plain timer session at one corner
-# Run from the project's root with CHECK_CORNER, CHECK_SDC, CHECK_SPEF,
-# CHECK_NETLIST and CHECK_WORK set, and FLOW_HOME, RESULTS_DIR and SDC_FILE
-# as make exports them for the flow's settings.
+# A hand-off SDC read back in a plain timer session at one corner, for scripts/sdc_check.py
 source flow/settings.tcl
 set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
