@@ -948,6 +948,25 @@ module tsa_tb;
     u_ring.reg_write(COMMAND, 32'h4);
     u_ring.reg_expect(STATUS, 32'h0, "after COMMAND clear");
 
+    // Coefficient commands back to back. The read ahead of a write returns the
+    // old word and the read behind it the new one.
+    coef_back_to_back(6'd18, coef[18], ~coef[18]);
+    coef[18] = ~coef[18];
+    coef_back_to_back(6'd63, coef[63], {coef[63][127:0], coef[63][255:128]});
+    coef[63] = {coef[63][127:0], coef[63][255:128]};
+
+    // A refused read right behind a write while running, then a write and a
+    // read after the stop
+    start_channelizer(32'h5);
+    wait_frames(4);
+    refused_back_to_back(6'd19, ~coef[19]);
+    stop_channelizer(32'h5);
+    wait_frames(4);
+    u_ring.reg_expect(STATUS, 32'h2, "after refusals back to back");
+    coef_back_to_back(6'd19, coef[19], coef[20]);
+    coef[19] = coef[20];
+    u_ring.reg_write(COMMAND, 32'h4);
+
     // Unknown opcodes
     foreach (unknown[i]) begin
       u_ring.command(packet, 0, unknown[i], 8'(8'h30 + i));
@@ -1033,6 +1052,55 @@ module tsa_tb;
     u_ring.expect_packet(second_forward, "forwarded packet younger than the response");
     u_ring.gap_percent = 0;
     u_ring.ready_percent = 100;
+  endtask
+
+  // COEF_READ, COEF_WRITE and COEF_READ of one word in a single stream
+  task automatic coef_back_to_back(logic [5:0] address, logic [255:0] old_word, logic [255:0] new_word);
+    logic [7:0] packet [$];
+    logic [7:0] stream_bytes [$];
+    logic [7:0] data [$];
+    logic [7:0] status;
+    logic [255:0] expected [2];
+    logic [255:0] word;
+    bit ok;
+
+    expected = '{old_word, new_word};
+
+    u_ring.command(packet, 0, 8'h04, {2'b00, address});
+    stream_bytes = packet;
+    u_ring.coef_packet(packet, 0, {2'b00, address}, new_word);
+    stream_bytes = {stream_bytes, packet};
+    u_ring.command(packet, 0, 8'h04, {2'b00, address});
+    stream_bytes = {stream_bytes, packet};
+    send_stream(stream_bytes, '{0, 3, 38});
+    for (int i = 0; i < 2; i++) begin
+      u_ring.get_response(8'h04, {2'b00, address}, 32, status, data, ok);
+      word = 'x;
+      if (ok)
+        foreach (data[b])
+          word[8*b +: 8] = data[b];
+      check(status == 0 && word === expected[i],
+            $sformatf("coefficient word %0d, read %0d of a stream: status %0d data %h", address, i, status, word));
+    end
+  endtask
+
+  // COEF_WRITE, COEF_READ and COEF_WRITE of one word while running
+  task automatic refused_back_to_back(logic [5:0] address, logic [255:0] new_word);
+    logic [7:0] packet [$];
+    logic [7:0] stream_bytes [$];
+    logic [7:0] data [$];
+    logic [7:0] status;
+    bit ok;
+
+    u_ring.coef_packet(packet, 0, {2'b00, address}, new_word);
+    stream_bytes = packet;
+    u_ring.command(packet, 0, 8'h04, {2'b00, address});
+    stream_bytes = {stream_bytes, packet};
+    u_ring.coef_packet(packet, 0, {2'b00, address}, ~new_word);
+    stream_bytes = {stream_bytes, packet};
+    send_stream(stream_bytes, '{0, 35, 38});
+    u_ring.get_response(8'h04, {2'b00, address}, 32, status, data, ok);
+    check(ok && status == 1, $sformatf("COEF_READ between refused writes: status %0d", status));
   endtask
 
   // Packets back to back, each starting at one of the given offsets
@@ -1210,7 +1278,49 @@ module tsa_tb;
       u_ring.reg_expect(STATUS, 0, $sformatf("after rst_smp_n at position %0d", position));
       u_ring.reg_expect(CONTROL, 0, $sformatf("after rst_smp_n at position %0d", position));
     end
+
+    // Dumps that meet new readings. Channel 2 is on its own, so it is tracked
+    // again after each restart and its words in the second history memory
+    // are checked against the live records.
+    rise_at = -1;
+    start_channelizer(control);
+    wait_frames(2 * taps + 8);
+    u_ring.reg_write(POST_TRIGGER, 32'h0);
+    u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
+    wait_frames(132);
+
+    // Trigger while running, then a stop and a restart during the dump
+    u_ring.reg_write(COMMAND, 32'h1);
+    wait_frames(8);
+    stop_channelizer(control);
+    wait_frames(4);
+    start_channelizer(control);
+    wait_dump("trigger while running");
+
+    // Stopped while armed, triggered, and restarted at once
+    u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
+    wait_frames(132);
+    stop_channelizer(control);
+    wait_frames(6);
+    u_ring.reg_write(COMMAND, 32'h1);
+    start_channelizer(control);
+    wait_dump("trigger while stopped");
     tones_on = 0;
+  endtask
+
+  // The dump under way when called must finish
+  task automatic wait_dump(string what);
+    logic [31:0] value;
+    int          dumps_before = u_trace.dumps;
+    for (int i = 0; i < 200 && u_trace.dumps == dumps_before; i++)
+      wait_frames(4);
+    check(u_trace.dumps == dumps_before + 1, {"no dump after a ", what});
+    wait_frames(4);
+    u_ring.reg_read(STATUS, value);
+    check(value[5:0] == 6'b100001 && value[10:8] == 3'd2,
+          $sformatf("STATUS %h after the dump (%s)", value, what));
   endtask
 
   // Watchdog
