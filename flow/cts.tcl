@@ -1,10 +1,10 @@
 # Clock trees, with the memory clock pins hung on the register trees
 source [file dirname [info script]]/settings.tcl
-load_scenes 6_dplace func $clock_aim_corners 0
+load_scenes 6_dplace func {ss ff} 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 
 # Memory clock pins off the tree
 # Left on, the tree builder gives the memories a tree of their own that
@@ -22,6 +22,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "memory clock pins taken off: [llength $memory_clocks]"
+
+# Clock gates in SLVT, like the tree
+# Synthesis gives RVT gates, whose delay moves more between SS and FF than
+# the tree's. The tree balances the gated branches at one corner, and at FF
+# the 5,300 gated registers then came 8 ps ahead of the others.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "clock gates moved to SLVT: $swapped"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
@@ -92,34 +105,99 @@ foreach entry $memory_clocks {
 global_connect
 
 # Insertion target
-# The tree itself comes out under the target. A chain of buffers at each
-# root makes up the difference, which moves every sink of that clock alike
-# and leaves the skew as it was.
-proc aimed_means {} {
-  set found {}
-  foreach corner $::clock_aim_corners {
-    dict for {clock mean} [clock_means func_$corner] { dict lappend found $clock $mean }
-  }
-  dict map {clock values} $found { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+# The window must hold at every sink, so the lift aims the middle of the
+# latest SS arrival and the earliest FF arrival at the target.
+proc aimed_middles {} {
+  set ss [clock_arrivals func_ss]
+  set ff [clock_arrivals func_ff]
+  dict map {clock times} $ss { expr {([tcl::mathfunc::max {*}$times] + [tcl::mathfunc::min {*}[dict get $ff $clock]]) / 2} }
 }
 
+proc aimed_middle {clock} {
+  detailed_placement
+  estimate_parasitics -placement
+  dict get [aimed_middles] $clock
+}
+
+# Lift waypoints
+# Waypoints alternate between the two corners of the die's far edge, the
+# first on the port's side, so that the port buffer drives the longest
+# wire, to the farthest corner, and every other wire runs most of the die.
+# A waypoint over a macro is legalized beside it before the lift is timed.
+proc waypoint {clock index} {
+  global block dbu
+  lassign [[$block findBTerm $clock] getFirstPinLocation] found port_x port_y
+  set die [$block getDieArea]
+  set margin [expr {round($::clock_lift_margin * $dbu)}]
+  set left [expr {[$die xMin] + $margin}]
+  set right [expr {[$die xMax] - $margin}]
+  set far_x [expr {$port_x - [$die xMin] > [$die xMax] - $port_x ? $left : $right}]
+  set near_x [expr {$far_x == $left ? $right : $left}]
+  set far_y [expr {$port_y - [$die yMin] > [$die yMax] - $port_y ? [$die yMin] + $margin : [$die yMax] - $margin}]
+  list [expr {$index % 2 ? $far_x : $near_x}] $far_y
+}
+
+proc port_point {clock} {
+  global block dbu
+  lassign [[$block findBTerm $clock] getFirstPinLocation] found port_x port_y
+  set die [$block getDieArea]
+  set step [expr {round(2.0 * $dbu)}]
+  list $port_x [expr {$port_y - [$die yMin] < [$die yMax] - $port_y ? $port_y + $step : $port_y - $step}]
+}
+
+proc lift_buffer {net name xy} {
+  global block dbu clock_lift_buffer
+  set location [lmap value $xy { expr {double($value) / $dbu} }]
+  set added [insert_buffer -buffer_cell $clock_lift_buffer -net $net -location $location \
+    -buffer_name $name -net_name [string map {clkbuf clknet} $name]]
+  set inst [$block findInst [get_full_name $added]]
+  # The lift wires keep the default spacing, so they carry the most delay
+  # for their length.
+  [[$inst findITerm Y] getNet] setNonDefaultRule NULL
+  return $inst
+}
+
+# Clock wires on M4 and M5 extract at 0.10 to 0.14 fF/um, well under the
+# platform's figures, which read the lift wires 45 ps slow. The lift is
+# judged with the extracted figure.
+foreach layer {M4 M5} { set_layer_rc -layer $layer -capacitance $clock_wire_capacitance }
+set aim [expr {$clock_insertion_target + $clock_estimate_margin}]
 estimate_parasitics -placement
-set means [aimed_means]
-puts "tree alone, mean over $clock_aim_corners: $means"
+puts "tree alone, middle of the latest SS and earliest FF arrival: [aimed_middles]"
+
+# A buffer beside the port drives the lift, and waypoints go in after it
+# while more than half a cell delay is left to make up. A waypoint that
+# passes the aim is moved back along the line from the port buffer until
+# the middle arrival meets the aim, so the last part is made up in wire.
 foreach clock $clock_domains {
-  set port [$block findBTerm $clock]
-  lassign [$port getFirstPinLocation] found port_x port_y
-  set location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 2.0}]]
-  set stages 0
-  set aim [expr {$clock_insertion_target + $clock_estimate_margin - $clock_lift_step / 2}]
-  while {[dict get $means $clock] < $aim && $stages < 20} {
-    insert_buffer -buffer_cell $clock_lift_buffer -net [[$port getNet] getName] -location $location \
-      -buffer_name clkbuf_lift_${clock}_$stages -net_name clknet_lift_${clock}_$stages
-    incr stages
-    estimate_parasitics -placement
-    set means [aimed_means]
+  set port_net [[[$block findBTerm $clock] getNet] getName]
+  set port_buffer [lift_buffer $port_net clkbuf_lift_${clock}_port [port_point $clock]]
+  set middle [aimed_middle $clock]
+  set waypoints 0
+  while {$aim - $middle > $clock_lift_cell_delay / 2.0 && $waypoints < 8} {
+    set target [waypoint $clock $waypoints]
+    set start [port_point $clock]
+    set inst [lift_buffer [[[$port_buffer findITerm Y] getNet] getName] clkbuf_lift_${clock}_$waypoints $target]
+    incr waypoints
+    set middle [aimed_middle $clock]
+    lassign [$inst getLocation] placed_x placed_y
+    puts [format "%s waypoint %d: aimed at %.1f %.1f, placed at %.1f %.1f, middle arrival %.1f ps" $clock $waypoints \
+      [expr {[lindex $target 0] / double($dbu)}] [expr {[lindex $target 1] / double($dbu)}] \
+      [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] $middle]
+    if {$middle <= $aim + $clock_lift_tolerance} continue
+
+    set low 0.0
+    set high 1.0
+    for {set step 0} {$step < 12 && abs($middle - $aim) > $clock_lift_tolerance} {incr step} {
+      set fraction [expr {($low + $high) / 2}]
+      $inst setLocation {*}[lmap from $start to $target { expr {round($from + $fraction * ($to - $from))} }]
+      set middle [aimed_middle $clock]
+      if {$middle > $aim} { set high $fraction } else { set low $fraction }
+    }
   }
-  puts [format "%s: %d root stages, mean arrival %.1f ps over %s" $clock $stages [dict get $means $clock] $clock_aim_corners]
+  lassign [$inst getLocation] last_x last_y
+  puts [format "%s: %d waypoints, the last at %.1f %.1f, middle arrival %.1f ps" $clock $waypoints \
+    [expr {$last_x / double($dbu)}] [expr {$last_y / double($dbu)}] $middle]
 }
 
 # Constraints again, with port budgets from the tree
@@ -131,8 +209,11 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_cts -out_file $results_dir/cts.rpt
-foreach scene [lmap corner $clock_aim_corners { string cat func_ $corner }] {
-  puts "$scene mean arrivals: [clock_means $scene]"
+foreach scene {func_ss func_ff} {
+  dict for {clock times} [clock_arrivals $scene] {
+    puts [format "%s %s: sinks at %.1f to %.1f ps, mean %.1f" $scene $clock [tcl::mathfunc::min {*}$times] \
+      [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
   report_clock_latency -scenes $scene -digits 1
 }
 report_worst_slack -max

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 load_checkpoint 5_stitch
 
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, so repair would leave its

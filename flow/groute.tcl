@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 load_scenes 8_repair
 
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 foreach mode [dict keys $mode_sdc] {
   set_mode $mode

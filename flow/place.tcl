@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 load_checkpoint 3_scan
 
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

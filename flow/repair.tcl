@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 load_scenes 7_cts
 
 set block [ord::get_db_block]
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 load_scenes 9_groute
 
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]

@@ -164,22 +164,34 @@ proc check_macros {} {
 # Clock tree
 # Clock wires are estimated as M5, whose resistance is under half of the
 # platform's clock figure. The tree is SLVT, whose buffers change delay
-# least between SS and FF (a ratio of about 1.6 against 1.8 for RVT), and it
-# is lifted at each root until the mean of its SS and FF arrivals reaches
-# the middle of the insertion window, which puts equal misses at both ends.
+# least between SS and FF (a ratio of about 1.6 against 1.8 for RVT).
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_max_skew 40
+set clock_max_skew 10
 set clock_sink_cluster 24
 set clock_domains {clk_smp clk_fab clk_ring}
+
+# Insertion
+# Each root is lifted until the middle of its latest SS and earliest FF
+# arrival reaches the middle of the insertion window. Wire delay is the same at every corner, so
+# the lift is made of long wires: buffers at the die's far corners, each
+# driving a wire across most of the die. The nets above the registers stay
+# on M4 and M5, which the estimate assumes.
 set clock_insertion_target 300
-set clock_aim_corners {ss ff}
-# Estimated clock wires read 10 to 25 ps slower at TT than the extracted
-# ones after routing, so the lift aims this much over the target.
-set clock_estimate_margin 15
-set clock_lift_buffer BUFx4_ASAP7_75t_SL
-set clock_lift_step 20
+set clock_trunk_layers M4-M5
+# Clock wire capacitance on M4 and M5 after extraction, in fF/um. The
+# routed lift still came out 9 to 23 ps under its estimate, because the
+# router takes some lift wires up to M6 and M7, so the lift aims over the
+# target by the error measured on clk_smp.
+set clock_wire_capacitance 0.12
+set clock_estimate_margin 17
+set clock_lift_buffer BUFx24_ASAP7_75t_SL
+set clock_lift_tolerance 3
+# Waypoints stand this far inside the die corners, in um, just inside the core
+set clock_lift_margin 3.0
+# Mean SS and FF delay of one BUFx24 SLVT stage at the load of a lift wire
+set clock_lift_cell_delay 28
 
 # Repair
 # Hold is padded to 12 ps on estimated wires, for what routing and
@@ -278,27 +290,27 @@ proc read_mode_constraints {mode} {
   }
 }
 
-# Mean clock arrival at the rising-edge flops of each clock in one scene,
-# midway between early and late as the port budgets take it
-proc clock_means {scene} {
-  set means {}
+# Clock arrival at each rising-edge flop of each clock in one scene, midway
+# between early and late as the port budgets take it
+proc clock_arrivals {scene} {
+  set arrivals {}
   foreach clock [get_clocks *] {
     set name [get_name $clock]
     set head "($name ^) r "
-    set sum 0.0
-    set count 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       if {[get_property [$pin instance] ref_name] in $::macro_masters} continue
       with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
       set at [string first $head $text]
       if {$at < 0} continue
       if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} continue
-      set sum [expr {$sum + ($early + $late) / 2}]
-      incr count
+      dict lappend arrivals $name [expr {($early + $late) / 2}]
     }
-    if {$count} { dict set means $name [expr {$sum / $count}] }
   }
-  return $means
+  return $arrivals
+}
+
+proc clock_means {scene} {
+  dict map {clock times} [clock_arrivals $scene] { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
 }
 
 # Path classes for the hold report
