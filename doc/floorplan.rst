@@ -197,15 +197,20 @@ Scan
 After the floorplan every DFFHQN is replaced by the SDFH of the same drive
 under the same name, with SE on ``scan_en``. After global placement the flops
 are walked in bands of 5.4 um, bottom to top and alternately left to right
-and back, and the path is cut into eight chains of equal length (785 or 786
-flops each on the latest run). Within a chain, the ``clk_ring`` flops come
-first, then half of the ``clk_smp`` flops, the ``clk_fab`` flops and the rest
-of the ``clk_smp`` flops, with a DLLx1 lockup latch at each change of domain.
-Every chain therefore ends in ``clk_smp``. The first stage of each
-synchronizer is stitched straight into its own second stage, which it already
-drives, so it never feeds a lockup latch or ``scan_out``, which the crossing
-check would reject. The last flop of each chain drives ``scan_out`` through a
-buffer, and ``scan_en`` is buffered as a tree by the repair that follows.
+and back, and the path is cut into eight chains of equal length (816 or 817
+flops each on the latest run). Within a chain the flops are ordered by
+domain as a third of its ``clk_smp`` flops, its ``clk_ring`` flops, the next
+third of ``clk_smp``, its ``clk_fab`` flops and the last third, with a DLLx1
+lockup latch at each change of domain, so every chain starts and ends in
+``clk_smp`` and passes up to four lockup latches. A chain that started in
+``clk_ring`` put ``scan_in`` under the 833 ps bound between ``clk_smp`` and
+``clk_ring`` in functional mode, which left too little time for its port
+buffer. The first stage of each synchronizer is stitched straight into its
+own second stage, which it already drives, so it never feeds a lockup latch
+or ``scan_out``, which the crossing check would reject. The last flop of each
+chain drives ``scan_out`` through a buffer, and ``scan_en`` is buffered as a
+tree by the repair that follows. ``make stitch`` writes the chains to
+``build/flow/scan_chains.rpt``.
 
 Constraints
 -----------
