@@ -179,7 +179,9 @@ One live record is made for every frame while the channelizer runs.
        (acquisition from 0 and loss to 0 do not count)
    * - 44:29
      - phase
-     - continuous phase, 2\ :sup:`-16` turn, 0 with no channel
+     - continuous phase, 2\ :sup:`-16` turn, 0 with no channel. It is the
+       tracked channel's bandpass phase plus the stitching offset rounded to
+       16 bits
    * - 28:11
      - frequency
      - absolute frequency, 1.2 GHz / 2\ :sup:`19` (2.289 kHz), 0 with no channel
@@ -350,12 +352,12 @@ and is not forwarded. The number of data flits follows from the opcode.
      - STITCH_WRITE
      - 8 x from + to
      - 4
-     - write one stitching entry (bits 27:0)
+     - write one stitching entry from data bits 27:0
    * - 0x06
      - STITCH_READ
      - 8 x from + to
      - 0
-     - answer with one stitching entry
+     - answer with one stitching entry in data bits 27:0, bits 31:28 zero
 
 .. list-table:: Response packet
    :header-rows: 1
@@ -386,6 +388,15 @@ the same way.
 
 Commands are carried out in the order they arrive. A read takes effect after
 every earlier write to the same node.
+
+A stitching entry is the phase offset for a handoff from channel *from* to
+channel *to*, the bandpass phase of *from* minus that of *to*. It is a 28-bit
+two's-complement number in units of 2\ :sup:`-28` turn, and every bit of it
+reaches the continuous phase. For example, an offset of -0.25 turn is written
+as 0xC000000, and 1/16 of a record LSB as 0x0000100. Entries of a channel
+with itself and of channel 0 are never read by a handoff. The tracker adds
+entries into a 28-bit offset and rounds it into the records, as described in
+:doc:`plan`, section *Tracking*.
 
 Registers
 ~~~~~~~~~

@@ -185,8 +185,8 @@ With T = 0, the passing channel with the largest magnitude is taken (ties to
 the lower number), and the phase offset is cleared. With T held, nothing
 changes. When T is not held and another channel passes, the tracker hands off
 to the passing channel with the largest magnitude (ties to the lower number)
-and adds the stitching entry for (old, new) to the phase offset. When T is not
-held and no other channel passes, T becomes 0.
+and adds the whole stitching entry for (old, new) to the phase offset. When T
+is not held and no other channel passes, T becomes 0.
 
 A tone parked on a crossover reads about +2\ :sup:`14` in one channel and
 -2\ :sup:`14` in the other. The lower one keeps passing its own half-open
@@ -200,11 +200,33 @@ The bandpass phase of channel *k* in frame *m* is phase\ :sub:`k` +
 2\ :sup:`15` x (*km* modulo 2), modulo 2\ :sup:`16`. It undoes the
 (-1)\ :sup:`km` term, so that channels an odd distance apart agree in odd
 frames and only the static filter term is left for the stitching table. The
-live record's phase is the tracked channel's bandpass phase plus the offset,
-modulo 2\ :sup:`16`. The absolute frequency is *T* x 2\ :sup:`15` + *d*\
-:sub:`T`, in units of 1.2 GHz / 2\ :sup:`19`. Entry (*a*, *b*) of the
-stitching table is at address 8\ *a* + *b*, and its bits 15:0 are the offset.
-Bits 27:16 are stored and read back but not used.
+absolute frequency is *T* x 2\ :sup:`15` + *d*\ :sub:`T`, in units of
+1.2 GHz / 2\ :sup:`19`.
+
+Entry (*a*, *b*) of the stitching table is at address 8\ *a* + *b*. It holds
+the calibrated bandpass phase of channel *a* minus that of channel *b* as a
+28-bit two's-complement number in units of 2\ :sup:`-28` turn, so every bit
+counts and the value wraps at one turn. The phase offset is 28 bits wide and
+is summed modulo 2\ :sup:`28`. The live record's phase is the tracked
+channel's bandpass phase plus the offset rounded to the nearest
+2\ :sup:`-16` turn:
+
+.. math::
+
+   \mathrm{phase} = \left(\mathrm{bandpass}_T +
+   \left\lfloor (\mathrm{offset} + 2^{11}) / 2^{12} \right\rfloor\right)
+   \bmod 2^{16}
+
+In bits, 2\ :sup:`11` is added to the offset modulo 2\ :sup:`28` and bits
+27:12 of the sum are taken, so a remainder of exactly half an LSB (bits 11:0
+equal to 0x800) rounds up. We round half up because it needs only a constant
+in the adder. It is biased only on ties, by half an LSB, which averages
+2\ :sup:`-29` turn and is far below the CORDIC's error. Only the output is
+rounded and the offset keeps all 28 bits, so entries calibrated finer than
+the record's LSB do not walk over repeated handoffs. For example, a loop of
+three handoffs whose entries add up to 2\ :sup:`8` moves the phase by one LSB
+after eight loops. Had we added the entries rounded to 16 bits, each handoff
+could have added up to half an LSB of error.
 
 Settling
 ~~~~~~~~
@@ -279,7 +301,8 @@ Memories
    * - ``u_stitch``
      - fakeram7_64x28
      - clk_smp
-     - one handoff read per frame in a fixed slot; ring accesses in another
+     - one handoff read of a whole 28-bit entry per frame in a fixed slot;
+       ring accesses in another
 
 Each macro sits behind a wrapper, and the project has its own simulation model
 of each. Read data appears after the clock edge that takes the address. Chip
@@ -317,7 +340,8 @@ The 42 cycles are what the testbench measures in every run with ready high,
 against the limit of 96, so a backlog of six frames can still drain without
 breaking the limit. The tracker decides in a six-stage pipeline after
 channel 7, because the stitching read and the ratio comparison do not fit one
-833 ps cycle at SS.
+833 ps cycle at SS. The 28-bit offset sum and its rounding must fit within
+these six stages, so the 42 cycles do not change.
 
 The trace buffers are written on ``clk_smp`` and read on ``clk_fab``. A live
 record is written at a fixed position of the frame, so its read falls on the
