@@ -120,10 +120,14 @@ def frequency_units(hz):
 
 def calibrate_pair(words, bank, taps, lower):
     """Mean bandpass phase of channel lower minus lower + 1 at their crossover."""
-    frames = 64
+    # A clean tone repeats its readings every few frames, and their mean then
+    # lands on a few coarse fractions of an LSB. A little noise spreads the
+    # readings so that the mean uses all the fraction bits of an entry.
+    frames = 160
     crossover = (lower + 0.5) * CHANNEL_SPACING
+    noise = Noise((0x9E3779B97F4A7C15 * lower) & 0xFFFFFFFFFFFFFFFF)
     samples = [round(1000 * math.cos(2 * math.pi * crossover / SAMPLE_RATE * n + 0.4))
-               for n in range(8 * frames)]
+               + noise.uniform(4) for n in range(8 * frames)]
     prototype = model.bank_prototype(words, bank, taps)
     channelizer = model.Channelizer(prototype, samples, taps, 0)
     total = 0j
@@ -135,19 +139,19 @@ def calibrate_pair(words, bank, taps, lower):
         difference = (model.bandpass_phase(readings.phase[lower], lower, m)
                       - model.bandpass_phase(readings.phase[upper], upper, m))
         total += cmath.exp(2j * math.pi * difference / 65536)
-    return round(cmath.phase(total) / (2 * math.pi) * 65536) & 0xFFFF
+    turns = cmath.phase(total) / (2 * math.pi)
+    return round(turns * (1 << model.OFFSET_BITS)) & model.OFFSET_MASK
 
 
 def stitching_table(words, bank, taps, noise):
     # Pairs that are not neighbours only meet on a hop, where no phase
     # relation exists, so they get random offsets to exercise the adder.
-    # Bits 27:16 are random everywhere because the tracker must ignore them.
-    table = [(noise.bits(12) << 16) | noise.bits(16) for _ in range(64)]
+    table = [noise.bits(model.OFFSET_BITS) for _ in range(64)]
     for lower in range(1, 7):
         offset = calibrate_pair(words, bank, taps, lower)
         upper = lower + 1
-        table[8 * lower + upper] = (table[8 * lower + upper] & ~0xFFFF) | offset
-        table[8 * upper + lower] = (table[8 * upper + lower] & ~0xFFFF) | (-offset & 0xFFFF)
+        table[8 * lower + upper] = offset
+        table[8 * upper + lower] = -offset & model.OFFSET_MASK
     return table
 
 

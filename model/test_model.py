@@ -165,7 +165,7 @@ def test_pass_boundaries():
 def test_tracker_rules():
     settings = model.Settings(make_cases.registers(0, threshold=100, ratio=0x40))
     stitch = [(0xABC << 16) | (8 * a + b) * 0x101 for a in range(8) for b in range(8)]
-    tracker = model.Tracker(settings, [entry & 0xFFFF for entry in stitch])
+    tracker = model.Tracker(settings, stitch)
 
     # ties go to the lower channel
     assert not tracker.step(readings([0, 500, 0, 500, 0, 0, 0], [0] * 7))
@@ -175,7 +175,7 @@ def test_tracker_rules():
     assert not tracker.step(readings([0, 500, 490, 0, 0, 0, 0], [0, -24576, 0, 0, 0, 0, 0]))
     assert tracker.channel == 2
     assert tracker.step(readings([0, 500, 490, 0, 0, 0, 0], [0, -24577, 0, 0, 0, 0, 0]))
-    assert tracker.channel == 3 and tracker.offset == (8 * 2 + 3) * 0x101
+    assert tracker.channel == 3 and tracker.offset == stitch[8 * 2 + 3]
 
     # held at exactly the threshold, then lost below it
     assert not tracker.step(readings([0, 0, 100, 0, 0, 0, 0], [0] * 7))
@@ -195,6 +195,39 @@ def test_tracker_rules():
     assert tracker.channel == 0
     assert not tracker.step(readings([0, 0, 0, 0, 0, 300, 0], [0] * 7))
     assert tracker.channel == 6 and tracker.offset == 0
+
+
+def only(channel, magnitude=500):
+    return readings([magnitude if k == channel else 0 for k in model.CHANNELS], [0] * 7)
+
+
+def test_stitch_entry_bits():
+    # A handoff from 2 to 3 adds 2^b and one back adds 2^11 - 2^b, which
+    # leaves a tie that must round up. Without bit b the first phase is lost
+    # for b >= 11 and the tie falls short for b <= 26.
+    settings = model.Settings(make_cases.registers(0, threshold=100))
+    for bit in range(model.OFFSET_BITS):
+        stitch = [0] * 64
+        stitch[8 * 2 + 3] = 1 << bit
+        stitch[8 * 3 + 2] = ((1 << 11) - (1 << bit)) & model.OFFSET_MASK
+        tracker = model.Tracker(settings, stitch)
+        tracker.step(only(2))
+        assert tracker.step(only(3))
+        first = 1 if bit == 11 else (1 << bit) >> 12
+        assert model.rounded_offset(tracker.offset) == first, bit
+        assert tracker.step(only(2))
+        assert tracker.offset == 1 << 11
+        assert model.rounded_offset(tracker.offset) == 1, bit
+
+
+def test_rounded_offset():
+    assert model.rounded_offset(0x7FF) == 0
+    assert model.rounded_offset(0x800) == 1
+    assert model.rounded_offset(0x17FF) == 1
+    assert model.rounded_offset(0x1800) == 2
+    assert model.rounded_offset(0xFFFF7FF) == 0xFFFF
+    assert model.rounded_offset(0xFFFF800) == 0
+    assert model.rounded_offset(model.OFFSET_MASK) == 0
 
 
 def test_ratio_case():

@@ -8,6 +8,8 @@ CHANNELS = range(1, 8)
 QUARTER_TURN = 1 << 14
 HOLD_LIMIT = 3 << 13
 HISTORY_FRAMES = 128
+OFFSET_BITS = 28
+OFFSET_MASK = (1 << OFFSET_BITS) - 1
 
 # record layouts, (field, lowest bit, width)
 LIVE_FIELDS = (
@@ -244,13 +246,18 @@ class Tracker:
         if new == 0:
             self.channel = 0
             return False
-        self.offset = (self.offset + self.stitch[8 * self.channel + new]) & 0xFFFF
+        self.offset = (self.offset + self.stitch[8 * self.channel + new]) & OFFSET_MASK
         self.channel = new
         return True
 
 
 def bandpass_phase(phase, k, frame):
     return (phase + ((k * frame) & 1) * 32768) & 0xFFFF
+
+
+def rounded_offset(offset):
+    """Offset in 2^-28 turn to 2^-16 turn, nearest, a tie rounds up."""
+    return ((offset + (1 << 11)) >> 12) & 0xFFFF
 
 
 class Settling:
@@ -324,7 +331,7 @@ class History:
 class FrameResult:
     """Everything the model decided for one frame."""
 
-    def __init__(self, m, readings, marker, marker_position, channel, handoff,
+    def __init__(self, m, readings, marker, marker_position, channel, handoff, offset,
                  phase, frequency, magnitude, settled, timeout):
         self.frame = m
         self.readings = readings
@@ -332,6 +339,7 @@ class FrameResult:
         self.marker_position = marker_position
         self.channel = channel
         self.handoff = handoff
+        self.offset = offset
         self.phase = phase
         self.frequency = frequency
         self.magnitude = magnitude
@@ -411,7 +419,7 @@ def run(samples, markers, coefficient_words, stitch, registers, taps=8, armed=Fa
     settings = Settings(registers)
     prototype = bank_prototype(coefficient_words, settings.bank, taps)
     channelizer = Channelizer(prototype, samples, taps, settings.threshold)
-    tracker = Tracker(settings, [entry & 0xFFFF for entry in stitch])
+    tracker = Tracker(settings, [entry & OFFSET_MASK for entry in stitch])
     settling = Settling(settings)
     history = History(settings, armed)
     result = Result()
@@ -422,14 +430,15 @@ def run(samples, markers, coefficient_words, stitch, registers, taps=8, armed=Fa
         handoff = tracker.step(readings)
         t = tracker.channel
         if t:
-            phase = (bandpass_phase(readings.phase[t], t, m) + tracker.offset) & 0xFFFF
+            phase = (bandpass_phase(readings.phase[t], t, m)
+                     + rounded_offset(tracker.offset)) & 0xFFFF
             frequency = t * 32768 + readings.difference[t]
             magnitude = readings.magnitude[t]
         else:
             phase = frequency = magnitude = 0
         settling.step(marker, t, frequency)
-        frame = FrameResult(m, readings, marker, position, t, handoff, phase,
-                            frequency, magnitude, settling.settled, settling.timeout)
+        frame = FrameResult(m, readings, marker, position, t, handoff, tracker.offset,
+                            phase, frequency, magnitude, settling.settled, settling.timeout)
         result.frames.append(frame)
         result.live.append(live_record(m, frame))
 
