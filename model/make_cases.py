@@ -264,6 +264,11 @@ def workload_case(taps, words, noise):
     return Case("workload", stream, values, True, 0, taps, words, noise)
 
 
+LOOP_CHANNELS = (3, 2, 5)
+LOOPS = 8
+LOOP_STEP = 1 << 8
+
+
 def handoff_case(taps, words, noise):
     # Up through channels 1 to 3 and back down to 2, then a gap that drops the
     # track and a tone that is acquired afresh with the offset cleared. The
@@ -295,8 +300,35 @@ def handoff_case(taps, words, noise):
     stream.segment(16)
     stream.segment(16, [(0, ramp(0, tone, 16), steady(235e6))], markers=[(0, 1), (1, 2)])
     stream.segment(24, [(0, tone, steady(235e6))])
+
+    # loops of hops from channel 3 to 2, 5 and back to 3
+    for _ in range(LOOPS):
+        for hz in (160e6, 385e6, 235e6):
+            stream.segment(12, [(0, tone, steady(hz))])
+    stream.segment(12, [(0, tone, steady(235e6))])
+
     values = registers(0, target=reading(200e6, 3), window=0x40, dwell=8, timeout=0x200)
-    return Case("handoff", stream, values, False, 0, taps, words, noise)
+    case = Case("handoff", stream, values, False, 0, taps, words, noise)
+    close_loop(case.stitch, LOOP_CHANNELS, LOOP_STEP, noise)
+    return case
+
+
+def close_loop(table, channels, step, noise):
+    """Set the two free entries of a loop of hops so that the loop adds step.
+
+    The first entry is the calibrated neighbour pair. The second is drawn
+    until the three entries together set every bit, so that an offset adder
+    that drops any bit changes the phase somewhere in the loops.
+    """
+    first, second, third = channels
+    fixed = table[8 * first + second]
+    while True:
+        drawn = noise.bits(model.OFFSET_BITS)
+        closing = (step - fixed - drawn) & model.OFFSET_MASK
+        if fixed | drawn | closing == model.OFFSET_MASK:
+            break
+    table[8 * second + third] = drawn
+    table[8 * third + first] = closing
 
 
 def crossover_case(taps, words, noise):

@@ -280,7 +280,8 @@ def test_crossover_tone_stays():
 def test_handoff_phase_continuity():
     case = make_cases.build("handoff")
     frames = case.result.frames
-    handoffs = [f for f in frames[1:] if f.handoff]
+    lost = next(f.frame for f in frames[1:] if frames[f.frame - 1].channel and not f.channel)
+    handoffs = [f for f in frames[1:lost] if f.handoff]
     assert len(handoffs) >= 3
     assert {f.frame % 2 for f in handoffs} == {0, 1}
     for frame in handoffs:
@@ -291,11 +292,61 @@ def test_handoff_phase_continuity():
         # the sweep moves 17 LSB a frame there, and the weaker channel's
         # reading scatters by a few tens more
         assert abs(frame.frequency - before.frequency) < 96
-    lost = next(f.frame for f in frames if f.frame > handoffs[-1].frame and f.channel == 0)
     acquired = next(f for f in frames[lost:] if f.channel)
     assert not acquired.handoff
     assert acquired.phase == model.bandpass_phase(
         acquired.readings.phase[acquired.channel], acquired.channel, acquired.frame)
+
+
+def continuous_phases(case, entry=lambda value: value, width=28, half=1 << 11):
+    """Live phases from the case's table, with the offset built as given."""
+    phases = []
+    offset = 0
+    previous = 0
+    for frame in case.result.frames:
+        t = frame.channel
+        if t and not previous:
+            offset = 0
+        elif frame.handoff:
+            offset = (offset + entry(case.stitch[8 * previous + t])) % (1 << width)
+        previous = t
+        if t:
+            term = ((offset << (28 - width)) + half) >> 12
+            phases.append((model.bandpass_phase(frame.readings.phase[t], t, frame.frame)
+                           + term) & 0xFFFF)
+        else:
+            phases.append(0)
+    return phases
+
+
+def test_handoff_loops():
+    # Eight loops from channel 3 through 2 and 5 add 2^11 to the offset, a
+    # tie that rounds up. Dropping any bit of the entries, truncating the
+    # offset or keeping fewer than 28 bits must change a live record.
+    case = make_cases.build("handoff")
+    frames = case.result.frames
+    acquired = max(f.frame for f in frames[1:] if f.channel and not frames[f.frame - 1].channel)
+    handoffs = [(frames[f.frame - 1].channel, f.channel) for f in frames[acquired:] if f.handoff]
+    loop = make_cases.LOOP_CHANNELS
+    assert handoffs == [(loop[i % 3], loop[(i + 1) % 3]) for i in range(3 * make_cases.LOOPS)]
+    assert all(f.channel for f in frames[acquired:])
+    entries = [case.stitch[8 * a + b] for a, b in handoffs[:3]]
+    assert sum(entries) % (1 << 28) == make_cases.LOOP_STEP
+    assert entries[0] | entries[1] | entries[2] == model.OFFSET_MASK
+    assert frames[-1].offset == 1 << 11
+    assert frames[-1].phase == (model.bandpass_phase(
+        frames[-1].readings.phase[3], 3, frames[-1].frame) + 1) & 0xFFFF
+
+    live = [model.unpack(model.LIVE_FIELDS, record)["phase"] for record in case.result.live]
+    assert continuous_phases(case) == live
+    for bit in range(28):
+        assert continuous_phases(case, lambda value: value & ~(1 << bit)) != live, bit
+    assert continuous_phases(case, half=0) != live
+    assert continuous_phases(case, half=(1 << 11) - 1) != live
+    for width in range(16, 28):
+        assert continuous_phases(case, lambda value: value >> (28 - width), width) != live, width
+    rounded = continuous_phases(case, lambda value: (value + (1 << 11)) >> 12, 16)
+    assert rounded != live
 
 
 def test_rounding_case():
