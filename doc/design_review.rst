@@ -150,3 +150,129 @@ including the one-sample-delayed lower half. A coefficient word needs 168 to
 252 of its 256 bits at TAPS 6 to 9. The DFT's input pairs are its first-stage
 pairs. The CORDIC and discriminator take one vector a cycle. History holds
 128 frames. The macros cover 5,015 um\ :sup:`2`.
+
+Stitching entry of 28 bits
+--------------------------
+
+The change that makes the whole 28-bit stitching entry a phase offset in
+2\ :sup:`-28` turn, summed in a 28-bit offset and rounded half up into the
+record phase, was reviewed against the requirements, the plan and the
+interface description before the tracker RTL follows it. The model tests pass
+(24 of 24). Bench runs on the unchanged RTL with the new cases fail in
+``workload``, ``handoff``, ``crossover`` and ``ratio`` from their first
+handoff, and pass in ``config`` and ``rounding``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The loops of the ``handoff`` case add 0x100 each, so bits 7:0 of the
+       offset only take 0xBE, 0x81 and 0x00 there, and the fraction bits are
+       seen at one tie (0x800) only, from below. Every one of the 874 records
+       stays the same with entry bits 0 to 3 stuck at 1, offset register
+       bit 6 stuck at 0, bits 0, 1, 2 or 6 stuck at 1, or ties rounded away
+       from zero on a signed offset.
+     - minor
+     - Give the loop step low bits that vary the offset's low byte, and make
+       the offset stop once on 0x7FF as well as 0x800, and once on the
+       negative tie 0xFFFF800 (0 half up, 0xFFFF away from zero). Extend
+       ``test_handoff_loops`` with these faults.
+     - open
+   * - R16
+     - A STITCH_WRITE against a handoff uses "the entry as it was at the start
+       of the frame". The handoff of frame *m* reads the table about 30 cycles
+       after frame *m* starts, ring accesses take their own slot of the
+       tracker's count, and the write is posted across an asynchronous
+       crossing, so the testbench cannot tell which frame is meant. Nothing
+       says that the 28 bits change in one access.
+     - minor
+     - State the outcome at the ports: frames that start after a later
+       STITCH_READ's response use the new entry, frames that start before
+       the write's first flit use the old one, and frames between may use
+       either (the order is free). State that the entry is written whole.
+     - open (``+test=config`` writes the table while running, but with no
+       tone, so no handoff meets the write)
+   * - R17
+     - The reason given, that fine entries no longer walk over repeated
+       handoffs, does not hold as stated. A closed tour through neighbour
+       pairs crosses each pair as often in both directions, so an
+       antisymmetric table cancels exactly at 16 bits too. A table whose
+       entry (*b*, *a*) is not exactly minus (*a*, *b*) walks by their sum
+       on every round trip, at any width. The three-handoff loop of the
+       example can only pass through hops, where no phase relation exists.
+       The real gain is on an open run of handoffs (a sweep from channel 1
+       to 7 gathers up to 3 LSB at 16 bits, and under 2\ :sup:`-12` LSB
+       now).
+     - minor
+     - Restate the reason in the plan (section *Tracking*) as the open-run
+       gain, and require entry (*b*, *a*) to be written as the negative of
+       (*a*, *b*) modulo 2\ :sup:`28`.
+     - open (the cases' tables are antisymmetric by construction, but no
+       test asserts it)
+   * - R18
+     - Nothing says what a restart of the channelizer does to the tracked
+       channel and the offset. The RTL decides the first frame after a
+       restart with T = 0 and the model starts every stream with T = 0, but a
+       tracker that kept T and the offset through a stop would carry all 28
+       bits into the new records and flag a handoff.
+     - minor
+     - State in the plan (section *Tracking*) that a restart and
+       ``rst_smp_n`` both leave T = 0, so the first tracked frame is an
+       acquisition that clears the offset.
+     - open (no run stops and restarts the channelizer while a channel is
+       tracked)
+   * - R19
+     - Data bits 31:28 of STITCH_WRITE and address bits 7:6 of the
+       coefficient and stitching commands had no stated meaning. The RTL
+       ignores both, and the bench already writes random bits 31:28.
+     - minor
+     - Corrected in the interface description: STITCH_WRITE ignores bits
+       31:28, and the memory commands use address bits 5:0.
+     - ``+test=config`` for the data bits. The address bits are open.
+   * - R20
+     - The live record's phase field spoke of "the stitching offset rounded
+       to 16 bits", a term defined nowhere and with no tie rule, and the
+       tracker word refers to it.
+     - minor
+     - Corrected in the interface description to the tracker's 28-bit phase
+       offset rounded half up, with a pointer to the plan.
+     - ``test_handoff_loops`` and ``+test=handoff`` (the tie in the last 15
+       records)
+   * - R21
+     - The stitching table holds unknown data from power-up until written,
+       which the interface says of the history but not of this table. A
+       handoff that reads an unwritten entry gives an unknown phase in every
+       record until the next acquisition.
+     - minor
+     - State it in the interface description, together with the rule that
+       the table is written before the channelizer runs.
+     - open
+   * - R22
+     - The cases now expect the 28-bit offset, so four bench runs fail on the
+       present RTL (first errors at case frames 7, 88, 249 and 58 of
+       ``workload``, ``handoff``, ``crossover`` and ``ratio``), while
+       ``signoff/pending`` lists none of them.
+     - minor
+     - List the four runs as pending until the tracker follows, or land the
+       tracker change with the cases.
+     - The four bench runs themselves
+
+The rest of the change holds. The sign of an entry (*from* minus *to*) keeps
+the phase continuous, and both examples of the interface description are
+right (-0.25 turn is 0xC000000, 1/16 LSB is 0x100). Bits 27:12 of the offset
+plus 0x800 give the same phase whether the offset is read as signed or not,
+and the bias of half up averages 2\ :sup:`-29` turn over uniform remainders.
+STITCH_READ returns bits 31:28 as zero in the RTL. The live record and the
+history tracker word carry the same phase in the model. The ``handoff`` case
+catches an acquisition that clears only bits 27:12, an accumulator of 27
+bits, ties rounded to even and each dropped entry bit. The latency of 42
+cycles can stand, because the tracker's step 6 only copies the phase into the
+record register, so step 5 can take the 28-bit sum after the table read and
+step 6 the rounding add. Its slack at SS rests on the typical-only macro model
+and is an estimate until the next routed run.

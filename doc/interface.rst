@@ -180,8 +180,8 @@ One live record is made for every frame while the channelizer runs.
    * - 44:29
      - phase
      - continuous phase, 2\ :sup:`-16` turn, 0 with no channel. It is the
-       tracked channel's bandpass phase plus the stitching offset rounded to
-       16 bits
+       tracked channel's bandpass phase plus the tracker's 28-bit phase
+       offset rounded half up to 16 bits (:doc:`plan`, section *Tracking*)
    * - 28:11
      - frequency
      - absolute frequency, 1.2 GHz / 2\ :sup:`19` (2.289 kHz), 0 with no channel
@@ -319,6 +319,8 @@ Packets
 A node that receives a command with a hop count above zero forwards it with
 the count reduced by one. A command with a hop count of zero is for this node
 and is not forwarded. The number of data flits follows from the opcode.
+Coefficient and stitching commands use address bits 5:0, and bits 7:6 are
+ignored.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -352,7 +354,7 @@ and is not forwarded. The number of data flits follows from the opcode.
      - STITCH_WRITE
      - 8 x from + to
      - 4
-     - write one stitching entry from data bits 27:0
+     - write one stitching entry from data bits 27:0, bits 31:28 ignored
    * - 0x06
      - STITCH_READ
      - 8 x from + to
