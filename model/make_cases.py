@@ -266,7 +266,9 @@ def workload_case(taps, words, noise):
 
 LOOP_CHANNELS = (3, 2, 5)
 LOOPS = 8
-LOOP_STEP = 1 << 8
+TAIL_CHANNELS = (5, 2, 3, 2, 5)
+TAIL_STOPS = (0x7FF, None, 0x800, None, 0xFFFF800)
+LOOP_TONES = {2: 160e6, 3: 235e6, 5: 385e6}
 
 
 def handoff_case(taps, words, noise):
@@ -301,34 +303,51 @@ def handoff_case(taps, words, noise):
     stream.segment(16, [(0, ramp(0, tone, 16), steady(235e6))], markers=[(0, 1), (1, 2)])
     stream.segment(24, [(0, tone, steady(235e6))])
 
-    # loops of hops from channel 3 to 2, 5 and back to 3
+    # loops of hops from channel 3 to 2, 5 and back to 3, then a tail of
+    # hops that stops on the offsets of TAIL_STOPS
     for _ in range(LOOPS):
-        for hz in (160e6, 385e6, 235e6):
-            stream.segment(12, [(0, tone, steady(hz))])
-    stream.segment(12, [(0, tone, steady(235e6))])
+        for channel in LOOP_CHANNELS[1:] + LOOP_CHANNELS[:1]:
+            stream.segment(12, [(0, tone, steady(LOOP_TONES[channel]))])
+    for channel in TAIL_CHANNELS:
+        stream.segment(12, [(0, tone, steady(LOOP_TONES[channel]))])
+    stream.segment(8, [(0, tone, steady(LOOP_TONES[TAIL_CHANNELS[-1]]))])
 
     values = registers(0, target=reading(200e6, 3), window=0x40, dwell=8, timeout=0x200)
     case = Case("handoff", stream, values, False, 0, taps, words, noise)
-    close_loop(case.stitch, LOOP_CHANNELS, LOOP_STEP, noise)
+    set_loop_entries(case.stitch, noise)
     return case
 
 
-def close_loop(table, channels, step, noise):
-    """Set the two free entries of a loop of hops so that the loop adds step.
+def set_loop_entries(table, noise):
+    """Set the hop entries of the loops and the tail of the handoff case.
 
-    The first entry is the calibrated neighbour pair. The second is drawn
-    until the three entries together set every bit, so that an offset adder
-    that drops any bit changes the phase somewhere in the loops.
+    A stuck bit of an entry or of the offset only adds to the offset or only
+    takes away, so the stop on 0x7FF shows every fault that adds and a tie
+    every fault that takes away. The loop step is drawn until the entries
+    read before 0x7FF have each bit set in one and clear in another, and
+    until the loops give the offset a new low byte every time.
     """
-    first, second, third = channels
-    fixed = table[8 * first + second]
+    mask = model.OFFSET_MASK
+    below, tie, negative_tie = TAIL_STOPS[0], TAIL_STOPS[2], TAIL_STOPS[4]
+    calibrated = table[8 * 3 + 2]
+
+    # 5 to 2 and 2 to 3 go from 0x7FF to the tie, 3 to 2 and 2 to 5 on to
+    # the negative tie
+    table[8 * 5 + 2] = (tie - below + calibrated) & mask
+    table[8 * 2 + 5] = (negative_tie - tie - calibrated) & mask
+
     while True:
-        drawn = noise.bits(model.OFFSET_BITS)
-        closing = (step - fixed - drawn) & model.OFFSET_MASK
-        if fixed | drawn | closing == model.OFFSET_MASK:
-            break
-    table[8 * second + third] = drawn
-    table[8 * third + first] = closing
+        step = noise.bits(model.OFFSET_BITS)
+        table[8 * 5 + 3] = (step - calibrated - table[8 * 2 + 5]) & mask
+        table[8 * 3 + 5] = (below - LOOPS * step) & mask
+        entries = [table[8 * a + b] for a, b in ((3, 2), (2, 5), (5, 3), (3, 5))]
+        set_bits = clear_bits = 0
+        for entry in entries:
+            set_bits |= entry
+            clear_bits |= ~entry & mask
+        low_bytes = {loop * step & 0xFF for loop in range(1, LOOPS + 1)}
+        if set_bits == clear_bits == mask and len(low_bytes) == LOOPS:
+            return step
 
 
 def crossover_case(taps, words, noise):

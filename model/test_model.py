@@ -1,5 +1,6 @@
 """Property tests of the reference model, run by pytest or directly."""
 
+import copy
 import math
 import os
 import random
@@ -298,55 +299,131 @@ def test_handoff_phase_continuity():
         acquired.readings.phase[acquired.channel], acquired.channel, acquired.frame)
 
 
-def continuous_phases(case, entry=lambda value: value, width=28, half=1 << 11):
-    """Live phases from the case's table, with the offset built as given."""
-    phases = []
+def half_up(offset):
+    return ((offset + (1 << 11)) >> 12) & 0xFFFF
+
+
+def truncated(offset):
+    return (offset >> 12) & 0xFFFF
+
+
+def ties_down(offset):
+    return ((offset + (1 << 11) - 1) >> 12) & 0xFFFF
+
+
+def ties_away(offset):
+    value = model.to_signed(offset, 28)
+    if value >= 0:
+        return half_up(value)
+    return -half_up(-value) & 0xFFFF
+
+
+def stuck(bit, level):
+    if level:
+        return lambda value: value | (1 << bit)
+    return lambda value: value & ~(1 << bit)
+
+
+def same(value):
+    return value
+
+
+def replayed_records(case, entry=same, register=same, rounding=half_up):
+    """Live records of the case with the offset built as given.
+
+    The tracker's decisions are the model's. entry acts on each entry read by
+    a handoff, register on each value that enters the offset register.
+    """
+    records = []
     offset = 0
     previous = 0
     for frame in case.result.frames:
         t = frame.channel
         if t and not previous:
-            offset = 0
+            offset = register(0)
         elif frame.handoff:
-            offset = (offset + entry(case.stitch[8 * previous + t])) % (1 << width)
+            offset = register((offset + entry(case.stitch[8 * previous + t])) & model.OFFSET_MASK)
         previous = t
+        replayed = copy.copy(frame)
         if t:
-            term = ((offset << (28 - width)) + half) >> 12
-            phases.append((model.bandpass_phase(frame.readings.phase[t], t, frame.frame)
-                           + term) & 0xFFFF)
-        else:
-            phases.append(0)
-    return phases
+            replayed.phase = (model.bandpass_phase(frame.readings.phase[t], t, frame.frame)
+                              + rounding(offset)) & 0xFFFF
+        records.append(model.live_record(frame.frame, replayed))
+    return records
+
+
+def offset_faults():
+    """Faults of the offset path as (name, entry, register, rounding)."""
+    faults = []
+    for bit in range(model.OFFSET_BITS):
+        for level in (0, 1):
+            faults.append((f"entry bit {bit} stuck at {level}", stuck(bit, level), same, half_up))
+            faults.append((f"offset bit {bit} stuck at {level}", same, stuck(bit, level),
+                           half_up))
+    faults.append(("truncation", same, same, truncated))
+    faults.append(("ties rounded down", same, same, ties_down))
+    faults.append(("ties rounded away from zero", same, same, ties_away))
+    for width in range(16, 28):
+        low = (1 << (28 - width)) - 1
+        faults.append((f"offset of {width} bits", lambda value, low=low: value & ~low, same,
+                       half_up))
+    faults.append(("entries rounded to 16 bits",
+                   lambda value: ((value + (1 << 11)) >> 12 << 12) & model.OFFSET_MASK, same,
+                   half_up))
+    return faults
+
+
+def test_rounding_faults():
+    assert ties_down(0x800) == 0 and ties_down(0x801) == 1
+    assert ties_away(0x800) == 1 and ties_away(0xFFFF800) == 0xFFFF
+    assert ties_away(0xFFFF801) == 0 and ties_away(0xFFFF7FF) == 0xFFFF
+    assert truncated(0xFFF) == 0 and half_up(0xFFFF800) == 0
 
 
 def test_handoff_loops():
-    # Eight loops from channel 3 through 2 and 5 add 2^11 to the offset, a
-    # tie that rounds up. Dropping any bit of the entries, truncating the
-    # offset or keeping fewer than 28 bits must change a live record.
+    # Eight loops from channel 3 through 2 and 5, then a tail through 5, 2,
+    # 3, 2 and 5 that stops on 0x7FF, the tie 0x800 and the negative tie.
     case = make_cases.build("handoff")
     frames = case.result.frames
     acquired = max(f.frame for f in frames[1:] if f.channel and not frames[f.frame - 1].channel)
-    handoffs = [(frames[f.frame - 1].channel, f.channel) for f in frames[acquired:] if f.handoff]
-    loop = make_cases.LOOP_CHANNELS
-    assert handoffs == [(loop[i % 3], loop[(i + 1) % 3]) for i in range(3 * make_cases.LOOPS)]
     assert all(f.channel for f in frames[acquired:])
-    entries = [case.stitch[8 * a + b] for a, b in handoffs[:3]]
-    assert sum(entries) % (1 << 28) == make_cases.LOOP_STEP
-    assert entries[0] | entries[1] | entries[2] == model.OFFSET_MASK
-    assert frames[-1].offset == 1 << 11
-    assert frames[-1].phase == (model.bandpass_phase(
-        frames[-1].readings.phase[3], 3, frames[-1].frame) + 1) & 0xFFFF
+    handoffs = [f for f in frames[acquired:] if f.handoff]
+    loop = make_cases.LOOP_CHANNELS
+    route = [loop[(i + 1) % 3] for i in range(3 * make_cases.LOOPS)]
+    route += make_cases.TAIL_CHANNELS
+    assert [f.channel for f in handoffs] == route
+    assert frames[acquired].channel == loop[0]
 
-    live = [model.unpack(model.LIVE_FIELDS, record)["phase"] for record in case.result.live]
-    assert continuous_phases(case) == live
-    for bit in range(28):
-        assert continuous_phases(case, lambda value: value & ~(1 << bit)) != live, bit
-    assert continuous_phases(case, half=0) != live
-    assert continuous_phases(case, half=(1 << 11) - 1) != live
-    for width in range(16, 28):
-        assert continuous_phases(case, lambda value: value >> (28 - width), width) != live, width
-    rounded = continuous_phases(case, lambda value: (value + (1 << 11)) >> 12, 16)
-    assert rounded != live
+    # the loop step varies the low byte of the offset at every loop
+    closing = [f.offset for f in handoffs[2:3 * make_cases.LOOPS:3]]
+    assert len({offset & 0xFF for offset in closing}) == make_cases.LOOPS
+    tail = handoffs[3 * make_cases.LOOPS:]
+    for frame, stop in zip(tail, make_cases.TAIL_STOPS):
+        if stop is not None:
+            assert frame.offset == stop
+    last = frames[-1]
+    assert last.offset == 0xFFFF800 and last.frame - tail[-1].frame >= 6
+    assert last.phase == model.bandpass_phase(last.readings.phase[5], 5, last.frame)
+
+
+def test_handoff_faults():
+    # Every stuck bit of the entries and of the offset register, each wrong
+    # rounding and each narrower offset must change a live record.
+    case = make_cases.build("handoff")
+    assert replayed_records(case) == case.result.live
+    faults = offset_faults()
+    assert len(faults) == 4 * model.OFFSET_BITS + 3 + 13
+    missed = [name for name, entry, register, rounding in faults
+              if replayed_records(case, entry, register, rounding) == case.result.live]
+    assert not missed, missed
+
+
+def test_neighbour_entries_antisymmetric():
+    for name in make_cases.CASE_NAMES:
+        case = make_cases.build(name)
+        for lower in range(1, 7):
+            assert (case.stitch[8 * lower + lower + 1] + case.stitch[8 * (lower + 1) + lower]
+                    ) & model.OFFSET_MASK == 0, (name, lower)
 
 
 def test_rounding_case():
