@@ -400,6 +400,11 @@ with itself and of channel 0 are never read by a handoff. The tracker adds
 entries into a 28-bit offset and rounds it into the records, as described in
 :doc:`plan`, section *Tracking*.
 
+The stitching table holds unknown data from power-up until it is written,
+and no reset clears it. A handoff that reads an unwritten entry makes the
+phase of every record unknown until the next acquisition, so all 64 entries
+must be written before the channelizer is first started.
+
 Registers
 ~~~~~~~~~
 
@@ -538,10 +543,14 @@ Meeting requests
    * - COEF_WRITE or COEF_READ while running
      - refused, STATUS bit 1 set, a read answers with status 1; the memory
        is unchanged
-   * - STITCH_WRITE against a handoff that reads the same entry in the same
-       frame
-     - the handoff uses the entry as it was at the start of the frame; the
-       new value holds from the next frame on
+   * - STITCH_WRITE of an entry that handoffs read
+     - The entry changes whole, all 28 bits in one access. A frame whose live
+       record is taken on ``trc_*`` before the write's first flit is taken on
+       ``ring_in`` uses the old entry. A frame that starts after the first
+       flit of the response to a later STITCH_READ leaves on ``ring_out``
+       uses the new one. The write and the handoff reads of the frames in
+       between meet in either order, so such a frame may use either entry,
+       but no frame uses the old entry after one has used the new.
    * - REG_WRITE of CONTROL, THRESHOLD or the settling registers during a
        frame
      - takes effect at the next frame boundary, for the whole frame
