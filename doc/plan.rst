@@ -188,6 +188,12 @@ to the passing channel with the largest magnitude (ties to the lower number)
 and adds the whole stitching entry for (old, new) to the phase offset. When T
 is not held and no other channel passes, T becomes 0.
 
+A stop of the channelizer leaves T and the offset as they were after the last
+running frame, so STATUS still shows T. The first frame after a start is
+decided as if T were 0, so the tracker acquires afresh and clears the offset,
+and no channel or offset is carried from one run into the next. The reset
+``rst_smp_n`` sets T to 0 as well.
+
 A tone parked on a crossover reads about +2\ :sup:`14` in one channel and
 -2\ :sup:`14` in the other. The lower one keeps passing its own half-open
 test, and the tracked one is held up to 3/8 turn, so it stays in one channel.
@@ -222,11 +228,22 @@ In bits, 2\ :sup:`11` is added to the offset modulo 2\ :sup:`28` and bits
 equal to 0x800) rounds up. We round half up because it needs only a constant
 in the adder. It is biased only on ties, by half an LSB, which averages
 2\ :sup:`-29` turn and is far below the CORDIC's error. Only the output is
-rounded and the offset keeps all 28 bits, so entries calibrated finer than
-the record's LSB do not walk over repeated handoffs. For example, a loop of
-three handoffs whose entries add up to 2\ :sup:`8` moves the phase by one LSB
-after eight loops. Had we added the entries rounded to 16 bits, each handoff
-could have added up to half an LSB of error.
+rounded and the offset keeps all 28 bits, which pays on an open run of
+handoffs. A tone swept from channel 1 to channel 7 crosses six pairs. Had we
+added the entries rounded to 16 bits, their rounding errors could have
+gathered up to 3 LSB by channel 7. With 28-bit entries the six rounding
+errors stay below 2\ :sup:`-12` LSB together, and only the output's own half
+LSB is left.
+
+A closed tour cancels only if the table is antisymmetric. A tone that crosses
+from channel *a* to *b* and back adds entries (*a*, *b*) and (*b*, *a*), so
+unless their sum is 0 modulo 2\ :sup:`28` the phase walks by that sum on
+every round trip, whatever the width of the entries. Calibration therefore
+writes an antisymmetric table, with entry (*b*, *a*) equal to -(*a*, *b*)
+modulo 2\ :sup:`28`. Pairs that are not neighbours are read only on a hop,
+where the tone's phase after the hop has no relation to the one before, so
+their values do not matter to the measurement, and a tour through hops may
+move the phase by any amount.
 
 Settling
 ~~~~~~~~
