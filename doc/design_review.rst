@@ -183,7 +183,10 @@ handoff, and pass in ``config`` and ``rounding``.
        the offset stop once on 0x7FF as well as 0x800, and once on the
        negative tie 0xFFFF800 (0 half up, 0xFFFF away from zero). Extend
        ``test_handoff_loops`` with these faults.
-     - open
+     - closed by ``test_handoff_faults``. The case has 930 frames and stops on
+       0x7FF, 0x800 and 0xFFFF800, and each of the 112 stuck bits, the three
+       wrong roundings, the narrow offsets and the rounded entries changes a
+       live record. ``+test=handoff`` runs it on the RTL.
    * - R16
      - A STITCH_WRITE against a handoff uses "the entry as it was at the start
        of the frame". The handoff of frame *m* reads the table about 30 cycles
@@ -196,8 +199,9 @@ handoff, and pass in ``config`` and ``rounding``.
        STITCH_READ's response use the new entry, frames that start before
        the write's first flit use the old one, and frames between may use
        either (the order is free). State that the entry is written whole.
-     - open (``+test=config`` writes the table while running, but with no
-       tone, so no handoff meets the write)
+     - closed by the interface description, section *Meeting requests*. No
+       bench run meets a handoff with a write yet (``+test=config`` writes
+       the table while running, but with no tone).
    * - R17
      - The reason given, that fine entries no longer walk over repeated
        handoffs, does not hold as stated. A closed tour through neighbour
@@ -213,8 +217,9 @@ handoff, and pass in ``config`` and ``rounding``.
      - Restate the reason in the plan (section *Tracking*) as the open-run
        gain, and require entry (*b*, *a*) to be written as the negative of
        (*a*, *b*) modulo 2\ :sup:`28`.
-     - open (the cases' tables are antisymmetric by construction, but no
-       test asserts it)
+     - closed by the plan, section *Tracking*, and
+       ``test_neighbour_entries_antisymmetric`` for the neighbour pairs of
+       every case
    * - R18
      - Nothing says what a restart of the channelizer does to the tracked
        channel and the offset. The RTL decides the first frame after a
@@ -225,8 +230,10 @@ handoff, and pass in ``config`` and ``rounding``.
      - State in the plan (section *Tracking*) that a restart and
        ``rst_smp_n`` both leave T = 0, so the first tracked frame is an
        acquisition that clears the offset.
-     - open (no run stops and restarts the channelizer while a channel is
-       tracked)
+     - closed by the plan, section *Tracking*, which states what the model
+       and the RTL both do. ``+test=rounding`` starts again after
+       ``rst_smp_n`` with a channel tracked, but no run stops and restarts
+       the channelizer while a channel is tracked.
    * - R19
      - Data bits 31:28 of STITCH_WRITE and address bits 7:6 of the
        coefficient and stitching commands had no stated meaning. The RTL
@@ -252,7 +259,8 @@ handoff, and pass in ``config`` and ``rounding``.
      - minor
      - State it in the interface description, together with the rule that
        the table is written before the channelizer runs.
-     - open
+     - closed by the interface description, section *Packets*. The bench
+       writes all 64 entries before every case starts.
    * - R22
      - The cases now expect the 28-bit offset, so four bench runs fail on the
        present RTL (first errors at case frames 7, 88, 249 and 58 of
@@ -261,7 +269,8 @@ handoff, and pass in ``config`` and ``rounding``.
      - minor
      - List the four runs as pending until the tracker follows, or land the
        tracker change with the cases.
-     - The four bench runs themselves
+     - open until the tracker RTL lands together with these cases, then the
+       four bench runs themselves
 
 The rest of the change holds. The sign of an entry (*from* minus *to*) keeps
 the phase continuous, and both examples of the interface description are
