@@ -69,6 +69,7 @@ module hop_tracker (
   localparam logic [2:0] RING_SLOT = 3'd7;
 
   localparam logic signed [15:0] HOLD_LIMIT = 16'sd24576;
+  localparam logic [27:0] OFFSET_ZERO = 28'h0000800;
 
   // input register
   logic input_clk;
@@ -409,8 +410,8 @@ module hop_tracker (
   logic [15:0] chosen_phase;
   logic [17:0] frequency;
   logic [18:0] distance;
-  logic [15:0] offset;
-  logic [15:0] kept_offset;
+  logic [27:0] offset;
+  logic [27:0] kept_offset;
   logic [15:0] phase_base;
   logic [19:9] magnitude;
 
@@ -439,14 +440,16 @@ module hop_tracker (
     endcase
   end
 
-  assign kept_offset = acquire ? 16'd0 : offset;
+  // The offset register holds the offset plus half an LSB of the record's
+  // phase, so its top 16 bits are already rounded half up.
+  assign kept_offset = acquire ? OFFSET_ZERO : offset;
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
       frequency <= {new_channel, 15'd0} + {{2{chosen_difference[15]}}, chosen_difference};
       distance <= {1'b0, new_channel, 15'd0} + {{3{chosen_difference[15]}}, chosen_difference}
                   - {1'b0, frame_target};
-      phase_base <= chosen_phase + {new_channel[0] & frame_number[0], 15'd0} + kept_offset;
+      phase_base <= chosen_phase + {new_channel[0] & frame_number[0], 15'd0};
       magnitude <= chosen_magnitude;
     end
   end
@@ -480,8 +483,9 @@ module hop_tracker (
   );
 
   // step 5: offset and continuous phase, settling comparisons
-  logic [15:0] stitch_term;
-  logic [15:0] phase;
+  logic [27:0] stitch_term;
+  logic [27:0] next_offset;
+  logic [15:0] rounded_offset;
   logic in_window;
   logic signed [18:0] distance_signed;
   logic signed [18:0] window_signed;
@@ -496,7 +500,8 @@ module hop_tracker (
   logic age_reaches;
   logic count_reaches;
 
-  assign stitch_term = handoff ? stitch_read_data[15:0] : 16'd0;
+  assign stitch_term = handoff ? stitch_read_data : 28'd0;
+  assign next_offset = kept_offset + stitch_term;
   assign distance_signed = distance;
   assign window_signed = {3'b000, frame_window};
   assign fresh = frame_restart || frame_marker;
@@ -505,14 +510,14 @@ module hop_tracker (
 
   always_ff @(posedge clk) begin
     if (reset)
-      offset <= 16'd0;
+      offset <= OFFSET_ZERO;
     else if (step[5])
-      offset <= kept_offset + stitch_term;
+      offset <= next_offset;
   end
 
   always_ff @(posedge clk) begin
     if (step[5]) begin
-      phase <= (new_channel == 3'd0) ? 16'd0 : phase_base + stitch_term;
+      rounded_offset <= next_offset[27:12];
       in_window <= new_channel != 3'd0 && distance_signed <= window_signed
                    && distance_signed >= -window_signed;
       frame_age <= check_age;
@@ -575,7 +580,7 @@ module hop_tracker (
       record_settled <= now_settled;
       record_timeout <= now_timed_out;
       record_handoff <= handoff;
-      record_phase <= phase;
+      record_phase <= (new_channel == 3'd0) ? 16'd0 : phase_base + rounded_offset;
       record_frequency <= (new_channel == 3'd0) ? 18'd0 : frequency;
       record_magnitude <= magnitude;
     end
