@@ -179,7 +179,9 @@ One live record is made for every frame while the channelizer runs.
        (acquisition from 0 and loss to 0 do not count)
    * - 44:29
      - phase
-     - continuous phase, 2\ :sup:`-16` turn, 0 with no channel
+     - continuous phase, 2\ :sup:`-16` turn, 0 with no channel. It is the
+       tracked channel's bandpass phase plus the tracker's 28-bit phase
+       offset rounded half up to 16 bits (:doc:`plan`, section *Tracking*)
    * - 28:11
      - frequency
      - absolute frequency, 1.2 GHz / 2\ :sup:`19` (2.289 kHz), 0 with no channel
@@ -317,6 +319,8 @@ Packets
 A node that receives a command with a hop count above zero forwards it with
 the count reduced by one. A command with a hop count of zero is for this node
 and is not forwarded. The number of data flits follows from the opcode.
+Coefficient and stitching commands use address bits 5:0, and bits 7:6 are
+ignored.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -350,12 +354,12 @@ and is not forwarded. The number of data flits follows from the opcode.
      - STITCH_WRITE
      - 8 x from + to
      - 4
-     - write one stitching entry (bits 27:0)
+     - write one stitching entry from data bits 27:0, bits 31:28 ignored
    * - 0x06
      - STITCH_READ
      - 8 x from + to
      - 0
-     - answer with one stitching entry
+     - answer with one stitching entry in data bits 27:0, bits 31:28 zero
 
 .. list-table:: Response packet
    :header-rows: 1
@@ -386,6 +390,20 @@ the same way.
 
 Commands are carried out in the order they arrive. A read takes effect after
 every earlier write to the same node.
+
+A stitching entry is the phase offset for a handoff from channel *from* to
+channel *to*, the bandpass phase of *from* minus that of *to*. It is a 28-bit
+two's-complement number in units of 2\ :sup:`-28` turn, and every bit of it
+reaches the continuous phase. For example, an offset of -0.25 turn is written
+as 0xC000000, and 1/16 of a record LSB as 0x0000100. Entries of a channel
+with itself and of channel 0 are never read by a handoff. The tracker adds
+entries into a 28-bit offset and rounds it into the records, as described in
+:doc:`plan`, section *Tracking*.
+
+The stitching table holds unknown data from power-up until it is written,
+and no reset clears it. A handoff that reads an unwritten entry makes the
+phase of every record unknown until the next acquisition, so all 64 entries
+must be written before the channelizer is first started.
 
 Registers
 ~~~~~~~~~
@@ -525,10 +543,14 @@ Meeting requests
    * - COEF_WRITE or COEF_READ while running
      - refused, STATUS bit 1 set, a read answers with status 1; the memory
        is unchanged
-   * - STITCH_WRITE against a handoff that reads the same entry in the same
-       frame
-     - the handoff uses the entry as it was at the start of the frame; the
-       new value holds from the next frame on
+   * - STITCH_WRITE of an entry that handoffs read
+     - The entry changes whole, all 28 bits in one access. A frame whose live
+       record is taken on ``trc_*`` before the write's first flit is taken on
+       ``ring_in`` uses the old entry. A frame that starts after the first
+       flit of the response to a later STITCH_READ leaves on ``ring_out``
+       uses the new one. The write and the handoff reads of the frames in
+       between meet in either order, so such a frame may use either entry,
+       but no frame uses the old entry after one has used the new.
    * - REG_WRITE of CONTROL, THRESHOLD or the settling registers during a
        frame
      - takes effect at the next frame boundary, for the whole frame

@@ -120,10 +120,14 @@ def frequency_units(hz):
 
 def calibrate_pair(words, bank, taps, lower):
     """Mean bandpass phase of channel lower minus lower + 1 at their crossover."""
-    frames = 64
+    # A clean tone repeats its readings every few frames, and their mean then
+    # lands on a few coarse fractions of an LSB. A little noise spreads the
+    # readings so that the mean uses all the fraction bits of an entry.
+    frames = 160
     crossover = (lower + 0.5) * CHANNEL_SPACING
+    noise = Noise((0x9E3779B97F4A7C15 * lower) & 0xFFFFFFFFFFFFFFFF)
     samples = [round(1000 * math.cos(2 * math.pi * crossover / SAMPLE_RATE * n + 0.4))
-               for n in range(8 * frames)]
+               + noise.uniform(4) for n in range(8 * frames)]
     prototype = model.bank_prototype(words, bank, taps)
     channelizer = model.Channelizer(prototype, samples, taps, 0)
     total = 0j
@@ -135,19 +139,19 @@ def calibrate_pair(words, bank, taps, lower):
         difference = (model.bandpass_phase(readings.phase[lower], lower, m)
                       - model.bandpass_phase(readings.phase[upper], upper, m))
         total += cmath.exp(2j * math.pi * difference / 65536)
-    return round(cmath.phase(total) / (2 * math.pi) * 65536) & 0xFFFF
+    turns = cmath.phase(total) / (2 * math.pi)
+    return round(turns * (1 << model.OFFSET_BITS)) & model.OFFSET_MASK
 
 
 def stitching_table(words, bank, taps, noise):
     # Pairs that are not neighbours only meet on a hop, where no phase
     # relation exists, so they get random offsets to exercise the adder.
-    # Bits 27:16 are random everywhere because the tracker must ignore them.
-    table = [(noise.bits(12) << 16) | noise.bits(16) for _ in range(64)]
+    table = [noise.bits(model.OFFSET_BITS) for _ in range(64)]
     for lower in range(1, 7):
         offset = calibrate_pair(words, bank, taps, lower)
         upper = lower + 1
-        table[8 * lower + upper] = (table[8 * lower + upper] & ~0xFFFF) | offset
-        table[8 * upper + lower] = (table[8 * upper + lower] & ~0xFFFF) | (-offset & 0xFFFF)
+        table[8 * lower + upper] = offset
+        table[8 * upper + lower] = -offset & model.OFFSET_MASK
     return table
 
 
@@ -260,6 +264,13 @@ def workload_case(taps, words, noise):
     return Case("workload", stream, values, True, 0, taps, words, noise)
 
 
+LOOP_CHANNELS = (3, 2, 5)
+LOOPS = 8
+TAIL_CHANNELS = (5, 2, 3, 2, 5)
+TAIL_STOPS = (0x7FF, None, 0x800, None, 0xFFFF800)
+LOOP_TONES = {2: 160e6, 3: 235e6, 5: 385e6}
+
+
 def handoff_case(taps, words, noise):
     # Up through channels 1 to 3 and back down to 2, then a gap that drops the
     # track and a tone that is acquired afresh with the offset cleared. The
@@ -291,8 +302,52 @@ def handoff_case(taps, words, noise):
     stream.segment(16)
     stream.segment(16, [(0, ramp(0, tone, 16), steady(235e6))], markers=[(0, 1), (1, 2)])
     stream.segment(24, [(0, tone, steady(235e6))])
+
+    # loops of hops from channel 3 to 2, 5 and back to 3, then a tail of
+    # hops that stops on the offsets of TAIL_STOPS
+    for _ in range(LOOPS):
+        for channel in LOOP_CHANNELS[1:] + LOOP_CHANNELS[:1]:
+            stream.segment(12, [(0, tone, steady(LOOP_TONES[channel]))])
+    for channel in TAIL_CHANNELS:
+        stream.segment(12, [(0, tone, steady(LOOP_TONES[channel]))])
+    stream.segment(8, [(0, tone, steady(LOOP_TONES[TAIL_CHANNELS[-1]]))])
+
     values = registers(0, target=reading(200e6, 3), window=0x40, dwell=8, timeout=0x200)
-    return Case("handoff", stream, values, False, 0, taps, words, noise)
+    case = Case("handoff", stream, values, False, 0, taps, words, noise)
+    set_loop_entries(case.stitch, noise)
+    return case
+
+
+def set_loop_entries(table, noise):
+    """Set the hop entries of the loops and the tail of the handoff case.
+
+    A stuck bit of an entry or of the offset only adds to the offset or only
+    takes away, so the stop on 0x7FF shows every fault that adds and a tie
+    every fault that takes away. The loop step is drawn until the entries
+    read before 0x7FF have each bit set in one and clear in another, and
+    until the loops give the offset a new low byte every time.
+    """
+    mask = model.OFFSET_MASK
+    below, tie, negative_tie = TAIL_STOPS[0], TAIL_STOPS[2], TAIL_STOPS[4]
+    calibrated = table[8 * 3 + 2]
+
+    # 5 to 2 and 2 to 3 go from 0x7FF to the tie, 3 to 2 and 2 to 5 on to
+    # the negative tie
+    table[8 * 5 + 2] = (tie - below + calibrated) & mask
+    table[8 * 2 + 5] = (negative_tie - tie - calibrated) & mask
+
+    while True:
+        step = noise.bits(model.OFFSET_BITS)
+        table[8 * 5 + 3] = (step - calibrated - table[8 * 2 + 5]) & mask
+        table[8 * 3 + 5] = (below - LOOPS * step) & mask
+        entries = [table[8 * a + b] for a, b in ((3, 2), (2, 5), (5, 3), (3, 5))]
+        set_bits = clear_bits = 0
+        for entry in entries:
+            set_bits |= entry
+            clear_bits |= ~entry & mask
+        low_bytes = {loop * step & 0xFF for loop in range(1, LOOPS + 1)}
+        if set_bits == clear_bits == mask and len(low_bytes) == LOOPS:
+            return step
 
 
 def crossover_case(taps, words, noise):

@@ -1,5 +1,6 @@
 """Property tests of the reference model, run by pytest or directly."""
 
+import copy
 import math
 import os
 import random
@@ -165,7 +166,7 @@ def test_pass_boundaries():
 def test_tracker_rules():
     settings = model.Settings(make_cases.registers(0, threshold=100, ratio=0x40))
     stitch = [(0xABC << 16) | (8 * a + b) * 0x101 for a in range(8) for b in range(8)]
-    tracker = model.Tracker(settings, [entry & 0xFFFF for entry in stitch])
+    tracker = model.Tracker(settings, stitch)
 
     # ties go to the lower channel
     assert not tracker.step(readings([0, 500, 0, 500, 0, 0, 0], [0] * 7))
@@ -175,7 +176,7 @@ def test_tracker_rules():
     assert not tracker.step(readings([0, 500, 490, 0, 0, 0, 0], [0, -24576, 0, 0, 0, 0, 0]))
     assert tracker.channel == 2
     assert tracker.step(readings([0, 500, 490, 0, 0, 0, 0], [0, -24577, 0, 0, 0, 0, 0]))
-    assert tracker.channel == 3 and tracker.offset == (8 * 2 + 3) * 0x101
+    assert tracker.channel == 3 and tracker.offset == stitch[8 * 2 + 3]
 
     # held at exactly the threshold, then lost below it
     assert not tracker.step(readings([0, 0, 100, 0, 0, 0, 0], [0] * 7))
@@ -195,6 +196,39 @@ def test_tracker_rules():
     assert tracker.channel == 0
     assert not tracker.step(readings([0, 0, 0, 0, 0, 300, 0], [0] * 7))
     assert tracker.channel == 6 and tracker.offset == 0
+
+
+def only(channel, magnitude=500):
+    return readings([magnitude if k == channel else 0 for k in model.CHANNELS], [0] * 7)
+
+
+def test_stitch_entry_bits():
+    # A handoff from 2 to 3 adds 2^b and one back adds 2^11 - 2^b, which
+    # leaves a tie that must round up. Without bit b the first phase is lost
+    # for b >= 11 and the tie falls short for b <= 26.
+    settings = model.Settings(make_cases.registers(0, threshold=100))
+    for bit in range(model.OFFSET_BITS):
+        stitch = [0] * 64
+        stitch[8 * 2 + 3] = 1 << bit
+        stitch[8 * 3 + 2] = ((1 << 11) - (1 << bit)) & model.OFFSET_MASK
+        tracker = model.Tracker(settings, stitch)
+        tracker.step(only(2))
+        assert tracker.step(only(3))
+        first = 1 if bit == 11 else (1 << bit) >> 12
+        assert model.rounded_offset(tracker.offset) == first, bit
+        assert tracker.step(only(2))
+        assert tracker.offset == 1 << 11
+        assert model.rounded_offset(tracker.offset) == 1, bit
+
+
+def test_rounded_offset():
+    assert model.rounded_offset(0x7FF) == 0
+    assert model.rounded_offset(0x800) == 1
+    assert model.rounded_offset(0x17FF) == 1
+    assert model.rounded_offset(0x1800) == 2
+    assert model.rounded_offset(0xFFFF7FF) == 0xFFFF
+    assert model.rounded_offset(0xFFFF800) == 0
+    assert model.rounded_offset(model.OFFSET_MASK) == 0
 
 
 def test_ratio_case():
@@ -247,7 +281,8 @@ def test_crossover_tone_stays():
 def test_handoff_phase_continuity():
     case = make_cases.build("handoff")
     frames = case.result.frames
-    handoffs = [f for f in frames[1:] if f.handoff]
+    lost = next(f.frame for f in frames[1:] if frames[f.frame - 1].channel and not f.channel)
+    handoffs = [f for f in frames[1:lost] if f.handoff]
     assert len(handoffs) >= 3
     assert {f.frame % 2 for f in handoffs} == {0, 1}
     for frame in handoffs:
@@ -258,11 +293,137 @@ def test_handoff_phase_continuity():
         # the sweep moves 17 LSB a frame there, and the weaker channel's
         # reading scatters by a few tens more
         assert abs(frame.frequency - before.frequency) < 96
-    lost = next(f.frame for f in frames if f.frame > handoffs[-1].frame and f.channel == 0)
     acquired = next(f for f in frames[lost:] if f.channel)
     assert not acquired.handoff
     assert acquired.phase == model.bandpass_phase(
         acquired.readings.phase[acquired.channel], acquired.channel, acquired.frame)
+
+
+def half_up(offset):
+    return ((offset + (1 << 11)) >> 12) & 0xFFFF
+
+
+def truncated(offset):
+    return (offset >> 12) & 0xFFFF
+
+
+def ties_down(offset):
+    return ((offset + (1 << 11) - 1) >> 12) & 0xFFFF
+
+
+def ties_away(offset):
+    value = model.to_signed(offset, 28)
+    if value >= 0:
+        return half_up(value)
+    return -half_up(-value) & 0xFFFF
+
+
+def stuck(bit, level):
+    if level:
+        return lambda value: value | (1 << bit)
+    return lambda value: value & ~(1 << bit)
+
+
+def same(value):
+    return value
+
+
+def replayed_records(case, entry=same, register=same, rounding=half_up):
+    """Live records of the case with the offset built as given.
+
+    The tracker's decisions are the model's. entry acts on each entry read by
+    a handoff, register on each value that enters the offset register.
+    """
+    records = []
+    offset = 0
+    previous = 0
+    for frame in case.result.frames:
+        t = frame.channel
+        if t and not previous:
+            offset = register(0)
+        elif frame.handoff:
+            offset = register((offset + entry(case.stitch[8 * previous + t])) & model.OFFSET_MASK)
+        previous = t
+        replayed = copy.copy(frame)
+        if t:
+            replayed.phase = (model.bandpass_phase(frame.readings.phase[t], t, frame.frame)
+                              + rounding(offset)) & 0xFFFF
+        records.append(model.live_record(frame.frame, replayed))
+    return records
+
+
+def offset_faults():
+    """Faults of the offset path as (name, entry, register, rounding)."""
+    faults = []
+    for bit in range(model.OFFSET_BITS):
+        for level in (0, 1):
+            faults.append((f"entry bit {bit} stuck at {level}", stuck(bit, level), same, half_up))
+            faults.append((f"offset bit {bit} stuck at {level}", same, stuck(bit, level),
+                           half_up))
+    faults.append(("truncation", same, same, truncated))
+    faults.append(("ties rounded down", same, same, ties_down))
+    faults.append(("ties rounded away from zero", same, same, ties_away))
+    for width in range(16, 28):
+        low = (1 << (28 - width)) - 1
+        faults.append((f"offset of {width} bits", lambda value, low=low: value & ~low, same,
+                       half_up))
+    faults.append(("entries rounded to 16 bits",
+                   lambda value: ((value + (1 << 11)) >> 12 << 12) & model.OFFSET_MASK, same,
+                   half_up))
+    return faults
+
+
+def test_rounding_faults():
+    assert ties_down(0x800) == 0 and ties_down(0x801) == 1
+    assert ties_away(0x800) == 1 and ties_away(0xFFFF800) == 0xFFFF
+    assert ties_away(0xFFFF801) == 0 and ties_away(0xFFFF7FF) == 0xFFFF
+    assert truncated(0xFFF) == 0 and half_up(0xFFFF800) == 0
+
+
+def test_handoff_loops():
+    # Eight loops from channel 3 through 2 and 5, then a tail through 5, 2,
+    # 3, 2 and 5 that stops on 0x7FF, the tie 0x800 and the negative tie.
+    case = make_cases.build("handoff")
+    frames = case.result.frames
+    acquired = max(f.frame for f in frames[1:] if f.channel and not frames[f.frame - 1].channel)
+    assert all(f.channel for f in frames[acquired:])
+    handoffs = [f for f in frames[acquired:] if f.handoff]
+    loop = make_cases.LOOP_CHANNELS
+    route = [loop[(i + 1) % 3] for i in range(3 * make_cases.LOOPS)]
+    route += make_cases.TAIL_CHANNELS
+    assert [f.channel for f in handoffs] == route
+    assert frames[acquired].channel == loop[0]
+
+    # the loop step varies the low byte of the offset at every loop
+    closing = [f.offset for f in handoffs[2:3 * make_cases.LOOPS:3]]
+    assert len({offset & 0xFF for offset in closing}) == make_cases.LOOPS
+    tail = handoffs[3 * make_cases.LOOPS:]
+    for frame, stop in zip(tail, make_cases.TAIL_STOPS):
+        if stop is not None:
+            assert frame.offset == stop
+    last = frames[-1]
+    assert last.offset == 0xFFFF800 and last.frame - tail[-1].frame >= 6
+    assert last.phase == model.bandpass_phase(last.readings.phase[5], 5, last.frame)
+
+
+def test_handoff_faults():
+    # Every stuck bit of the entries and of the offset register, each wrong
+    # rounding and each narrower offset must change a live record.
+    case = make_cases.build("handoff")
+    assert replayed_records(case) == case.result.live
+    faults = offset_faults()
+    assert len(faults) == 4 * model.OFFSET_BITS + 3 + 13
+    missed = [name for name, entry, register, rounding in faults
+              if replayed_records(case, entry, register, rounding) == case.result.live]
+    assert not missed, missed
+
+
+def test_neighbour_entries_antisymmetric():
+    for name in make_cases.CASE_NAMES:
+        case = make_cases.build(name)
+        for lower in range(1, 7):
+            assert (case.stitch[8 * lower + lower + 1] + case.stitch[8 * (lower + 1) + lower]
+                    ) & model.OFFSET_MASK == 0, (name, lower)
 
 
 def test_rounding_case():
