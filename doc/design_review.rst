@@ -269,8 +269,10 @@ handoff, and pass in ``config`` and ``rounding``.
      - minor
      - List the four runs as pending until the tracker follows, or land the
        tracker change with the cases.
-     - open until the tracker RTL lands together with these cases, then the
-       four bench runs themselves
+     - the tracker RTL landed together with the cases, and all 11 bench runs
+       pass. With entry bit 0, 11 or 27 ignored, or the half-LSB bias left
+       out, the RTL fails ``handoff`` (and with bit 27 or 11 also
+       ``workload``, ``crossover`` or ``ratio``)
 
 The rest of the change holds. The sign of an entry (*from* minus *to*) keeps
 the phase continuous, and both examples of the interface description are
