@@ -12,45 +12,33 @@ numbers live in ``flow/settings.tcl``.
 Core size
 ---------
 
-We sized the core from the first synthesis of the full RTL at the SS corner.
+The outline is held to 54% utilization of the final layout, counting
+standard cells, taps and macros over the core. We first sized the core from
+the first synthesis at the SS corner, with 5% for placement buffering, which
+gave 174.1 x 108.8 um. The clock trees, timing repair and hold buffers then
+took the final layout to 57.0% (run 7), so the core was derived again from
+that layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - cells
-     - flops
+   * - item (run 7, final layout)
      - area (um2)
-   * - standard cells after synthesis
-     - 30,547
-     - 6,312
-     - 4,386
-   * - scan flops (SDFHx1 is 0.0729 um2 larger than DFFHQNx1)
-     -
-     -
-     - 460
-   * - buffers and sizing during placement, 5%
-     -
-     -
-     - 242
+   * - standard cells, with clock trees, repair and hold buffers
+     - 5,707
    * - taps and end caps
-     -
-     -
-     - 130
+     - 77
    * - the eight memories (LEF outlines)
-     -
-     -
      - 5,015
    * - total
-     -
-     -
-     - 10,233
+     - 10,799
 
-At the planned 54% utilization this gives 18,950 um2, and a 1.6:1 outline
-gives 174.1 x 108.8 um. We rounded to 3,224 sites by 403 rows, which is a
-core of 174.096 x 108.81 um inside a margin of 2.16 um. The first stitched
-layout came out at 53.0% with 31,776 placed cells (taps aside), so the 5%
-allowance was about twice what global placement used.
+At 54% this needs 19,998 um2, which at 1.6:1 is 178.9 x 111.8 um. We
+rounded to 3,320 sites by 415 rows, a core of 179.28 x 112.05 um inside a
+margin of 2.16 um, so the die is 183.60 x 116.37 um (21,366 um2). The
+stitched layout of the latest run fills 51.0% of it and the final layout
+54.0% (run 10), and the floorplan check in CI holds the stitched layout to
+51 +- 3%.
 
 By unit, the same RTL synthesized with its hierarchy kept gave the counts
 below. They are for orientation only, since the flat netlist optimizes across
@@ -99,8 +87,8 @@ the borders.
      - 492
      - 228
 
-If the RTL grows, the floorplan check in CI fails once utilization leaves
-51 to 57%, and the core is derived again the same way.
+If the RTL grows, the floorplan check in CI fails once the stitched layout
+leaves 48 to 54%, and the core is derived again the same way.
 
 Macros
 ------
@@ -124,28 +112,28 @@ M4 tracks), which keeps every pin on track.
      - MY
      - east, towards the coefficient register and MAC
    * - ``u_hist0``, ``u_hist1``
-     - 62.1, 0 and 91.8, 0
+     - 67.3, 0 and 97.0, 0
      - MY, R0
      - each other, across a 12.96 um channel
    * - ``u_hist2``, ``u_hist3``
-     - 110.7, 0 and 140.3, 0
+     - 115.9, 0 and 145.5, 0
      - MY, R0
      - each other, across a 12.96 um channel
    * - ``u_trace_hist``
-     - 165.7, 0
+     - 170.9, 0
      - R0
      - west, across an 8.64 um channel from the back of ``u_hist3``
    * - ``u_trace_live``
-     - 165.7, 73.44
+     - 170.9, 77.76
      - R0
      - west
    * - ``u_stitch``
-     - 100.5, 58.32
+     - 105.7, 58.32
      - R0
      - west, next to the hop tracker
 
 The two history pairs stand back to back with only their halos between them.
-The history row starts at 36% of the core width rather than in the east half,
+The history row starts at 38% of the core width rather than in the east half,
 because four 16.72 um memories with their two channels, the gap between the
 pairs and the trace buffer channel take 104 um. Each memory has a 1.08 um
 halo on every side, and rows are cut there. The three channels carry soft
@@ -169,13 +157,13 @@ Pins
      - 52.96 to 72.96, just above ``u_coef``
    * - ``trc_*``
      - east
-     - 38.76 to 72.60, between the two trace buffers
+     - 38.76 to 76.92, between the two trace buffers
    * - ``clk_ring``, ``rst_ring_n``, ``ring_*``
      - north
-     - 64.21 to 114.21, the middle of the edge
+     - 66.80 to 116.80, the middle of the edge
    * - ``clk_smp``, ``clk_fab``, resets, ``scan_*``
      - south
-     - 38.41 to 61.29, between ``u_coef`` and ``u_hist0``
+     - 38.41 to 66.44, between ``u_coef`` and ``u_hist0``
 
 Pins use M4 on the side edges and M5 on the top and bottom edges.
 
@@ -190,6 +178,42 @@ drawn above M7. The memories' supply pins are M4 bars across the whole
 macro, and the M5 stripes that pass over them are joined to the bars by
 vias. The M6 to M7 vias use a cut pitch of 0.078 um, because the default
 arrays break the via spacing rule.
+
+Clock trees
+-----------
+
+Each clock port enters at the south edge (``clk_ring`` at the north) and
+drives a tree of SLVT buffers, BUFx24 at the root and BUFx12f or BUFx16f
+below, built with a skew bound of 10 ps. The insertion window of 250 to
+350 ps must hold at SS, TT and FF, so the latest SS arrival and the earliest
+FF arrival may lie at most 100 ps apart. Cell delay moves by a factor of
+about 1.6 between SS and FF even in SLVT, while wire delay is the same at
+every corner, because the kit has one RC rule set. The tree is therefore
+kept short and the rest of the insertion is made of wire:
+
+- The memory clock pins are taken off before the tree is built and each is
+  hung on a buffer of its own beside the nearest leaf, at the registers'
+  depth. The tree builder would otherwise give them a tree that arrives
+  well ahead of the registers.
+- The clock gates from synthesis are swapped to the SLVT ICGx1, so gated and
+  free branches keep their balance at every corner.
+- The tree alone reaches about 145 ps (``clk_smp``, middle of SS and FF). A
+  BUFx24 beside the port then drives a lift of waypoints, BUFx24 cells at
+  the corners of the die's far edge, so every lift wire runs 150 to 220 um
+  on M4 and M5. The last waypoint is moved along its line until the middle
+  of the latest SS and the earliest FF arrival reaches 300 ps.
+- The nets above the registers are routed on M4 and M5 without the tree's
+  double-spacing rule. The lift is timed with 0.12 fF/um on those layers,
+  which is what such wires extract at, and aims 17 ps over 300 ps because
+  the router takes some lift wire up to M6 and M7.
+
+On the latest run ``clk_fab`` lies inside the window at every corner.
+``clk_smp`` spans 99 ps from its latest SS sink to its earliest FF sink, so
+it fits only with its middle within half a picosecond of 300 ps, and the
+lift sets the middle only to within about 10 ps. Its two waypoints reach
+the far corners and leave the FF end 14 ps short, and a third would add a
+cell delay and widen the span past 100 ps (see ``runs/09_insertion_wire.rst``
+and ``runs/10_final.rst``).
 
 Scan
 ----
