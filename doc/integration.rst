@@ -2,14 +2,14 @@ Chip integration
 ================
 
 The ASIC carries two ``tsa`` blocks, one per receiver path. Both are the same
-hard block of 178.416 x 113.13 um with eight memories inside, and nothing in
+hard block of 183.6 x 116.37 um with eight memories inside, and nothing in
 it depends on which copy it is. The two are set apart only by their place on
 the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 7 (commit ``2ccb399``).
-These figures will be replaced by those of the final run.
+Unless a figure says otherwise, it comes from run 10, the release (see
+``runs/10_final.rst``).
 
 Ports
 -----
@@ -34,37 +34,37 @@ spans are in die coordinates.
      - timed against
    * - west
      - ``smp_data[11:0]``, ``smp_marker``
-     - y 58.28 to 64.62
+     - y 57.42 to 64.24
      - 40, 300
      -
      - ``clk_smp`` edge at the pin
    * - east
      - ``trc_tdata[63:0]``, ``trc_tvalid``, ``trc_tlast``, ``trc_tready``
-     - y 45.32 to 57.80
+     - y 44.94 to 57.52
      - 0, 800 (``trc_tready``)
      - -60, 850
      - mean ``clk_fab`` arrival
    * - north
      - ``ring_in_*``, ``ring_out_*``
-     - x 72.11 to 75.47
+     - x 72.49 to 76.14
      - 0, 2200
      - 0, 2200
      - mean ``clk_ring`` arrival
    * - north
      - ``clk_ring``, ``rst_ring_n``
-     - x 73.74, 75.08
+     - x 74.22, 75.66
      -
      -
      - see `Clocks`_ and `Resets`_
    * - south
      - ``clk_smp``, ``clk_fab``, ``scan_en``, ``rst_fab_n``, ``rst_smp_n``
-     - x 60.88 to 61.26
+     - x 66.06 to 66.44
      -
      -
      - see `Clocks`_, `Resets`_ and `Scan`_
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 58.86 to 60.30
+     - x 38.51 to 64.72
      - 0, 300
      - 0, 300
      - mean ``clk_smp`` arrival
@@ -87,9 +87,9 @@ their setup and hold margins. ``clk_ring``
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
-``clk_fab`` about 296 ps (TT) after our ``clk_fab`` pin does.
+``clk_fab`` about 284 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 7, commit ``2ccb399``
+.. list-table:: Clock insertion (ps), run 10
    :header-rows: 1
 
    * - corner
@@ -97,21 +97,21 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 429.6 / 448.8 / 474.2
-     - 401.1 / 419.4 / 430.2
-     - -29.5
+     - 322.0 / 328.8 / 335.2
+     - 331.0 / 335.4 / 337.6
+     - +6.6
    * - TT
-     - 299.4 / 311.8 / 329.7
-     - 283.1 / 295.7 / 302.6
-     - -16.1
+     - 265.3 / 271.2 / 276.8
+     - 280.9 / 283.8 / 285.5
+     - +12.6
    * - FF
-     - 225.2 / 233.9 / 247.9
-     - 215.2 / 224.7 / 229.4
-     - -9.2
+     - 235.9 / 241.5 / 246.7
+     - 255.6 / 257.5 / 259.9
+     - +16.0
 
-The trees were built to 300 ps at TT. Cell delay scales by about 1.45 at SS
-and 0.75 at FF, so the insertion lies outside the 250 to 350 ps window at
-SS and FF. This is an open item of the block.
+The window is 250 to 350 ps at every corner. ``clk_fab`` lies inside it,
+and ``clk_smp`` misses it at FF by 14 ps, an open item of the block (see
+``doc/floorplan.rst``, section Clock trees).
 
 Resets
 ------
@@ -164,48 +164,48 @@ Every register is a scan flop, stitched into eight chains that start and
 end in ``clk_smp``. Within a chain, a third of its ``clk_smp`` flops come
 first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 ``clk_fab`` flops and the last third. A DLLx1 lockup latch sits at each
-change of domain. The flops have QN outputs only, and chain 3 delivers its
-pattern inverted at ``scan_out[3]``.
+change of domain. The flops have QN outputs only, and chains 1, 4 and 6
+deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 7), in shift order
+.. list-table:: Chains of the final netlist (run 10), in shift order
    :header-rows: 1
 
    * - chain
      - flops
      - lockups
-     - flops by domain, in order
+     - domains, in order
    * - 0
-     - 816
+     - 818
      - 2
-     - smp 241, ring 92, smp 483
+     - smp, ring, smp
    * - 1
-     - 816
-     - 4
-     - smp 228, ring 37, smp 228, fab 94, smp 229
-   * - 2
-     - 816
-     - 4
-     - smp 232, ring 68, smp 233, fab 50, smp 233
-   * - 3
      - 817
-     - 2
-     - smp 256, ring 48, smp 513
+     - 4
+     - smp, ring, smp, fab, smp
+   * - 2
+     - 818
+     - 4
+     - smp, ring, smp, fab, smp
+   * - 3
+     - 818
+     - 4
+     - smp, ring, smp, fab, smp
    * - 4
-     - 816
+     - 817
      - 4
-     - smp 245, ring 82, smp 244, fab 1, smp 244
+     - smp, ring, smp, fab, smp
    * - 5
-     - 816
+     - 818
      - 4
-     - smp 265, ring 11, smp 266, fab 8, smp 266
+     - smp, ring, smp, fab, smp
    * - 6
-     - 816
+     - 817
      - 0
-     - smp 816
+     - smp
    * - 7
-     - 816
+     - 818
      - 2
-     - smp 271, ring 2, smp 543
+     - smp, ring, smp
 
 ``scan_en`` is low in functional mode. Held high, it makes every flop
 shift, opens every clock gate through its test pin and forces the chip
@@ -217,8 +217,8 @@ was signed off with that clock arriving at all three pins at once.
 Supplies
 --------
 
-The supply pins are ``VDD`` and ``VSS``, each 16 straps on M7 of 0.544 um at
-a 10.8 um pitch, running the height of the core (y 2.151 to 110.979). The
+The supply pins are ``VDD`` and ``VSS``, each 17 straps on M7 of 0.544 um at
+a 10.8 um pitch, running the height of the core (y 2.151 to 114.219). The
 first ``VDD`` strap starts at x 4.56 and the first ``VSS`` strap at
 x 3.888. Nothing in the block is drawn above M7, so the chip can run M8 and
 M9 over it and drop onto the straps. Below them the grid has M1 rails
@@ -226,11 +226,11 @@ doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
 5.4 um pitch. The memories' supply bars on M4 are joined to the M5 stripes
 that pass over them.
 
-At the testbench's sustained workload the block draws 81.0 mW, and the
-static drop with the supply fed at the M7 straps is 2.24% against a limit of
-3% (run 6, the last full sign-off). The memories enter that power as fixed
-figures (8, 5, 4 and 1.5 mW for each instance of the four memory types,
-37.5 mW in all), so both figures are estimates.
+At the testbench's sustained workload the block draws 82.1 mW, and the
+static drop with the supply fed at the M7 straps is 2.06% (14.4 mV) against
+a limit of 3%. The memories make 67.7 mW of that power, from their views and
+fixed figures of 8, 5, 4 and 1.5 mW for each instance of the four memory
+types, so both figures are estimates.
 
 Hand-off files
 --------------
@@ -238,8 +238,9 @@ Hand-off files
 ``make views`` writes the files below into ``build/views`` from the final
 layout, without running any layout stage, and fails if any of them is
 missing, empty or older than the layout. ``make sdc-check`` reads the two
-SDCs back, and needs a sign-off slack run of the same layout first
-(``make signoff-slack``).
+SDCs back and compares them with the sign-off run of the same layout
+(``make signoff``, or ``make signoff-slack`` with
+``SIGNOFF_SLACK=build/signoff/slack``).
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +250,14 @@ SDCs back, and needs a sign-off slack run of the same layout first
      - checked with
    * - ``tsa.gds``
      - layout, the memories as empty cells
-     - sign-off's DRC and LVS on run 6, the router's checker on run 7
+     - sign-off's DRC and LVS, and the router's checker
    * - ``tsa.lef``
      - abstract with pins, M7 supply straps and obstructions
      - not checked
    * - ``tsa.v``
      - final netlist
-     - scan shift simulation through all eight chains (run 7), equivalence
+     - scan shift simulation through all eight chains, gate-level bench in
+       sign-off, equivalence
        of the stitched netlist with the RTL (CI)
    * - ``tsa_ss.lib``, ``tsa_tt.lib``, ``tsa_ff.lib``
      - timing models, functional mode
@@ -273,7 +275,7 @@ SDCs back, and needs a sign-off slack run of the same layout first
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 7, ps)
+.. list-table:: Results on the final layout (run 10, ps)
    :header-rows: 1
 
    * - figure
@@ -281,32 +283,32 @@ SDCs back, and needs a sign-off slack run of the same layout first
      - TT
      - FF
    * - setup, functional mode (sign-off)
-     - +19.5
-     - +184.4
-     - +238.1
+     - +5.6
+     - +198.9
+     - +237.0
    * - hold, functional and shift mode (sign-off)
      - +31.6
-     - +18.8
-     - +11.7
+     - +18.9
+     - +10.9
    * - setup, functional mode, hand-off SDC and views in OpenSTA
-     - +14.3
-     - +185.8
-     - +239.2
+     - +2.5
+     - +197.2
+     - +235.1
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +31.9
-     - +19.3
-     - +11.1
+     - +32.4
+     - +18.9
+     - +11.3
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 7.4%
-     - 7.4%
-     - 7.4%
+     - 7.1%
+     - 7.1%
+     - 7.1%
 
 On sign-off's own parasitics, the hand-off SDCs give every worst setup and
-hold slack, to registers and to outputs, within 3.4 ps of sign-off's, in
+hold slack, to registers and to outputs, within 1.9 ps of sign-off's, in
 both modes. What is left comes from the reference pins. Sign-off takes the
 pin nearest the mean at each corner on its own, and the hand-off SDC one pin
-for all three corners, up to 3 ps (``clk_fab``) and 18.6 ps (``clk_ring``)
-off the mean.
+for all three corners, within 0.4 ps (``clk_smp``, ``clk_fab``) and 1.5 ps
+(``clk_ring``) of the mean.
 
 What the views leave out
 ------------------------
@@ -320,7 +322,7 @@ What the views leave out
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics and the corners differ only in the cell libraries. The
   views' extraction is not sign-off's own, and the worst setup at SS reads
-  5 ps lower on it (14.3 against 19.5 ps).
+  3 ps lower on it (2.5 against 5.6 ps).
 - The memories have typical views only, and carry a 10% derate at every
   corner. Every figure that rests on them is an estimate: slack through the
   memory pins, hold repair at those pins, and the power and IR drop.

@@ -116,11 +116,11 @@ Channel outputs
 
 For channels *k* = 1 to 7, with the twiddle tables
 
-========  ======  =====  =====  ====  =====  ======  ======  ======
-*i*        0       1      2      3     4      5       6       7
-C[*i*]     16384   15137  11585  6270  0      -6270   -11585  -15137
-S[*i*]     0       6270   11585  15137 16384  15137   11585   6270
-========  ======  =====  =====  ====  =====  ======  ======  ======
+======  =====  =====  =====  =====  =====  =====  ======  ======
+*i*     0      1      2      3      4      5      6       7
+C[*i*]  16384  15137  11585  6270   0      -6270  -11585  -15137
+S[*i*]  0      6270   11585  15137  16384  15137  11585   6270
+======  =====  =====  =====  =====  =====  =====  ======  ======
 
 and C[*i* + 8] = -C[*i*], S[*i* + 8] = -S[*i*],
 
@@ -370,8 +370,10 @@ Size
 
 TAPS is the only size setting. The first synthesis gave about 30,500 cells at
 TAPS 8. Since 6 to 9 taps are accepted and even 9 cannot reach the 50,000 cells
-first estimated, TAPS is 9, which comes nearest. Synthesis then gives 31,100
-cells, of which 6,500 are registers. The three arithmetic units hold about
+first estimated, TAPS is 9, which comes nearest. Synthesis then gives 31,600
+cells, of which 6,500 are registers, and the final layout holds 39,401
+placed cells (run 10), fill and taps aside. No logic is added or cut to
+reach a size, so the planned size is corrected to that count. The three arithmetic units hold about
 60% of the cells (MAC 7,300, DFT 6,100, CORDIC 5,400 at TAPS 8). The core
 derived from this count is given in :doc:`floorplan`.
 

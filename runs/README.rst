@@ -3,8 +3,9 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 and 5 take slack from the full sign-off, and rows 1
-and 3 from the flow's own reports on the ECO stage's extracted parasitics.
+both modes. Rows 2, 4 to 7 and 10 take slack from the sign-off command, and
+rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
+parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
 spread of those arrivals at the worst corner, both from
 ``scripts/clock_report.py``. Overflow is that of global routing, and DRC
@@ -117,6 +118,45 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 15.4%
      - 312 / 296
      - 45
+   * - 8
+     - 530f495
+     - ECO and timing reports
+     - +18.3
+     - 0
+     - +31.1 / +18.6 / +11.6
+     - 0
+     - 0
+     - 5,645, 53.5%
+     - 6.3%
+     - 12.9%
+     - 277 / 291
+     - 17
+   * - 9
+     - c6c9aa1
+     - ECO and timing reports
+     - +2.1
+     - 0
+     - +31.0 / +18.7 / +10.7
+     - 0
+     - 0
+     - 5,706, 53.8%
+     - 6.9%
+     -
+     - 280 / 280
+     - 15
+   * - 10
+     - c1ea415
+     - full sign-off, PASS
+     - +5.6
+     - 0
+     - +31.6 / +18.9 / +10.9
+     - 0
+     - 0 / 0
+     - 5,757, 54.0%
+     - 7.1%
+     - 15.8%
+     - 271 / 284
+     - 13
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -127,6 +167,11 @@ of the standard-cell area, against a limit of 8%, and SLVT as a share of the
 standard cells, against 35%. Runs 3 to 5 also counted a hold-buffer list
 left from run 2, which read 0.1 point high in run 5. Run 5's share is from a
 rebuild of the same commit in a fresh clone, and run 4's is not corrected.
+Run 7's overflow was read from a line that the global router prints before
+its last rounds. From run 8 on the column gives the total of the router's
+final congestion report. Runs 8 and 9 were placed in the outline of
+179.28 x 112.05 um and run 10 is the final RTL in that outline, built from a
+clean checkout. Run 9's SLVT share was not read on the final netlist.
 
 Records
 -------
@@ -139,7 +184,15 @@ Records
   nets.
 - ``07_scan_heads.rst``: the chains that start in ``clk_smp`` and clear the
   last slack class.
-- ``05_signoff.rst``: the recorded sign-off, the project's own checks and
-  what is left. ``05_clock_nets.png`` shows its clock nets over the macros.
+- ``05_signoff.rst``: the sign-off of run 5, the project's own checks and
+  what was left then. ``05_clock_nets.png`` shows its clock nets over the
+  macros.
+- ``08_insertion_slvt.rst``: the outline at 54% of the final layout and the
+  SLVT tree, the second insertion attempt.
+- ``09_insertion_wire.rst``: the lift made of wire, the third insertion
+  attempt, with the steps that found its causes.
+- ``10_final.rst``: the final RTL from a clean checkout, the full sign-off
+  that ``signoff.csv`` records, and the hand-off. ``10_layout.png`` and
+  ``10_clock_nets.png`` are its pictures.
 
-``signoff.csv`` holds run 5's main figures for the sign-off's record check.
+``signoff.csv`` holds run 10's main figures for the sign-off's record check.
