@@ -221,14 +221,15 @@ views: $(HANDOFF_SESSIONS) views-reports
 	@ls -l $(VIEWS_DIR) | grep -v '^total'
 
 # Hand-off SDCs read back in a plain timer session at each corner, against
-# sign-off's slack of the same layout, which signoff-slack writes
-SIGNOFF_SLACK = build/signoff/slack
+# sign-off's slack of the same layout: that of make signoff by default, or of
+# signoff-slack with SIGNOFF_SLACK=build/signoff/slack
+SIGNOFF_SLACK ?= build/signoff/tsa
 
 sdc-check:
 	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(FLOW_DIR)/12_final.def
 
 signoff-slack:
-	signoff run signoff/tsa.toml --only slack --out $(SIGNOFF_SLACK)
+	signoff run signoff/tsa.toml --only slack --out build/signoff/slack
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/report.json
