@@ -287,3 +287,87 @@ cycles can stand, because the tracker's step 6 only copies the phase into the
 record register, so step 5 can take the 28-bit sum after the table read and
 step 6 the rounding add. Its slack at SS rests on the typical-only macro model
 and is an estimate until the next routed run.
+
+Review of the first full pass
+-----------------------------
+
+The repository at commit ``2ccb399`` (run 7) was read against the
+requirements once the flow reached the GDS. The findings and what covers
+each are below. The stitching findings R15 to R22 above followed from C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``u_stitch`` is the 64 x 28 table, but bits 27:16 of an entry were
+       stored and used nowhere, so 12 bit columns served no function and
+       no test saw them.
+     - serious
+     - The whole entry is the phase offset in 2\ :sup:`-28` turn, summed at
+       28 bits and rounded half up into the record phase (section Stitching
+       entry of 28 bits above).
+     - ``test_handoff_faults`` (128 faulty models, each changes a live
+       record) and ``+test=handoff``, which fails on an RTL that ignores
+       entry bit 0, 11 or 27 or drops the rounding bias
+   * - C2
+     - The outline was derived from the placed area, and the trees, repair
+       and hold buffers took the final layout to 57.0% against 54%.
+     - serious
+     - The core is derived from run 7's final area (``doc/floorplan.rst``,
+       section Core size), inside the die-area goal of 20,800 to
+       21,800 um2.
+     - run 10: 54.0% of the final layout, die 21,366 um2 (sign-off goals
+       and ``scripts/utilization.py``)
+   * - C3
+     - The insertion missed the window at SS and FF after one attempt, an
+       RVT tree aimed at TT.
+     - serious
+     - Two more attempts, an SLVT tree aimed at the middle of SS and FF
+       (run 8) and a lift made of wire with SLVT clock gates (run 9), then
+       the best listed with its figure and limit.
+     - ``scripts/clock_report.py`` at three corners in runs 8 to 10:
+       ``clk_fab`` inside the window, ``clk_smp`` 14 ps short at FF, listed
+       in ``signoff/pending``
+   * - C4
+     - The full sign-off was not run again on run 7's layout.
+     - serious
+     - ``make signoff`` from a clean checkout.
+     - run 10: ``SIGNOFF PASS``, every check in both modes at SS, TT and FF
+   * - C5
+     - Run 7 reported one track of global-route overflow.
+     - minor
+     - The run table takes the total of the router's final congestion
+       report.
+     - runs 8 to 10: no overflow, no router violation
+   * - C6
+     - The two surviving mutants were named nowhere.
+     - minor
+     - Both are named in ``tb/README.rst`` with the reason that no port can
+       see them, and the closest cases were added to ``+test=config`` and
+       ``+test=rounding``.
+     - the mutants check of run 10 (29 of 30 and 19 of 20 caught), and the
+       hand-made copies of both mutants that pass every run
+   * - C7
+     - The own pending rows used keys with colons, the floorplan document
+       described the chain order of run 6, the README called the corrected
+       cell count open and showed only the clock nets, and hold read the
+       same in both modes without the endpoint named.
+     - minor
+     - Plain keys, the floorplan document's scan section, the README's
+       size note and layout picture, and the endpoints in the run record.
+     - ``runs/10_final.rst``, section Sign-off, names the endpoint and class
+       of the worst hold of each mode and corner
+   * - C8
+     - Both SDCs source the sign-off command's helper, so the hand-off
+       constraints did not read outside this machine.
+     - serious for the hand-off
+     - ``make views`` writes hand-off SDCs with the port budgets tied to a
+       register clock pin.
+     - ``make sdc-check`` on run 10: read without warning in OpenSTA, every
+       worst slack within 1.9 ps of sign-off's on its parasitics
