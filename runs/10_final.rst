@@ -169,6 +169,11 @@ unit, and ``10_clock_nets.png`` the clock nets over the macros, with the
 lift wires along the top edge. Global routing ended with no overflow and
 detailed routing with no violation.
 
-What was not run: the sign-off command's ``--release`` bars are recorded
-below once that run ends; the DRC deck ran on the 46 windows that the
-command draws by default, not on the whole die.
+The release bars were run afterwards on the same build, with the record
+check against the renewed ``signoff.csv`` (16 min 41 s)::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS tsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+What was not run: the DRC deck ran on the 46 windows that the command draws
+by default, not on the whole die, and no other seed was drawn.
