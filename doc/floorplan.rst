@@ -297,10 +297,10 @@ Placement timing
 After detailed placement we time setup at SS with ideal clocks, scan flops,
 clock gates, derates and uncertainty. The target is -42 ps or better on
 ``clk_smp``, with the other clocks and the paths between clocks met. On the
-first full RTL the worst slack was -31.3 ps, inside the CORDIC stages. On the
-latest run (30,476 cells and 6,285 flops after synthesis) it was -3.6 ps with
-a TNS of -5.6 ps, and ``clk_fab``, ``clk_ring`` and every path between clocks
-met timing.
+first full RTL the worst slack was -31.3 ps, inside the CORDIC stages. On
+run 10 (31,631 cells and 6,541 flops after synthesis) it was -8.6 ps with a
+TNS of -16.4 ps, and ``clk_fab``, ``clk_ring`` and every path between clocks
+met timing. After the trees and repair, sign-off measured +5.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -308,15 +308,15 @@ met timing.
    * - startpoint
      - endpoint
      - slack (ps)
-   * - ``u_polyphase_mac.older_branch[0]``
-     - ``u_fft16.sum_by_11585[28]``
-     - -3.6
-   * - ``u_polyphase_mac.older_branch[0]``
-     - ``u_fft16.sum_by_11585[29]``
-     - -2.0
-   * - ``u_polyphase_mac.older_branch[0]``
+   * - ``u_polyphase_mac.older_branch[5]``
+     - ``u_fft16.sum_by_11585[32]``
+     - -8.6
+   * - ``u_polyphase_mac.older_branch[5]``
      - ``u_fft16.sum_by_11585[31]``
-     - 0.3
+     - -4.8
+   * - ``u_commutator.line[64][1]``
+     - ``u_polyphase_mac.newer_product[4][23]``
+     - -1.9
 
 All these figures rest on the typical-only memory views and are estimates.
 ``make dplace`` writes the current list to ``build/flow/worst_paths.rpt``.
