@@ -34,6 +34,9 @@ module tsa_ring_master (
   int         flits_sent = 0;
   int         flits_received = 0;
   logic [8:0] received [$];
+  realtime    in_first_time = -1;
+  realtime    out_first_time = -1;
+  bit         out_first_due = 0;
 
   logic [7:0] reset_history = '0;
   logic       out_pending = 0;
@@ -56,6 +59,9 @@ module tsa_ring_master (
   // Downstream ready
   always @(posedge clk_ring) begin
     reset_history = {reset_history[6:0], rst_ring_n === 1'b1};
+    if (out_first_due)
+      out_first_time = $realtime;
+    out_first_due = 0;
     #(quarter_ns);
     out_ready = ($urandom_range(99) < ready_percent);
   end
@@ -92,6 +98,7 @@ module tsa_ring_master (
           fail($sformatf("unknown flit %b on ring_out", {out_first, out_data}));
         received.push_back({out_first, out_data});
         flits_received++;
+        out_first_due = out_first;
         if (debug)
           $display("%0.1f ns ring out %b %h", $realtime, out_first, out_data);
       end
@@ -133,6 +140,8 @@ module tsa_ring_master (
     in_valid = 0;
     if (taken) begin
       flits_sent++;
+      if (flit[8])
+        in_first_time = drive_time - quarter_ns;
       if (debug)
         $display("%0.1f ns ring in  %b %h", $realtime, flit[8], flit[7:0]);
     end

@@ -87,6 +87,25 @@ module tsa_trace_monitor (
   logic [63:0] live_table [TABLE];
   longint      live_table_frame [TABLE];
 
+  // Stitching write that meets handoff reads of the same entry
+  bit          stitch_on = 0;
+  int          stitch_entry = 0;
+  logic [27:0] stitch_old;
+  logic [27:0] stitch_new;
+  logic [27:0] stitch_table [64];
+  realtime     edge_time [TABLE];
+  real         period_ns = 0.833;
+  realtime     write_time = -1;
+  realtime     answer_time = -1;
+  bit          stitch_switched = 0;
+  int          new_uses = 0;
+  logic [27:0] model_offset;
+  int          meetings_old = 0;
+  int          meetings_new = 0;
+  int          meetings_either_old = 0;
+  int          meetings_either_new = 0;
+  int          offset_frames = 0;
+
   bit          debug = 0;
 
   initial begin
@@ -325,6 +344,8 @@ module tsa_trace_monitor (
     // Model comparison, the dropped flag aside
     if (case_start >= 0 && frame >= case_start && frame < case_start + compare_frames) begin
       expected = expect_live[int'(frame - case_start)];
+      if (stitch_on)
+        expected = stitch_expected(record, expected, frame, at_edge);
       if ((record & ~(64'd1 << 46)) !== (expected & ~(64'd1 << 46)))
         fail($sformatf("frame %0d (case frame %0d): record %h, expected %h", frame, frame - case_start, record,
                        expected));
@@ -352,6 +373,8 @@ module tsa_trace_monitor (
       fail($sformatf("frame %0d: phase or frequency without a channel: %h", frame, record));
     if (record[45])
       handoffs++;
+    if (debug && channel != last_live[51:49])
+      $display("frame %0d: channel %0d, handoff flag %b, phase %h", frame, channel, record[45], record[44:29]);
     if (marked)
       last_marker_frame = frame;
     if (record[48] && !(last_frame == frame - 1 && last_live[48] && !marked) && last_marker_frame >= 0)
@@ -420,6 +443,82 @@ module tsa_trace_monitor (
       dump_index = 0;
       dumps++;
     end
+  endfunction
+
+  // The model's records hold the old entry. We follow the model's offset from
+  // its records and the case table, recover the bandpass phase of each frame
+  // and put back the phase that the entries in use give.
+  function automatic logic [15:0] rounded(logic [27:0] offset);
+    logic [27:0] sum = offset + 28'h800;
+    return sum[27:12];
+  endfunction
+
+  function automatic void stitch_start(int entry, logic [27:0] old_value, logic [27:0] new_value);
+    stitch_on = 1;
+    stitch_entry = entry;
+    stitch_old = old_value;
+    stitch_new = new_value;
+    write_time = -1;
+    answer_time = -1;
+    stitch_switched = 0;
+    new_uses = 0;
+    model_offset = 0;
+  endfunction
+
+  function automatic logic [63:0] stitch_expected(logic [63:0] record, logic [63:0] expected, longint frame,
+                                                  longint at_edge);
+    int          index = int'(frame - case_start);
+    logic [2:0]  channel = expected[51:49];
+    logic [2:0]  previous = index > 0 ? expect_live[index - 1][51:49] : 3'd0;
+    logic [15:0] bandpass;
+    logic [15:0] phase_old;
+    logic [15:0] phase_new;
+    realtime     taken_at = edge_time[int'((at_edge - 1) % TABLE)] + period_ns;
+    realtime     starts_at = edge_time[int'((frame0 + 8 * frame) % TABLE)];
+    bit          must_old;
+    bit          must_new;
+    logic [27:0] change = stitch_new - stitch_old;
+    string       due;
+
+    if (channel == 0)
+      return expected;
+    if (previous == 0) begin
+      model_offset = 0;
+      new_uses = 0;
+    end else if (expected[45]) begin
+      model_offset += stitch_table[8 * previous + channel];
+    end
+    bandpass = expected[44:29] - rounded(model_offset);
+
+    if (expected[45] && 8 * previous + channel == stitch_entry) begin
+      must_old = write_time < 0 || taken_at < write_time;
+      must_new = stitch_switched || (answer_time >= 0 && starts_at > answer_time);
+      phase_old = bandpass + rounded(model_offset + 28'(new_uses) * change);
+      phase_new = bandpass + rounded(model_offset + 28'(new_uses + 1) * change);
+      if (phase_old == phase_new)
+        fail($sformatf("frame %0d: the old and the new entry give the same phase", frame));
+      if (record[44:29] == phase_new && !must_old) begin
+        new_uses++;
+        if (must_new)
+          meetings_new++;
+        else
+          meetings_either_new++;
+        stitch_switched = 1;
+      end else if (record[44:29] == phase_old && !must_new) begin
+        if (must_old)
+          meetings_old++;
+        else
+          meetings_either_old++;
+      end else begin
+        due = must_old ? "old" : must_new ? "new" : "either";
+        fail($sformatf("frame %0d: handoff through entry %0d gives phase %h, old entry %h, new entry %h, %s due",
+                       frame, stitch_entry, record[44:29], phase_old, phase_new, due));
+      end
+    end
+    if (new_uses > 0)
+      offset_frames++;
+    expected[44:29] = bandpass + rounded(model_offset + 28'(new_uses) * change);
+    return expected;
   endfunction
 
   task automatic load_expected(string directory, int frames, int hist_records);
