@@ -53,7 +53,8 @@
       "+test=handoff",
       "+test=crossover",
       "+test=ratio",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",

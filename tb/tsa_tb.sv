@@ -118,11 +118,13 @@ module tsa_tb;
     smp_low_ns = (period_ps - period_ps / 2) / 1000.0;
     quarter_ns = (period_ps / 4) / 1000.0;
     u_trace.quarter_ns = quarter_ns;
+    u_trace.period_ns = period_ps / 1000.0;
     forever begin
       #(smp_low_ns);
       clk_smp = 1;
       clk_fab = !clk_fab;
       cycle++;
+      u_trace.edge_time[int'(cycle % 4096)] = $realtime;
       track_smp_reset();
       #(smp_high_ns);
       clk_smp = 0;
@@ -179,6 +181,31 @@ module tsa_tb;
                     + 1300.0 * level * $cos(2.0 * pi * 5.0 * (n % 16) / 16.0 + 0.3)));
   endfunction
 
+  // Tones at the same two centres with levels that the bench moves in
+  // ramps of 32 frames
+  bit     pair_on = 0;
+  real    pair_from [2] = '{0.0, 0.0};
+  real    pair_to [2] = '{0.0, 0.0};
+  longint pair_ramp_at = 0;
+
+  function automatic real pair_level(int tone, longint n);
+    real share = n - pair_ramp_at < 256 ? (n - pair_ramp_at) / 256.0 : 1.0;
+    return pair_from[tone] + (pair_to[tone] - pair_from[tone]) * share;
+  endfunction
+
+  function automatic logic [11:0] pair_sample(longint n);
+    real pi = 3.14159265358979;
+    return 12'(int'(pair_level(0, n) * $cos(2.0 * pi * (n % 8) / 8.0)
+                    + pair_level(1, n) * $cos(2.0 * pi * 5.0 * (n % 16) / 16.0 + 0.3)));
+  endfunction
+
+  task automatic ramp_pair(real level2, real level5);
+    pair_from = '{pair_level(0, cycle), pair_level(1, cycle)};
+    pair_to = '{level2, level5};
+    pair_ramp_at = cycle;
+    wait_frames(40);
+  endtask
+
   always @(posedge clk_smp) begin
     #(quarter_ns);
     drive_sample();
@@ -195,6 +222,8 @@ module tsa_tb;
     end
     if (tones_on)
       word[11:0] = tone_sample(capture);
+    if (pair_on)
+      word[11:0] = pair_sample(capture);
     if (capture == marker_at)
       word[12] = 1;
     smp_data = word[11:0];
@@ -1323,6 +1352,138 @@ module tsa_tb;
           $sformatf("STATUS %h after the dump (%s)", value, what));
   endtask
 
+  // The handoff case again, with entry (2, 5) rewritten while its loops hand
+  // off through it every 36 frames. The ring times of the write's first flit
+  // and of the read response's first flit go to the monitor as they happen.
+  localparam logic [5:0] MET_ENTRY = 6'd21;
+
+  int stitch_watch = 0;
+
+  always @(u_ring.in_first_time)
+    if (stitch_watch == 1)
+      u_trace.write_time = u_ring.in_first_time;
+
+  always @(u_ring.out_first_time)
+    if (stitch_watch == 2)
+      u_trace.answer_time = u_ring.out_first_time;
+
+  task automatic stitch_meeting();
+    logic [27:0] new_value = case_stitch[MET_ENTRY] ^ 28'ha5c3e1f;
+    logic [31:0] value;
+
+    u_trace.stitch_table = case_stitch;
+    start_channelizer(case_regs[0]);
+    play_case(case_frames, 0);
+    u_trace.compared_live = 0;
+    u_trace.stitch_start(MET_ENTRY, case_stitch[MET_ENTRY], new_value);
+
+    wait_frame(stimulus_start + 694);
+    stitch_watch = 1;
+    u_ring.stitch_write(MET_ENTRY, {4'hf, new_value});
+    stitch_watch = 2;
+    u_ring.stitch_read(MET_ENTRY, value);
+    stitch_watch = 0;
+    check(value == {4'h0, new_value}, $sformatf("stitching entry %0d reads %h after the write", MET_ENTRY, value));
+
+    wait_case(case_frames, 0);
+    expect_compared(case_frames, 0);
+    $display("entry %0d: %0d handoffs on the old entry and %0d on the new one where due, %0d old and %0d new in between, %0d frames with the new offset",
+             MET_ENTRY, u_trace.meetings_old, u_trace.meetings_new, u_trace.meetings_either_old,
+             u_trace.meetings_either_new, u_trace.offset_frames);
+    check(u_trace.meetings_old >= 2 && u_trace.meetings_new >= 4,
+          "too few handoffs through the rewritten entry on either side of the write");
+    u_trace.stitch_on = 0;
+  endtask
+
+  // A restart must acquire afresh. The reference records come from a start
+  // on steady tones in channels 2 and 5. The same tones return after channel
+  // 5 hands off to 2 and channel 2 is held with the offset of entry (5, 2),
+  // and each restart must give the reference records again.
+  logic [63:0] reference [2];
+
+  task automatic tracked_with_offset(string what);
+    logic [31:0] value;
+    int          handoffs_before = u_trace.handoffs;
+    u_ring.reg_write(HANDOFF_RATIO, 32'h10);
+    ramp_pair(1100.0, 900.0);
+    check(u_trace.handoffs > handoffs_before, {"no handoff to channel 2 before the ", what});
+    u_ring.reg_write(HANDOFF_RATIO, 32'h0);
+    ramp_pair(700.0, 900.0);
+    u_ring.reg_read(STATUS, value);
+    check(value[10:8] == 3'd2, $sformatf("STATUS %h: channel 2 not held before the %s", value, what));
+  endtask
+
+  task automatic expect_reference(string what);
+    longint      first = u_trace.first_frame_min;
+    int          seen = 0;
+    logic [63:0] record;
+    wait_frames(2 * taps + 24);
+    for (longint frame = first; frame <= u_trace.last_frame; frame++) begin
+      if (u_trace.live_table_frame[int'(frame % 4096)] != frame)
+        continue;
+      record = u_trace.live_table[int'(frame % 4096)];
+      check(record[51:49] == reference[frame % 2][51:49] && record[45] == 0
+            && record[44:0] == reference[frame % 2][44:0],
+            $sformatf("after the %s, frame %0d is %h, expected %h", what, frame, record, reference[frame % 2]));
+      seen++;
+    end
+    check(seen >= 8, $sformatf("%0d records after the %s", seen, what));
+  endtask
+
+  task automatic run_restart();
+    logic [31:0] control;
+    logic [31:0] value;
+    longint      old_frame0;
+
+    power_up();
+    load_case("rounding");
+    control = 32'(case_regs[0][3:1]) << 1 | 32'h1;
+    for (int c = 0; c < 8; c++)
+      u_ring.coef_write(6'(8 * case_regs[0][3:1] + c), case_coef[8 * case_regs[0][3:1] + c]);
+    for (int a = 0; a < 64; a++)
+      u_ring.stitch_write(6'(a), 32'(case_stitch[a]));
+    u_ring.reg_write(HANDOFF_RATIO, 32'h0);
+
+    // Reference
+    pair_on = 1;
+    pair_from = '{700.0, 900.0};
+    pair_to = '{700.0, 900.0};
+    start_channelizer(control);
+    wait_frames(2 * taps + 14);
+    for (int i = 0; i < 2; i++)
+      reference[(u_trace.last_frame - i) % 2] = u_trace.live_table[int'((u_trace.last_frame - i) % 4096)];
+    check(reference[0][51:49] == 3'd5 && reference[1][51:49] == 3'd5 && u_trace.handoffs == 0,
+          $sformatf("reference records %h %h", reference[0], reference[1]));
+
+    // Stop and start
+    tracked_with_offset("stop");
+    stop_channelizer(control);
+    wait_frames(8);
+    u_ring.reg_read(STATUS, value);
+    check(value[10:8] == 3'd2, $sformatf("STATUS %h: the stop did not keep channel 2", value));
+    start_channelizer(control);
+    expect_reference("restart");
+
+    // rst_smp_n, released so that the frames meet the tones as before
+    tracked_with_offset("sample reset");
+    old_frame0 = frame0;
+    smp_phase();
+    rst_smp_n = 0;
+    frame0 = -1;
+    wait_cycles(4);
+    u_trace.smp_reset_seen();
+    #(110);
+    smp_point();
+    while ((cycle + 7 + ((cycle + 7) % 2 == 0) - old_frame0) % 16 != 0)
+      smp_point();
+    rst_smp_n = 1;
+    u_ring.reg_expect(STATUS, 0, "after rst_smp_n");
+    u_ring.reg_write(HANDOFF_RATIO, 32'h0);
+    start_channelizer(control);
+    expect_reference("sample reset");
+    pair_on = 0;
+  endtask
+
   // Watchdog
   real limit_us = 80;
 
@@ -1347,10 +1508,13 @@ module tsa_tb;
       "all_reset":  run_all_reset();
       "config":     run_config();
       "rounding":   run_rounding();
+      "restart":    run_restart();
       "handoff", "crossover", "ratio": begin
         u_ring.ready_percent = 60;
         u_ring.gap_percent = 10;
         run_model_case(test_name);
+        if (test_name == "handoff")
+          stitch_meeting();
       end
       default: fail({"unknown test ", test_name});
     endcase
