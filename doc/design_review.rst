@@ -199,9 +199,9 @@ handoff, and pass in ``config`` and ``rounding``.
        STITCH_READ's response use the new entry, frames that start before
        the write's first flit use the old one, and frames between may use
        either (the order is free). State that the entry is written whole.
-     - closed by the interface description, section *Meeting requests*. No
-       bench run meets a handoff with a write yet (``+test=config`` writes
-       the table while running, but with no tone).
+     - closed by the interface description, section *Meeting requests*.
+       ``+test=handoff`` rewrites entry (2, 5) while its loops hand off
+       through it and checks every record's phase under these rules.
    * - R17
      - The reason given, that fine entries no longer walk over repeated
        handoffs, does not hold as stated. A closed tour through neighbour
@@ -231,9 +231,10 @@ handoff, and pass in ``config`` and ``rounding``.
        ``rst_smp_n`` both leave T = 0, so the first tracked frame is an
        acquisition that clears the offset.
      - closed by the plan, section *Tracking*, which states what the model
-       and the RTL both do. ``+test=rounding`` starts again after
-       ``rst_smp_n`` with a channel tracked, but no run stops and restarts
-       the channelizer while a channel is tracked.
+       and the RTL both do. ``+test=restart`` stops and starts the
+       channelizer, and applies ``rst_smp_n``, while channel 2 is held with
+       a non-zero offset, and checks that the next records are a fresh
+       acquisition.
    * - R19
      - Data bits 31:28 of STITCH_WRITE and address bits 7:6 of the
        coefficient and stitching commands had no stated meaning. The RTL
