@@ -175,5 +175,16 @@ check against the renewed ``signoff.csv`` (16 min 41 s)::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS tsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+After the release run the bench gained the checks of review findings R16
+and R18 (a stitching write that meets handoffs, in ``+test=handoff``, and a
+new run, ``+test=restart``). The RTL and the layout did not change, and the
+bench and its gate-level runs were timed again on run 10's layout::
+
+  PASS  design       14 of 14 items passed, 40 s
+  PASS  bench        17 of 17 items passed, 110 s
+  PASS  gatesim      24 of 24 items passed, 258 s
+
 What was not run: the DRC deck ran on the 46 windows that the command draws
-by default, not on the whole die, and no other seed was drawn.
+by default, not on the whole die, and no other seed was drawn. The coverage
+and mutant checks with the twelve runs were run outside this layout, on the
+same RTL, and passed (29 of 30 and 19 of 20 mutants caught).
