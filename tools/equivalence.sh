@@ -1,5 +1,5 @@
 #!/bin/bash
-# Stitched netlist against the RTL in functional mode
+# A scan-inserted netlist (stitched or final) against the RTL in functional mode
 # Usage: tools/equivalence.sh WORK_DIR NETLIST STAGES_DIR RTL_FILE...
 set -euo pipefail
 
