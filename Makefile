@@ -18,7 +18,7 @@ export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func.sdc
 
-.PHONY: test synth floorplan pdn scan place stitch dplace cts repair groute route eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
+.PHONY: equivalence-final test synth floorplan pdn scan place stitch dplace cts repair groute route trim eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -35,6 +35,7 @@ cts: $(FLOW_DIR)/7_cts.odb
 repair: $(FLOW_DIR)/8_repair.odb
 groute: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
+trim: $(FLOW_DIR)/10_trim.odb
 eco: $(FLOW_DIR)/11_eco.odb
 finish: $(FLOW_DIR)/12_final.def
 gds: $(FLOW_DIR)/12_final.gds
@@ -45,7 +46,7 @@ flow-ci: stitch
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns when an input's content changes and not when it is only touched.
-LAYOUT_COMMON = flow/settings.tcl $(SDC_FILE)
+LAYOUT_COMMON = flow/settings.tcl tools/layout_hooks.tcl $(SDC_FILE)
 INPUTS_synth = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 INPUTS_floorplan = flow/floorplan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth/tsa.v
 INPUTS_pdn = flow/pdn.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb
@@ -58,10 +59,12 @@ INPUTS_cts = flow/cts.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/6_dplace.odb
 INPUTS_repair = flow/repair.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/7_cts.odb
 INPUTS_groute = flow/groute.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/8_repair.odb
 INPUTS_route = flow/route.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/9_groute.odb
-INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
+INPUTS_trim = flow/trim.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
+INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_trim.odb
 INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_eco.odb
 INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
 INPUTS_equivalence = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/synth/tsa.v
+INPUTS_equivalence_final = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/synth/tsa.v
 
 $(FLOW_DIR)/stamps/%: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -103,6 +106,9 @@ $(FLOW_DIR)/9_groute.odb: $(FLOW_DIR)/stamps/groute
 
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/stamps/route
 	$(call run_layout,route,$(FLOW_DIR)/logs/route.log)
+
+$(FLOW_DIR)/10_trim.odb: $(FLOW_DIR)/stamps/trim
+	$(call run_layout,trim,$(FLOW_DIR)/logs/trim.log)
 
 $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef &: $(FLOW_DIR)/stamps/eco
 	$(call run_layout,eco,$(FLOW_DIR)/logs/eco.log)
@@ -146,10 +152,20 @@ own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
 	echo "== scan_shift.py"; $(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
+# Stage table of the clk_smp span, from its pin to the latest SS sink and
+# the earliest FF sink, one corner a session
+.PHONY: clock-stages
+clock-stages: $(REPORTS)
+	for corner in ss ff; do \
+	  REPORT_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/logs/clock_stages_$$corner.log flow/clock_stages.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/clock_stages_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_stages.py --stages $(FLOW_DIR) | tee $(FLOW_DIR)/clock_stages.rpt
+
 # Full sign-off of the final layout, then the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v
+signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json
 	@status=0; signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -236,6 +252,14 @@ equivalence: $(FLOW_DIR)/equivalence/report.json
 
 $(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/stamps/equivalence
 	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_stitch.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
+
+# The final netlist, which the chip gets, is proven too. The proof covers
+# every compare point, so the points that sign-off's rtl check leaves to
+# random cycles are proven here.
+equivalence-final: $(FLOW_DIR)/equivalence_final/report.json
+
+$(FLOW_DIR)/equivalence_final/report.json: $(FLOW_DIR)/stamps/equivalence_final
+	$(call run_equivalence,$(FLOW_DIR)/equivalence_final,$(FLOW_DIR)/12_final.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
 
 # Tools that the flow needs on the machine
 tools-present:

@@ -105,25 +105,17 @@ foreach entry $memory_clocks {
 global_connect
 
 # Insertion target
-# The window must hold at every sink, so the lift aims the middle of the
-# latest SS arrival and the earliest FF arrival at the target.
-proc aimed_middles {} {
-  set ss [clock_arrivals func_ss]
-  set ff [clock_arrivals func_ff]
-  dict map {clock times} $ss { expr {([tcl::mathfunc::max {*}$times] + [tcl::mathfunc::min {*}[dict get $ff $clock]]) / 2} }
-}
-
 proc aimed_middle {clock} {
   detailed_placement
   estimate_parasitics -placement
-  dict get [aimed_middles] $clock
+  dict get [insertion_middles] $clock
 }
 
 # Lift waypoints
-# Waypoints alternate between the two corners of the die's far edge, the
-# first on the port's side, so that the port buffer drives the longest
-# wire, to the farthest corner, and every other wire runs most of the die.
-# A waypoint over a macro is legalized beside it before the lift is timed.
+# The first waypoint stands at the corner of the die's far edge that lies
+# farther from the port, so that the port buffer drives the longest wire,
+# and further ones alternate between the two far corners. A waypoint over a
+# macro is legalized beside it before the lift is timed.
 proc waypoint {clock index} {
   global block dbu
   lassign [[$block findBTerm $clock] getFirstPinLocation] found port_x port_y
@@ -134,7 +126,7 @@ proc waypoint {clock index} {
   set far_x [expr {$port_x - [$die xMin] > [$die xMax] - $port_x ? $left : $right}]
   set near_x [expr {$far_x == $left ? $right : $left}]
   set far_y [expr {$port_y - [$die yMin] > [$die yMax] - $port_y ? [$die yMin] + $margin : [$die yMax] - $margin}]
-  list [expr {$index % 2 ? $far_x : $near_x}] $far_y
+  list [expr {$index % 2 ? $near_x : $far_x}] $far_y
 }
 
 proc port_point {clock} {
@@ -145,59 +137,95 @@ proc port_point {clock} {
   list $port_x [expr {$port_y - [$die yMin] < [$die yMax] - $port_y ? $port_y + $step : $port_y - $step}]
 }
 
+# Each lift cell goes in after the last one, so it drives the tree's root
 proc lift_buffer {net name xy} {
-  global block dbu clock_lift_buffer
+  global block dbu clock_lift_buffer clock_trunk_layers
   set location [lmap value $xy { expr {double($value) / $dbu} }]
   set added [insert_buffer -buffer_cell $clock_lift_buffer -net $net -location $location \
     -buffer_name $name -net_name [string map {clkbuf clknet} $name]]
   set inst [$block findInst [get_full_name $added]]
   # The lift wires keep the default spacing, so they carry the most delay
   # for their length.
-  [[$inst findITerm Y] getNet] setNonDefaultRule NULL
+  set output [[$inst findITerm Y] getNet]
+  $output setNonDefaultRule NULL
+  hold_net_route [$output getName] $clock_trunk_layers 0
   return $inst
 }
 
-# Clock wires on M4 and M5 extract at 0.10 to 0.14 fF/um, well under the
-# platform's figures, which read the lift wires 45 ps slow. The lift is
-# judged with the extracted figure.
-foreach layer {M4 M5} { set_layer_rc -layer $layer -capacitance $clock_wire_capacitance }
-set aim [expr {$clock_insertion_target + $clock_estimate_margin}]
-estimate_parasitics -placement
-puts "tree alone, middle of the latest SS and earliest FF arrival: [aimed_middles]"
+proc lengthened_middle {clock net length} {
+  hold_net_route $net $::clock_trunk_layers $length
+  estimate_parasitics -placement
+  dict get [insertion_middles] $clock
+}
 
-# A buffer beside the port drives the lift, and waypoints go in after it
-# while more than half a cell delay is left to make up. A waypoint that
-# passes the aim is moved back along the line from the port buffer until
-# the middle arrival meets the aim, so the last part is made up in wire.
+set aim $clock_insertion_target
+estimate_parasitics -placement
+puts "tree alone, middle of the latest SS and earliest FF arrival: [insertion_middles]"
+
+# Lift
+# Waypoints go in while more is missing than the wire into the root can
+# make up. One that passes the aim is moved back along the line from the
+# cell before it. The wire into the root is then lengthened by what is still
+# missing, by the estimate scaled with the gain of its turns.
 foreach clock $clock_domains {
   set port_net [[[$block findBTerm $clock] getNet] getName]
-  set port_buffer [lift_buffer $port_net clkbuf_lift_${clock}_port [port_point $clock]]
+  set tail [lift_buffer $port_net clkbuf_lift_${clock}_port [port_point $clock]]
+  set start [port_point $clock]
   set middle [aimed_middle $clock]
   set waypoints 0
-  while {$aim - $middle > $clock_lift_cell_delay / 2.0 && $waypoints < 8} {
+  while {$aim - $middle > $clock_turns_reach && $waypoints < 8} {
     set target [waypoint $clock $waypoints]
-    set start [port_point $clock]
-    set inst [lift_buffer [[[$port_buffer findITerm Y] getNet] getName] clkbuf_lift_${clock}_$waypoints $target]
+    set inst [lift_buffer [[[$tail findITerm Y] getNet] getName] clkbuf_lift_${clock}_$waypoints $target]
     incr waypoints
     set middle [aimed_middle $clock]
     lassign [$inst getLocation] placed_x placed_y
     puts [format "%s waypoint %d: aimed at %.1f %.1f, placed at %.1f %.1f, middle arrival %.1f ps" $clock $waypoints \
       [expr {[lindex $target 0] / double($dbu)}] [expr {[lindex $target 1] / double($dbu)}] \
       [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] $middle]
-    if {$middle <= $aim + $clock_lift_tolerance} continue
-
-    set low 0.0
-    set high 1.0
-    for {set step 0} {$step < 12 && abs($middle - $aim) > $clock_lift_tolerance} {incr step} {
-      set fraction [expr {($low + $high) / 2}]
-      $inst setLocation {*}[lmap from $start to $target { expr {round($from + $fraction * ($to - $from))} }]
-      set middle [aimed_middle $clock]
-      if {$middle > $aim} { set high $fraction } else { set low $fraction }
+    if {$middle > $aim + $clock_lift_tolerance} {
+      set low 0.0
+      set high 1.0
+      for {set step 0} {$step < 12 && abs($middle - $aim) > $clock_lift_tolerance} {incr step} {
+        set fraction [expr {($low + $high) / 2}]
+        $inst setLocation {*}[lmap from $start to $target { expr {round($from + $fraction * ($to - $from))} }]
+        set middle [aimed_middle $clock]
+        if {$middle > $aim} { set high $fraction } else { set low $fraction }
+      }
     }
+    set start [$inst getLocation]
+    set tail $inst
   }
-  lassign [$inst getLocation] last_x last_y
-  puts [format "%s: %d waypoints, the last at %.1f %.1f, middle arrival %.1f ps" $clock $waypoints \
-    [expr {$last_x / double($dbu)}] [expr {$last_y / double($dbu)}] $middle]
+
+  # Length of the wire into the root, by the secant method on the scaled
+  # estimate, from its straight length
+  set net [[[$tail findITerm Y] getNet] getName]
+  set root_pin [lindex [lsearch -all -inline -not [[$block findNet $net] getITerms] [$tail findITerm Y]] 0]
+  lassign [$tail getLocation] tail_x tail_y
+  lassign [[$root_pin getInst] getLocation] root_x root_y
+  set straight [expr {(abs($tail_x - $root_x) + abs($tail_y - $root_y)) / double($dbu)}]
+  set natural $middle
+  set length 0.0
+  if {$aim - $middle > $clock_lift_tolerance} {
+    set lengths [list $straight [expr {$straight + 100.0}]]
+    set predicted [list $natural]
+    set length [lindex $lengths 1]
+    for {set step 0} {$step < 8} {incr step} {
+      set estimate [lengthened_middle $clock $net $length]
+      set middle [expr {$natural + $clock_turns_gain * ($estimate - $natural)}]
+      lappend predicted $middle
+      puts [format "%s: wire into the root %.1f um, estimate %.1f ps, with the gain %.1f ps" $clock $length $estimate $middle]
+      if {abs($middle - $aim) <= $clock_lift_tolerance} break
+      lassign [lrange $lengths end-1 end] previous_length last_length
+      lassign [lrange $predicted end-1 end] previous_middle last_middle
+      set slope [expr {($last_middle - $previous_middle) / ($last_length - $previous_length)}]
+      if {$slope <= 0} { error "$clock: lengthening the wire into the root does not delay the clock" }
+      set length [expr {max($straight, $last_length + ($aim - $last_middle) / $slope)}]
+      lappend lengths $length
+    }
+    if {abs($middle - $aim) > $clock_lift_tolerance} { error "$clock: the wire into the root found no length" }
+  }
+  puts [format "%s: %d waypoints, wire into the root %.1f um (straight %.1f), middle arrival %.1f ps" $clock $waypoints \
+    $length $straight $middle]
 }
 
 # Constraints again, with port budgets from the tree

@@ -1,5 +1,7 @@
 # Settings shared by every stage
 
+source [file dirname [info script]]/../tools/layout_hooks.tcl
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set results_dir $::env(RESULTS_DIR)
@@ -162,36 +164,35 @@ proc check_macros {} {
 }
 
 # Clock tree
-# Clock wires are estimated as M5, whose resistance is under half of the
-# platform's clock figure. The tree is SLVT, whose buffers change delay
-# least between SS and FF (a ratio of about 1.6 against 1.8 for RVT).
+# The tree is SLVT, whose buffers change delay least between SS and FF (a
+# ratio of about 1.6 against 1.8 for RVT).
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_wire_layer M5
 set clock_max_skew 10
 set clock_sink_cluster 24
 set clock_domains {clk_smp clk_fab clk_ring}
 
 # Insertion
 # Each root is lifted until the middle of its latest SS and earliest FF
-# arrival reaches the middle of the insertion window. Wire delay is the same at every corner, so
-# the lift is made of long wires: buffers at the die's far corners, each
-# driving a wire across most of the die. The nets above the registers stay
-# on M4 and M5, which the estimate assumes.
+# arrival reaches the middle of the insertion window. A cell stage widens the
+# span between those two by about 0.6 of its FF delay and a wire by almost
+# nothing, so the lift is mostly wire: a buffer at the port, as few waypoints
+# at the die's far corners as will do, and a wire into the root that the
+# router lengthens in turns. The lift nets are held to M4 and M5.
 set clock_insertion_target 300
 set clock_trunk_layers M4-M5
-# Clock wire capacitance on M4 and M5 after extraction, in fF/um. The
-# routed lift still came out 9 to 23 ps under its estimate, because the
-# router takes some lift wires up to M6 and M7, so the lift aims over the
-# target by the error measured on clk_smp.
-set clock_wire_capacitance 0.12
-set clock_estimate_margin 17
 set clock_lift_buffer BUFx24_ASAP7_75t_SL
-set clock_lift_tolerance 3
 # Waypoints stand this far inside the die corners, in um, just inside the core
 set clock_lift_margin 3.0
-# Mean SS and FF delay of one BUFx24 SLVT stage at the load of a lift wire
-set clock_lift_cell_delay 28
+# The estimate counts the turns of a lengthened wire as load on its driver,
+# and read the delay that they add 2.3 times short on clk_smp of run 10. The
+# wire into a root may add at most 60 ps, which brings the root's input slew
+# to about 260 ps (320 allowed).
+set clock_turns_gain 2.3
+set clock_turns_reach 60
+set clock_lift_tolerance 2
+# The trim stage sets the middle on extracted wires to within this, in ps
+set clock_trim_tolerance 1
 
 # Repair
 # Hold is padded to 12 ps on estimated wires, for what routing and
@@ -200,6 +201,9 @@ set port_buffer BUFx4_ASAP7_75t_R
 set hold_margin 12
 set setup_margin 5
 set eco_hold_margin 5
+# Inputs timed against the clock edge at the pin, whose hold needs about
+# the tree's insertion in padding
+set pin_timed_inputs {smp_data[*] smp_marker}
 
 # Routing and finish
 set routing_adjustment 0.25
@@ -248,7 +252,7 @@ proc corner_lib_files {corner} {
 # arrival once ::clock_tree_built is set, so that is set before the
 # constraints are read.
 proc load_scenes {name {modes {func shift}} {corners {}} {built 1}} {
-  global tech_lef cell_lefs macro_masters platform_dir results_dir corner_names mode_sdc clock_wire_layer
+  global tech_lef cell_lefs macro_masters platform_dir results_dir corner_names mode_sdc rcx_rules
   if {$corners eq ""} { set corners $corner_names }
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
@@ -271,7 +275,7 @@ proc load_scenes {name {modes {func shift}} {corners {}} {built 1}} {
   set ::clock_tree_built $built
   foreach mode $modes { read_mode_constraints $mode }
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_with_rules $rcx_rules
   set_dont_use $::dont_use_cells
 }
 
@@ -311,6 +315,14 @@ proc clock_arrivals {scene} {
 
 proc clock_means {scene} {
   dict map {clock times} [clock_arrivals $scene] { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
+}
+
+# Middle of the latest SS and the earliest FF arrival of each clock, which
+# the insertion window bounds at both ends
+proc insertion_middles {} {
+  set ss [clock_arrivals func_ss]
+  set ff [clock_arrivals func_ff]
+  dict map {clock times} $ss { expr {([tcl::mathfunc::max {*}$times] + [tcl::mathfunc::min {*}[dict get $ff $clock]]) / 2} }
 }
 
 # Path classes for the hold report
