@@ -160,7 +160,18 @@ clock-stages: $(REPORTS)
 	  REPORT_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/logs/clock_stages_$$corner.log flow/clock_stages.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/clock_stages_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/clock_stages.py --stages $(FLOW_DIR) | tee $(FLOW_DIR)/clock_stages.rpt
+	python3 scripts/clock_stages.py --stages $(FLOW_DIR) > $(FLOW_DIR)/clock_stages.rpt; \
+	  status=$$?; cat $(FLOW_DIR)/clock_stages.rpt; exit $$status
+
+# Hold and setup slack of each pin-timed input and its buffers, one corner
+# a session
+.PHONY: input-padding
+input-padding: $(REPORTS)
+	for corner in ss ff; do \
+	  REPORT_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/logs/input_padding_$$corner.log flow/input_padding.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/input_padding_$$corner.log; exit 1; }; \
+	done
+	paste $(FLOW_DIR)/input_padding_ff.tsv $(FLOW_DIR)/input_padding_ss.tsv | cut -f 1-4,7-8
 
 # Full sign-off of the final layout, then the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -253,9 +264,7 @@ equivalence: $(FLOW_DIR)/equivalence/report.json
 $(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/stamps/equivalence
 	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_stitch.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
 
-# The final netlist, which the chip gets, is proven too. The proof covers
-# every compare point, so the points that sign-off's rtl check leaves to
-# random cycles are proven here.
+# Equivalence of the final netlist with the RTL
 equivalence-final: $(FLOW_DIR)/equivalence_final/report.json
 
 $(FLOW_DIR)/equivalence_final/report.json: $(FLOW_DIR)/stamps/equivalence_final

@@ -1,8 +1,6 @@
-# Clock path stages at one corner (REPORT_CORNER), from the clk_smp pin to
-# its latest SS sink and its earliest FF sink, each stage's cell and wire
-# delay as the mean of its early and late figure (the 5% OCV derates), which
-# is how the clock report reads a sink's arrival. One corner a session, on
-# the ECO stage's parasitics.
+# Stages of the clk_smp tree to its two bounding sinks, at one corner
+# Each delay is the mean of the early and late figure, as the clock report
+# reads a sink's arrival.
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
 load_scenes 11_eco {func} [list $corner]
@@ -10,8 +8,7 @@ set_mode func
 set_propagated_clock [all_clocks]
 read_spef $results_dir/11_eco.spef
 
-# The clock part of the path that starts at a register's clock pin, as a list
-# of {pin cell delay}, read from the full clock report
+# Clock part of the path from a register clock pin, as {pin cell delay arrival}
 proc clock_stages {pin side} {
   global corner
   with_output_to_variable text {

@@ -137,7 +137,7 @@ proc port_point {clock} {
   list $port_x [expr {$port_y - [$die yMin] < [$die yMax] - $port_y ? $port_y + $step : $port_y - $step}]
 }
 
-# Each lift cell goes in after the last one, so it drives the tree's root
+# Lift cell after the last one, driving the root
 proc lift_buffer {net name xy} {
   global block dbu clock_lift_buffer clock_trunk_layers
   set location [lmap value $xy { expr {double($value) / $dbu} }]
@@ -194,6 +194,9 @@ foreach clock $clock_domains {
     }
     set start [$inst getLocation]
     set tail $inst
+  }
+  if {$middle > $aim + $clock_lift_tolerance || $aim - $middle > $clock_turns_reach} {
+    error "$clock: the lift ends at a middle arrival of $middle ps, which the wire into the root cannot bring to $aim ps"
   }
 
   # Length of the wire into the root, by the secant method on the scaled

@@ -28,10 +28,9 @@ read_extracted_parasitics $results_dir/11_eco.spef
 
 # Hold padding of the pin-timed inputs, right-sized on the routed wires
 # The repair sizes a chain by the estimated delay of its new buffers, and
-# the sample inputs' chains came out about 50 ps over the margin at FF once
-# they were legalized, routed and extracted. Buffers are taken off the
-# register end of each chain while every scene keeps the margin and 2 ps,
-# and the changed nets are routed again.
+# the sample inputs' chains came out over 30 ps above the margin at FF once
+# routed and extracted. Buffers are taken off the register end of each
+# chain while every scene keeps the margin and 2 ps.
 proc stage_delays {path} {
   set delays {}
   set previous ""
@@ -59,7 +58,6 @@ foreach port [get_ports $pin_timed_inputs] {
     set net [[[$load getInst] findITerm Y] getNet]
   }
   set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-  lappend endpoints $pin
   set slacks {}
   set delays {}
   foreach scene [get_scenes] {
@@ -68,6 +66,7 @@ foreach port [get_ports $pin_timed_inputs] {
     dict set slacks [get_name $scene] [get_property $path slack]
     dict set delays [get_name $scene] [stage_delays $path]
   }
+  if {![dict size $slacks]} { error "[get_name $port]: no hold path to [get_full_name $pin]" }
   set net [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] findITerm D]
   set cell [[[$net getNet] getFirstOutput] getInst]
   set removed 0
@@ -85,6 +84,7 @@ foreach port [get_ports $pin_timed_inputs] {
     incr removed
     set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
   }
+  if {$removed} { lappend endpoints $pin }
   puts [format "%s: %d hold buffers taken off, hold slack then %.1f ps at least" [get_name $port] $removed \
     [tcl::mathfunc::min {*}[dict values $slacks]]]
 }
@@ -99,6 +99,10 @@ if {[llength $taken]} {
   global_route -end_incremental
   detailed_route -output_drc $results_dir/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
   read_extracted_parasitics $results_dir/11_eco.spef
+  foreach pin $endpoints {
+    set slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+    if {$slack < $eco_hold_margin} { error "[get_full_name $pin] holds by $slack ps after its chain was cut back" }
+  }
 }
 report_scenes $results_dir/eco_timing.rpt
 check_placement

@@ -1,5 +1,4 @@
-# Padding of the pin-timed inputs at one corner (REPORT_CORNER), for the run
-# record: buffers on each input's path, its hold and its setup slack
+# Padding of the pin-timed inputs at one corner
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
 load_scenes 11_eco {func} [list $corner]
@@ -8,7 +7,7 @@ set_propagated_clock [all_clocks]
 read_spef $results_dir/11_eco.spef
 
 set out [open $results_dir/input_padding_$corner.tsv w]
-puts $out "port\tbuffers\thold_ps\tsetup_ps\tpath_ps"
+puts $out "port\tbuffers\thold_ps\tsetup_ps"
 foreach port [get_ports $pin_timed_inputs] {
   set hold [lindex [find_timing_paths -from $port -path_delay min -scenes func_$corner] 0]
   set setup [lindex [find_timing_paths -from $port -path_delay max -scenes func_$corner] 0]
@@ -19,7 +18,7 @@ foreach port [get_ports $pin_timed_inputs] {
       incr buffers
     }
   }
-  puts $out [format "%s\t%d\t%.1f\t%.1f\t%.1f" [get_name $port] $buffers [get_property $hold slack] \
-    [get_property $setup slack] [expr {[get_property $setup arrival] - 300}]]
+  puts $out [format "%s\t%d\t%.1f\t%.1f" [get_name $port] $buffers [get_property $hold slack] \
+    [get_property $setup slack]]
 }
 close $out

@@ -185,7 +185,7 @@ set clock_lift_buffer BUFx24_ASAP7_75t_SL
 # Waypoints stand this far inside the die corners, in um, just inside the core
 set clock_lift_margin 3.0
 # The estimate counts the turns of a lengthened wire as load on its driver,
-# and read the delay that they add 2.3 times short on clk_smp of run 10. The
+# and reads the delay that they add 2.3 times short (clk_smp of run 10). The
 # wire into a root may add at most 60 ps, which brings the root's input slew
 # to about 260 ps (320 allowed).
 set clock_turns_gain 2.3

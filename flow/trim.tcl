@@ -1,7 +1,4 @@
 # Insertion trim on the routed layout
-# The wire into each tree's root is routed longer or shorter until the middle
-# of the latest SS and earliest FF arrival, on extracted wires, lies within
-# the trim tolerance of the target. Only that net is routed again each step.
 source [file dirname [info script]]/settings.tcl
 load_scenes 10_route {func} {ss ff}
 
@@ -56,11 +53,16 @@ set aim $clock_insertion_target
 set middles [routed_middles]
 
 # Secant steps from the routed length, on the clocks that the window
-# binds. The first step takes 0.45 ps/um, the slope of the wire into the
-# clk_smp root of run 10. clk_ring keeps the length that the tree stage
-# gave it, since no window applies to it.
+# binds. The first step takes 0.45 ps/um, as a trial on run 10's clk_smp
+# root wire gave from 230 to 260 um. clk_ring keeps the length that the
+# tree stage gave it, since no window applies to it.
 foreach clock {clk_smp clk_fab} {
   set net [root_net $clock]
+  set driver [[$net getFirstOutput] getInst]
+  set root [[lindex [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]] 0] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$root getLocation] root_x root_y
+  set straight($clock) [expr {(abs($driver_x - $root_x) + abs($driver_y - $root_y)) / double($dbu)}]
   set lengths [list [routed_length $net]]
   set found [list [dict get $middles $clock]]
   set slope 0.45
@@ -74,15 +76,18 @@ foreach clock {clk_smp clk_fab} {
       close $out
       error "$clock: the trim did not converge"
     }
-    if {[llength $lengths] > 1} {
-      set change [expr {[lindex $found end] - [lindex $found end-1]}]
-      if {$change != 0} { set slope [expr {$change / ($length - [lindex $lengths end-1])}] }
+    if {[llength $lengths] > 1 && abs($length - [lindex $lengths end-1]) > 0.1} {
+      set slope [expr {([lindex $found end] - [lindex $found end-1]) / ($length - [lindex $lengths end-1])}]
     }
     if {$slope <= 0} {
       close $out
       error "$clock: a longer wire into the root does not delay the clock"
     }
     set next [expr {$length + ($aim - $middle) / $slope}]
+    if {$next <= $straight($clock)} {
+      close $out
+      error "$clock: the middle lies over the target with the wire into the root at its straight length"
+    }
     route_length $net $next
     set net [root_net $clock]
     lappend lengths [routed_length $net]
@@ -92,7 +97,6 @@ foreach clock {clk_smp clk_fab} {
 }
 close $out
 
-# The router writes its violations, none when clean
 if {[file exists $results_dir/trim_drc.rpt] && [file size $results_dir/trim_drc.rpt] > 0} {
   error "routing violations after the trim, in $results_dir/trim_drc.rpt"
 }

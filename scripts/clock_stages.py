@@ -74,7 +74,7 @@ def main():
     args = parser.parse_args()
     try:
         return table(args)
-    except (OSError, KeyError, ValueError) as error:
+    except (OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  {error}")
         return 1
 

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Die windows that one or more sign-off DRC runs checked, and their verdicts.
-
-Each run's drc folder holds one clip of the GDS for each window it checked.
-A clip keeps whole cells and wires that reach into its window but cuts the
-vias at its edge, so the window is taken as the extent of the clip's vias,
-and placed on the die's grid of windows.
-"""
+"""Die windows that sign-off DRC runs checked, and their verdicts."""
 
 import argparse
 import glob
@@ -17,6 +11,9 @@ import sys
 import klayout.db as db
 
 
+# A clip keeps whole the cells and wires that reach into its window but cuts
+# the vias at its edge, so the vias give the window. The die is split evenly
+# into windows of about 10 um (19 x 12 of 9.66 x 9.70 um here).
 def window_of(path, die, columns, rows, cut_layers):
     layout = db.Layout()
     layout.read(path)
@@ -69,7 +66,7 @@ def main():
         covered |= windows
         violations = check.get("figures", {}).get("drc_violations", {}).get("value")
         print(f"{run}: {check['status']}, {len(clips)} windows ({new} not seen before), {violations} violations")
-        if check["status"] != "pass" or len(windows) != len(clips):
+        if check["status"] != "pass" or violations != 0 or len(windows) != len(clips):
             status = 1
     if die is None:
         return 1
