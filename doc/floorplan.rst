@@ -37,8 +37,8 @@ At 54% this needs 19,998 um2, which at 1.6:1 is 178.9 x 111.8 um. We
 rounded to 3,320 sites by 415 rows, a core of 179.28 x 112.05 um inside a
 margin of 2.16 um, so the die is 183.60 x 116.37 um (21,366 um2). The
 stitched layout of the latest run fills 51.0% of it and the final layout
-54.0% (run 10), and the floorplan check in CI holds the stitched layout to
-51 +- 3%.
+53.5% (run 11; 54.0% in run 10), and the floorplan check in CI holds the
+stitched layout to 51 +- 3%.
 
 By unit, the same RTL synthesized with its hierarchy kept gave the counts
 below. They are for orientation only, since the flat netlist optimizes across
@@ -197,23 +197,63 @@ kept short and the rest of the insertion is made of wire:
   well ahead of the registers.
 - The clock gates from synthesis are swapped to the SLVT ICGx1, so gated and
   free branches keep their balance at every corner.
-- The tree alone reaches about 145 ps (``clk_smp``, middle of SS and FF). A
-  BUFx24 beside the port then drives a lift of waypoints, BUFx24 cells at
-  the corners of the die's far edge, so every lift wire runs 150 to 220 um
-  on M4 and M5. The last waypoint is moved along its line until the middle
-  of the latest SS and the earliest FF arrival reaches 300 ps.
-- The nets above the registers are routed on M4 and M5 without the tree's
-  double-spacing rule. The lift is timed with 0.12 fF/um on those layers,
-  which is what such wires extract at, and aims 17 ps over 300 ps because
-  the router takes some lift wire up to M6 and M7.
+- The tree alone reaches about 150 ps (``clk_smp``, middle of SS and FF). A
+  BUFx24 beside the port then drives a lift: one waypoint, a BUFx24 at the
+  corner of the die's far edge that lies farther from the port, and a wire
+  from there into the root that the router lengthens in turns of wire. A
+  further waypoint goes in only where that wire would have to add more than
+  60 ps, because the root's input slew then nears its 320 ps limit
+  (``clk_ring`` has three, ``clk_smp`` and ``clk_fab`` one each). The lift
+  nets are held to M4 and M5 and keep the default spacing.
+- From the tree stage on, the estimates follow the extraction rules. They
+  count the added turns as load on the driver and read their delay 2.3 times
+  short, which the tree stage allows for when it sets the length.
+- After detailed routing a trim stage sets the length of the wire into the
+  ``clk_smp`` and ``clk_fab`` roots on extracted parasitics, by secant steps
+  that reroute only that net, until the middle of the latest SS and the
+  earliest FF arrival lies within 1 ps of 300 ps. It fails if it does not
+  get there in eight steps. The ECO round follows, since the trim moves
+  every arrival of the tree.
 
-On the latest run ``clk_fab`` lies inside the window at every corner.
-``clk_smp`` spans 99 ps from its latest SS sink to its earliest FF sink, so
-it fits only with its middle within half a picosecond of 300 ps, and the
-lift sets the middle only to within about 10 ps. Its two waypoints reach
-the far corners and leave the FF end 14 ps short, and a third would add a
-cell delay and widen the span past 100 ps (see ``runs/09_insertion_wire.rst``
-and ``runs/10_final.rst``).
+A cell stage widens the span between the latest SS and the earliest FF sink
+by about 0.6 of its FF delay, and a wire by almost nothing, so the lift was
+cut from three cells to two. ``make clock-stages`` prints the stages of the
+two sinks that bound ``clk_smp``. On run 11 the shared stages up to the root
+contribute 39.6 ps of its 94.3 ps span and the branches below the root
+54.7 ps, of which 14 ps is sink spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, run 11
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - span (ps)
+   * - ``clk_smp``
+     - 333.2 to 347.9
+     - 281.0 to 294.3
+     - 253.6 to 267.7
+     - 94.3
+   * - ``clk_fab``
+     - 333.0 to 339.1
+     - 284.5 to 290.1
+     - 259.7 to 265.3
+     - 79.4
+
+Both trees lie inside the window at every corner, ``clk_smp`` with 2.1 ps
+to spare at its latest SS sink and 3.6 ps at its earliest FF sink. The mean
+``clk_fab`` arrival lies -2.0, +0.7 and +2.2 ps from the mean ``clk_smp``
+arrival at SS, TT and FF (run 10: +6.6, +12.6 and +16.0 ps).
+
+``clk_ring`` has no window, and its ports are timed against its own mean
+arrival, but its tree is lifted to the same target anyway. In shift mode the
+scan clock enters at all three clock ports, and the paths from the ring's
+registers into the ``clk_smp`` registers and the coefficient memory, which
+functional mode bounds without a hold check, are timed for hold. With the
+lift taken off run 10's routed ``clk_ring`` tree (mean arrival 96 ps at FF
+in place of 256 ps), 308 endpoints missed hold at FF in shift mode, by up
+to 108.6 ps.
 
 Scan
 ----
@@ -274,7 +314,12 @@ The sample inputs are timed against the clock edge at our pin, not at the
 registers. A capture register sees its clock about one insertion delay
 (250 to 350 ps) after the pin, so its D input must be delayed by about that
 much to hold against the 40 ps minimum. The clock tree stage has to pay that
-hold padding on 13 inputs.
+hold padding on 13 inputs. Because the padding depends on where the tree's
+middle lands, it is right-sized on the routed layout after the trim: the ECO
+round takes buffers off the register end of each chain while every scene
+keeps the ECO's hold margin of 5 ps and 2 ps more. On run 11 the inputs hold
+by 16 to 21 ps at FF and meet setup at SS by 118 to 132 ps (run 10: 73 to
+79 ps and 2 to 8 ps, by the flow's extraction).
 
 There are two kinds of exception, both with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``:
@@ -300,7 +345,8 @@ clock gates, derates and uncertainty. The target is -42 ps or better on
 first full RTL the worst slack was -31.3 ps, inside the CORDIC stages. On
 run 10 (31,631 cells and 6,541 flops after synthesis) it was -8.6 ps with a
 TNS of -16.4 ps, and ``clk_fab``, ``clk_ring`` and every path between clocks
-met timing. After the trees and repair, sign-off measured +5.6 ps.
+met timing. After the trees and repair, sign-off measured +5.6 ps on run 10
+and +18.8 ps on run 11.
 
 .. list-table::
    :header-rows: 1

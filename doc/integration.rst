@@ -8,8 +8,8 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 10, the release (see
-``runs/10_final.rst``).
+Unless a figure says otherwise, it comes from run 11, release 1.1 (see
+``runs/11_release.rst``).
 
 Ports
 -----
@@ -71,8 +71,11 @@ spans are in die coordinates.
 
 The sample inputs are the exception. They are timed against the ``clk_smp``
 edge at our pin, and the block pays its own insertion with hold buffers on
-those 13 inputs. In shift mode every port has an input and output budget of
-0 to 2500 ps against the mean arrival of the shift clock.
+those 13 inputs. On run 11 their worst slack against the budgets above is
++16.2 ps of hold at FF and +117.6 ps of setup at SS (the flow's extraction),
+so the chip's sample source has that much to spare beyond the 40 ps and 300
+ps that it must meet. In shift mode every port has an input and output
+budget of 0 to 2500 ps against the mean arrival of the shift clock.
 
 Clocks
 ------
@@ -87,9 +90,9 @@ their setup and hold margins. ``clk_ring``
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
-``clk_fab`` about 284 ps (TT) after our ``clk_fab`` pin does.
+``clk_fab`` about 287 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 10
+.. list-table:: Clock insertion (ps), run 11
    :header-rows: 1
 
    * - corner
@@ -97,21 +100,22 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 322.0 / 328.8 / 335.2
-     - 331.0 / 335.4 / 337.6
-     - +6.6
+     - 333.2 / 338.4 / 347.9
+     - 333.0 / 336.4 / 339.1
+     - -2.0
    * - TT
-     - 265.3 / 271.2 / 276.8
-     - 280.9 / 283.8 / 285.5
-     - +12.6
+     - 281.0 / 286.1 / 294.3
+     - 284.5 / 286.8 / 290.1
+     - +0.7
    * - FF
-     - 235.9 / 241.5 / 246.7
-     - 255.6 / 257.5 / 259.9
-     - +16.0
+     - 253.6 / 259.4 / 267.7
+     - 259.7 / 261.6 / 265.3
+     - +2.2
 
-The window is 250 to 350 ps at every corner. ``clk_fab`` lies inside it,
-and ``clk_smp`` misses it at FF by 14 ps, an open item of the block (see
-``doc/floorplan.rst``, section Clock trees).
+The window is 250 to 350 ps at every corner, and both clocks lie inside it
+at SS, TT and FF. The middle of each tree is set on the routed layout (see
+``doc/floorplan.rst``, section Clock trees), so the figures above are those
+of the final wires.
 
 Resets
 ------
@@ -167,7 +171,7 @@ first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 change of domain. The flops have QN outputs only, and chains 1, 4 and 6
 deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 10), in shift order
+.. list-table:: Chains of the final netlist (run 11), in shift order
    :header-rows: 1
 
    * - chain
@@ -227,7 +231,7 @@ doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
 that pass over them.
 
 At the testbench's sustained workload the block draws 82.1 mW, and the
-static drop with the supply fed at the M7 straps is 2.06% (14.4 mV) against
+static drop with the supply fed at the M7 straps is 2.05% (14.4 mV) against
 a limit of 3%. The memories make 67.7 mW of that power, from their views and
 fixed figures of 8, 5, 4 and 1.5 mW for each instance of the four memory
 types, so both figures are estimates.
@@ -275,7 +279,7 @@ SDCs back and compares them with the sign-off run of the same layout
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 10, ps)
+.. list-table:: Results on the final layout (run 11, ps)
    :header-rows: 1
 
    * - figure
@@ -283,32 +287,32 @@ SDCs back and compares them with the sign-off run of the same layout
      - TT
      - FF
    * - setup, functional mode (sign-off)
-     - +5.6
-     - +198.9
-     - +237.0
+     - +18.8
+     - +185.2
+     - +224.0
    * - hold, functional and shift mode (sign-off)
      - +31.6
-     - +18.9
-     - +10.9
+     - +18.5
+     - +12.0
    * - setup, functional mode, hand-off SDC and views in OpenSTA
-     - +2.5
-     - +197.2
-     - +235.1
+     - +12.3
+     - +173.7
+     - +212.5
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +32.4
-     - +18.9
-     - +11.3
+     - +32.2
+     - +18.8
+     - +12.2
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 7.1%
-     - 7.1%
-     - 7.1%
+     - 6.9%
+     - 6.9%
+     - 6.9%
 
 On sign-off's own parasitics, the hand-off SDCs give every worst setup and
-hold slack, to registers and to outputs, within 1.9 ps of sign-off's, in
+hold slack, to registers and to outputs, within 2.3 ps of sign-off's, in
 both modes. What is left comes from the reference pins. Sign-off takes the
 pin nearest the mean at each corner on its own, and the hand-off SDC one pin
-for all three corners, within 0.4 ps (``clk_smp``, ``clk_fab``) and 1.5 ps
-(``clk_ring``) of the mean.
+for all three corners, within 0.1 ps (``clk_smp``), 1.5 ps (``clk_fab``)
+and 4.6 ps (``clk_ring``) of the mean.
 
 What the views leave out
 ------------------------
@@ -321,8 +325,8 @@ What the views leave out
   pins as asynchronous inputs.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics and the corners differ only in the cell libraries. The
-  views' extraction is not sign-off's own, and the worst setup at SS reads
-  3 ps lower on it (2.5 against 5.6 ps).
+  views' extraction is not sign-off's own, and the worst setup reads 6 to
+  12 ps lower on it (12.3 against 18.8 ps at SS).
 - The memories have typical views only, and carry a 10% derate at every
   corner. Every figure that rests on them is an estimate: slack through the
   memory pins, hold repair at those pins, and the power and IR drop.

@@ -371,8 +371,8 @@ Size
 TAPS is the only size setting. The first synthesis gave about 30,500 cells at
 TAPS 8. Since 6 to 9 taps are accepted and even 9 cannot reach the 50,000 cells
 first estimated, TAPS is 9, which comes nearest. Synthesis then gives 31,600
-cells, of which 6,500 are registers, and the final layout holds 39,401
-placed cells (run 10), fill and taps aside. No logic is added or cut to
+cells, of which 6,500 are registers, and the final layout holds 38,566
+placed cells (run 11), fill and taps aside. No logic is added or cut to
 reach a size, so the planned size is corrected to that count. The three arithmetic units hold about
 60% of the cells (MAC 7,300, DFT 6,100, CORDIC 5,400 at TAPS 8). The core
 derived from this count is given in :doc:`floorplan`.
