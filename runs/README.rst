@@ -3,7 +3,7 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7 and 10 take slack from the sign-off command, and
+both modes. Rows 2, 4 to 7, 10 and 11 take slack from the sign-off command, and
 rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
 parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
@@ -157,6 +157,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 15.8%
      - 271 / 284
      - 13
+   * - 11
+     - 1635505
+     - full sign-off, PASS
+     - +18.8
+     - 0
+     - +31.6 / +18.5 / +12.0
+     - 0
+     - 0 / 0
+     - 5,662, 53.5%
+     - 6.9%
+     - 19.0%
+     - 286 / 287
+     - 15
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -172,6 +185,8 @@ its last rounds. From run 8 on the column gives the total of the router's
 final congestion report. Runs 8 and 9 were placed in the outline of
 179.28 x 112.05 um and run 10 is the final RTL in that outline, built from a
 clean checkout. Run 9's SLVT share was not read on the final netlist.
+Run 11 was built from a clean checkout with DRC draws running beside it,
+and a first clean build of ``d30716d`` gave the same final DEF.
 
 Records
 -------
@@ -192,7 +207,11 @@ Records
 - ``09_insertion_wire.rst``: the lift made of wire, the third insertion
   attempt, with the steps that found its causes.
 - ``10_final.rst``: the final RTL from a clean checkout, the full sign-off
-  that ``signoff.csv`` records, and the hand-off. ``10_layout.png`` and
+  and the hand-off of release 1.0. ``10_layout.png`` and
   ``10_clock_nets.png`` are its pictures.
+- ``11_release.rst``: the fourth insertion attempt, which put ``clk_smp``
+  inside the window (stage tables, the trim stage, the input padding), the
+  full sign-off of release 1.1 and its DRC draws. ``11_layout.png`` and
+  ``11_clock_nets.png`` are its pictures.
 
-``signoff.csv`` holds run 10's main figures for the sign-off's record check.
+``signoff.csv`` holds run 11's main figures for the sign-off's record check.
