@@ -372,3 +372,71 @@ each are below. The stitching findings R15 to R22 above followed from C1.
        register clock pin.
      - ``make sdc-check`` on run 10: read without warning in OpenSTA, every
        worst slack within 1.9 ps of sign-off's on its parasitics
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (run 10, commit ``c1ea415``) was rebuilt from a clean checkout
+and read against the requirements. Its findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``clk_smp`` spanned 99.4 ps from its latest SS sink to its earliest
+       FF sink, against the 100 ps that the window leaves, and the lift set
+       the middle only to within 10 to 22 ps of its estimate, so the FF end
+       missed the window by 14 ps.
+     - blocks sign-off
+     - A stage table of the two bounding paths showed 45.5 ps of the span
+       in the cells up to the root, about 11 ps for each lift cell. The lift
+       now has one waypoint and a wire into the root made up in turns, and a
+       trim stage sets that wire's length on the routed layout.
+     - run 11: span 94.3 ps, sinks at 333.2 to 347.9 ps at SS and 253.6 to
+       267.7 ps at FF (``scripts/clock_report.py``), the trim's steps in
+       ``trim.rpt``, and ``make clock-stages``
+   * - D2
+     - The sample inputs held by 73 to 79 ps at FF against a 5 ps margin,
+       and their paths set the block's worst setup slack (+5.6 ps at SS).
+     - moderate
+     - The repair and global-route stages had estimated the lift wires with
+       the platform's layer figures and saw ``clk_smp`` 54 ps later at FF
+       than routed. The stages from the tree on now estimate by the
+       extraction rules, and the ECO round cuts each input's hold chain
+       back on the routed wires.
+     - run 11: the inputs hold by 16 to 21 ps at FF and meet setup by 118 to
+       132 ps at SS (``flow/input_padding.tcl``)
+   * - D3
+     - ``clk_ring`` was lifted to 300 ps with no stated reason, though no
+       window applies to it.
+     - minor
+     - The reason was measured and written in ``doc/floorplan.rst``: in
+       shift mode the ring's paths into ``clk_smp`` registers and the
+       coefficient memory are timed for hold.
+     - run 10's routed layout with the ring's lift taken off: 308 endpoints
+       missed hold at FF in shift mode, by up to 108.6 ps
+   * - D4
+     - The netlist handed to the chip is the final one, but only the
+       stitched netlist was proven equal to the RTL, and sign-off's rtl
+       check rests 585 compare points on random cycles.
+     - moderate
+     - ``make signoff`` also proves the final netlist (``equivalence-final``),
+       and an undecided point fails it.
+     - run 11's proof, EQUIVALENT. The same proof on a copy of run 10's
+       final netlist with one AND2 changed to OR2 ended NOT-EQUIVALENT.
+   * - D5
+     - The DRC deck ran on 46 of the die's 228 windows, the command's
+       default draw.
+     - moderate
+     - Further seeds of the drc check were drawn on the release layout,
+       each in a run of its own. The draws favour windows that hold cells,
+       so the seeds were chosen by the new windows they draw.
+     - run 11: 13 draws, all clean, over 168 of the 228 windows (73.7%).
+       The 90% aimed at was not reached, since 32 further seeds would
+       together have drawn only 187.
