@@ -296,3 +296,38 @@ check-floorplan: $(FLOW_DIR)/5_stitch.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Release 1.2: functional ECO on release 1.1's routed database
+# The release 1.1 sources and stage scripts stay as they are. The ECO's
+# patches are applied to a copy, which is synthesised on its own, and the
+# changed cones are carried into the final database of release 1.1.
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_TEST_PATCHES = eco/tb.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SOURCE_INPUTS = eco/source.py design.json $(shell find rtl tb model -type f | sort)
+
+.PHONY: eco-source eco-base-source eco-synth
+eco-source: $(ECO_DIR)/design.json
+eco-base-source: $(ECO_DIR)/base.json
+eco-synth: $(ECO_DIR)/synth/tsa.v
+
+INPUTS_eco_source = $(ECO_SOURCE_INPUTS) $(ECO_PATCHES)
+INPUTS_eco_base_source = $(ECO_SOURCE_INPUTS) $(ECO_TEST_PATCHES)
+INPUTS_eco_synth = tools/synth.tcl $(SDC_FILE) $(ECO_RTL_FILES)
+
+# The patched files come with the copy; their content decides a new synthesis
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+
+$(ECO_DIR)/design.json: $(FLOW_DIR)/stamps/eco_source
+	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
+
+# The bench of release 1.2 on the RTL of release 1.1
+$(ECO_DIR)/base.json: $(FLOW_DIR)/stamps/eco_base_source
+	python3 eco/source.py --out $(ECO_DIR)/base --design $@ $(ECO_TEST_PATCHES)
+
+$(ECO_DIR)/synth/tsa.v: $(FLOW_DIR)/stamps/eco_synth
+	rm -rf $(ECO_DIR)/synth/stages
+	$(call run_synthesis,$(ECO_DIR)/synth,$(SDC_FILE),$(ECO_RTL_FILES))

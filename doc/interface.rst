@@ -424,8 +424,8 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534101
-     - design identifier
+     - 0x54534102
+     - design identifier (release 1.1 read 0x54534101)
    * - 1
      - CONTROL
      - read, write
@@ -498,9 +498,10 @@ Reading an undefined register number returns 0.
    * - 12
      - SETTLE_TIME
      - read
-     - 15:0
+     - 15:0 time, 16 settled, 17 timeout
      - 0
-     - frames from the last marker frame to the frame that settled
+     - frames from the last marker frame to the frame that settled, with
+       the settling flags of STATUS bits 6 and 7
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -525,6 +526,21 @@ Reading an undefined register number returns 0.
      - timeout, as in the live record
    * - 10:8
      - tracked channel
+
+SETTLE_TIME reads the settling check in one access. Bits 16 and 17 come from
+the same registers as STATUS bits 6 and 7, so they belong to the same check
+as the time in bits 15:0. The time returns to 0 in the frame whose live
+record carries the marker bit, because a marker restarts the check, and it
+holds 0 until that check settles. It then holds the frames from the marker
+frame to the frame that settled, which is the settled frame's distance from
+the marker frame, up to 0xFFFF. A check that settles in its marker frame
+reads a time of 0 with bit 16 set. A check that times out keeps the time at
+0 with bit 17 set, unless it settles later. A restart of the channelizer
+clears the flags but leaves the time of the last settled check. For example,
+a marker in frame 200 followed by a settle in frame 212 reads 0x00000 from
+the frame-200 record until the frame-212 record, and 0x1000C from then on.
+Release 1.1 read bits 15:0 alone in this register, and kept the previous
+marker's time until the new check settled.
 
 Writing CONTROL with run set starts the channelizer at the next frame
 boundary. The first live record belongs to the first frame that starts at

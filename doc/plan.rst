@@ -249,7 +249,7 @@ Settling
 ~~~~~~~~
 
 A frame that carries a marker starts a new settling check: age 0, count 0,
-settled and timeout clear. In that frame and each later one, while not
+settled and timeout clear, and SETTLE_TIME 0. In that frame and each later one, while not
 settled, the count goes up by one when a channel is tracked and its absolute
 frequency lies within SETTLE_WINDOW of SETTLE_TARGET (inclusive), and returns
 to 0 otherwise. When the count reaches SETTLE_DWELL (at least 1), the check
