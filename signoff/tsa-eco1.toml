@@ -1,7 +1,12 @@
 # Release 1.2: the functional ECO on release 1.1's routed database
 include = ["signoff/tsa.limits.toml", "signoff/tsa.common.toml"]
 name = "tsa-eco1"
-design = "build/eco/design.json"
+design = "$design_file"
+
+# The bench of release 1.2 runs on release 1.1's RTL with
+# -D design_file=build/eco/base.json, where it must fail
+[vars]
+design_file = "build/eco/design.json"
 
 [files]
 synth = "build/eco/synth/tsa.v"
