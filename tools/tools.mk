@@ -42,3 +42,9 @@ define run_equivalence
 	tools/equivalence.sh $(1) $(2) $(3) $(4) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
 	@grep -E 'Verdict' $(1).log
 endef
+
+# $(call run_changed_registers,WORK_DIR,BASE_NETLIST,PATCHED_NETLIST)
+define run_changed_registers
+	tools/changed_registers.sh $(1) $(2) $(3) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+	@grep -E 'Verdict' $(1).log
+endef
