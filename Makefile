@@ -9,6 +9,11 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORNERS = ss tt ff
 REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(corner)/summary.tsv)
+# Release 1.2's ECO and its patched copy of the sources
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_REPORTS = $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/$(corner)/summary.tsv)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 # Sign-off groups that CI runs
@@ -22,7 +27,7 @@ export SDC_FILE = constraints/func.sdc
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck signoff-function flow-ci equivalence early check-floorplan
+test: model-test xcheck signoff-function eco-ci flow-ci equivalence early check-floorplan
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -127,30 +132,42 @@ $(foreach corner,$(CORNERS),$(eval $(call report_rule,$(corner))))
 # GDS merge and picture, with the open tools
 # The technology file names its LEFs relative to the DEF's folder, or the
 # merged GDS loses its vias.
-$(FLOW_DIR)/12_final.gds: $(FLOW_DIR)/12_final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) \
-	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tsa -rd in_def=$(FLOW_DIR)/12_final.def \
-	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
+define gds_rule
+$(1)/12_final.gds: $(1)/12_final.def
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
+	  --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $$(foreach vt,R L SL,$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tsa -rd in_def=$(1)/12_final.def \
+	  -rd in_files="$$(foreach vt,R L SL,$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt -rd out_file=$$@ \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 || (tail -20 $(1)/logs/gds.log; exit 1)
+endef
+$(eval $(call gds_rule,$(FLOW_DIR)))
 
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/12_final.def flow/picture.tcl scripts/layout_picture.py
-	klayout -zz -rd def=$(FLOW_DIR)/12_final.def -rd out=$@ -r scripts/layout_picture.py > $(FLOW_DIR)/logs/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl >> $(FLOW_DIR)/logs/picture.log 2>&1
+define picture_rule
+$(1)/layout.png: export RESULTS_DIR = $(1)
+$(1)/layout.png: $(1)/12_final.def flow/picture.tcl scripts/layout_picture.py
+	klayout -zz -rd def=$(1)/12_final.def -rd out=$$@ -r scripts/layout_picture.py > $(1)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl >> $(1)/logs/picture.log 2>&1
+endef
+$(eval $(call picture_rule,$(FLOW_DIR)))
 
 # The project's own checks of the final layout
-own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
+# $(call own_checks,FLOW_FOLDER)
+define own_checks
 	@status=0; \
 	for check in hold_report.py clock_report.py; do \
-	  echo "== $$check"; python3 scripts/$$check --reports $(FLOW_DIR)/reports || status=1; \
+	  echo "== $$check"; python3 scripts/$$check --reports $(1)/reports || status=1; \
 	done; \
-	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(FLOW_DIR)/12_final.v || status=1; \
-	echo "== utilization.py"; python3 scripts/utilization.py --def $(FLOW_DIR)/12_final.def || status=1; \
-	echo "== scan_shift.py"; $(MAKE) --no-print-directory scan-shift || status=1; \
+	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(1)/12_final.v || status=1; \
+	echo "== utilization.py"; python3 scripts/utilization.py --def $(1)/12_final.def || status=1; \
+	echo "== scan_shift.py"; GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(1) || status=1; \
 	exit $$status
+endef
+
+own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
+	$(call own_checks,$(FLOW_DIR))
 
 # Stage table of the clk_smp span, from its pin to the latest SS sink and
 # the earliest FF sink, one corner a session
@@ -173,12 +190,18 @@ input-padding: $(REPORTS)
 	done
 	paste $(FLOW_DIR)/input_padding_ff.tsv $(FLOW_DIR)/input_padding_ss.tsv | cut -f 1-4,7-8
 
-# Full sign-off of the final layout, then the project's own checks.
+# Full sign-off: release 1.1 rebuilt to its GDS and held to run 11's final
+# DEF, its configuration run on it, then release 1.2's ECO on that database,
+# its configuration and the project's own checks on the ECO's layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json
-	@status=0; signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+signoff: $(FLOW_DIR)/12_final.gds $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json \
+  $(ECO_FLOW)/12_final.gds $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_DIR)/equivalence_final/report.json
+	@status=0; \
+	echo "== release 1.1 final DEF"; sha256sum -c eco/base.sha256 || status=1; \
+	signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tsa-eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Scan shift through every chain
@@ -189,9 +212,10 @@ signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/
 scan-shift:
 	GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(FLOW_DIR)
 
-# Hand-off views of the final layout
+# Hand-off views of the final layout, that of release 1.2's ECO
 # Like scan-shift, they take the layout as it stands and rebuild no stage.
 # Each corner's timing view is written in a session of its own.
+HANDOFF_DIR ?= $(ECO_FLOW)
 MODES = func shift
 HANDOFF_SESSIONS = views-abstract $(foreach corner,$(CORNERS),views-$(corner)) $(foreach mode,$(MODES),views-sdc-$(mode))
 .PHONY: views views-final views-reports sdc-check signoff-slack $(HANDOFF_SESSIONS)
@@ -205,17 +229,19 @@ VIEW_FILES = tsa.gds tsa.lef tsa.v clock_insertion.rpt \
 # The timing tables come from the ECO stage and must not be older than it.
 views-final:
 	@for file in $(FINAL_FILES) $(FLOW_TABLES); do \
-	  test -s $(FLOW_DIR)/$$file || { echo "views: no $(FLOW_DIR)/$$file"; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "views: no $(HANDOFF_DIR)/$$file"; exit 1; }; \
 	done
 	@for file in $(FLOW_TABLES); do \
-	  if [ $(FLOW_DIR)/$$file -ot $(FLOW_DIR)/11_eco.odb ]; then echo "views: $(FLOW_DIR)/$$file is older than the ECO stage"; exit 1; fi; \
+	  if [ $(HANDOFF_DIR)/$$file -ot $(HANDOFF_DIR)/11_eco.odb ]; then echo "views: $(HANDOFF_DIR)/$$file is older than the ECO stage"; exit 1; fi; \
 	done
 
+views-abstract: export RESULTS_DIR = $(HANDOFF_DIR)
 views-abstract: views-final
 	$(call run_layout,abstract,$(VIEWS_DIR)/logs/abstract.log)
 
 define view_rule
 views-$(1): export VIEW_CORNER = $(1)
+views-$(1): export RESULTS_DIR = $(HANDOFF_DIR)
 views-$(1): views-final
 	$$(call run_layout,views,$(VIEWS_DIR)/logs/views_$(1).log)
 endef
@@ -223,6 +249,7 @@ $(foreach corner,$(CORNERS),$(eval $(call view_rule,$(corner))))
 
 define handoff_sdc_rule
 views-sdc-$(1): export HANDOFF_MODE = $(1)
+views-sdc-$(1): export RESULTS_DIR = $(HANDOFF_DIR)
 views-sdc-$(1): views-final
 	$$(call run_layout,handoff_sdc,$(VIEWS_DIR)/logs/handoff_sdc_$(1).log)
 endef
@@ -230,33 +257,33 @@ $(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(mode))))
 
 views-reports: views-final
 	@mkdir -p $(VIEWS_DIR)/logs
-	python3 scripts/hold_report.py --reports $(FLOW_DIR)/reports --out $(VIEWS_DIR) > $(VIEWS_DIR)/logs/hold_report.log \
+	python3 scripts/hold_report.py --reports $(HANDOFF_DIR)/reports --out $(VIEWS_DIR) > $(VIEWS_DIR)/logs/hold_report.log \
 	  || (cat $(VIEWS_DIR)/logs/hold_report.log; exit 1)
-	python3 scripts/clock_report.py --reports $(FLOW_DIR)/reports --out $(VIEWS_DIR)/clock_insertion.rpt \
+	python3 scripts/clock_report.py --reports $(HANDOFF_DIR)/reports --out $(VIEWS_DIR)/clock_insertion.rpt \
 	  > $(VIEWS_DIR)/logs/clock_report.log || (cat $(VIEWS_DIR)/logs/clock_report.log; exit 1)
-	for corner in $(CORNERS); do cp $(FLOW_DIR)/reports/$$corner/clock_latency.tsv $(VIEWS_DIR)/clock_latency_$$corner.tsv; done
+	for corner in $(CORNERS); do cp $(HANDOFF_DIR)/reports/$$corner/clock_latency.tsv $(VIEWS_DIR)/clock_latency_$$corner.tsv; done
 
 # A view that is missing, empty or older than the final layout fails.
 views: $(HANDOFF_SESSIONS) views-reports
-	cp $(FLOW_DIR)/12_final.gds $(VIEWS_DIR)/tsa.gds
-	cp $(FLOW_DIR)/12_final.v $(VIEWS_DIR)/tsa.v
+	cp $(HANDOFF_DIR)/12_final.gds $(VIEWS_DIR)/tsa.gds
+	cp $(HANDOFF_DIR)/12_final.v $(VIEWS_DIR)/tsa.v
 	@missing=0; for file in $(VIEW_FILES); do \
 	  view=$(VIEWS_DIR)/$$file; \
 	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; missing=1; \
-	  elif [ $$view -ot $(FLOW_DIR)/12_final.odb ]; then echo "views: $$view is older than the final layout"; missing=1; fi; \
+	  elif [ $$view -ot $(HANDOFF_DIR)/12_final.odb ]; then echo "views: $$view is older than the final layout"; missing=1; fi; \
 	done; exit $$missing
 	@ls -l $(VIEWS_DIR) | grep -v '^total'
 
 # Hand-off SDCs read back in a plain timer session at each corner, against
 # sign-off's slack of the same layout: that of make signoff by default, or of
 # signoff-slack with SIGNOFF_SLACK=build/signoff/slack
-SIGNOFF_SLACK ?= build/signoff/tsa
+SIGNOFF_SLACK ?= build/signoff/tsa-eco1
 
 sdc-check:
-	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(FLOW_DIR)/12_final.def
+	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(HANDOFF_DIR)/12_final.def
 
 signoff-slack:
-	signoff run signoff/tsa.toml --only slack --out build/signoff/slack
+	signoff run signoff/tsa-eco1.toml --only slack --out build/signoff/slack
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -301,9 +328,6 @@ clean-flow:
 # The release 1.1 sources and stage scripts stay as they are. The ECO's
 # patches are applied to a copy, which is synthesised on its own, and the
 # changed cones are carried into the final database of release 1.1.
-ECO_DIR = build/eco
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_FLOW = $(ECO_DIR)/flow
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_TEST_PATCHES = eco/tb.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
@@ -331,3 +355,85 @@ $(ECO_DIR)/base.json: $(FLOW_DIR)/stamps/eco_base_source
 $(ECO_DIR)/synth/tsa.v: $(FLOW_DIR)/stamps/eco_synth
 	rm -rf $(ECO_DIR)/synth/stages
 	$(call run_synthesis,$(ECO_DIR)/synth,$(SDC_FILE),$(ECO_RTL_FILES))
+
+# Registers of the patched netlist whose next state differs from release 1.1
+INPUTS_eco_changed = tools/changed_registers.sh $(FLOW_DIR)/synth/tsa.v $(ECO_DIR)/synth/tsa.v
+$(ECO_DIR)/changed/report.json: $(FLOW_DIR)/stamps/eco_changed
+	$(call run_changed_registers,$(ECO_DIR)/changed,$(FLOW_DIR)/synth/tsa.v,$(ECO_DIR)/synth/tsa.v)
+
+# Their cones, as edits of release 1.1's final database
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_PREFIX = eco1
+INPUTS_eco_cones = eco/cones.py $(ECO_DIR)/changed/report.json $(ECO_DIR)/synth/tsa.v \
+  $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
+$(ECO_DIR)/cones.tcl: $(FLOW_DIR)/stamps/eco_cones
+	python3 eco/cones.py --changed $(ECO_DIR)/changed/report.json --patched $(ECO_DIR)/synth/tsa.v \
+	  --database $(FLOW_DIR)/12_final.v --def $(FLOW_DIR)/12_final.def --prefix $(ECO_PREFIX) \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out $@ --report $(ECO_DIR)/cones.rpt
+
+# The ECO's layout stages
+# The patch writes a routed database under the route stage's name. Release
+# 1.1's trim stage then runs on it unchanged and sets each clock's middle
+# again if the patch moved it by more than its tolerance. The ECO's own
+# repair follows, and release 1.1's finish and report stages. The hold-buffer
+# lists of release 1.1 are carried over, so that the report stage counts
+# them together with the ECO's own.
+.PHONY: eco-patch eco-layout eco-reports eco-picture eco-own-checks eco-equivalence-final eco-ci
+eco-patch: $(ECO_FLOW)/10_route.odb
+eco-layout: $(ECO_FLOW)/12_final.gds
+eco-reports: $(ECO_REPORTS)
+eco-picture: $(ECO_FLOW)/layout.png
+
+INPUTS_eco_patch = eco/patch.tcl $(LAYOUT_COMMON) $(ECO_DIR)/cones.tcl $(FLOW_DIR)/12_final.odb \
+  $(foreach stage,repair groute eco,$(FLOW_DIR)/hold_buffers_$(stage).tsv) $(FLOW_DIR)/scan_chains.rpt
+INPUTS_eco_trim = flow/trim.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/10_route.odb
+INPUTS_eco_repair = eco/repair.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/10_trim.odb
+INPUTS_eco_finish = flow/finish.tcl $(LAYOUT_COMMON) $(ECO_FLOW)/11_eco.odb
+INPUTS_eco_report = flow/report.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef
+
+$(ECO_FLOW)/10_route.odb $(ECO_FLOW)/patch.rpt &: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/10_route.odb $(ECO_FLOW)/patch.rpt &: $(FLOW_DIR)/stamps/eco_patch
+	@mkdir -p $(ECO_FLOW)/logs
+	cp $(FLOW_DIR)/12_final.odb $(ECO_FLOW)/0_base.odb
+	for stage in repair groute eco; do cp $(FLOW_DIR)/hold_buffers_$$stage.tsv $(ECO_FLOW)/hold_buffers_$$stage.tsv; done
+	cp $(FLOW_DIR)/scan_chains.rpt $(ECO_FLOW)/scan_chains.rpt
+	ECO_CONES=$(ECO_DIR)/cones.tcl ECO_PREFIX=$(ECO_PREFIX) \
+	  $(LAYOUT) -log $(ECO_FLOW)/logs/patch.log eco/patch.tcl > /dev/null 2>&1 || (tail -20 $(ECO_FLOW)/logs/patch.log; exit 1)
+	@head -1 $(ECO_FLOW)/patch.rpt; grep -E '^(cells|nets|clock)' $(ECO_FLOW)/patch.rpt
+
+$(ECO_FLOW)/10_trim.odb: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/10_trim.odb: $(FLOW_DIR)/stamps/eco_trim
+	$(call run_layout,trim,$(ECO_FLOW)/logs/trim.log)
+
+$(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef &: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef &: $(FLOW_DIR)/stamps/eco_repair
+	$(LAYOUT) -log $(ECO_FLOW)/logs/repair.log eco/repair.tcl > /dev/null 2>&1 || (tail -20 $(ECO_FLOW)/logs/repair.log; exit 1)
+
+$(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: $(FLOW_DIR)/stamps/eco_finish
+	$(call run_layout,finish,$(ECO_FLOW)/logs/finish.log)
+
+$(eval $(call gds_rule,$(ECO_FLOW)))
+$(eval $(call picture_rule,$(ECO_FLOW)))
+
+define eco_report_rule
+$(ECO_FLOW)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)
+$(ECO_FLOW)/reports/$(1)/summary.tsv: export RESULTS_DIR = $(ECO_FLOW)
+$(ECO_FLOW)/reports/$(1)/summary.tsv: $(FLOW_DIR)/stamps/eco_report
+	$$(call run_layout,report,$(ECO_FLOW)/logs/report_$(1).log)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_report_rule,$(corner))))
+
+eco-own-checks: $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_FLOW)/12_final.def
+	$(call own_checks,$(ECO_FLOW))
+
+# The ECO's final netlist against the patched RTL
+INPUTS_eco_equivalence_final = tools/equivalence.sh $(ECO_RTL_FILES) $(ECO_FLOW)/12_final.v $(ECO_DIR)/synth/tsa.v
+eco-equivalence-final: $(ECO_DIR)/equivalence_final/report.json
+
+$(ECO_DIR)/equivalence_final/report.json: $(FLOW_DIR)/stamps/eco_equivalence_final
+	$(call run_equivalence,$(ECO_DIR)/equivalence_final,$(ECO_FLOW)/12_final.v,$(ECO_DIR)/synth/stages,$(ECO_RTL_FILES))
+
+# CI checks of release 1.2 on the patched copy
+eco-ci: $(ECO_DIR)/design.json
+	signoff run signoff/tsa-eco1.toml --only lock,design,bench --out build/signoff/ci-eco

@@ -16,7 +16,17 @@ gds = "build/eco/flow/12_final.gds"
 [frozen]
 start = "build/flow/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 changes two registers' logic on release 1.1's routed layout"
+reason = "gates of release 1.1 left without loads once their registers took the new cones, and swept by the patch"
+# Swept gates of release 1.1 whose registers took new cones
+except = [
+  "_37485_", "_37496_", "_37499_", "_37503_", "_37504_", "_37508_",
+  "_37510_", "_37511_", "_37512_", "_37513_", "_37514_", "_37515_",
+  "_37516_", "_37518_", "_37629_", "_37630_", "_37631_", "_37634_",
+  "_37635_", "_37636_", "_38295_", "_38298_", "_38299_", "_38302_",
+  "_38305_", "_38308_", "_38311_", "_38314_", "_38317_", "_38321_",
+  "_38324_", "_38327_", "_38330_", "_38333_", "_38336_", "_38339_",
+  "_38342_", "_38345_", "rebuffer1429",
+]
 
 # The ECO's own bounds
 [[goal]]
