@@ -145,10 +145,11 @@ $(1)/12_final.gds: $(1)/12_final.def
 endef
 $(eval $(call gds_rule,$(FLOW_DIR)))
 
+# $(call picture_rule,FLOW_FOLDER,CELL_PREFIX_TO_RING)
 define picture_rule
 $(1)/layout.png: export RESULTS_DIR = $(1)
 $(1)/layout.png: $(1)/12_final.def flow/picture.tcl scripts/layout_picture.py
-	klayout -zz -rd def=$(1)/12_final.def -rd out=$$@ -r scripts/layout_picture.py > $(1)/logs/picture.log 2>&1
+	klayout -zz -rd def=$(1)/12_final.def -rd out=$$@ $(if $(2),-rd mark=$(2)) -r scripts/layout_picture.py > $(1)/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl >> $(1)/logs/picture.log 2>&1
 endef
 $(eval $(call picture_rule,$(FLOW_DIR)))
@@ -414,7 +415,7 @@ $(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: $(FL
 	$(call run_layout,finish,$(ECO_FLOW)/logs/finish.log)
 
 $(eval $(call gds_rule,$(ECO_FLOW)))
-$(eval $(call picture_rule,$(ECO_FLOW)))
+$(eval $(call picture_rule,$(ECO_FLOW),$(ECO_PREFIX)_))
 
 define eco_report_rule
 $(ECO_FLOW)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)

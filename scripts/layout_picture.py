@@ -1,6 +1,8 @@
 # Picture of the final layout: standard cells, registers coloured by unit,
 # and the macros with their names. Run in the layout viewer:
 #   klayout -zz -rd def=DEF -rd out=PNG -r scripts/layout_picture.py
+# With -rd mark=PREFIX, the cells whose names start with PREFIX (an ECO's
+# new cells) are ringed.
 import os
 import re
 
@@ -72,7 +74,9 @@ def main():
     name_layer = layout.layer(4, 0)
     unit_name_layer = layout.layer(5, 0)
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
+    mark_layer = layout.layer(6, 0)
     centres = {}
+    marked = []
 
     def box(x, y, width, height):
         return pya.DBox(x, y, x + width, y + height)
@@ -95,6 +99,10 @@ def main():
             text.valign = pya.VAlign.VAlignCenter
             top.shapes(name_layer if fits else unit_name_layer).insert(text)
             continue
+        if MARK and name.startswith(MARK):
+            centre = shape.center()
+            marked.append(centre)
+            top.shapes(mark_layer).insert(pya.DBox(centre.x - 1.5, centre.y - 1.5, centre.x + 1.5, centre.y + 1.5))
         layer = cell_layer
         if master.startswith(("SDF", "DLL", "DFF")):
             for index, (prefix, _, _) in enumerate(UNITS):
@@ -112,6 +120,9 @@ def main():
         text.halign = pya.HAlign.HAlignCenter
         text.valign = pya.VAlign.VAlignCenter
         top.shapes(unit_name_layer).insert(text)
+
+    if MARK and not marked:
+        raise SystemExit(f"layout_picture: no cell starts with {MARK}")
 
     view = pya.LayoutView()
     index = view.create_layout(True)
@@ -133,6 +144,7 @@ def main():
     style(macro_layer, 0xc8e6a0, frame=0x000000)
     style(name_layer, 0x000000)
     style(unit_name_layer, 0xffffff)
+    style(mark_layer, 0xffff00, fill=False, frame=0xffff00)
     view.set_config("background-color", "#000000")
     view.set_config("apply-text-trans", "true")
     view.set_config("text-font", "0")
@@ -144,6 +156,7 @@ def main():
 
 DEF = globals().get("def")
 OUT = globals().get("out")
+MARK = globals().get("mark")
 if not DEF or not OUT:
     raise SystemExit("layout_picture: give -rd def=DEF -rd out=PNG")
 main()
