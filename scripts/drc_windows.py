@@ -32,83 +32,89 @@ def window_of(path, die, columns, rows, cut_layers):
     return column, row
 
 
-# Windows of an ECO: those that hold a new cell or a wire of a net routed
-# again, from the routed DEF and the patch report's lists
-def touched_windows(def_file, patch_report, die, columns, rows):
-    cells = set()
-    nets = set()
-    section = None
-    for line in open(patch_report):
-        if line.startswith("cells added"):
-            section = cells
-        elif line.startswith("nets routed again"):
-            section = nets
-        elif not line.startswith("  "):
-            section = None
-        elif section is not None and not line.startswith("  moved"):
-            section.add(line.split()[0])
-    if not cells or not nets:
-        raise ValueError(f"{patch_report}: no added cells or no rerouted nets")
-    width = die.width() / columns
-    height = die.height() / rows
-    windows = set()
-    found_cells = set()
-    found_nets = set()
+# Windows of an ECO: those that hold a new cell or a wire of a net that is
+# new or routed otherwise than in the start layout, both routed DEFs
+def def_parts(path):
     units = None
+    cells = {}
+    nets = {}
     part = None
-    net = None
-    for line in open(def_file):
+    name = None
+    text = []
+    for line in open(path):
         words = line.split()
         if not words:
             continue
         if words[0] == "UNITS":
             units = float(words[3])
-        elif words[0] in ("COMPONENTS", "NETS"):
+        elif words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
             part = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] == part:
             part = None
-        elif part == "COMPONENTS" and words[0] == "-" and words[1] in cells:
-            at = words.index("(")
-            x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
-            windows.add((int(x / width), int(y / height)))
-            found_cells.add(words[1])
-        elif part == "NETS" and words[0] == "-":
-            net = words[1].replace("\\", "") if words[1].replace("\\", "") in nets else None
-            if net:
-                found_nets.add(net)
-        if part == "NETS" and net:
-            points = []
+        elif part == "COMPONENTS" and words[0] == "-":
+            at = words.index("(") if "(" in words else None
+            if at:
+                cells[words[1].replace("\\", "")] = (words[2], float(words[at + 1]), float(words[at + 2]))
+        elif part == "NETS":
+            if words[0] == "-":
+                name = words[1].replace("\\", "")
+                text = []
+            text.append(line.strip())
+            if line.rstrip().endswith(";") and name:
+                nets[name] = " ".join(text)
+                name = None
+    if units is None:
+        raise ValueError(f"{path}: no UNITS line")
+    return units, cells, nets
+
+
+def wire_points(text, units):
+    words = text.split()
+    points = []
+    last = None
+    for index, word in enumerate(words):
+        if word == "(" and index + 2 < len(words) and words[index - 1] != "RECT" and all(
+                value == "*" or value.lstrip("-").isdigit() for value in words[index + 1:index + 3]):
+            x = last[0] if words[index + 1] == "*" else float(words[index + 1]) / units
+            y = last[1] if words[index + 2] == "*" else float(words[index + 2]) / units
+            last = (x, y)
+            points.append(last)
+        elif word in ("NEW", "+", ";"):
             last = None
-            for index, word in enumerate(words):
-                if word == "(" and index + 2 < len(words) and words[index - 1] != "RECT" and all(
-                        value == "*" or value.lstrip("-").isdigit() for value in words[index + 1:index + 3]):
-                    x = last[0] if words[index + 1] == "*" else float(words[index + 1]) / units
-                    y = last[1] if words[index + 2] == "*" else float(words[index + 2]) / units
-                    last = (x, y)
-                    points.append(last)
-                elif word in ("NEW", "+", ";"):
-                    last = None
-                    points.append(None)
-            previous = None
-            for point in points:
-                if point is None:
-                    previous = None
-                    continue
-                if previous is None:
-                    windows.add((int(point[0] / width), int(point[1] / height)))
-                else:
-                    steps = int(max(abs(point[0] - previous[0]) / width, abs(point[1] - previous[1]) / height) * 4) + 1
-                    for step in range(steps + 1):
-                        x = previous[0] + (point[0] - previous[0]) * step / steps
-                        y = previous[1] + (point[1] - previous[1]) * step / steps
-                        windows.add((int(x / width), int(y / height)))
-                previous = point
-            if line.rstrip().endswith(";"):
-                net = None
-    missing = (cells - found_cells) | (nets - found_nets)
-    if missing:
-        raise ValueError(f"{def_file}: {len(missing)} listed cells or nets not found, first {sorted(missing)[0]}")
-    return windows
+            points.append(None)
+    return points
+
+
+def touched_windows(start_def, final_def, die, columns, rows):
+    _, start_cells, start_nets = def_parts(start_def)
+    units, cells, nets = def_parts(final_def)
+    added = [name for name, (master, _, _) in cells.items()
+             if name not in start_cells and not master.startswith(("FILLER", "DECAP"))]
+    rerouted = [name for name, text in nets.items() if start_nets.get(name) != text]
+    if not added or not rerouted:
+        raise ValueError(f"{final_def}: no added cells or no rerouted nets against {start_def}")
+    width = die.width() / columns
+    height = die.height() / rows
+    windows = set()
+    for name in added:
+        _, x, y = cells[name]
+        windows.add((int(x / units / width), int(y / units / height)))
+    for name in rerouted:
+        previous = None
+        for point in wire_points(nets[name], units):
+            if point is None:
+                previous = None
+                continue
+            if previous is None:
+                windows.add((int(point[0] / width), int(point[1] / height)))
+            else:
+                steps = int(max(abs(point[0] - previous[0]) / width, abs(point[1] - previous[1]) / height) * 4) + 1
+                for step in range(steps + 1):
+                    x = previous[0] + (point[0] - previous[0]) * step / steps
+                    y = previous[1] + (point[1] - previous[1]) * step / steps
+                    windows.add((int(x / width), int(y / height)))
+            previous = point
+    return len(added), len(rerouted), windows
 
 
 def main():
@@ -117,7 +123,7 @@ def main():
     parser.add_argument("--window", type=float, default=10.0, help="window edge in um")
     parser.add_argument("--cut-layers", default="21,25,35,45,55,65,75", help="GDS layers of the vias V1 to V7")
     parser.add_argument("--def", dest="def_file", help="routed DEF of an ECO")
-    parser.add_argument("--patch", help="the ECO's patch report, with its added cells and rerouted nets")
+    parser.add_argument("--start", help="routed DEF that the ECO started from")
     args = parser.parse_args()
 
     covered = set()
@@ -153,14 +159,14 @@ def main():
         return 1
     total = columns * rows
     print(f"{len(covered)} of the die's {total} windows checked ({100.0 * len(covered) / total:.1f}%)")
-    if args.def_file and args.patch:
+    if args.def_file and args.start:
         try:
-            touched = touched_windows(args.def_file, args.patch, die, columns, rows)
+            added, rerouted, touched = touched_windows(args.start, args.def_file, die, columns, rows)
         except (OSError, ValueError) as error:
             print(f"FAIL  {error}")
             return 1
         drawn = touched & covered
-        print(f"ECO windows (new cells, rerouted wires): {len(touched)}, drawn {len(drawn)}")
+        print(f"ECO windows ({added} new cells, {rerouted} new or rerouted nets): {len(touched)}, drawn {len(drawn)}")
         print("  not drawn: " + (" ".join(f"{column},{row}" for column, row in sorted(touched - covered)) or "none"))
     return status
 
