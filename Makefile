@@ -183,13 +183,22 @@ clock-stages: $(REPORTS)
 
 # Hold and setup slack of each pin-timed input and its buffers, one corner
 # a session
-.PHONY: input-padding
-input-padding: $(REPORTS)
+# $(call input_padding,FLOW_FOLDER)
+define input_padding
 	for corner in ss ff; do \
-	  REPORT_CORNER=$$corner $(LAYOUT) -log $(FLOW_DIR)/logs/input_padding_$$corner.log flow/input_padding.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/input_padding_$$corner.log; exit 1; }; \
+	  REPORT_CORNER=$$corner $(LAYOUT) -log $(1)/logs/input_padding_$$corner.log flow/input_padding.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(1)/logs/input_padding_$$corner.log; exit 1; }; \
 	done
-	paste $(FLOW_DIR)/input_padding_ff.tsv $(FLOW_DIR)/input_padding_ss.tsv | cut -f 1-4,7-8
+	paste $(1)/input_padding_ff.tsv $(1)/input_padding_ss.tsv | cut -f 1-4,7-8
+endef
+
+.PHONY: input-padding eco-input-padding
+input-padding: $(REPORTS)
+	$(call input_padding,$(FLOW_DIR))
+
+eco-input-padding: export RESULTS_DIR = $(ECO_FLOW)
+eco-input-padding: $(ECO_REPORTS)
+	$(call input_padding,$(ECO_FLOW))
 
 # Full sign-off: release 1.1 rebuilt to its GDS and held to run 11's final
 # DEF, its configuration run on it, then release 1.2's ECO on that database,
@@ -426,6 +435,13 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call eco_report_rule,$(corner))))
 
 eco-own-checks: $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_FLOW)/12_final.def
+	@status=0; \
+	$(MAKE) --no-print-directory eco-own-layout-checks || status=1; \
+	echo "== clock_wires.py"; python3 scripts/clock_wires.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def || status=1; \
+	exit $$status
+
+.PHONY: eco-own-layout-checks
+eco-own-layout-checks:
 	$(call own_checks,$(ECO_FLOW))
 
 # The ECO's final netlist against the patched RTL

@@ -440,3 +440,50 @@ and read against the requirements. Its findings and what covers each:
      - run 11: 13 draws, all clean, over 168 of the 228 windows (73.7%).
        The 90% aimed at was not reached, since 32 further seeds would
        together have drawn only 187.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (run 11, commit ``1635505``) was read against the requirements
+before release 1.2's ECO was planned on its routed database. Its findings
+and what covers each in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The latest SS ``clk_smp`` sink has 2.1 ps to spare against 350 ps.
+       A router that moves a clock trunk while it routes an ECO's nets can
+       use that up.
+     - moderate
+     - The ECO reroutes only the nets whose pins changed, and release
+       1.1's trim stage runs again on the patched database. It sets a
+       clock's middle again if it moved by more than 1 ps.
+     - run 12: no clock net's wires changed (start and final DEF compared),
+       the trim measured middles of 300.5 and 299.4 ps and took no step,
+       and the insertion at SS, TT and FF before and after is in
+       ``runs/12_eco.rst``
+   * - E2
+     - The ECO round's hold repair pads an input chain about 35 ps over its
+       margin, which run 11 cuts back after routing.
+     - minor
+     - The ECO's repair pads only ends that miss the margin, so no chain
+       of the sample inputs is touched and none needs a cut-back.
+     - run 12: no end missed its margin and no cell was added by repair;
+       the sample inputs hold by 16.4 to 20.8 ps at FF and meet setup by
+       117.4 to 132.0 ps at SS (run 11: 16.2 to 20.6, 117.6 to 132.2)
+   * - E3
+     - DRC draws covered 168 of 228 windows, and the command favours
+       windows that hold cells, so an ECO's windows may go unchecked.
+     - moderate
+     - ``scripts/drc_windows.py --start --def`` lists the windows that hold
+       a new cell or a wire of a new or rerouted net, and seeds were drawn
+       until each was covered.
+     - run 12: the DRC draws and the windows they left are listed in
+       ``runs/12_eco.rst``
