@@ -453,4 +453,5 @@ $(ECO_DIR)/equivalence_final/report.json: $(FLOW_DIR)/stamps/eco_equivalence_fin
 
 # CI checks of release 1.2 on the patched copy
 eco-ci: $(ECO_DIR)/design.json
+	python3 $(ECO_SOURCE)/model/test_model.py
 	signoff run signoff/tsa-eco1.toml --only lock,design,bench --out build/signoff/ci-eco
