@@ -32,8 +32,9 @@ def window_of(path, die, columns, rows, cut_layers):
     return column, row
 
 
-# Windows of an ECO: those that hold a new cell or a wire of a net that is
-# new or routed otherwise than in the start layout, both routed DEFs
+# Windows of an ECO: those that hold a cell that is new, gone or changed
+# (fill too) or a wire of a net that is new or routed otherwise than in the
+# start layout, both routed DEFs
 def def_parts(path):
     units = None
     cells = {}
@@ -96,8 +97,10 @@ def touched_windows(start_def, final_def, die, columns, rows):
     width = die.width() / columns
     height = die.height() / rows
     windows = set()
-    for name in added:
-        _, x, y = cells[name]
+    # Cells that are new, gone or otherwise, fill too, where they stand
+    places = [cells[name] for name in cells if start_cells.get(name) != cells[name]]
+    places += [start_cells[name] for name in start_cells if name not in cells]
+    for _, x, y in places:
         windows.add((int(x / units / width), int(y / units / height)))
     for name in rerouted:
         previous = None
