@@ -409,7 +409,7 @@ $(ECO_FLOW)/10_route.odb $(ECO_FLOW)/patch.rpt &: $(FLOW_DIR)/stamps/eco_patch
 	cp $(FLOW_DIR)/scan_chains.rpt $(ECO_FLOW)/scan_chains.rpt
 	ECO_CONES=$(ECO_DIR)/cones.tcl ECO_PREFIX=$(ECO_PREFIX) \
 	  $(LAYOUT) -log $(ECO_FLOW)/logs/patch.log eco/patch.tcl > /dev/null 2>&1 || (tail -20 $(ECO_FLOW)/logs/patch.log; exit 1)
-	@head -1 $(ECO_FLOW)/patch.rpt; grep -E '^(cells|nets|clock)' $(ECO_FLOW)/patch.rpt
+	@grep -E '^(cells|nets|clock)' $(ECO_FLOW)/patch.rpt
 
 $(ECO_FLOW)/10_trim.odb: export RESULTS_DIR = $(ECO_FLOW)
 $(ECO_FLOW)/10_trim.odb: $(FLOW_DIR)/stamps/eco_trim
