@@ -483,7 +483,7 @@ and what covers each in release 1.2:
        windows that hold cells, so an ECO's windows may go unchecked.
      - moderate
      - ``scripts/drc_windows.py --start --def`` lists the windows that hold
-       a new cell or a wire of a new or rerouted net, and seeds were drawn
-       until each was covered.
+       a new, gone or changed cell or a wire of a new or rerouted net, and
+       seeds were drawn until each was covered.
      - run 12: the DRC draws and the windows they left are listed in
        ``runs/12_eco.rst``

@@ -8,8 +8,21 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 11, release 1.1 (see
-``runs/11_release.rst``).
+Unless a figure says otherwise, it comes from run 12, release 1.2 (see
+``runs/12_eco.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1's routed layout. For the
+chip only two things change, both read over the configuration ring: ID
+reads 0x54534102 (release 1.1 read 0x54534101), and SETTLE_TIME (register
+12) reads the settled and timeout flags in bits 16 and 17 and returns to 0
+when a marker restarts the settling check (see :doc:`interface`, section
+Registers). No port, pin, budget, clock, supply or outline changes, and no
+register is added, so the scan chains and the clock tree keep every sink.
+The views below are release 1.2's. Timing figures moved by less than a
+picosecond against release 1.1 except where the tables say otherwise.
 
 Ports
 -----
@@ -71,8 +84,8 @@ spans are in die coordinates.
 
 The sample inputs are the exception. They are timed against the ``clk_smp``
 edge at our pin, and the block pays its own insertion with hold buffers on
-those 13 inputs. On run 11 their worst slack against the budgets above is
-+16.2 ps of hold at FF and +117.6 ps of setup at SS (the flow's extraction),
+those 13 inputs. On run 12 their worst slack against the budgets above is
++16.4 ps of hold at FF and +117.4 ps of setup at SS (the flow's extraction),
 so the chip's sample source has that much to spare beyond the 40 ps and 300
 ps that it must meet. In shift mode every port has an input and output
 budget of 0 to 2500 ps against the mean arrival of the shift clock.
@@ -92,7 +105,7 @@ early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
 ``clk_fab`` about 287 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 11
+.. list-table:: Clock insertion (ps), run 12
    :header-rows: 1
 
    * - corner
@@ -100,22 +113,23 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 333.2 / 338.4 / 347.9
-     - 333.0 / 336.4 / 339.1
-     - -2.0
+     - 333.0 / 338.2 / 347.7
+     - 332.9 / 336.3 / 339.1
+     - -1.9
    * - TT
-     - 281.0 / 286.1 / 294.3
-     - 284.5 / 286.8 / 290.1
-     - +0.7
+     - 280.8 / 285.9 / 294.2
+     - 284.5 / 286.8 / 290.0
+     - +0.9
    * - FF
-     - 253.6 / 259.4 / 267.7
-     - 259.7 / 261.6 / 265.3
+     - 253.4 / 259.3 / 267.7
+     - 259.7 / 261.5 / 265.3
      - +2.2
 
 The window is 250 to 350 ps at every corner, and both clocks lie inside it
 at SS, TT and FF. The middle of each tree is set on the routed layout (see
 ``doc/floorplan.rst``, section Clock trees), so the figures above are those
-of the final wires.
+of the final wires. Release 1.2 left every clock wire as release 1.1 had it,
+and its arrivals differ from release 1.1's by 0.2 ps at most.
 
 Resets
 ------
@@ -171,7 +185,7 @@ first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 change of domain. The flops have QN outputs only, and chains 1, 4 and 6
 deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 11), in shift order
+.. list-table:: Chains of the final netlist (runs 11 and 12), in shift order
    :header-rows: 1
 
    * - chain
@@ -239,8 +253,8 @@ types, so both figures are estimates.
 Hand-off files
 --------------
 
-``make views`` writes the files below into ``build/views`` from the final
-layout, without running any layout stage, and fails if any of them is
+``make views`` writes the files below into ``build/views`` from release
+1.2's final layout (the ECO's), without running any layout stage, and fails if any of them is
 missing, empty or older than the layout. ``make sdc-check`` reads the two
 SDCs back and compares them with the sign-off run of the same layout
 (``make signoff``, or ``make signoff-slack`` with
@@ -279,7 +293,7 @@ SDCs back and compares them with the sign-off run of the same layout
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 11, ps)
+.. list-table:: Results on the final layout (run 12, ps)
    :header-rows: 1
 
    * - figure
@@ -287,17 +301,17 @@ SDCs back and compares them with the sign-off run of the same layout
      - TT
      - FF
    * - setup, functional mode (sign-off)
-     - +18.8
-     - +185.2
-     - +224.0
+     - +18.2
+     - +184.9
+     - +223.8
    * - hold, functional and shift mode (sign-off)
      - +31.6
      - +18.5
      - +12.0
    * - setup, functional mode, hand-off SDC and views in OpenSTA
-     - +12.3
-     - +173.7
-     - +212.5
+     - +11.7
+     - +173.8
+     - +212.7
    * - hold, functional mode, hand-off SDC and views in OpenSTA
      - +32.2
      - +18.8
@@ -308,7 +322,7 @@ SDCs back and compares them with the sign-off run of the same layout
      - 6.9%
 
 On sign-off's own parasitics, the hand-off SDCs give every worst setup and
-hold slack, to registers and to outputs, within 2.3 ps of sign-off's, in
+hold slack, to registers and to outputs, within 2.2 ps of sign-off's, in
 both modes. What is left comes from the reference pins. Sign-off takes the
 pin nearest the mean at each corner on its own, and the hand-off SDC one pin
 for all three corners, within 0.1 ps (``clk_smp``), 1.5 ps (``clk_fab``)
@@ -326,7 +340,7 @@ What the views leave out
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics and the corners differ only in the cell libraries. The
   views' extraction is not sign-off's own, and the worst setup reads 6 to
-  12 ps lower on it (12.3 against 18.8 ps at SS).
+  12 ps lower on it (11.7 against 18.2 ps at SS).
 - The memories have typical views only, and carry a 10% derate at every
   corner. Every figure that rests on them is an estimate: slack through the
   memory pins, hold repair at those pins, and the power and IR drop.

@@ -3,7 +3,7 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7, 10 and 11 take slack from the sign-off command, and
+both modes. Rows 2, 4 to 7 and 10 to 12 take slack from the sign-off command, and
 rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
 parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
@@ -170,6 +170,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 19.0%
      - 286 / 287
      - 15
+   * - 12
+     - ca85a5d
+     - ECO and full sign-off, PASS
+     - +18.2
+     - 0
+     - +31.6 / +18.5 / +12.0
+     - n/a
+     - 0 / 0
+     - 5,664, 53.6%
+     - 6.9%
+     - 19.0%
+     - 286 / 287
+     - 15
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -186,7 +199,11 @@ final congestion report. Runs 8 and 9 were placed in the outline of
 179.28 x 112.05 um and run 10 is the final RTL in that outline, built from a
 clean checkout. Run 9's SLVT share was not read on the final netlist.
 Run 11 was built from a clean checkout with DRC draws running beside it,
-and a first clean build of ``d30716d`` gave the same final DEF.
+and a first clean build of ``d30716d`` gave the same final DEF. Run 12 is
+release 1.2, a functional ECO on run 11's routed database. Its clean build
+rebuilt run 11's final DEF to the bit before the ECO, and it reports the
+ECO's layout. It has no overflow figure, since the ECO routes incrementally
+on the routed layout.
 
 Records
 -------
@@ -213,5 +230,9 @@ Records
   inside the window (stage tables, the trim stage, the input padding), the
   full sign-off of release 1.1 and its DRC draws. ``11_layout.png`` and
   ``11_clock_nets.png`` are its pictures.
+- ``12_eco.rst``: release 1.2, the functional ECO on release 1.1's routed
+  database (changed registers, cones, sweep, clock wires, the testbench's
+  failing run on release 1.1's RTL, sign-off and DRC draws).
+  ``12_layout.png`` rings the new cells.
 
-``signoff.csv`` holds run 11's main figures for the sign-off's record check.
+``signoff.csv`` holds the main figures of run 12, release 1.1's configuration on the rebuilt base (``tsa``) and the ECO's (``tsa-eco1``), for the sign-off's record check.
