@@ -4,6 +4,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_tie.sv",
     "rtl/ram_64x256.sv",
     "rtl/ram_256x64.sv",
     "rtl/ram_64x28.sv",

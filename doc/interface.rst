@@ -424,8 +424,9 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534102
-     - design identifier (release 1.1 read 0x54534101)
+     - 0x54534103
+     - design identifier in bits 31:8 (0x545341), revision in bits 7:0
+       (3 for release 1.3; releases 1.1 and 1.2 read 1 and 2)
    * - 1
      - CONTROL
      - read, write
@@ -541,6 +542,12 @@ a marker in frame 200 followed by a settle in frame 212 reads 0x00000 from
 the frame-200 record until the frame-212 record, and 0x1000C from then on.
 Release 1.1 read bits 15:0 alone in this register, and kept the previous
 marker's time until the new check settled.
+
+The revision in bits 7:0 of ID comes from metal. Each of the eight bits is
+read from a tie cell of its own (``u_config_sync.u_revision``), and a tie
+cell of the other value stands beside it in the layout, so a later change
+made in metal alone sets the revision by moving one connection per bit.
+Bits 31:8 are logic like any other register value.
 
 Writing CONTROL with run set starts the channelizer at the next frame
 boundary. The first live record belongs to the first frame that starts at

@@ -532,9 +532,10 @@ def summary(case):
     lines = [f"{case.name}: {case.stream.frames} frames, markers {markers}",
              "  tracker " + " ".join(events)]
     if settled:
-        lines.append(f"  settled from frame {settled[0]} (SETTLE_TIME {result.settle_time})")
+        lines.append(f"  settled from frame {settled[0]}")
     if timeout:
         lines.append(f"  timeout from frame {timeout[0]}")
+    lines.append(f"  SETTLE_TIME 0x{result.settle_register:05x} after the last frame")
     if result.history:
         lines.append(f"  history trigger {result.trigger_frame}, frozen {result.freeze_frame}")
     return "\n".join(lines)

@@ -482,6 +482,7 @@ def test_settling_and_history():
     assert target == make_cases.reading(385e6, 5)
     settled = next(f for f in result.frames if f.settled)
     assert result.settle_time == settled.frame - marker.frame
+    assert result.settle_register == 0x10000 | result.settle_time
     assert all(f.settled for f in result.frames[settled.frame:])
     assert abs(settled.frequency - target) <= window
 
@@ -538,9 +539,46 @@ def test_settling_dwell_and_timeout():
     settling.step(False, 1, 1010)
     assert settling.settled and settling.timeout and settling.settle_time == 4
 
-    # a marker clears them
+    assert settling.register == 0x30004
+
+    # a marker clears them and the time
     settling.step(True, 0, 0)
     assert not settling.settled and not settling.timeout and settling.age == 0
+    assert settling.register == 0
+
+
+def test_settle_time_register():
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=3,
+                                                   timeout=100))
+    settling = model.Settling(settings)
+
+    # time 0 from the marker until the check settles, then the distance
+    settling.step(True, 1, 1000)
+    settling.step(False, 1, 1000)
+    assert settling.register == 0
+    settling.step(False, 1, 1000)
+    assert settling.register == 0x10002
+
+    # markers in two consecutive frames: the second restarts the check
+    settling.step(True, 1, 1000)
+    assert settling.register == 0
+    settling.step(True, 1, 1000)
+    settling.step(False, 1, 1000)
+    assert settling.register == 0
+    settling.step(False, 1, 1000)
+    assert settling.register == 0x10002
+
+    # a check that settles in its marker frame reads time 0 with the flag
+    settling.settings.settle_dwell = 1
+    settling.step(True, 1, 1000)
+    assert settling.register == 0x10000
+
+    # a timeout keeps the time at 0
+    settling.settings.settle_timeout = 2
+    settling.step(True, 1, 2000)
+    settling.step(False, 1, 2000)
+    settling.step(False, 1, 2000)
+    assert settling.register == 0x20000
 
 
 # layouts and files

@@ -277,6 +277,7 @@ class Settling:
             self.count = 0
             self.settled = False
             self.timeout = False
+            self.settle_time = 0
         elif self.active:
             self.age = min(self.age + 1, 0xFFFF)
         if not self.active or self.settled:
@@ -291,6 +292,11 @@ class Settling:
             self.settle_time = self.age
         elif self.age >= self.settings.settle_timeout:
             self.timeout = True
+
+    @property
+    def register(self):
+        """SETTLE_TIME as read on the ring, with the flags in bits 16 and 17."""
+        return self.settle_time | self.settled << 16 | self.timeout << 17
 
 
 class History:
@@ -355,6 +361,7 @@ class Result:
         self.trigger_frame = None
         self.freeze_frame = None
         self.settle_time = 0
+        self.settle_register = 0
 
 
 def frame_markers(markers, m):
@@ -451,4 +458,5 @@ def run(samples, markers, coefficient_words, stitch, registers, taps=8, armed=Fa
 
     result.history = history.dump
     result.settle_time = settling.settle_time
+    result.settle_register = settling.register
     return result

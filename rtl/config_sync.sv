@@ -62,7 +62,16 @@ module config_sync (
   input  logic [15:0]  settle_time
 );
 
-  localparam logic [31:0] DESIGN_ID = 32'h54534101;
+  // ID: the design in the high bytes, and the revision in the low byte from
+  // one tie cell per bit (revision_tie), which a metal-only change can set
+  localparam logic [23:0] DESIGN_CODE = 24'h545341;
+  localparam logic [7:0] REVISION = 8'h03;
+
+  logic [7:0] revision;
+
+  revision_tie #(.REVISION(REVISION)) u_revision (
+    .revision (revision)
+  );
 
   localparam logic [2:0] OPERATION_REG_WRITE = 3'd1;
   localparam logic [2:0] OPERATION_REG_READ = 3'd2;
@@ -320,7 +329,7 @@ module config_sync (
 
   always_comb begin
     case (address)
-      REGISTER_ID: read_value = DESIGN_ID;
+      REGISTER_ID: read_value = {DESIGN_CODE, revision};
       REGISTER_CONTROL: read_value = {27'd0, marker_trigger, bank, run};
       REGISTER_THRESHOLD: read_value = {12'd0, threshold};
       REGISTER_HANDOFF_RATIO: read_value = {24'd0, handoff_ratio};
@@ -333,7 +342,7 @@ module config_sync (
                                      history_dumping, history_triggered, history_armed,
                                      refused_sticky, running};
       REGISTER_DROP_COUNT: read_value = {16'd0, drop_count};
-      REGISTER_SETTLE_TIME: read_value = {16'd0, settle_time};
+      REGISTER_SETTLE_TIME: read_value = {14'd0, timed_out, settled, settle_time};
       default: read_value = 32'd0;
     endcase
   end

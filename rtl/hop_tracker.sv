@@ -560,6 +560,8 @@ module hop_tracker (
       end
       if (reached)
         settle_time <= frame_age;
+      else if (frame_marker)
+        settle_time <= 16'd0;
     end
   end
 
