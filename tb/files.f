@@ -1,6 +1,7 @@
 rtl/arbiter.sv
 rtl/channelizer.sv
 rtl/clock_gate.sv
+rtl/revision_tie.sv
 rtl/coef_store.sv
 rtl/commutator.sv
 rtl/config_ring.sv
@@ -26,6 +27,8 @@ sim/macros/fakeram7_64x28.sv
 sim/macros/fakeram_256x64.sv
 sim/macros/fakeregfile_128x64.sv
 sim/cells/ICGx1_ASAP7_75t_R.sv
+sim/cells/TIEHIx1_ASAP7_75t_R.sv
+sim/cells/TIELOx1_ASAP7_75t_R.sv
 tb/tsa_ring_master.sv
 tb/tsa_trace_monitor.sv
 tb/tsa_tb.sv

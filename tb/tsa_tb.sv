@@ -19,7 +19,11 @@ module tsa_tb;
   localparam logic [7:0] DROP_COUNT     = 8'd11;
   localparam logic [7:0] SETTLE_TIME    = 8'd12;
 
-  localparam logic [31:0] RESET_VALUE [13] = '{32'h54534101, 32'h0, 32'h400, 32'h40, 32'h0, 32'h40, 32'h8,
+  // ID bits 7:0, the revision, are set in metal
+  localparam logic [23:0] ID_DESIGN   = 24'h545341;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
+
+  localparam logic [31:0] RESET_VALUE [13] = '{{ID_DESIGN, ID_REVISION}, 32'h0, 32'h400, 32'h40, 32'h0, 32'h40, 32'h8,
                                               32'h400, 32'h40, 32'h0, 32'h0, 32'h0, 32'h0};
   localparam logic [31:0] WRITE_MASK [13] = '{32'h0, 32'h1f, 32'hfffff, 32'hff, 32'h3ffff, 32'hffff, 32'hff,
                                              32'hffff, 32'h7f, 32'h0, 32'h0, 32'h0, 32'h0};
@@ -163,6 +167,7 @@ module tsa_tb;
   longint      stimulus_start = -1;
   int          stimulus_frames = 0;
   longint      marker_at = -1;
+  longint      next_marker_at = -1;
 
   // Tones at the centres of channels 2 and 5, for runs that need a tracked
   // channel outside a case. Through the boxcar bank of the rounding case
@@ -224,7 +229,7 @@ module tsa_tb;
       word[11:0] = tone_sample(capture);
     if (pair_on)
       word[11:0] = pair_sample(capture);
-    if (capture == marker_at)
+    if (capture == marker_at || capture == next_marker_at)
       word[12] = 1;
     smp_data = word[11:0];
     smp_marker = word[12];
@@ -470,6 +475,84 @@ module tsa_tb;
           $sformatf("STATUS %h disagrees with the last live record %h", value, last));
   endtask
 
+  // Settling reads. The state that a read returns may lag the last live
+  // record taken by one frame and lead it by the frames of the record
+  // latency.
+  function automatic int record_lead();
+    return (u_trace.latency + 7) / 8;
+  endfunction
+
+  task automatic wait_record(longint frame);
+    for (int i = 0; i < 8000 && u_trace.last_frame < frame; i++)
+      @(posedge clk_fab);
+  endtask
+
+  // SETTLE_TIME and the STATUS flags must read expected while the settling
+  // state is that of any frame from first to last (no end when last < 0).
+  // The ring runs without gaps or stalls for these reads, so that their
+  // length does not depend on the seed.
+  task automatic expect_settle(logic [31:0] expected, longint first, longint last, string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint      reached;
+    int          ready_percent = u_ring.ready_percent;
+    int          gap_percent = u_ring.gap_percent;
+
+    wait_record(first + 1);
+    if (u_trace.last_frame < first + 1) begin
+      fail($sformatf("SETTLE_TIME %s: no live record of frame %0d to read after", what, first + 1));
+      return;
+    end
+    u_ring.ready_percent = 100;
+    u_ring.gap_percent = 0;
+    u_ring.reg_read(SETTLE_TIME, value);
+    u_ring.reg_read(STATUS, status);
+    u_ring.ready_percent = ready_percent;
+    u_ring.gap_percent = gap_percent;
+    reached = u_trace.last_frame + record_lead();
+    $display("SETTLE_TIME %h, STATUS %h %s (frames %0d to %0d)", value, status, what, first, reached);
+    check(last < 0 || reached <= last,
+          $sformatf("SETTLE_TIME %s: read as late as frame %0d, but %h holds only to frame %0d", what, reached,
+                    expected, last));
+    check(value === expected, $sformatf("SETTLE_TIME reads %h %s, expected %h", value, what, expected));
+    check(status[7:6] === expected[17:16],
+          $sformatf("STATUS %h %s: timeout and settled %b, expected %b as in SETTLE_TIME", status, what,
+                    status[7:6], expected[17:16]));
+  endtask
+
+  // SETTLE_TIME over a case. Its value after each frame follows from the
+  // model's records. A stretch runs from a marker or a change of the value
+  // to the next, and each one of at least SETTLE_STRETCH frames is read once.
+  localparam int SETTLE_STRETCH = 40;
+
+  task automatic case_settle_reads();
+    logic [31:0] value [$];
+    logic [63:0] record;
+    int          marker = -1;
+    int          time_frames = 0;
+    int          from = 0;
+
+    for (int f = 0; f < case_frames; f++) begin
+      record = u_trace.expect_live[f];
+      if (record[55]) begin
+        marker = f;
+        time_frames = 0;
+      end
+      if (record[48] && marker >= 0 && (record[55] || !u_trace.expect_live[f - 1][48]))
+        time_frames = f - marker;
+      value.push_back({14'd0, record[47], record[48], 16'(time_frames)});
+    end
+
+    for (int f = 1; f <= case_frames; f++) begin
+      if (f < case_frames && value[f] == value[from] && !u_trace.expect_live[f][55])
+        continue;
+      if (f - from >= SETTLE_STRETCH)
+        expect_settle(value[from], stimulus_start + from, stimulus_start + f - 1,
+                      $sformatf("in case frames %0d to %0d", from, f - 1));
+      from = f;
+    end
+  endtask
+
   task automatic run_finish_checks();
     u_ring.expect_quiet(20, "end of run");
   endtask
@@ -497,11 +580,14 @@ module tsa_tb;
     load_case(name);
     configure_case();
     play_case(case_frames, case_hist > 0);
-    wait_case(case_frames, case_hist > 0);
+    fork
+      wait_case(case_frames, case_hist > 0);
+      case_settle_reads();
+    join
     expect_compared(case_frames, case_hist);
     u_ring.reg_expect(DROP_COUNT, 0);
     check_status_after_stop(case_hist > 0);
-    u_ring.reg_expect(SETTLE_TIME, u_trace.settle_time, "from the live records");
+    u_ring.reg_expect(SETTLE_TIME, u_trace.settle_register(), "after the stop, from the live records");
   endtask
 
   task automatic run_workload();
@@ -583,6 +669,7 @@ module tsa_tb;
     missing = u_trace.missing_frames - missing;
     check(missing > 0, "no frame lost in a stall of 139 frames");
     u_ring.reg_expect(DROP_COUNT, missing, "after a stall of 139 frames");
+    u_ring.reg_expect(SETTLE_TIME, u_trace.settle_register(), "after lost records");
     smp_phase();
     rst_smp_n = 0;
     frame0 = -1;
@@ -593,6 +680,7 @@ module tsa_tb;
     rst_smp_n = 1;
     u_ring.reg_expect(DROP_COUNT, 0, "after rst_smp_n");
     u_ring.reg_expect(STATUS, 0, "after rst_smp_n");
+    u_ring.reg_expect(SETTLE_TIME, 0, "after rst_smp_n");
   endtask
 
   // rst_smp_n alone, released once on each clk_fab edge parity
@@ -1481,7 +1569,100 @@ module tsa_tb;
     u_ring.reg_write(HANDOFF_RATIO, 32'h0);
     start_channelizer(control);
     expect_reference("sample reset");
+    settling_checks(control);
     pair_on = 0;
+  endtask
+
+  // Settling on the steady tone of channel 5, whose readings stay within
+  // SETTLE_WINDOW of the channel centre. A check then settles exactly
+  // SETTLE_DWELL - 1 frames after its marker.
+  localparam logic [31:0] CENTRE_1 = 32'h08000;
+  localparam logic [31:0] CENTRE_5 = 32'h28000;
+  localparam logic [31:0] WINDOW = 32'h200;
+
+  task automatic settle_registers(logic [31:0] target, logic [31:0] dwell, logic [31:0] timeout);
+    u_ring.reg_write(SETTLE_TARGET, target);
+    u_ring.reg_write(SETTLE_DWELL, dwell);
+    u_ring.reg_write(SETTLE_TIMEOUT, timeout);
+    u_ring.reg_expect(SETTLE_TIMEOUT, timeout);
+    wait_frames(2);
+  endtask
+
+  // A marker in each of count frames from four frames on
+  task automatic place_markers(output longint frame, input int count);
+    frame = current_frame() + 4;
+    marker_at = frame0 + 8 * frame + 3;
+    next_marker_at = count > 1 ? frame0 + 8 * (frame + 1) + 6 : -1;
+  endtask
+
+  task automatic expect_steady(longint first, longint last);
+    logic [63:0] record;
+    for (longint frame = first; frame <= last; frame++) begin
+      record = u_trace.live_table[int'(frame % 4096)];
+      check(u_trace.live_table_frame[int'(frame % 4096)] == frame && record[51:49] == 3'd5
+            && record[28:11] + WINDOW >= CENTRE_5 && record[28:11] <= CENTRE_5 + WINDOW,
+            $sformatf("frame %0d: record %h is not the steady channel 5 tone", frame, record));
+    end
+  endtask
+
+  task automatic settling_checks(logic [31:0] control);
+    longint marker;
+    longint settled;
+    logic [15:0] time_frames;
+
+    u_ring.reg_write(SETTLE_WINDOW, WINDOW);
+
+    // One marker, settled after 48 frames in the window
+    settle_registers(CENTRE_5, 48, 32'hffff);
+    place_markers(marker, 1);
+    expect_settle(32'h0, marker, marker + 46, "between a marker and its settle");
+    expect_settle(32'h1002f, marker + 47, -1, "after a settle");
+    check(u_trace.settled_frame == marker + 47,
+          $sformatf("marker in frame %0d settled in frame %0d, expected %0d", marker, u_trace.settled_frame,
+                    marker + 47));
+    expect_steady(marker, marker + 47);
+
+    // Markers in two consecutive frames; the second restarts the check
+    place_markers(marker, 2);
+    expect_settle(32'h0, marker + 1, marker + 47, "after markers in two consecutive frames");
+    expect_settle(32'h1002f, marker + 48, -1, "after the settle that followed two markers");
+    check(u_trace.settled_frame == marker + 48,
+          $sformatf("markers in frames %0d and %0d settled in frame %0d, expected %0d", marker, marker + 1,
+                    u_trace.settled_frame, marker + 48));
+    expect_steady(marker, marker + 48);
+
+    // Settled in the marker frame
+    settle_registers(CENTRE_5, 1, 32'hffff);
+    place_markers(marker, 1);
+    expect_settle(32'h10000, marker, -1, "after a settle in the marker frame");
+    check(u_trace.settled_frame == marker,
+          $sformatf("marker in frame %0d with SETTLE_DWELL 1 settled in frame %0d", marker, u_trace.settled_frame));
+
+    // Timeout far from the tone, then a late settle that keeps the flag
+    settle_registers(CENTRE_1, 8, 48);
+    place_markers(marker, 1);
+    expect_settle(32'h0, marker, marker + 47, "before a timeout");
+    expect_settle(32'h20000, marker + 48, -1, "after a timeout");
+    check(u_trace.timeout_frame == marker + 48,
+          $sformatf("marker in frame %0d timed out in frame %0d, expected %0d", marker, u_trace.timeout_frame,
+                    marker + 48));
+    u_ring.reg_write(SETTLE_TARGET, CENTRE_5);
+    for (int i = 0; i < 40 && u_trace.settled_frame < 0; i++)
+      wait_frames(1);
+    settled = u_trace.settled_frame;
+    time_frames = 16'(settled - marker);
+    check(settled > marker + 48, $sformatf("no settle after the timeout of the marker in frame %0d", marker));
+    expect_settle({14'd0, 2'b11, time_frames}, settled, -1, "after a settle that followed a timeout");
+
+    // A stop keeps flags and time, and the restart clears the flags alone.
+    // The target is moved off the tone and the timeout out of reach, so
+    // no flag can rise again before the next marker.
+    settle_registers(CENTRE_1, 8, 32'hffff);
+    stop_channelizer(control);
+    wait_frames(2 * taps + 8);
+    u_ring.reg_expect(SETTLE_TIME, {14'd0, 2'b11, time_frames}, "after a stop");
+    start_channelizer(control);
+    expect_settle({16'd0, time_frames}, u_trace.first_frame_min, -1, "after a restart of the channelizer");
   endtask
 
   // Watchdog

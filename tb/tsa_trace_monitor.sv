@@ -60,6 +60,10 @@ module tsa_trace_monitor (
   logic [63:0] last_live;
   longint      last_marker_frame = -1;
   int          settle_time = 0;
+  longint      settled_frame = -1;
+  longint      timeout_frame = -1;
+  bit          settled_seen = 0;
+  bit          timeout_seen = 0;
 
   // Held record across a sample-domain reset
   bit          held_pending = 0;
@@ -135,7 +139,16 @@ module tsa_trace_monitor (
     last_frame = -1;
     last_marker_frame = -1;
     settle_time = 0;
+    settled_frame = -1;
+    timeout_frame = -1;
+    settled_seen = 0;
+    timeout_seen = 0;
     clear_tables();
+  endfunction
+
+  // SETTLE_TIME as the live records so far give it
+  function automatic logic [31:0] settle_register();
+    return {14'd0, last_live[47], last_live[48], 16'(settle_time)};
   endfunction
 
   function automatic void note_marker(longint frame, int position);
@@ -375,10 +388,24 @@ module tsa_trace_monitor (
       handoffs++;
     if (debug && channel != last_live[51:49])
       $display("frame %0d: channel %0d, handoff flag %b, phase %h", frame, channel, record[45], record[44:29]);
-    if (marked)
+    if (marked) begin
       last_marker_frame = frame;
-    if (record[48] && !(last_frame == frame - 1 && last_live[48] && !marked) && last_marker_frame >= 0)
+      settle_time = 0;
+      settled_frame = -1;
+      timeout_frame = -1;
+    end
+
+    // Flags of the last record seen, so that a gap of lost records does not
+    // move the time
+    if (record[48] && (marked || !settled_seen) && last_marker_frame >= 0) begin
       settle_time = int'(frame - last_marker_frame > 65535 ? 65535 : frame - last_marker_frame);
+      settled_frame = frame;
+    end
+    if (record[47] && (marked || !timeout_seen))
+      timeout_frame = frame;
+    settled_seen = record[48];
+    timeout_seen = record[47];
+
     if (last_frame == frame - 1) begin
       previous = last_live[51:49];
       if (record[45] !== (previous != 0 && channel != 0 && previous != channel))
