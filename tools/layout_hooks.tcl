@@ -12,3 +12,20 @@ proc estimate_with_rules {rules} {
 proc hold_net_route {net_name layers length} {
   set_net_routing -layers $layers -min_length $length [get_nets $net_name]
 }
+
+# Clock tree with a bound on the skew that it builds, in ps; without the
+# bound the tree builder spends skew on timing
+proc build_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# Slew, capacitance and fanout repair, nets held by case analysis included
+proc repair_design_all_nets {} {
+  repair_design -case_ports
+}
+
+# Hold repair that pads only the ends under the margin, in ps; ends that
+# meet it narrowly get nothing
+proc repair_hold_missed {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}

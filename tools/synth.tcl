@@ -34,8 +34,11 @@ set_keep_registers
 read_rtl -top tsa {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Clock gates as instantiated
+# Clock gates and revision ties as instantiated
+# The revision's tie cells must reach the ID read path as cells, not as
+# constants, or a metal-only change could not set the revision.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical *u_revision.*u_tie]
 
 synthesize -effort high -stages $out_dir/stages
 report_results

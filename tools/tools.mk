@@ -48,3 +48,12 @@ define run_changed_registers
 	tools/changed_registers.sh $(1) $(2) $(3) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
 	@grep -E 'Verdict' $(1).log
 endef
+
+# $(call run_spare_synthesis,OUT_DIR,SDC,RTL_FILES)
+# Synthesis with the spare islands' cells alone, for sizing a metal-only ECO
+define run_spare_synthesis
+	@mkdir -p $(1)
+	rm -rf $(1)/stages
+	$(SYNTHESIS) tools/synth_spares.tcl $(1) $(2) $(3) > $(1)/synthesis.log 2>&1 || (tail -20 $(1)/synthesis.log; exit 1)
+	@grep -E '^Note: \[FLOW-040\]' $(1)/synthesis.log
+endef
