@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_hold_missed $eco_hold_margin
 write_hold_buffers $results_dir/hold_buffers_patch.tsv $before
 
 # New and resized cells are legalised with every other cell locked

@@ -1,13 +1,14 @@
 # Detailed placement
 source [file dirname [info script]]/settings.tcl
-load_checkpoint 5_stitch
+load_checkpoint 5_spares
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, so repair would leave its
-# thousands of loads on one net without -case_ports.
-repair_design -case_ports
+# thousands of loads on one net unless nets under case analysis are repaired
+# too.
+repair_design_all_nets
 detailed_placement
 improve_placement
 check_placement

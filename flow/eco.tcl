@@ -17,7 +17,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
 
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold_missed $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 write_hold_buffers $results_dir/hold_buffers_eco.tsv $before

@@ -15,11 +15,11 @@ estimate_parasitics -global_routing
 report_scenes $results_dir/groute_before.rpt
 
 global_route -start_incremental
-repair_design -case_ports
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_missed $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/congestion.rpt
 estimate_parasitics -global_routing

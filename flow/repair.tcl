@@ -55,7 +55,7 @@ detailed_placement
 set_dont_touch $kept
 estimate_parasitics -placement
 
-repair_design -case_ports
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # Hold
@@ -63,7 +63,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # them, for the hold report.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_missed $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -88,5 +88,17 @@ foreach mode [dict keys $mode_sdc] {
     puts $out [format "%s_%s_total_ps\t%.2f" $label $mode $total]
   }
 }
+
+# Leakage at this corner, cells and memories apart. The memories have one
+# view for every corner, so their figure is an estimate.
+set_mode func
+with_output_to_variable power { report_power -scene func_$corner -format json }
+foreach group {Sequential Combinational Clock Macro} {
+  if {![regexp "\"$group\": \\{\[^\\}\]*\"leakage\": (\[-0-9.e+\]+)" $power -> leakage($group)]} {
+    error "no leakage of $group in the power report"
+  }
+}
+puts $out [format "leakage_cells_uw\t%.2f" [expr {($leakage(Sequential) + $leakage(Combinational) + $leakage(Clock)) * 1e6}]]
+puts $out [format "leakage_memories_uw\t%.2f" [expr {$leakage(Macro) * 1e6}]]
 close $out
 puts "reports written to $out_dir"
