@@ -9,11 +9,6 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORNERS = ss tt ff
 REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(corner)/summary.tsv)
-# Release 1.2's ECO and its patched copy of the sources
-ECO_DIR = build/eco
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_REPORTS = $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/$(corner)/summary.tsv)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 # Sign-off groups that CI runs
@@ -23,11 +18,11 @@ export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func.sdc
 
-.PHONY: equivalence-final test synth floorplan pdn scan place stitch dplace cts repair groute route trim eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
+.PHONY: equivalence-final test synth floorplan pdn scan place stitch spares dplace cts repair groute route trim eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck signoff-function eco-ci flow-ci equivalence early check-floorplan
+test: model-test xcheck signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -35,6 +30,7 @@ pdn: $(FLOW_DIR)/2_pdn.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 stitch: $(FLOW_DIR)/5_stitch.odb
+spares: $(FLOW_DIR)/5_spares.odb
 dplace: $(FLOW_DIR)/6_dplace.odb
 cts: $(FLOW_DIR)/7_cts.odb
 repair: $(FLOW_DIR)/8_repair.odb
@@ -46,7 +42,7 @@ finish: $(FLOW_DIR)/12_final.def
 gds: $(FLOW_DIR)/12_final.gds
 reports: $(REPORTS)
 picture: $(FLOW_DIR)/layout.png
-flow-ci: stitch
+flow-ci: spares
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -58,7 +54,8 @@ INPUTS_pdn = flow/pdn.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb
 INPUTS_scan = flow/scan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_pdn.odb
 INPUTS_place = flow/place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan.odb
 INPUTS_stitch = flow/stitch.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_place.odb
-INPUTS_dplace = flow/dplace.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_stitch.odb
+INPUTS_spares = flow/spares.tcl $(LAYOUT_COMMON) eco/spare_demand.json $(FLOW_DIR)/5_stitch.odb
+INPUTS_dplace = flow/dplace.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_spares.odb
 LAYOUT_SCENES = $(LAYOUT_COMMON) constraints/shift.sdc
 INPUTS_cts = flow/cts.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/6_dplace.odb
 INPUTS_repair = flow/repair.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/7_cts.odb
@@ -68,7 +65,7 @@ INPUTS_trim = flow/trim.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
 INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_trim.odb
 INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_eco.odb
 INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
-INPUTS_equivalence = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/synth/tsa.v
+INPUTS_equivalence = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_spares.v $(FLOW_DIR)/synth/tsa.v
 INPUTS_equivalence_final = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/synth/tsa.v
 
 $(FLOW_DIR)/stamps/%: $$(INPUTS_$$*) FORCE
@@ -96,6 +93,9 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/stamps/place
 
 $(FLOW_DIR)/5_stitch.odb $(FLOW_DIR)/5_stitch.v $(FLOW_DIR)/5_stitch.def &: $(FLOW_DIR)/stamps/stitch
 	$(call run_layout,stitch,$(FLOW_DIR)/logs/stitch.log)
+
+$(FLOW_DIR)/5_spares.odb $(FLOW_DIR)/5_spares.def $(FLOW_DIR)/5_spares.v &: $(FLOW_DIR)/stamps/spares
+	$(call run_layout,spares,$(FLOW_DIR)/logs/spares.log)
 
 $(FLOW_DIR)/6_dplace.odb: $(FLOW_DIR)/stamps/dplace
 	$(call run_layout,dplace,$(FLOW_DIR)/logs/dplace.log)
@@ -152,7 +152,7 @@ $(1)/layout.png: $(1)/12_final.def flow/picture.tcl scripts/layout_picture.py
 	klayout -zz -rd def=$(1)/12_final.def -rd out=$$@ $(if $(2),-rd mark=$(2)) -r scripts/layout_picture.py > $(1)/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl >> $(1)/logs/picture.log 2>&1
 endef
-$(eval $(call picture_rule,$(FLOW_DIR)))
+$(eval $(call picture_rule,$(FLOW_DIR),spare_))
 
 # The project's own checks of the final layout
 # $(call own_checks,FLOW_FOLDER)
@@ -164,6 +164,8 @@ define own_checks
 	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(1)/12_final.v || status=1; \
 	echo "== utilization.py"; python3 scripts/utilization.py --def $(1)/12_final.def || status=1; \
 	echo "== scan_shift.py"; GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(1) || status=1; \
+	echo "== check_floorplan.py"; python3 scripts/check_floorplan.py --def $(1)/12_final.def --settings flow/settings.tcl || status=1; \
+	echo "== spare_reach.py"; python3 scripts/spare_reach.py --demand eco/spare_demand.json --def $(1)/12_final.def || status=1; \
 	exit $$status
 endef
 
@@ -192,26 +194,18 @@ define input_padding
 	paste $(1)/input_padding_ff.tsv $(1)/input_padding_ss.tsv | cut -f 1-4,7-8
 endef
 
-.PHONY: input-padding eco-input-padding
+.PHONY: input-padding
 input-padding: $(REPORTS)
 	$(call input_padding,$(FLOW_DIR))
 
-eco-input-padding: export RESULTS_DIR = $(ECO_FLOW)
-eco-input-padding: $(ECO_REPORTS)
-	$(call input_padding,$(ECO_FLOW))
-
-# Full sign-off: release 1.1 rebuilt to its GDS and held to run 11's final
-# DEF, its configuration run on it, then release 1.2's ECO on that database,
-# its configuration and the project's own checks on the ECO's layout.
+# Full sign-off: the layout to its GDS, the proof of the final netlist, the
+# sign-off command and the project's own checks of the final layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/12_final.gds $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json \
-  $(ECO_FLOW)/12_final.gds $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_DIR)/equivalence_final/report.json
+signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json
 	@status=0; \
-	echo "== release 1.1 final DEF"; sha256sum -c eco/base.sha256 || status=1; \
 	signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tsa-eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Scan shift through every chain
@@ -222,10 +216,10 @@ signoff: $(FLOW_DIR)/12_final.gds $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence
 scan-shift:
 	GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(FLOW_DIR)
 
-# Hand-off views of the final layout, that of release 1.2's ECO
+# Hand-off views of the final layout
 # Like scan-shift, they take the layout as it stands and rebuild no stage.
 # Each corner's timing view is written in a session of its own.
-HANDOFF_DIR ?= $(ECO_FLOW)
+HANDOFF_DIR ?= $(FLOW_DIR)
 MODES = func shift
 HANDOFF_SESSIONS = views-abstract $(foreach corner,$(CORNERS),views-$(corner)) $(foreach mode,$(MODES),views-sdc-$(mode))
 .PHONY: views views-final views-reports sdc-check signoff-slack $(HANDOFF_SESSIONS)
@@ -287,19 +281,19 @@ views: $(HANDOFF_SESSIONS) views-reports
 # Hand-off SDCs read back in a plain timer session at each corner, against
 # sign-off's slack of the same layout: that of make signoff by default, or of
 # signoff-slack with SIGNOFF_SLACK=build/signoff/slack
-SIGNOFF_SLACK ?= build/signoff/tsa-eco1
+SIGNOFF_SLACK ?= build/signoff/tsa
 
 sdc-check:
 	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(HANDOFF_DIR)/12_final.def
 
 signoff-slack:
-	signoff run signoff/tsa-eco1.toml --only slack --out build/signoff/slack
+	signoff run signoff/tsa.toml --only slack --out build/signoff/slack
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/report.json
 
 $(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/stamps/equivalence
-	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_stitch.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
+	$(call run_equivalence,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/5_spares.v,$(FLOW_DIR)/synth/stages,$(RTL_FILES))
 
 # Equivalence of the final netlist with the RTL
 equivalence-final: $(FLOW_DIR)/equivalence_final/report.json
@@ -325,133 +319,36 @@ xcheck:
 signoff-function:
 	signoff run signoff/tsa.toml --only $(SIGNOFF_ONLY) --out build/signoff/ci
 
-early: $(FLOW_DIR)/5_stitch.def
-	signoff run signoff/tsa.toml --early $(FLOW_DIR)/5_stitch.def
+early: $(FLOW_DIR)/5_spares.def
+	signoff run signoff/tsa.toml --early $(FLOW_DIR)/5_spares.def
 
-check-floorplan: $(FLOW_DIR)/5_stitch.def
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_stitch.def --settings flow/settings.tcl
+check-floorplan: $(FLOW_DIR)/5_spares.def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_spares.def --settings flow/settings.tcl
+
+# The same check with the only island of one tile taken out must fail on
+# that tile and nothing else
+check-floorplan-drop: $(FLOW_DIR)/5_spares.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --drop-island auto > $(FLOW_DIR)/drop_island.log || true
+	cat $(FLOW_DIR)/drop_island.log
+	grep -q '^FAIL  tile .* holds no island' $(FLOW_DIR)/drop_island.log
+	test $$(grep -c '^FAIL' $(FLOW_DIR)/drop_island.log) -eq 1
+
+# Spare cells within reach of two changes of the dry run's size
+spare-reach: $(FLOW_DIR)/5_spares.def
+	python3 scripts/spare_reach.py --demand eco/spare_demand.json --def $<
+
+# Dry run of the spare-cell plan, by hand: releases 1.1 and 1.2 from their
+# commits, synthesised with the islands' cells alone, and the gates of the
+# changed registers' cones by type (eco/spare_demand.json)
+SPARE_DIR = build/dryrun
+.PHONY: spare-demand spare-reach check-floorplan-drop
+spare-demand: export THREADS = 4
+spare-demand:
+	python3 eco/spare_demand.py sources --work $(SPARE_DIR)
+	$(call run_spare_synthesis,$(SPARE_DIR)/release_1_1/synth,$(SPARE_DIR)/release_1_1/constraints/func.sdc,$$(cat $(SPARE_DIR)/release_1_1/files.txt))
+	$(call run_spare_synthesis,$(SPARE_DIR)/release_1_2/synth,$(SPARE_DIR)/release_1_2/constraints/func.sdc,$$(cat $(SPARE_DIR)/release_1_2/files.txt))
+	$(call run_changed_registers,$(SPARE_DIR)/changed,$(SPARE_DIR)/release_1_1/synth/tsa.v,$(SPARE_DIR)/release_1_2/synth/tsa.v)
+	python3 eco/spare_demand.py demand --work $(SPARE_DIR) --sweep $(SPARE_DIR)/changed/report.json --out eco/spare_demand.json
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
-
-# Release 1.2: functional ECO on release 1.1's routed database
-# The release 1.1 sources and stage scripts stay as they are. The ECO's
-# patches are applied to a copy, which is synthesised on its own, and the
-# changed cones are carried into the final database of release 1.1.
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_TEST_PATCHES = eco/tb.patch
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_SOURCE_INPUTS = eco/source.py design.json $(shell find rtl tb model -type f | sort)
-
-.PHONY: eco-source eco-base-source eco-synth
-eco-source: $(ECO_DIR)/design.json
-eco-base-source: $(ECO_DIR)/base.json
-eco-synth: $(ECO_DIR)/synth/tsa.v
-
-INPUTS_eco_source = $(ECO_SOURCE_INPUTS) $(ECO_PATCHES)
-INPUTS_eco_base_source = $(ECO_SOURCE_INPUTS) $(ECO_TEST_PATCHES)
-INPUTS_eco_synth = tools/synth.tcl $(SDC_FILE) $(ECO_RTL_FILES)
-
-# The patched files come with the copy; their content decides a new synthesis
-$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
-
-$(ECO_DIR)/design.json: $(FLOW_DIR)/stamps/eco_source
-	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
-
-# The bench of release 1.2 on the RTL of release 1.1
-$(ECO_DIR)/base.json: $(FLOW_DIR)/stamps/eco_base_source
-	python3 eco/source.py --out $(ECO_DIR)/base --design $@ $(ECO_TEST_PATCHES)
-
-$(ECO_DIR)/synth/tsa.v: $(FLOW_DIR)/stamps/eco_synth
-	rm -rf $(ECO_DIR)/synth/stages
-	$(call run_synthesis,$(ECO_DIR)/synth,$(SDC_FILE),$(ECO_RTL_FILES))
-
-# Registers of the patched netlist whose next state differs from release 1.1
-INPUTS_eco_changed = tools/changed_registers.sh $(FLOW_DIR)/synth/tsa.v $(ECO_DIR)/synth/tsa.v
-$(ECO_DIR)/changed/report.json: $(FLOW_DIR)/stamps/eco_changed
-	$(call run_changed_registers,$(ECO_DIR)/changed,$(FLOW_DIR)/synth/tsa.v,$(ECO_DIR)/synth/tsa.v)
-
-# Their cones, as edits of release 1.1's final database
-CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-ECO_PREFIX = eco1
-INPUTS_eco_cones = eco/cones.py $(ECO_DIR)/changed/report.json $(ECO_DIR)/synth/tsa.v \
-  $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
-$(ECO_DIR)/cones.tcl: $(FLOW_DIR)/stamps/eco_cones
-	python3 eco/cones.py --changed $(ECO_DIR)/changed/report.json --patched $(ECO_DIR)/synth/tsa.v \
-	  --database $(FLOW_DIR)/12_final.v --def $(FLOW_DIR)/12_final.def --prefix $(ECO_PREFIX) \
-	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --out $@ --report $(ECO_DIR)/cones.rpt
-
-# The ECO's layout stages
-# The patch writes a routed database under the route stage's name. Release
-# 1.1's trim stage then runs on it unchanged and sets each clock's middle
-# again if the patch moved it by more than its tolerance. The ECO's own
-# repair follows, and release 1.1's finish and report stages. The hold-buffer
-# lists of release 1.1 are carried over, so that the report stage counts
-# them together with the ECO's own.
-.PHONY: eco-patch eco-layout eco-reports eco-picture eco-own-checks eco-equivalence-final eco-ci
-eco-patch: $(ECO_FLOW)/10_route.odb
-eco-layout: $(ECO_FLOW)/12_final.gds
-eco-reports: $(ECO_REPORTS)
-eco-picture: $(ECO_FLOW)/layout.png
-
-INPUTS_eco_patch = eco/patch.tcl $(LAYOUT_COMMON) $(ECO_DIR)/cones.tcl $(FLOW_DIR)/12_final.odb \
-  $(foreach stage,repair groute eco,$(FLOW_DIR)/hold_buffers_$(stage).tsv) $(FLOW_DIR)/scan_chains.rpt
-INPUTS_eco_trim = flow/trim.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/10_route.odb
-INPUTS_eco_repair = eco/repair.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/10_trim.odb
-INPUTS_eco_finish = flow/finish.tcl $(LAYOUT_COMMON) $(ECO_FLOW)/11_eco.odb
-INPUTS_eco_report = flow/report.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef
-
-$(ECO_FLOW)/10_route.odb $(ECO_FLOW)/patch.rpt &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/10_route.odb $(ECO_FLOW)/patch.rpt &: $(FLOW_DIR)/stamps/eco_patch
-	@mkdir -p $(ECO_FLOW)/logs
-	cp $(FLOW_DIR)/12_final.odb $(ECO_FLOW)/0_base.odb
-	for stage in repair groute eco; do cp $(FLOW_DIR)/hold_buffers_$$stage.tsv $(ECO_FLOW)/hold_buffers_$$stage.tsv; done
-	cp $(FLOW_DIR)/scan_chains.rpt $(ECO_FLOW)/scan_chains.rpt
-	ECO_CONES=$(ECO_DIR)/cones.tcl ECO_PREFIX=$(ECO_PREFIX) \
-	  $(LAYOUT) -log $(ECO_FLOW)/logs/patch.log eco/patch.tcl > /dev/null 2>&1 || (tail -20 $(ECO_FLOW)/logs/patch.log; exit 1)
-	@grep -E '^(cells|nets|clock)' $(ECO_FLOW)/patch.rpt
-
-$(ECO_FLOW)/10_trim.odb: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/10_trim.odb: $(FLOW_DIR)/stamps/eco_trim
-	$(call run_layout,trim,$(ECO_FLOW)/logs/trim.log)
-
-$(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef &: $(FLOW_DIR)/stamps/eco_repair
-	$(LAYOUT) -log $(ECO_FLOW)/logs/repair.log eco/repair.tcl > /dev/null 2>&1 || (tail -20 $(ECO_FLOW)/logs/repair.log; exit 1)
-
-$(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: $(FLOW_DIR)/stamps/eco_finish
-	$(call run_layout,finish,$(ECO_FLOW)/logs/finish.log)
-
-$(eval $(call gds_rule,$(ECO_FLOW)))
-$(eval $(call picture_rule,$(ECO_FLOW),$(ECO_PREFIX)_))
-
-define eco_report_rule
-$(ECO_FLOW)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)
-$(ECO_FLOW)/reports/$(1)/summary.tsv: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/reports/$(1)/summary.tsv: $(FLOW_DIR)/stamps/eco_report
-	$$(call run_layout,report,$(ECO_FLOW)/logs/report_$(1).log)
-endef
-$(foreach corner,$(CORNERS),$(eval $(call eco_report_rule,$(corner))))
-
-eco-own-checks: $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_FLOW)/12_final.def
-	@status=0; \
-	$(MAKE) --no-print-directory eco-own-layout-checks || status=1; \
-	echo "== clock_wires.py"; python3 scripts/clock_wires.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def || status=1; \
-	exit $$status
-
-.PHONY: eco-own-layout-checks
-eco-own-layout-checks:
-	$(call own_checks,$(ECO_FLOW))
-
-# The ECO's final netlist against the patched RTL
-INPUTS_eco_equivalence_final = tools/equivalence.sh $(ECO_RTL_FILES) $(ECO_FLOW)/12_final.v $(ECO_DIR)/synth/tsa.v
-eco-equivalence-final: $(ECO_DIR)/equivalence_final/report.json
-
-$(ECO_DIR)/equivalence_final/report.json: $(FLOW_DIR)/stamps/eco_equivalence_final
-	$(call run_equivalence,$(ECO_DIR)/equivalence_final,$(ECO_FLOW)/12_final.v,$(ECO_DIR)/synth/stages,$(ECO_RTL_FILES))
-
-# CI checks of release 1.2 on the patched copy
-eco-ci: $(ECO_DIR)/design.json
-	python3 $(ECO_SOURCE)/model/test_model.py
-	signoff run signoff/tsa-eco1.toml --only lock,design,bench --out build/signoff/ci-eco

@@ -18,20 +18,9 @@ import argparse
 import json
 import re
 import sys
-
-sys.setrecursionlimit(100000)
 from collections import defaultdict
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--patched", required=True, help="netlist of the patched RTL, synthesised")
-parser.add_argument("--database", required=True, help="netlist written from the routed database")
-parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed database, for places")
-parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
-parser.add_argument("--changed", required=True, help="equivalence report of the base against the patched netlist")
-parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
-parser.add_argument("--out", required=True, help="Tcl list of edits")
-parser.add_argument("--report", required=True, help="readable list of what changed")
-args = parser.parse_args()
+sys.setrecursionlimit(100000)
 
 
 # Pin directions and bus widths from LEF
@@ -58,14 +47,18 @@ def read_lefs(paths):
     return pins
 
 
-lef_pins = read_lefs(args.lef)
+lef_pins = {}
 bus_width = {}
-for macro, pins in lef_pins.items():
-    for pin in pins:
-        found = re.fullmatch(r"(.+)\[(\d+)\]", pin)
-        if found:
-            key = (macro, found.group(1))
-            bus_width[key] = max(bus_width.get(key, 0), int(found.group(2)) + 1)
+
+
+def load_lefs(paths):
+    lef_pins.update(read_lefs(paths))
+    for macro, pins in lef_pins.items():
+        for pin in pins:
+            found = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+            if found:
+                key = (macro, found.group(1))
+                bus_width[key] = max(bus_width.get(key, 0), int(found.group(2)) + 1)
 
 
 # Structural netlists
@@ -312,206 +305,228 @@ def endpoints(netlist):
     return found
 
 
-patched = Netlist(args.patched)
-database = Netlist(args.database)
-patched_hash = Hasher(patched)
-database_hash = Hasher(database)
-
-patched_ends = endpoints(patched)
-database_ends = endpoints(database)
-missing = sorted(set(patched_ends) - set(database_ends))
-if missing:
-    sys.exit(f"cones.py: {len(missing)} endpoints of the patched netlist are not in the database, "
-             f"first {missing[0]}")
-
-# Hash every database net, and keep the drivers of each hash
-database_cells_by_register = {register_name(name): name for name, (master, _) in database.cells.items()
-                              if master.startswith(("DFF", "SDF"))}
-nets_of_hash = defaultdict(list)
-for net in list(database.driver):
-    nets_of_hash[database_hash.of(net)].append(net)
+# Nets of every hash in a netlist
+def nets_by_hash(hasher):
+    nets = defaultdict(list)
+    for net in list(hasher.netlist.driver):
+        nets[hasher.of(net)].append(net)
+    return nets
 
 
-translated_memo = {}
+class Translator:
+    """Nodes of one hasher as the same nodes of another, or None."""
 
+    def __init__(self, source, target):
+        self.source = source
+        self.target = target
+        self.memo = {}
 
-def translate(node, source, target):
-    """A node of the patched hasher as the same node of the database's, or
-    None."""
-    if node not in translated_memo:
-        translated_memo[node] = translate_once(node, source, target)
-    return translated_memo[node]
+    def __call__(self, node):
+        if node not in self.memo:
+            self.memo[node] = self.once(node)
+        return self.memo[node]
 
-
-def translate_once(node, source, target):
-    value = source.nodes[node]
-    key = value[0]
-    if key in ("const", "port", "macro", "register", "undriven"):
-        return target.table.get(value)
-    if key == "INV":
-        inner = translate(value[2], source, target)
-        return None if inner is None else target.table.get(("INV", "Y", inner))
-    kind, pin, groups = value
-    if SYMMETRIC.match(kind):
-        members = []
-        for member in groups[0]:
-            translated = translate(member, source, target)
-            if translated is None:
-                return None
-            members.append(translated)
-        return target.table.get((kind, pin, (tuple(sorted(members)),)))
-    new_groups = []
-    for group, members in groups:
-        translated = []
-        for member in members:
-            one = translate(member, source, target)
-            if one is None:
-                return None
-            translated.append(one)
-        new_groups.append((group, tuple(sorted(translated))))
-    return target.table.get((kind, pin, tuple(new_groups)))
-
-
-def in_database(net):
-    return translate(patched_hash.of(net), patched_hash, database_hash)
+    def once(self, node):
+        target = self.target
+        value = self.source.nodes[node]
+        key = value[0]
+        if key in ("const", "port", "macro", "register", "undriven"):
+            return target.table.get(value)
+        if key == "INV":
+            inner = self(value[2])
+            return None if inner is None else target.table.get(("INV", "Y", inner))
+        kind, pin, groups = value
+        if SYMMETRIC.match(kind):
+            members = []
+            for member in groups[0]:
+                translated = self(member)
+                if translated is None:
+                    return None
+                members.append(translated)
+            return target.table.get((kind, pin, (tuple(sorted(members)),)))
+        new_groups = []
+        for group, members in groups:
+            translated = []
+            for member in members:
+                one = self(member)
+                if one is None:
+                    return None
+                translated.append(one)
+            new_groups.append((group, tuple(sorted(translated))))
+        return target.table.get((kind, pin, tuple(new_groups)))
 
 
 # Changed registers, from the equivalence checker's sweep of every point
-report = json.load(open(args.changed))
-left = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
-if len(left) != 1 or report.get("diagnosis", {}).get("undecided") != 0:
-    sys.exit(f"cones.py: {args.changed} is no complete sweep of the points")
-changed = []
-for entry in left[0]["objects"]:
-    found = re.fullmatch(r"differs (.+):data", entry)
-    if not found or (register_name(found.group(1)), "D") not in patched_ends:
-        sys.exit(f"cones.py: '{entry}' is not a register's data input that differs")
-    changed.append((register_name(found.group(1)), "D"))
-if not changed or len(changed) != left[0].get("objects_count"):
-    sys.exit("cones.py: the list of changed registers is empty or incomplete")
-
-# Places of the database's cells, for picking among equal nets
-places = {}
-in_components = False
-for line in open(args.def_file):
-    if line.startswith("COMPONENTS"):
-        in_components = True
-        continue
-    if line.startswith("END COMPONENTS"):
-        break
-    if in_components:
-        found = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-        if found:
-            places[found.group(1).replace("\\", "")] = (int(found.group(2)), int(found.group(3)))
+def changed_registers(path, patched_ends):
+    report = json.load(open(path))
+    left = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    if len(left) != 1 or report.get("diagnosis", {}).get("undecided") != 0:
+        sys.exit(f"cones.py: {path} is no complete sweep of the points")
+    changed = []
+    for entry in left[0]["objects"]:
+        found = re.fullmatch(r"differs (.+):data", entry)
+        if not found or (register_name(found.group(1)), "D") not in patched_ends:
+            sys.exit(f"cones.py: '{entry}' is not a register's data input that differs")
+        changed.append((register_name(found.group(1)), "D"))
+    if not changed or len(changed) != left[0].get("objects_count"):
+        sys.exit("cones.py: the list of changed registers is empty or incomplete")
+    return changed
 
 
-def place_of_net(net):
-    cell, _ = database.driver.get(net, ("", ""))
-    return places.get(cell)
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL, synthesised")
+    parser.add_argument("--database", required=True, help="netlist written from the routed database")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed database, for places")
+    parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
+    parser.add_argument("--changed", required=True,
+                        help="equivalence report of the base against the patched netlist")
+    parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
+    parser.add_argument("--out", required=True, help="Tcl list of edits")
+    parser.add_argument("--report", required=True, help="readable list of what changed")
+    args = parser.parse_args()
+    load_lefs(args.lef)
 
+    patched = Netlist(args.patched)
+    database = Netlist(args.database)
+    patched_hash = Hasher(patched)
+    database_hash = Hasher(database)
 
-def pick(node, near):
-    """The database net of a hash whose driver lies nearest, hold buffers
-    and the scan path's buffers aside."""
-    candidates = []
-    for net in nets_of_hash[node]:
-        cell, _ = database.driver[net]
-        master = database.cells[cell][0] if cell else ""
-        if master.startswith("HB") or cell.startswith(("hold", "scan_")):
+    patched_ends = endpoints(patched)
+    database_ends = endpoints(database)
+    missing = sorted(set(patched_ends) - set(database_ends))
+    if missing:
+        sys.exit(f"cones.py: {len(missing)} endpoints of the patched netlist are not in the database, "
+                 f"first {missing[0]}")
+
+    # Hash every database net, and keep the drivers of each hash
+    database_cells_by_register = {register_name(name): name for name, (master, _) in database.cells.items()
+                                  if master.startswith(("DFF", "SDF"))}
+    nets_of_hash = nets_by_hash(database_hash)
+    translate = Translator(patched_hash, database_hash)
+
+    def in_database(net):
+        return translate(patched_hash.of(net))
+
+    changed = changed_registers(args.changed, patched_ends)
+
+    # Places of the database's cells, for picking among equal nets
+    places = {}
+    in_components = False
+    for line in open(args.def_file):
+        if line.startswith("COMPONENTS"):
+            in_components = True
             continue
-        candidates.append(net)
-    if not candidates:
-        candidates = nets_of_hash[node]
-    if near is None:
-        return sorted(candidates)[0]
+        if line.startswith("END COMPONENTS"):
+            break
+        if in_components:
+            found = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if found:
+                places[found.group(1).replace("\\", "")] = (int(found.group(2)), int(found.group(3)))
 
-    def distance(net):
-        place = place_of_net(net)
-        if place is None:
-            return (1, 0, net)
-        return (0, abs(place[0] - near[0]) + abs(place[1] - near[1]), net)
+    def place_of_net(net):
+        cell, _ = database.driver.get(net, ("", ""))
+        return places.get(cell)
 
-    return min(candidates, key=distance)
+    def pick(node, near):
+        """The database net of a hash whose driver lies nearest, hold buffers
+        and the scan path's buffers aside."""
+        candidates = []
+        for net in nets_of_hash[node]:
+            cell, _ = database.driver[net]
+            master = database.cells[cell][0] if cell else ""
+            if master.startswith("HB") or cell.startswith(("hold", "scan_")):
+                continue
+            candidates.append(net)
+        if not candidates:
+            candidates = nets_of_hash[node]
+        if near is None:
+            return sorted(candidates)[0]
 
+        def distance(net):
+            place = place_of_net(net)
+            if place is None:
+                return (1, 0, net)
+            return (0, abs(place[0] - near[0]) + abs(place[1] - near[1]), net)
 
-# Cones of the changed endpoints
-new_cells = {}
-new_nets = {}
-connections = []
-moves = []
+        return min(candidates, key=distance)
 
+    # Cones of the changed endpoints
+    new_cells = {}
+    new_nets = {}
+    connections = []
+    moves = []
 
-def endpoint_place(key):
-    name, pin = key
-    if name == "":
-        return None
-    return places.get(database_cells_by_register.get(name, name))
+    def endpoint_place(key):
+        name, pin = key
+        if name == "":
+            return None
+        return places.get(database_cells_by_register.get(name, name))
 
-
-def take(net, near):
-    """A database net for a patched net, copying its driver if needed."""
-    net = patched.resolve(net)
-    node = in_database(net)
-    if node is not None and nets_of_hash.get(node):
-        return pick(node, near)
-    if net in new_nets:
+    def take(net, near):
+        """A database net for a patched net, copying its driver if needed."""
+        net = patched.resolve(net)
+        node = in_database(net)
+        if node is not None and nets_of_hash.get(node):
+            return pick(node, near)
+        if net in new_nets:
+            return new_nets[net]
+        cell, pin = patched.driver[net]
+        if cell == "" or is_macro(patched.cells[cell][0]) or SEQUENTIAL.match(patched.cells[cell][0]):
+            sys.exit(f"cones.py: {net} is driven by {cell or 'a port'}, which the database lacks")
+        master, pins = patched.cells[cell]
+        name = f"{args.prefix}_{len(new_cells)}"
+        new_cells[cell] = (name, master)
+        for output, value in pins.items():
+            if lef_pins[master].get(output) == "OUTPUT" and value is not None:
+                new_nets[patched.resolve(value)] = f"{name}_{output}"
+        for input_pin, value in sorted(pins.items()):
+            if lef_pins[master].get(input_pin) == "INPUT" and value is not None:
+                connections.append((name, input_pin, take(value, near)))
         return new_nets[net]
-    cell, pin = patched.driver[net]
-    if cell == "" or is_macro(patched.cells[cell][0]) or SEQUENTIAL.match(patched.cells[cell][0]):
-        sys.exit(f"cones.py: {net} is driven by {cell or 'a port'}, which the database lacks")
-    master, pins = patched.cells[cell]
-    name = f"{args.prefix}_{len(new_cells)}"
-    new_cells[cell] = (name, master)
-    for output, value in pins.items():
-        if lef_pins[master].get(output) == "OUTPUT" and value is not None:
-            new_nets[patched.resolve(value)] = f"{name}_{output}"
-    for input_pin, value in sorted(pins.items()):
-        if lef_pins[master].get(input_pin) == "INPUT" and value is not None:
-            connections.append((name, input_pin, take(value, near)))
-    return new_nets[net]
+
+    for key in changed:
+        name, pin = key
+        near = endpoint_place(key)
+        target = take(patched_ends[key], near)
+        if name == "":
+            sys.exit(f"cones.py: output port {pin} changed, which an ECO here does not carry")
+        instance = database_cells_by_register.get(name, name) if pin == "D" else name
+        moves.append((instance, pin, target))
+
+    # Outputs of new cells, only where something reads them
+    used = {net for _, _, net in connections} | {net for _, _, net in moves}
+    for cell, (name, master) in new_cells.items():
+        for output in sorted(pin for pin, direction in lef_pins[master].items() if direction == "OUTPUT"):
+            if f"{name}_{output}" in used:
+                connections.append((name, output, f"{name}_{output}"))
+
+    def quoted(word):
+        return "{" + word + "}"
+
+    with open(args.out, "w") as out:
+        out.write("# Generated by eco/cones.py from the patched and the database netlists\n")
+        out.write("set eco_cells {\n")
+        for cell, (name, master) in sorted(new_cells.items(), key=lambda item: int(item[1][0].rsplit("_", 1)[1])):
+            out.write(f"  {{{name} {master}}}\n")
+        out.write("}\nset eco_connections {\n")
+        for name, pin, net in connections:
+            out.write(f"  {{{name} {pin} {quoted(net)}}}\n")
+        out.write("}\nset eco_moves {\n")
+        for instance, pin, net in moves:
+            out.write(f"  {{{quoted(instance)} {pin} {quoted(net)}}}\n")
+        out.write("}\n")
+
+    with open(args.report, "w") as out:
+        out.write(f"endpoints compared: {len(patched_ends)}\n")
+        out.write(f"endpoints changed: {len(changed)}\n")
+        for name, pin in changed:
+            out.write(f"  {name}/{pin}\n")
+        out.write(f"cells taken from the patched netlist: {len(new_cells)}\n")
+        for cell, (name, master) in sorted(new_cells.items(), key=lambda item: int(item[1][0].rsplit("_", 1)[1])):
+            out.write(f"  {name} {master} (as {cell})\n")
+    print(open(args.report).read(), end="")
 
 
-for key in changed:
-    name, pin = key
-    near = endpoint_place(key)
-    target = take(patched_ends[key], near)
-    if name == "":
-        sys.exit(f"cones.py: output port {pin} changed, which an ECO here does not carry")
-    instance = database_cells_by_register.get(name, name) if pin == "D" else name
-    moves.append((instance, pin, target))
-
-
-# Outputs of new cells, only where something reads them
-used = {net for _, _, net in connections} | {net for _, _, net in moves}
-for cell, (name, master) in new_cells.items():
-    for output in sorted(pin for pin, direction in lef_pins[master].items() if direction == "OUTPUT"):
-        if f"{name}_{output}" in used:
-            connections.append((name, output, f"{name}_{output}"))
-
-
-def quoted(word):
-    return "{" + word + "}"
-
-
-with open(args.out, "w") as out:
-    out.write("# Generated by eco/cones.py from the patched and the database netlists\n")
-    out.write("set eco_cells {\n")
-    for cell, (name, master) in sorted(new_cells.items(), key=lambda item: int(item[1][0].rsplit("_", 1)[1])):
-        out.write(f"  {{{name} {master}}}\n")
-    out.write("}\nset eco_connections {\n")
-    for name, pin, net in connections:
-        out.write(f"  {{{name} {pin} {quoted(net)}}}\n")
-    out.write("}\nset eco_moves {\n")
-    for instance, pin, net in moves:
-        out.write(f"  {{{quoted(instance)} {pin} {quoted(net)}}}\n")
-    out.write("}\n")
-
-with open(args.report, "w") as out:
-    out.write(f"endpoints compared: {len(patched_ends)}\n")
-    out.write(f"endpoints changed: {len(changed)}\n")
-    for name, pin in changed:
-        out.write(f"  {name}/{pin}\n")
-    out.write(f"cells taken from the patched netlist: {len(new_cells)}\n")
-    for cell, (name, master) in sorted(new_cells.items(), key=lambda item: int(item[1][0].rsplit("_", 1)[1])):
-        out.write(f"  {name} {master} (as {cell})\n")
-print(open(args.report).read(), end="")
+if __name__ == "__main__":
+    main()

@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates moved to SLVT: $swapped"
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter
 
 # The port that a clock net hangs from through tree buffers alone, or
 # nothing behind a clock gate

@@ -50,6 +50,25 @@ set scan_chains 8
 set lockup_cell DLLx1_ASAP7_75t_R
 set place_density 0.62
 
+# Spare cells
+# Islands of LVT gates and one register: densest round the registers in
+# which the dry run's cones end, then round the registers of the units where
+# late changes land, and at least one in every tile of rows. The mix, the
+# pitches and the share of the area are derived in doc/floorplan.rst.
+set spare_mix {nand2 NAND2x1 5 oai22 OAI22x1 4 nor2 NOR2x1 4 inv INVx1 2 buf BUFx2 2 aoi22 AOI22x1 1 xor2 XOR2x1 1 dff DFFHQNx1 1}
+set spare_vt L
+set spare_demand eco/spare_demand.json
+set spare_anchor_pitch 6
+set spare_anchor_reach 12
+set spare_late_units {u_config_sync u_hop_tracker u_channelizer.u_arbiter u_trace_formatter u_trace_output}
+set spare_late_pitch 14
+set spare_late_reach 10
+set spare_late_registers 20
+set spare_tile 30
+set spare_area_share {1.5 3.0}
+# An island's register joins the domain with most registers this near, in um
+set spare_domain_reach 15
+
 # Constraints, stopping at any line that matches nothing
 proc read_constraints {} {
   global sdc_file
@@ -170,6 +189,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 10
 set clock_sink_cluster 24
+# Leaves span at most this, in um, so that a lone spare register gets a
+# short leaf of its own rather than a long wire to far-off islands
+set clock_sink_diameter 20
 set clock_domains {clk_smp clk_fab clk_ring}
 
 # Insertion

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the flow settings to the floorplan, spare-cell and scan targets."""
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -35,6 +36,15 @@ MACRO_FACES = [
 ]
 FACING_PAIRS = [("u_hist0", "u_hist1"), ("u_hist2", "u_hist3")]
 
+# Spare islands: the square that an island's cells must fit in, and the tile that must hold an island's centre wherever
+# at least half of it is free rows (um)
+TIE_OUTPUTS = {"tiehi": "H", "tielo": "L"}
+ISLAND_SPAN = 6.0
+SPARE_TILE = 30.0
+TILE_ROW_SHARE = 0.5
+SPARE_CELL = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)")
+REVISION_TIE = re.compile(r"spare_revision_\d+")
+
 
 class Fault(Exception):
     pass
@@ -43,20 +53,23 @@ class Fault(Exception):
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    for key in ("core_width", "core_height", "min_layer", "max_layer", "scan_chains"):
+    for key in ("core_margin", "core_width", "core_height", "min_layer", "max_layer", "scan_chains",
+                "clock_domains", "spare_area_share", "spare_mix", "spare_vt"):
         if key not in settings:
             raise Fault(f"{path} does not set {key}")
     return settings
 
 
 def read_lefs(paths):
-    """Size and signal-pin edge (in R0) of every macro or cell."""
+    """Size, pin directions and signal-pin edge (in R0) of every macro or cell,
+    and the size of each site under its own name."""
     masters = {}
     name = pin = None
     pin_use = "SIGNAL"
+    pin_direction = None
     for path in paths:
         for line in open(path):
             words = line.split()
@@ -64,7 +77,13 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "edges": collections.Counter(), "block": False}
+                masters[name] = {"size": None, "edges": collections.Counter(), "block": False,
+                                 "inputs": set(), "outputs": set()}
+            elif words[0] == "SITE" and len(words) == 2:
+                # A site's SIZE must not land on the macro read before it
+                name = words[1]
+                masters[name] = {"size": None, "edges": collections.Counter(), "block": False,
+                                 "inputs": set(), "outputs": set()}
             elif name is None:
                 continue
             elif words[0] == "SIZE":
@@ -72,9 +91,11 @@ def read_lefs(paths):
             elif words[0] == "CLASS":
                 masters[name]["block"] = words[1] == "BLOCK"
             elif words[0] == "PIN":
-                pin, pin_use = words[1], "SIGNAL"
+                pin, pin_use, pin_direction = words[1], "SIGNAL", None
             elif words[0] == "USE" and pin:
                 pin_use = words[1].rstrip(";")
+            elif words[0] == "DIRECTION" and pin:
+                pin_direction = words[1].rstrip(";")
             elif words[0] == "RECT" and pin and pin_use == "SIGNAL" and masters[name]["size"]:
                 x1, y1, x2, y2 = (float(value) for value in words[1:5])
                 width, height = masters[name]["size"]
@@ -87,12 +108,17 @@ def read_lefs(paths):
                 elif y2 >= height - 0.001:
                     masters[name]["edges"]["north"] += 1
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                if pin_use not in ("POWER", "GROUND"):
+                    if pin_direction == "INPUT":
+                        masters[name]["inputs"].add(pin)
+                    elif pin_direction == "OUTPUT":
+                        masters[name]["outputs"].add(pin)
                 pin = None
     return masters
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set(), "rows": []}
     section = None
     statement = ""
     for line in open(path):
@@ -105,6 +131,13 @@ def read_def(path):
             design["die"] = numbers
         elif words[0] == "UNITS":
             design["dbu"] = int(words[3])
+        elif words[0] == "ROW" and not section:
+            match = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", stripped)
+            if not match:
+                raise Fault(f"unread row: {stripped[:100]}")
+            site, x, y, columns, rows, step_x, step_y = match.groups()
+            design["rows"].append({"site": site, "x": int(x), "y": int(y), "columns": int(columns),
+                                   "rows": int(rows), "step": (int(step_x), int(step_y))})
         elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
             section = words[0]
             statement = ""
@@ -125,10 +158,10 @@ def parse_statement(design, section, text):
         match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
         if not match:
             raise Fault(f"unplaced or unread component: {text[:100]}")
-        name, master, _, x, y, orientation = match.groups()
+        name, master, status, x, y, orientation = match.groups()
         halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", text)
         design["components"][name] = {
-            "master": master, "x": int(x), "y": int(y), "orientation": orientation,
+            "master": master, "status": status, "x": int(x), "y": int(y), "orientation": orientation,
             "halo": [int(value) for value in halo.groups()] if halo else None,
         }
     elif section == "PINS":
@@ -141,8 +174,10 @@ def parse_statement(design, section, text):
     elif section == "BLOCKAGES":
         design["blockages"].append(text)
     elif section == "NETS":
+        # Connections come before the first property; a routed net's wiring
+        # follows and holds points of the same shape
         name = text.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
     elif section == "SPECIALNETS":
         design["special_layers"].update(re.findall(r"\b(M\d+|Pad)\b", text))
 
@@ -373,12 +408,328 @@ def check_chains(design, settings, faults, figures):
         faults.append(f"{len(missing)} scan flops are on no chain, such as {unescape(sorted(missing)[0])}")
 
 
+def setting_list(settings, key):
+    return settings[key].strip("{}").split()
+
+
+def outline(component, masters, dbu, grow=(0, 0, 0, 0)):
+    """Placed box of a component in um, grown by a halo in database units."""
+    # Edges are summed in database units before the division, so that boxes
+    # that only abut never overlap by a rounding error.
+    width, height = (round(value * dbu) for value in masters[component["master"]]["size"])
+    if component["orientation"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    left, bottom, right, top = grow
+    x, y = component["x"], component["y"]
+    return ((x - left) / dbu, (y - bottom) / dbu, (x + width + right) / dbu, (y + height + top) / dbu)
+
+
+def overlap(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def keepouts(design, masters):
+    """Macro halos and placement blockages in um, each with a name for messages."""
+    dbu = design["dbu"]
+    boxes = []
+    for name, component in design["components"].items():
+        if component["halo"]:
+            boxes.append((outline(component, masters, dbu, component["halo"]), f"the halo of {unescape(name)}"))
+    for text in design["blockages"]:
+        if "PLACEMENT" not in text or "PARTIAL" in text:
+            continue
+        kind = "soft blockage" if "SOFT" in text else "placement blockage"
+        for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            x1, y1, x2, y2 = (int(value) / dbu for value in rect)
+            box = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            boxes.append((box, f"the {kind} at {box[0]:.2f}, {box[1]:.2f} (um, die)"))
+    return boxes
+
+
+def row_boxes(design, masters):
+    dbu = design["dbu"]
+    boxes = []
+    for row in design["rows"]:
+        site = masters.get(row["site"])
+        if site is None or site["size"] is None:
+            raise Fault(f"no LEF size for site {row['site']}")
+        width, height = (round(value * dbu) for value in site["size"])
+        step_x, step_y = row["step"]
+        x, y = row["x"], row["y"]
+        boxes.append((x / dbu, y / dbu, (x + (row["columns"] - 1) * step_x + width) / dbu,
+                      (y + (row["rows"] - 1) * step_y + height) / dbu))
+    if not boxes:
+        raise Fault("the DEF has no rows")
+    return boxes
+
+
+def free_area(box, rows, blocked):
+    """Area of the rows inside a box that no keep-out covers."""
+    area = 0.0
+    for row in rows:
+        x1, y1 = max(row[0], box[0]), max(row[1], box[1])
+        x2, y2 = min(row[2], box[2]), min(row[3], box[3])
+        if x1 >= x2 or y1 >= y2:
+            continue
+        covering = [other for other in blocked if overlap((x1, y1, x2, y2), other)]
+        # Keep-out edges need not lie on the row grid, so the piece is cut
+        # into bands at each edge that crosses it.
+        levels = sorted({y1, y2} | {value for other in covering for value in (other[1], other[3]) if y1 < value < y2})
+        for low, high in zip(levels, levels[1:]):
+            spans = sorted((max(other[0], x1), min(other[2], x2)) for other in covering
+                           if other[1] < high and low < other[3])
+            covered, reach = 0.0, x1
+            for start, end in spans:
+                start = max(start, reach)
+                if end > start:
+                    covered += end - start
+                    reach = end
+            area += (x2 - x1 - covered) * (high - low)
+    return area
+
+
+def spare_tiles(design, settings, masters):
+    """Tiles of the core from its lower left corner, cut at its far edges,
+    with the share of each that is free rows."""
+    dbu = design["dbu"]
+    margin = float(settings["core_margin"])
+    core_x = design["die"][0] / dbu + margin
+    core_y = design["die"][1] / dbu + margin
+    core_width = float(settings["core_width"])
+    core_height = float(settings["core_height"])
+    rows = row_boxes(design, masters)
+    blocked = [box for box, _ in keepouts(design, masters)]
+    tiles = {}
+    for column in range(math.ceil(core_width / SPARE_TILE - 1e-6)):
+        for row in range(math.ceil(core_height / SPARE_TILE - 1e-6)):
+            span = (column * SPARE_TILE, row * SPARE_TILE,
+                    min((column + 1) * SPARE_TILE, core_width), min((row + 1) * SPARE_TILE, core_height))
+            box = (core_x + span[0], core_y + span[1], core_x + span[2], core_y + span[3])
+            share = free_area(box, rows, blocked) / ((box[2] - box[0]) * (box[3] - box[1]))
+            tiles[(column, row)] = {"box": box, "span": span, "share": share,
+                                    "counts": share >= TILE_ROW_SHARE, "islands": []}
+    return tiles
+
+
+def describe_tile(key, tile):
+    x1, y1, x2, y2 = tile["span"]
+    return f"tile {key[0]},{key[1]} ({x1:g} to {x2:g}, {y1:g} to {y2:g} um, core)"
+
+
+def find_spares(design):
+    """Island cells by island number, the revision's spare ties, and any
+    other spare_* name."""
+    islands = collections.defaultdict(dict)
+    revision, others = [], []
+    for name in design["components"]:
+        clean = unescape(name)
+        if not clean.startswith("spare_"):
+            continue
+        match = SPARE_CELL.fullmatch(clean)
+        if match:
+            islands[int(match.group(1))][name] = (match.group(2), int(match.group(3)))
+        elif REVISION_TIE.fullmatch(clean):
+            revision.append(name)
+        else:
+            others.append(name)
+    return islands, revision, others
+
+
+def island_outline(design, masters, names):
+    boxes = [outline(design["components"][name], masters, design["dbu"]) for name in names]
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def sort_into_tiles(tiles, centres):
+    for number, (x, y) in sorted(centres.items()):
+        for tile in tiles.values():
+            box = tile["box"]
+            if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                tile["islands"].append(number)
+                break
+
+
+def drop_island(design, settings, masters, which):
+    """Take one island out of what was read, for a run that must fail."""
+    islands, _, _ = find_spares(design)
+    tiles = spare_tiles(design, settings, masters)
+    centres = {}
+    for number, cells in islands.items():
+        x1, y1, x2, y2 = island_outline(design, masters, cells)
+        centres[number] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    sort_into_tiles(tiles, centres)
+    if which == "auto":
+        alone = [tile["islands"][0] for tile in tiles.values() if tile["counts"] and len(tile["islands"]) == 1]
+        if not alone:
+            raise Fault("no island is the only one of a tile that needs one, so dropping one shows nothing")
+        number = min(alone)
+    elif which.isdigit() and int(which) in islands:
+        number = int(which)
+    else:
+        raise Fault(f"there is no island {which} to drop")
+    key, tile = next((key, tile) for key, tile in tiles.items() if number in tile["islands"])
+    names = set(islands[number])
+    for name in names:
+        del design["components"][name]
+    for net, terminals in design["nets"].items():
+        design["nets"][net] = [terminal for terminal in terminals if terminal[0] not in names]
+    return (f"island {number} dropped ({len(names)} cells) from {describe_tile(key, tile)}, "
+            f"which held {len(tile['islands'])}")
+
+
+def check_spares(design, settings, masters, faults, figures):
+    dbu = design["dbu"]
+    components = design["components"]
+    clock_ports = set(setting_list(settings, "clock_domains"))
+    band = [float(value) for value in setting_list(settings, "spare_area_share")]
+    if len(band) != 2:
+        raise Fault(f"spare_area_share is {settings['spare_area_share']}, not a lowest and a highest percentage")
+
+    mix = setting_list(settings, "spare_mix")
+    if len(mix) % 3:
+        raise Fault(f"spare_mix is {settings['spare_mix']}, not triples of function, cell and count")
+    vt = settings["spare_vt"]
+    spare_mix = {function: (f"{cell}_ASAP7_75t_{vt}", int(count))
+                 for function, cell, count in zip(mix[0::3], mix[1::3], mix[2::3])}
+    spare_mix["tiehi"] = (f"TIEHIx1_ASAP7_75t_{vt}", 1)
+    spare_mix["tielo"] = (f"TIELOx1_ASAP7_75t_{vt}", 1)
+
+    islands, revision, others = find_spares(design)
+    for name in others:
+        faults.append(f"{unescape(name)} is named as a spare but is neither an island cell nor a revision tie")
+    for name in revision:
+        if not components[name]["master"].startswith(("TIEHIx1_", "TIELOx1_")):
+            faults.append(f"{unescape(name)} is {components[name]['master']}, not a tie cell")
+    if not islands:
+        faults.append("no spare island found")
+
+    net_of = {}
+    for net, terminals in design["nets"].items():
+        for terminal in terminals:
+            net_of[terminal] = net
+
+    def sources(net):
+        """Ports and cell outputs on a net."""
+        return [(instance, pin) for instance, pin in design["nets"][net]
+                if instance == "PIN" or pin in masters[components[instance]["master"]]["outputs"]]
+
+    def clock_port(net):
+        """Clock port that drives a net through buffers and clock gates."""
+        for _ in range(64):
+            found = sources(net)
+            if len(found) != 1:
+                return None
+            instance, pin = found[0]
+            if instance == "PIN":
+                return pin if pin in clock_ports else None
+            master = components[instance]["master"]
+            if master.startswith("ICG"):
+                net = net_of.get((instance, "CLK"))
+            elif re.match(r"(BUF|HB|INV)", master):
+                net = net_of.get((instance, "A"))
+            else:
+                return None
+            if net is None:
+                return None
+        return None
+
+    blocked = keepouts(design, masters)
+    centres = {}
+    spare_area = 0.0
+    loose, untied, unclocked, driving = [], [], [], []
+    for number, cells in sorted(islands.items()):
+        label = f"island {number}"
+
+        # Mix
+        indices = collections.defaultdict(list)
+        for name, (function, index) in cells.items():
+            indices[function].append(index)
+            if function in spare_mix and components[name]["master"] != spare_mix[function][0]:
+                faults.append(f"{unescape(name)} is {components[name]['master']}, not {spare_mix[function][0]}")
+        for function in sorted(set(indices) | set(spare_mix)):
+            wanted = list(range(spare_mix.get(function, ("", 0))[1]))
+            if sorted(indices[function]) != wanted:
+                faults.append(f"{label} holds {function} cells {sorted(indices[function])}, not {wanted}")
+
+        # Placement
+        loose += [f"{unescape(name)} ({components[name]['status']})" for name in sorted(cells)
+                  if components[name]["status"] != "FIXED"]
+        x1, y1, x2, y2 = island_outline(design, masters, cells)
+        centres[number] = ((x1 + x2) / 2, (y1 + y2) / 2)
+        if x2 - x1 > ISLAND_SPAN or y2 - y1 > ISLAND_SPAN:
+            faults.append(f"{label} spreads over {x2 - x1:.2f} x {y2 - y1:.2f} um, more than {ISLAND_SPAN:g} um")
+        boxes = [outline(components[name], masters, dbu) for name in cells]
+        spare_area += sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        for where in sorted({where for box in boxes for keepout, where in blocked if overlap(box, keepout)}):
+            faults.append(f"{label} has cells in {where}")
+
+        # Ties, clock and open outputs
+        ties = {(name, TIE_OUTPUTS[function]) for name, (function, _) in cells.items() if function in TIE_OUTPUTS}
+        for name, (function, _) in sorted(cells.items()):
+            if function in TIE_OUTPUTS:
+                continue
+            master = masters[components[name]["master"]]
+            for pin in sorted(master["inputs"]):
+                net = net_of.get((name, pin))
+                where = f"{unescape(name)}/{pin} on {unescape(net) if net else 'no net'}"
+                if function == "dff" and pin == "CLK":
+                    if net is None or clock_port(net) is None:
+                        unclocked.append(where)
+                elif net is None or len(sources(net)) != 1 or sources(net)[0] not in ties:
+                    untied.append(where)
+            for pin in sorted(master["outputs"]):
+                net = net_of.get((name, pin))
+                if net is not None and len(design["nets"][net]) > 1:
+                    driving.append(f"{unescape(name)}/{pin} on {unescape(net)}")
+
+    if loose:
+        faults.append(f"{len(loose)} island cells are not FIXED, such as {loose[0]}")
+    if untied:
+        faults.append(f"{len(untied)} island inputs are not driven by their own island's tie cell alone, "
+                      f"such as {untied[0]}")
+    if unclocked:
+        faults.append(f"{len(unclocked)} spare registers have no clock port behind their clock pin, "
+                      f"such as {unclocked[0]}")
+    if driving:
+        faults.append(f"{len(driving)} spare outputs are in use, such as {driving[0]}")
+
+    # Share of the standard-cell area
+    cell_area = 0.0
+    for component in components.values():
+        master = masters[component["master"]]
+        if master["block"] or component["master"].startswith(FILLER_PREFIXES + ("TAPCELL",)):
+            continue
+        cell_area += master["size"][0] * master["size"][1]
+    share = 100 * spare_area / cell_area if cell_area else 0.0
+    if not band[0] <= share <= band[1]:
+        faults.append(f"spare islands take {share:.2f}% of the standard-cell area, not {band[0]:g} to {band[1]:g}%")
+
+    # Spread
+    tiles = spare_tiles(design, settings, masters)
+    sort_into_tiles(tiles, centres)
+    counted = {key: tile for key, tile in tiles.items() if tile["counts"]}
+    for key, tile in sorted(counted.items()):
+        if not tile["islands"]:
+            faults.append(f"{describe_tile(key, tile)} holds no island, with {tile['share']:.0%} of it in free rows")
+
+    figures["islands"] = len(islands)
+    figures["spare_cells"] = sum(len(cells) for cells in islands.values())
+    figures["spare_area"] = spare_area
+    figures["spare_share"] = share
+    figures["revision_ties"] = len(revision)
+    figures["tiles"] = (len(tiles), len(counted), sum(1 for tile in counted.values() if tile["islands"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files; default: the ASAP7 platform's cell and macro LEFs")
+    parser.add_argument("--drop-island", metavar="NUMBER",
+                        help="leave out one spare island, by number or 'auto' for one that is alone in its tile, "
+                             "so that the spread check must fail")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -393,22 +744,29 @@ def main():
         settings = read_settings(args.settings)
         masters = read_lefs(lefs)
         design = read_def(args.def_file)
+        if args.drop_island:
+            print(drop_island(design, settings, masters, args.drop_island))
         check_outline(design, settings, masters, faults, figures)
         check_macros(design, masters, faults, figures)
         check_pins(design, faults)
         check_layers(design, settings, faults)
         check_chains(design, settings, faults, figures)
+        check_spares(design, settings, masters, faults, figures)
     except (Fault, OSError, KeyError, ValueError) as error:
         print(f"FAIL  floorplan check could not run: {error}")
         return 1
 
     print(f"utilization {figures['utilization']:.1%}, outline {figures['aspect']:.2f}:1, "
           f"{figures['macros']} macros, {figures['soft_blockages']} soft blockages, chains {figures['chains']}")
+    tiles, counted, covered = figures["tiles"]
+    print(f"spare islands {figures['islands']}, {figures['spare_cells']} cells, {figures['spare_area']:.1f} um2 "
+          f"or {figures['spare_share']:.2f}% of the standard-cell area, {figures['revision_ties']} revision ties, "
+          f"{covered} of {counted} tiles covered ({tiles} in the core)")
     for fault in faults:
         print(f"FAIL  {fault}")
     if faults:
         return 1
-    print("PASS  floorplan and scan targets")
+    print("PASS  floorplan, spare-cell and scan targets")
     return 0
 
 
