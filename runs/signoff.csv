@@ -14,19 +14,3 @@ tsa,setup_slack_ns,0.018846
 tsa,synth_cells,31631
 tsa,timed_endpoints,27914
 tsa,wire_length_um,201580
-tsa-eco1,bench_cycles_per_record,8
-tsa-eco1,bench_record_latency_cycles,42
-tsa-eco1,cell_area_um2,5663.82
-tsa-eco1,core_area_um2,20088.3
-tsa-eco1,die_area_um2,21365.5
-tsa-eco1,excepted_endpoints,1148
-tsa-eco1,exceptions,12
-tsa-eco1,hold_slack_ns,0.01203
-tsa-eco1,max_delays_ns,7.499
-tsa-eco1,moved_less_resized,0
-tsa-eco1,period_ns,0.833
-tsa-eco1,power_mw,82.0562
-tsa-eco1,setup_slack_ns,0.018223
-tsa-eco1,synth_cells,31792
-tsa-eco1,timed_endpoints,27914
-tsa-eco1,wire_length_um,201918

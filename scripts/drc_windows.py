@@ -127,6 +127,7 @@ def main():
     parser.add_argument("--cut-layers", default="21,25,35,45,55,65,75", help="GDS layers of the vias V1 to V7")
     parser.add_argument("--def", dest="def_file", help="routed DEF of an ECO")
     parser.add_argument("--start", help="routed DEF that the ECO started from")
+    parser.add_argument("--marked", help="with --def: list the windows that hold cells whose names begin so")
     args = parser.parse_args()
 
     covered = set()
@@ -171,6 +172,21 @@ def main():
         drawn = touched & covered
         print(f"ECO windows ({added} new cells, {rerouted} new or rerouted nets): {len(touched)}, drawn {len(drawn)}")
         print("  not drawn: " + (" ".join(f"{column},{row}" for column, row in sorted(touched - covered)) or "none"))
+    if args.def_file and args.marked:
+        try:
+            units, cells, _ = def_parts(args.def_file)
+        except (OSError, ValueError) as error:
+            print(f"FAIL  {error}")
+            return 1
+        width = die.width() / columns
+        height = die.height() / rows
+        marked = {(int(x / units / width), int(y / units / height))
+                  for name, (_, x, y) in cells.items() if name.startswith(args.marked)}
+        if not marked:
+            print(f"FAIL  {args.def_file}: no cell named {args.marked}*")
+            return 1
+        print(f"windows with {args.marked}* cells: {len(marked)}, drawn {len(marked & covered)}")
+        print("  not drawn: " + (" ".join(f"{column},{row}" for column, row in sorted(marked - covered)) or "none"))
     return status
 
 

@@ -7,7 +7,6 @@ def = "build/flow/12_final.def"
 gds = "build/flow/12_final.gds"
 
 # Spare cells
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare-cell islands and the revision's spare tie cells: their inputs are tied in the island and their outputs are left open until a metal-only change connects them"
+# The islands' cells and the revision's spare ties drive nothing, and the
+# structure check reports no constant output for them, so no [[allow]]
+# entry stands for them: an entry that matches no finding fails the check.
