@@ -49,7 +49,7 @@ flow-ci: spares
 # reruns when an input's content changes and not when it is only touched.
 LAYOUT_COMMON = flow/settings.tcl tools/layout_hooks.tcl $(SDC_FILE)
 INPUTS_synth = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
-INPUTS_floorplan = flow/floorplan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth/tsa.v
+INPUTS_floorplan = flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth/tsa.v
 INPUTS_pdn = flow/pdn.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb
 INPUTS_scan = flow/scan.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_pdn.odb
 INPUTS_place = flow/place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan.odb

@@ -110,26 +110,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Pins
 # Samples enter west above u_coef, records leave east between the trace
 # buffers, the ring is north and clocks, resets and scan are south between
-# u_coef and the history row.
-set west_low [expr {$core_margin + $coef_height + 4}]
-set_io_pin_constraint -region left:$west_low-[expr {$west_low + 20}] \
-  -pin_names [get_ports {smp_data[*] smp_marker}]
-
-set east_low [expr {$core_margin + $trace_height + 3}]
-set east_high [expr {$core_margin + $live_y - 3}]
-set_io_pin_constraint -region right:$east_low-$east_high \
-  -pin_names [get_ports {trc_tdata[*] trc_tvalid trc_tlast trc_tready}]
-
-set north_middle [expr {$die_width / 2}]
-set_io_pin_constraint -region top:[expr {$north_middle - 25}]-[expr {$north_middle + 25}] \
-  -pin_names [get_ports {clk_ring rst_ring_n ring_*}]
-
-set south_low [expr {$core_margin + $coef_width + 3}]
-set south_high [expr {$core_margin + $hist0_x - 3}]
-set_io_pin_constraint -region bottom:$south_low-$south_high \
-  -pin_names [get_ports {clk_smp clk_fab rst_smp_n rst_fab_n scan_en scan_in[*] scan_out[*]}]
-
-place_pins -hor_layers M4 -ver_layers M5
+# u_coef and the history row. Every release keeps release 1.1's places, which
+# the pin placer found in those regions, so the chip sees the same pins.
+source [file dirname [info script]]/pins.tcl
 
 check_macros
 report_design_area
