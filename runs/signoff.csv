@@ -1,16 +1,16 @@
 name,figure,value
 tsa,bench_cycles_per_record,8
 tsa,bench_record_latency_cycles,42
-tsa,cell_area_um2,5662.22
+tsa,cell_area_um2,5725.55
 tsa,core_area_um2,20088.3
 tsa,die_area_um2,21365.5
-tsa,excepted_endpoints,1148
+tsa,excepted_endpoints,1152
 tsa,exceptions,12
-tsa,hold_slack_ns,0.01203
+tsa,hold_slack_ns,0.009664
 tsa,max_delays_ns,7.499
 tsa,period_ns,0.833
-tsa,power_mw,82.0532
-tsa,setup_slack_ns,0.018846
-tsa,synth_cells,31631
-tsa,timed_endpoints,27914
-tsa,wire_length_um,201580
+tsa,power_mw,82.609
+tsa,setup_slack_ns,0.025262
+tsa,synth_cells,31666
+tsa,timed_endpoints,27918
+tsa,wire_length_um,201447
