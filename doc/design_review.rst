@@ -487,3 +487,71 @@ and what covers each in release 1.2:
        seeds were drawn until each was covered.
      - run 12: the DRC draws and the windows they left are listed in
        ``runs/12_eco.rst``
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (run 12, commit ``ca85a5d``) was read against the requirements
+before release 1.3 was laid out. Its findings and what covers each in
+release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The block has no spare cells, so release 1.2's change needed 53
+       new cells in free sites and changed the base layers. A fix after the
+       base layers are released could not be made in metal alone.
+     - major
+     - Release 1.3 is laid out again with 51 islands of spare cells, sized
+       by a dry run of release 1.2's change and placed by query after scan
+       stitching (:doc:`floorplan`, section *Spare cells*). The revision
+       byte of ID comes from tie cells with a tie of the other value
+       beside each.
+     - the dry run (``eco/spare_demand.json``, 149 gates a change) and
+       ``scripts/spare_reach.py``, which fits two such changes within
+       20 um of their loads on the placed and the final layout; the
+       floorplan check, which fails with one island taken out
+       (``make check-floorplan-drop`` in CI)
+   * - F2
+     - The flow's ECO round pads ends that already meet hold on every call
+       (78 buffers on release 1.2's patched database with no end failing),
+       so part of release 1.1's 6.9% of hold buffers is padding that no end
+       needs.
+     - moderate
+     - Every hold repair of the flow pads only the ends under its margin.
+       The sample inputs' cut-back still follows the last repair.
+     - run 13: hold buffers 293.4 um2 (5.1%) against release 1.1's
+       390.9 um2, hold by path class before and after in
+       ``runs/13_spares.rst``; hold met at every corner in both modes
+   * - F3
+     - Power is reported as one total, 82.06 mW at the command's typical
+       corner.
+     - minor
+     - The run record and :doc:`integration` give the command's split and
+       the flow's leakage at SS and FF, cells and memories apart.
+     - run 13: split and leakage in ``runs/13_spares.rst``, marked as
+       estimates where they rest on the memories' typical views
+   * - F4
+     - ``eco/repair.tcl`` uses an option of the layout tool's own outside
+       ``tools/``.
+     - minor
+     - Every command and option of the flow and ECO scripts was checked
+       against OpenROAD's help. The hold option, the tree's skew bound and
+       design repair on case-analysed nets, the three found, now stand
+       behind neutral procedures in ``tools/layout_hooks.tcl``.
+     - a search of ``flow/`` and ``eco/``: no command or option that
+       OpenROAD lacks stands outside ``tools/``
+   * - F5
+     - The worst setup path moved in release 1.2 without a cause traced.
+     - none
+     - None needed.
+     - run 13's worst setup path (``u_cordic.g_stage[1].state_q`` to
+       ``u_cordic.g_stage[2].state_q``, +25.3 ps at SS) is named in
+       ``runs/13_spares.rst``

@@ -36,9 +36,9 @@ that layout.
 At 54% this needs 19,998 um2, which at 1.6:1 is 178.9 x 111.8 um. We
 rounded to 3,320 sites by 415 rows, a core of 179.28 x 112.05 um inside a
 margin of 2.16 um, so the die is 183.60 x 116.37 um (21,366 um2). The
-stitched layout of the latest run fills 51.0% of it and the final layout
-53.5% (run 11; 54.0% in run 10), and the floorplan check in CI holds the
-stitched layout to 51 +- 3%.
+placed layout of the latest run fills 51.6% of it, spare islands included,
+and the final layout 53.9% (run 13; 53.5% in run 11), and the floorplan
+check in CI holds the placed layout to 51 +- 3%.
 
 By unit, the same RTL synthesized with its hierarchy kept gave the counts
 below. They are for orientation only, since the flat netlist optimizes across
@@ -225,26 +225,27 @@ contribute 39.6 ps of its 94.3 ps span and the branches below the root
 .. list-table::
    :header-rows: 1
 
-   * - clock, run 11
+   * - clock, run 13
      - SS (ps)
      - TT (ps)
      - FF (ps)
      - span (ps)
    * - ``clk_smp``
-     - 333.2 to 347.9
-     - 281.0 to 294.3
-     - 253.6 to 267.7
-     - 94.3
+     - 333.6 to 345.9
+     - 280.6 to 293.5
+     - 253.2 to 266.9
+     - 92.7
    * - ``clk_fab``
-     - 333.0 to 339.1
-     - 284.5 to 290.1
-     - 259.7 to 265.3
-     - 79.4
+     - 334.1 to 337.4
+     - 287.3 to 291.2
+     - 262.9 to 268.1
+     - 74.5
 
-Both trees lie inside the window at every corner, ``clk_smp`` with 2.1 ps
-to spare at its latest SS sink and 3.6 ps at its earliest FF sink. The mean
-``clk_fab`` arrival lies -2.0, +0.7 and +2.2 ps from the mean ``clk_smp``
-arrival at SS, TT and FF (run 10: +6.6, +12.6 and +16.0 ps).
+Both trees lie inside the window at every corner, ``clk_smp`` with 4.1 ps
+to spare at its latest SS sink and 3.2 ps at its earliest FF sink (run 11:
+2.1 and 3.6 ps). The mean ``clk_fab`` arrival lies -2.1, +4.4 and +8.1 ps
+from the mean ``clk_smp`` arrival at SS, TT and FF (run 11: -2.0, +0.7 and
++2.2 ps).
 
 ``clk_ring`` has no window, and its ports are timed against its own mean
 arrival, but its tree is lifted to the same target anyway. In shift mode the
@@ -275,6 +276,134 @@ or ``scan_out``, which the crossing check would reject. The last flop of each
 chain drives ``scan_out`` through a buffer, and ``scan_en`` is buffered as a
 tree by the repair that follows. ``make stitch`` writes the chains to
 ``build/flow/scan_chains.rpt``.
+
+Spare cells
+-----------
+
+The block keeps islands of spare cells in its base layers, so that a fix
+after the base layers are released can be made in metal alone. Each island
+is a row pair of 22 LVT cells, 4.43 um wide and 2.30 um2 in area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per island
+   * - NAND2
+     - NAND2x1
+     - 5
+   * - OAI22
+     - OAI22x1
+     - 4
+   * - NOR2
+     - NOR2x1
+     - 4
+   * - INV, BUF
+     - INVx1, BUFx2
+     - 2 each
+   * - AOI22, XOR2
+     - AOI22x1, XOR2x1
+     - 1 each
+   * - register
+     - DFFHQNx1
+     - 1
+   * - tie high, tie low
+     - TIEHIx1, TIELOx1
+     - 1 each
+
+Cells are named ``spare_<island>_<function>_<index>``. Every gate input and
+the register's D are tied in the island (NAND2, AOI22 and BUF inputs high,
+the others low), and no output is connected. The cells are fixed and marked
+dont_touch, so no later stage moves, sizes or buffers them. LVT sits between
+the two Vt that the repairs use on the fast paths and the RVT of most logic.
+
+Sizing
+~~~~~~
+
+The mix and the count follow a dry run of release 1.2's change, the latest
+change after layout. Releases 1.1 and 1.2 were synthesised with the islands'
+cells alone, and the cones of the 20 registers that the change touched
+(``answer_data`` bits 0, 1, 16 and 17 in ``u_config_sync`` and
+``settle_time`` in ``u_hop_tracker``, the same 20 that a proof sweep finds
+between the two netlists) were copied down to nets that release 1.1 already
+had, as the ECO did it. That gives 149 gates for one change. It is an upper
+bound, since synthesis rebuilt most of the ID read mux, which the cones then
+copy though it did not change. ``make spare-demand`` regenerates
+``eco/spare_demand.json`` from the two releases' commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - one change
+     - two changes
+   * - NAND2x1
+     - 47
+     - 94
+   * - OAI22x1
+     - 37
+     - 74
+   * - NOR2x1
+     - 33
+     - 66
+   * - INVx1
+     - 19
+     - 38
+   * - BUFx2
+     - 12
+     - 24
+   * - AOI22x1
+     - 1
+     - 2
+
+Two such changes must each find their gates within 20 um of their loads.
+About 20 islands lie within that reach of a point, so the mix takes the
+demand's proportions at about a twentieth of two changes, rounded up, and
+keeps one XOR2 and one register for changes of another kind. Islands are
+placed in three tiers, all after scan stitching:
+
+- 25 on a 6 um lattice within 12 um of the 20 registers in which the dry
+  run's cones end, the registers where a change last landed.
+- 16 on a 14 um lattice wherever at least 20 registers of ``u_config_sync``,
+  ``u_hop_tracker``, the arbiter, ``u_trace_formatter`` and
+  ``u_trace_output`` lie within 10 um, and no island stands within 7 um.
+- 10 more, one in every 30 um tile of the core (counted from its lower left
+  corner) in which rows make up half the area and no island stands yet.
+
+A target is moved to the nearest free place two rows tall outside the macro
+halos, the channel blockages and the taps. The 51 islands take 117.5 um2,
+2.05% of the standard-cell area of run 13 (2.2% at placement, before the
+tree and the repairs). They are counted apart from the function's cells in
+every table of this project and are not part of the planned cell count.
+
+On run 13 the tightest kind is INV, with 50 spare cells within reach of
+the loads for 38 gates, and the matching of two changes to spare cells
+puts every gate within 19.9 um of its loads
+(``scripts/spare_reach.py``, in CI on the placed layout and in ``make
+signoff`` on the final one). The floorplan check in CI counts the islands
+and their mix, ties, places and spread, and fails when one island is taken
+out of a tile that has no other (``make check-floorplan-drop``).
+
+Spare registers and the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each island's register joins the domain that has the most registers within
+15 um of it (49 on ``clk_smp``, one on ``clk_ring`` and one on ``clk_fab``
+in run 13), and is a sink of that clock tree from the start, so a later
+change that uses it leaves the tree as it is. The tree builder first
+gathered the lone spare registers into leaves up to 45 um across, which
+arrived 10 ps after the other registers at SS, so leaves are now bounded to
+20 um. The spare registers are plain flops (DFFHQNx1, which has no scan
+input) outside the scan chains. A chain through them would need a scan
+flop and would shift a constant that tests nothing. A register that a later
+change puts to use stays outside the chains, one untested flop among about
+6,500, unless that change builds a scan mux from the island's gates.
+
+The revision's eight tie cells (``u_config_sync.u_revision``) are fixed
+where placement put them, each with a tie cell of the other value
+(``spare_revision_<bit>``) beside it, so a metal change sets a revision
+bit by moving one connection.
 
 Constraints
 -----------

@@ -8,21 +8,22 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 12, release 1.2 (see
-``runs/12_eco.rst``).
+Unless a figure says otherwise, it comes from run 13, release 1.3 (see
+``runs/13_spares.rst``).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is a functional ECO on release 1.1's routed layout. For the
-chip only two things change, both read over the configuration ring: ID
-reads 0x54534102 (release 1.1 read 0x54534101), and SETTLE_TIME (register
-12) reads the settled and timeout flags in bits 16 and 17 and returns to 0
-when a marker restarts the settling check (see :doc:`interface`, section
-Registers). No port, pin, budget, clock, supply or outline changes, and no
-register is added, so the scan chains and the clock tree keep every sink.
-The views below are release 1.2's. Timing figures moved by less than a
-picosecond against release 1.1 except where the tables say otherwise.
+Release 1.3 is a new layout on release 1.1's outline, pins and macro
+places, with release 1.2's function and islands of spare cells in its base
+layers. For the chip only ID changes: it reads 0x54534103, and its low byte
+(the revision) comes from tie cells that a later metal-only change can
+reconnect (see :doc:`interface`, section Registers). No port, pin shape,
+pin order, budget, clock pin, supply strap or outline changes, and the
+abstract LEF has release 1.2's size and pins. The timing views are new,
+since every cell and wire was placed and routed again, so the chip must read
+release 1.3's views in place of release 1.2's. SETTLE_TIME reads as in
+release 1.2.
 
 Ports
 -----
@@ -84,8 +85,8 @@ spans are in die coordinates.
 
 The sample inputs are the exception. They are timed against the ``clk_smp``
 edge at our pin, and the block pays its own insertion with hold buffers on
-those 13 inputs. On run 12 their worst slack against the budgets above is
-+16.4 ps of hold at FF and +117.4 ps of setup at SS (the flow's extraction),
+those 13 inputs. On run 13 their worst slack against the budgets above is
++7.9 ps of hold at FF and +142.2 ps of setup at SS (the flow's extraction),
 so the chip's sample source has that much to spare beyond the 40 ps and 300
 ps that it must meet. In shift mode every port has an input and output
 budget of 0 to 2500 ps against the mean arrival of the shift clock.
@@ -103,9 +104,9 @@ their setup and hold margins. ``clk_ring``
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
-``clk_fab`` about 287 ps (TT) after our ``clk_fab`` pin does.
+``clk_fab`` about 289 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 12
+.. list-table:: Clock insertion (ps), run 13
    :header-rows: 1
 
    * - corner
@@ -113,23 +114,25 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 333.0 / 338.2 / 347.7
-     - 332.9 / 336.3 / 339.1
-     - -1.9
+     - 333.6 / 338.0 / 345.9
+     - 334.1 / 335.9 / 337.4
+     - -2.1
    * - TT
-     - 280.8 / 285.9 / 294.2
-     - 284.5 / 286.8 / 290.0
-     - +0.9
+     - 280.6 / 284.7 / 293.5
+     - 287.3 / 289.1 / 291.2
+     - +4.4
    * - FF
-     - 253.4 / 259.3 / 267.7
-     - 259.7 / 261.5 / 265.3
-     - +2.2
+     - 253.2 / 257.4 / 266.9
+     - 262.9 / 265.5 / 268.1
+     - +8.1
 
 The window is 250 to 350 ps at every corner, and both clocks lie inside it
 at SS, TT and FF. The middle of each tree is set on the routed layout (see
 ``doc/floorplan.rst``, section Clock trees), so the figures above are those
-of the final wires. Release 1.2 left every clock wire as release 1.1 had it,
-and its arrivals differ from release 1.1's by 0.2 ps at most.
+of the final wires. The trees were built again for release 1.3 and also
+clock the 51 spare registers, so the arrivals differ from release 1.2's by
+up to 1.9 ps for ``clk_smp`` and 4.0 ps for ``clk_fab`` (its mean at FF),
+all inside the window.
 
 Resets
 ------
@@ -185,7 +188,7 @@ first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 change of domain. The flops have QN outputs only, and chains 1, 4 and 6
 deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (runs 11 and 12), in shift order
+.. list-table:: Chains of the final netlist (run 13), in shift order
    :header-rows: 1
 
    * - chain
@@ -194,8 +197,8 @@ deliver their pattern inverted at ``scan_out``.
      - domains, in order
    * - 0
      - 818
-     - 2
-     - smp, ring, smp
+     - 4
+     - smp, ring, smp, fab, smp
    * - 1
      - 817
      - 4
@@ -214,12 +217,12 @@ deliver their pattern inverted at ``scan_out``.
      - smp, ring, smp, fab, smp
    * - 5
      - 818
-     - 4
-     - smp, ring, smp, fab, smp
+     - 2
+     - smp, ring, smp
    * - 6
      - 817
-     - 0
-     - smp
+     - 2
+     - smp, ring, smp
    * - 7
      - 818
      - 2
@@ -244,17 +247,39 @@ doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
 5.4 um pitch. The memories' supply bars on M4 are joined to the M5 stripes
 that pass over them.
 
-At the testbench's sustained workload the block draws 82.1 mW, and the
-static drop with the supply fed at the M7 straps is 2.05% (14.4 mV) against
+At the testbench's sustained workload the block draws 82.6 mW, and the
+static drop with the supply fed at the M7 straps is 2.06% (14.4 mV) against
 a limit of 3%. The memories make 67.7 mW of that power, from their views and
 fixed figures of 8, 5, 4 and 1.5 mW for each instance of the four memory
 types, so both figures are estimates.
 
+.. list-table:: Power at TT on the workload, run 13 (mW, estimates)
+   :header-rows: 1
+
+   * - group
+     - power
+   * - registers
+     - 6.08
+   * - logic
+     - 4.30
+   * - clock trees
+     - 4.55
+   * - memories
+     - 67.68
+   * - total
+     - 82.61
+
+By kind, the cells and the memories' Liberty figures draw 38.95 mW internal,
+5.04 mW switching and 1.13 mW leakage. Leakage alone, from the flow's report
+at each corner with no activity, is 521.7 uW (SS), 76.2 uW (TT) and
+47.9 uW (FF) for the cells, and 1,030 uW for the memories at every corner,
+since they have a typical view only.
+
 Hand-off files
 --------------
 
-``make views`` writes the files below into ``build/views`` from release
-1.2's final layout (the ECO's), without running any layout stage, and fails if any of them is
+``make views`` writes the files below into ``build/views`` from the final
+layout, without running any layout stage, and fails if any of them is
 missing, empty or older than the layout. ``make sdc-check`` reads the two
 SDCs back and compares them with the sign-off run of the same layout
 (``make signoff``, or ``make signoff-slack`` with
@@ -275,8 +300,7 @@ SDCs back and compares them with the sign-off run of the same layout
    * - ``tsa.v``
      - final netlist
      - scan shift simulation through all eight chains, gate-level bench in
-       sign-off, equivalence
-       of the stitched netlist with the RTL (CI)
+       sign-off, equivalence with the RTL (``make signoff``)
    * - ``tsa_ss.lib``, ``tsa_tt.lib``, ``tsa_ff.lib``
      - timing models, functional mode
      - read without warning by OpenSTA
@@ -293,7 +317,7 @@ SDCs back and compares them with the sign-off run of the same layout
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 12, ps)
+.. list-table:: Results on the final layout (run 13, ps)
    :header-rows: 1
 
    * - figure
@@ -301,32 +325,32 @@ SDCs back and compares them with the sign-off run of the same layout
      - TT
      - FF
    * - setup, functional mode (sign-off)
-     - +18.2
-     - +184.9
-     - +223.8
+     - +25.3
+     - +166.7
+     - +209.6
    * - hold, functional and shift mode (sign-off)
-     - +31.6
+     - +26.8
      - +18.5
-     - +12.0
+     - +9.7
    * - setup, functional mode, hand-off SDC and views in OpenSTA
-     - +11.7
-     - +173.8
+     - +21.3
+     - +170.8
      - +212.7
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +32.2
-     - +18.8
-     - +12.2
+     - +27.5
+     - +18.6
+     - +7.6
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 6.9%
-     - 6.9%
-     - 6.9%
+     - 5.1%
+     - 5.1%
+     - 5.1%
 
 On sign-off's own parasitics, the hand-off SDCs give every worst setup and
-hold slack, to registers and to outputs, within 2.2 ps of sign-off's, in
+hold slack, to registers and to outputs, within 1.7 ps of sign-off's, in
 both modes. What is left comes from the reference pins. Sign-off takes the
 pin nearest the mean at each corner on its own, and the hand-off SDC one pin
-for all three corners, within 0.1 ps (``clk_smp``), 1.5 ps (``clk_fab``)
-and 4.6 ps (``clk_ring``) of the mean.
+for all three corners, within 0.9 ps (``clk_smp``), 0.8 ps (``clk_fab``)
+and 2.8 ps (``clk_ring``) of the mean.
 
 What the views leave out
 ------------------------

@@ -3,7 +3,7 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7 and 10 to 12 take slack from the sign-off command, and
+both modes. Rows 2, 4 to 7 and 10 to 13 take slack from the sign-off command, and
 rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
 parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
@@ -183,6 +183,32 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 19.0%
      - 286 / 287
      - 15
+   * - 13a
+     - 3e60b87
+     - full sign-off, PASS; pins moved, dropped
+     - +21.9
+     - 0
+     - +31.5 / +18.5 / +3.1
+     - 0
+     - 0 / 0
+     - 5,728, 53.9%
+     - 4.9%
+     - 15.4%
+     - 284 / 286
+     - 16
+   * - 13
+     - b8fdbb5
+     - full sign-off, PASS
+     - +25.3
+     - 0
+     - +26.8 / +18.5 / +9.7
+     - 0
+     - 0 / 0
+     - 5,726, 53.9%
+     - 5.1%
+     - 15.9%
+     - 285 / 289
+     - 14
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -234,5 +260,10 @@ Records
   database (changed registers, cones, sweep, clock wires, the testbench's
   failing run on release 1.1's RTL, sign-off and DRC draws).
   ``12_layout.png`` rings the new cells.
+- ``13_spares.rst``: release 1.3, laid out again with spare-cell islands
+  (the islands and their dry run, the spare registers on the clock trees,
+  the pins held to release 1.1's, hold padding only where an end misses,
+  the power split, sign-off and DRC draws). ``13_layout.png`` rings the
+  islands.
 
-``signoff.csv`` holds the main figures of run 12, release 1.1's configuration on the rebuilt base (``tsa``) and the ECO's (``tsa-eco1``), for the sign-off's record check.
+``signoff.csv`` holds the main figures of run 13 (``tsa``), for the sign-off's record check.
