@@ -57,3 +57,25 @@ define run_spare_synthesis
 	$(SYNTHESIS) tools/synth_spares.tcl $(1) $(2) $(3) > $(1)/synthesis.log 2>&1 || (tail -20 $(1)/synthesis.log; exit 1)
 	@grep -E '^Note: \[FLOW-040\]' $(1)/synthesis.log
 endef
+
+# $(call run_change_synthesis,OUT_DIR,SDC,TOP,RTL_FILES)
+# A metal-only change's logic with the spare islands' cells alone
+define run_change_synthesis
+	@mkdir -p $(1)
+	rm -rf $(1)/stages
+	$(SYNTHESIS) tools/synth_change.tcl $(1) $(2) $(3) $(4) > $(1)/synthesis.log 2>&1 || (tail -20 $(1)/synthesis.log; exit 1)
+	@grep -A12 'cells$$' $(1)/cells.rpt | grep -E '_ASAP7_75t_'
+endef
+
+# $(call run_held_route,FLOW_FOLDER,PATCHED_DEF,NET_LIST)
+# The listed nets routed on M2 to M4 with every other wire held, spliced
+# into the patched DEF and read back into the folder's 10_route.odb
+define run_held_route
+	@mkdir -p $(1)/held_route $(1)/logs
+	ROUTE_NETS=$(3) ROUTE_DEF_IN=$(2) ROUTE_DEF_OUT=$(1)/10_route.def ROUTE_WORK=$(1)/held_route \
+	  $(LAYOUT) -log $(1)/logs/route_held.log eco/route_held.tcl > /dev/null 2>&1 || (tail -20 $(1)/logs/route_held.log; exit 1)
+	python3 eco/splice_def.py --nets $(3) --patched $(2) --routed $(1)/held_route/routed.def \
+	  --release $(FLOW_DIR)/12_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(1)/10_route.def
+	ROUTE_DEF_OUT=$(1)/10_route.def ROUTE_DB_OUT=$(1)/10_route.odb ROUTE_FLAGS_DB=$(1)/9_rewired.odb ROUTE_WORK=$(1)/held_route \
+	  $(LAYOUT) -log $(1)/logs/read_routed.log eco/read_routed.tcl > /dev/null 2>&1 || (tail -20 $(1)/logs/read_routed.log; exit 1)
+endef
