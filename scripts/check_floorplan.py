@@ -578,7 +578,7 @@ def drop_island(design, settings, masters, which):
             f"which held {len(tile['islands'])}")
 
 
-def check_spares(design, settings, masters, faults, figures):
+def check_spares(design, settings, masters, faults, figures, allow_used=False):
     dbu = design["dbu"]
     components = design["components"]
     clock_ports = set(setting_list(settings, "clock_domains"))
@@ -637,7 +637,7 @@ def check_spares(design, settings, masters, faults, figures):
     blocked = keepouts(design, masters)
     centres = {}
     spare_area = 0.0
-    loose, untied, unclocked, driving = [], [], [], []
+    loose, untied, unclocked, driving, used = [], [], [], [], []
     for number, cells in sorted(islands.items()):
         label = f"island {number}"
 
@@ -665,11 +665,22 @@ def check_spares(design, settings, masters, faults, figures):
             faults.append(f"{label} has cells in {where}")
 
         # Ties, clock and open outputs
+        # After a metal-only change a cell whose output drives a load is in
+        # use: its inputs are then the change's, not the island's ties.
         ties = {(name, TIE_OUTPUTS[function]) for name, (function, _) in cells.items() if function in TIE_OUTPUTS}
         for name, (function, _) in sorted(cells.items()):
             if function in TIE_OUTPUTS:
                 continue
             master = masters[components[name]["master"]]
+            loaded = [pin for pin in sorted(master["outputs"])
+                      if net_of.get((name, pin)) is not None and len(design["nets"][net_of[(name, pin)]]) > 1]
+            if loaded and allow_used:
+                used.append(name)
+                if function == "dff":
+                    net = net_of.get((name, "CLK"))
+                    if net is None or clock_port(net) is None:
+                        unclocked.append(f"{unescape(name)}/CLK on {unescape(net) if net else 'no net'}")
+                continue
             for pin in sorted(master["inputs"]):
                 net = net_of.get((name, pin))
                 where = f"{unescape(name)}/{pin} on {unescape(net) if net else 'no net'}"
@@ -718,6 +729,7 @@ def check_spares(design, settings, masters, faults, figures):
     figures["spare_area"] = spare_area
     figures["spare_share"] = share
     figures["revision_ties"] = len(revision)
+    figures["spares_used"] = len(used)
     figures["tiles"] = (len(tiles), len(counted), sum(1 for tile in counted.values() if tile["islands"]))
 
 
@@ -730,6 +742,8 @@ def main():
     parser.add_argument("--drop-island", metavar="NUMBER",
                         help="leave out one spare island, by number or 'auto' for one that is alone in its tile, "
                              "so that the spread check must fail")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="after a metal-only change: count island cells that drive loads as used")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -751,7 +765,7 @@ def main():
         check_pins(design, faults)
         check_layers(design, settings, faults)
         check_chains(design, settings, faults, figures)
-        check_spares(design, settings, masters, faults, figures)
+        check_spares(design, settings, masters, faults, figures, args.allow_used)
     except (Fault, OSError, KeyError, ValueError) as error:
         print(f"FAIL  floorplan check could not run: {error}")
         return 1
@@ -761,7 +775,8 @@ def main():
     tiles, counted, covered = figures["tiles"]
     print(f"spare islands {figures['islands']}, {figures['spare_cells']} cells, {figures['spare_area']:.1f} um2 "
           f"or {figures['spare_share']:.2f}% of the standard-cell area, {figures['revision_ties']} revision ties, "
-          f"{covered} of {counted} tiles covered ({tiles} in the core)")
+          f"{covered} of {counted} tiles covered ({tiles} in the core)"
+          + (f", {figures['spares_used']} island cells in use" if args.allow_used else ""))
     for fault in faults:
         print(f"FAIL  {fault}")
     if faults:

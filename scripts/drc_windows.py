@@ -6,6 +6,7 @@ import glob
 import json
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -92,14 +93,20 @@ def touched_windows(start_def, final_def, die, columns, rows):
     added = [name for name, (master, _, _) in cells.items()
              if name not in start_cells and not master.startswith(("FILLER", "DECAP"))]
     rerouted = [name for name, text in nets.items() if start_nets.get(name) != text]
-    if not added or not rerouted:
-        raise ValueError(f"{final_def}: no added cells or no rerouted nets against {start_def}")
+    if not rerouted:
+        raise ValueError(f"{final_def}: no rerouted nets against {start_def}")
     width = die.width() / columns
     height = die.height() / rows
     windows = set()
     # Cells that are new, gone or otherwise, fill too, where they stand
     places = [cells[name] for name in cells if start_cells.get(name) != cells[name]]
     places += [start_cells[name] for name in start_cells if name not in cells]
+    # Cells on the rerouted nets, such as spare cells taken into use
+    for name in rerouted:
+        for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", nets[name].split("+")[0]):
+            instance = instance.replace("\\", "")
+            if instance in cells:
+                places.append(cells[instance])
     for _, x, y in places:
         windows.add((int(x / units / width), int(y / units / height)))
     for name in rerouted:

@@ -11,7 +11,6 @@ import sys
 from collections import Counter, defaultdict
 
 REACH_UM = 20.0
-CHANGES = 2
 
 # Island functions and their cells
 FUNCTIONS = {
@@ -85,6 +84,37 @@ def read_components(path):
     if not section:
         raise Fault(f"{path} has no COMPONENTS section")
     return dbu, components, unplaced
+
+
+def in_use(path):
+    """Island cells whose output net has another terminal."""
+    taken = set()
+    section = False
+    statement = ""
+    for line in open(path):
+        stripped = line.strip()
+        if stripped.startswith("NETS"):
+            section = True
+            continue
+        if stripped.startswith("END NETS"):
+            break
+        if not section or not stripped:
+            continue
+        statement += " " + stripped
+        if not stripped.endswith(";"):
+            continue
+        head = statement.split("+")[0]
+        statement = ""
+        terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        if len(terminals) < 2:
+            continue
+        for instance, pin in terminals:
+            clean = instance.replace("\\", "")
+            if ISLAND_CELL.match(clean) and pin in ("Y", "QN"):
+                taken.add(clean)
+    if not section:
+        raise Fault(f"{path} has no NETS section")
+    return taken
 
 
 def centre(component, sizes, dbu):
@@ -216,8 +246,15 @@ def check(args):
     if not spares:
         raise Fault(f"{args.def_file} holds no spare cell")
 
+    # Cells already in use, after a metal-only change
+    if args.free_only:
+        taken = in_use(args.def_file)
+        for cell in spares:
+            spares[cell] = [spare for spare in spares[cell] if spare[0] not in taken]
+        print(f"free spares only: {len(taken)} island cells in use are left out")
+
     print(f"demand: {args.demand}, {len(gates)} gates for {len(loads)} registers, "
-          f"{CHANGES} changes; layout: {args.def_file}; reach {REACH_UM:g} um between centres")
+          f"{args.changes} changes; layout: {args.def_file}; reach {REACH_UM:g} um between centres")
 
     # One matching per cell type
     function_of = {cell: function for function, cell in FUNCTIONS.items()}
@@ -228,7 +265,7 @@ def check(args):
     for cell in sorted(counts):
         typed = [gate for gate in gates if gate["cell"] == cell]
         candidates = spares.get(cell, [])
-        rows = [(index, change) for change in range(CHANGES) for index in range(len(typed))]
+        rows = [(index, change) for change in range(args.changes) for index in range(len(typed))]
         edges = {}
         reachable = set()
         for index, gate in enumerate(typed):
@@ -238,7 +275,7 @@ def check(args):
                 if distance <= REACH_UM:
                     choices.append((column, distance))
                     reachable.add(column)
-            for change in range(CHANGES):
+            for change in range(args.changes):
                 edges[(index, change)] = choices
         matching = min_cost_matching(rows, edges)
         distances = []
@@ -267,7 +304,7 @@ def check(args):
     for cell, function, count, total, reachable, matched, largest, mean in summary:
         largest_text = f"{largest:.1f}" if largest is not None else "-"
         mean_text = f"{mean:.1f}" if mean is not None else "-"
-        print(f"{cell:22} {function:8} {f'{CHANGES} x {count}':>10} {total:7} {reachable:9} {matched:8} "
+        print(f"{cell:22} {function:8} {f'{args.changes} x {count}':>10} {total:7} {reachable:9} {matched:8} "
               f"{largest_text:>11} {mean_text:>8}")
     print("matched gates, with the distance to the farthest load:")
     print(f"  {'gate':>10} {'cell':22} {'loads':>5}  {'change':6}  {'spare cell':22} {'um':>5}")
@@ -290,6 +327,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF with the spare islands")
     parser.add_argument("--lef", action="append", default=[],
                         help="cell LEF files; default: the ASAP7 platform's cell and macro LEFs")
+    parser.add_argument("--changes", type=int, default=2, help="changes of the demand's size that must fit")
+    parser.add_argument("--free-only", action="store_true", help="leave out island cells that are in use")
     args = parser.parse_args()
     if not args.lef:
         lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -300,7 +339,7 @@ def main():
     except (Fault, OSError, ValueError, KeyError) as error:
         print(f"FAIL  spare reach: {error}")
         return 1
-    print(f"PASS  spare reach: {CHANGES} changes of the demand fit within {REACH_UM:g} um of their loads")
+    print(f"PASS  spare reach: {args.changes} changes of the demand fit within {REACH_UM:g} um of their loads")
     return status
 
 
