@@ -69,7 +69,9 @@ proc behind_clock_gate {pin} {
 # The mean counts every sink, but the pin is taken from the registers that no
 # clock gate drives. In shift mode scan_en holds the gates open, and the timer
 # with the kit's clock-gate views then passes no edge through them, so a
-# reference pin behind one would leave every port path untimed.
+# reference pin behind one would leave every port path untimed. Spare
+# registers are left out too, because a metal-only change may take one into
+# use or hang it on another clock.
 proc reference_pin {clock scenes} {
   set arrivals [sink_arrivals $clock $scenes]
   set means {}
@@ -80,7 +82,7 @@ proc reference_pin {clock scenes} {
   }
   set ranked {}
   dict for {pin times} $arrivals {
-    if {[behind_clock_gate [get_pins $pin]]} continue
+    if {[string match spare_* $pin] || [behind_clock_gate [get_pins $pin]]} continue
     set off [tcl::mathfunc::max {*}[lmap time $times mean $means { expr {abs($time - $mean)} }]]
     lappend ranked [list $off $pin]
   }
