@@ -424,9 +424,9 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534103
+     - 0x54534104
      - design identifier in bits 31:8 (0x545341), revision in bits 7:0
-       (3 for release 1.3; releases 1.1 and 1.2 read 1 and 2)
+       (4 for release 1.4; releases 1.1 to 1.3 read 1 to 3)
    * - 1
      - CONTROL
      - read, write
@@ -470,7 +470,8 @@ Reading an undefined register number returns 0.
      - read, write
      - 15:0
      - 0x0400
-     - frames after a marker before a timeout is flagged
+     - frames after a marker before a timeout is flagged; 0 turns the
+       timeout off
    * - 8
      - POST_TRIGGER
      - read, write
@@ -482,8 +483,8 @@ Reading an undefined register number returns 0.
      - write
      - 0 trigger, 1 arm, 2 clear
      - 0
-     - write 1 to trigger the history, to arm it, or to clear STATUS bit 1
-       and DROP_COUNT; reads as 0
+     - write 1 to trigger the history, to arm it, or to clear STATUS bits 1
+       and 11 and DROP_COUNT; reads as 0
    * - 10
      - STATUS
      - read
@@ -527,6 +528,9 @@ Reading an undefined register number returns 0.
      - timeout, as in the live record
    * - 10:8
      - tracked channel
+   * - 11
+     - a marker restarted a check that had neither settled nor timed out
+       (sticky)
 
 SETTLE_TIME reads the settling check in one access. Bits 16 and 17 come from
 the same registers as STATUS bits 6 and 7, so they belong to the same check
@@ -543,10 +547,45 @@ the frame-200 record until the frame-212 record, and 0x1000C from then on.
 Release 1.1 read bits 15:0 alone in this register, and kept the previous
 marker's time until the new check settled.
 
+A SETTLE_TIMEOUT of 0 turns the timeout off. The check then runs until it
+settles, a marker restarts it or the channelizer restarts. As with every
+settling register, a value written during a check takes effect at the next
+frame boundary, and a timeout already flagged stays until the next marker.
+Release 1.3 and earlier flagged every check that did not settle in its
+marker frame as timed out at once when the value was 0, so 65,535 frames
+(437 us) was the longest check they could run.
+
+STATUS bit 11 shows software that reads once per marker that a hop never
+settled. It is set in the marker frame when the marker restarts a check that
+had neither settled nor timed out, and it stays set until a COMMAND clear or
+a reset on ``rst_smp_n``. The cases where events meet are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - STATUS bit 11
+   * - COMMAND clear in the same ``clk_smp`` cycle as a set
+     - set, so no restart is lost
+   * - markers in consecutive frames
+     - set by the second marker, unless the first marker's check settled in
+       its own frame
+   * - marker in the frame in which the channelizer restarts
+     - not set, because the restart has ended the check
+   * - first marker after a reset or a restart of the channelizer
+     - not set, because no check is running
+   * - SETTLE_TIMEOUT 0 and a check that never settles
+     - set by the next marker
+   * - ``rst_smp_n`` asserted
+     - cleared, and reads 0 from the first cycle after the reset ends
+
+Release 1.3 and earlier read bit 11 as 0.
+
 The revision in bits 7:0 of ID comes from metal. Each of the eight bits is
 read from a tie cell of its own (``u_config_sync.u_revision``), and a tie
 cell of the other value stands beside it in the layout, so a later change
 made in metal alone sets the revision by moving one connection per bit.
+Release 1.4 moved the connections of bits 0, 1 and 2 (revision 3 to 4).
 Bits 31:8 are logic like any other register value.
 
 Writing CONTROL with run set starts the channelizer at the next frame

@@ -254,10 +254,13 @@ settled, the count goes up by one when a channel is tracked and its absolute
 frequency lies within SETTLE_WINDOW of SETTLE_TARGET (inclusive), and returns
 to 0 otherwise. When the count reaches SETTLE_DWELL (at least 1), the check
 is settled and SETTLE_TIME takes the age. If the age reaches SETTLE_TIMEOUT
-in a frame that does not settle, timeout is set. A check that has timed out
+in a frame that does not settle, timeout is set, and a SETTLE_TIMEOUT of 0
+turns the timeout off (from release 1.4). A check that has timed out
 can still settle, and then both flags are set. Age counts the frames after
 the marker frame and stops at 65535. Settled and timeout stay until the next
-marker, and a restart of the channelizer clears them.
+marker, and a restart of the channelizer clears them. A marker that finds a
+check running which has neither settled nor timed out sets the sticky STATUS
+bit 11 (from release 1.4), unless the channelizer restarts in that frame.
 
 History
 -------
