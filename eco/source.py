@@ -25,6 +25,13 @@ out.mkdir(parents=True)
 for folder in ("rtl", "tb", "model"):
     shutil.copytree(folder, out / folder)
 
+# The four-state reset check of the copy runs the copy's xcheck_tb on the
+# copy's RTL, because the script takes both from its own tree
+shutil.copytree("sim", out / "sim")
+for path in ("scripts/xcheck.sh", "tools/tools.mk"):
+    (out / path).parent.mkdir(exist_ok=True)
+    shutil.copy2(path, out / path)
+
 # Patches in order; a patch that does not apply exactly stops the copy
 for patch in args.patches:
     with open(patch) as stream:
