@@ -79,3 +79,9 @@ define run_held_route
 	ROUTE_DEF_OUT=$(1)/10_route.def ROUTE_DB_OUT=$(1)/10_route.odb ROUTE_FLAGS_DB=$(1)/9_rewired.odb ROUTE_WORK=$(1)/held_route \
 	  $(LAYOUT) -log $(1)/logs/read_routed.log eco/read_routed.tcl > /dev/null 2>&1 || (tail -20 $(1)/logs/read_routed.log; exit 1)
 endef
+
+# $(call run_netlist_equivalence,WORK_DIR,GOLDEN_NETLIST,CANDIDATE_NETLIST)
+define run_netlist_equivalence
+	tools/netlist_equivalence.sh $(1) $(2) $(3) > $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+	@grep -E 'Verdict' $(1).log
+endef
