@@ -151,11 +151,12 @@ $(1)/12_final.gds: $(1)/12_final.def
 endef
 $(eval $(call gds_rule,$(FLOW_DIR)))
 
-# $(call picture_rule,FLOW_FOLDER,CELL_PREFIX_TO_RING)
+# $(call picture_rule,FLOW_FOLDER,CELL_PREFIX_TO_RING,CELL_LIST_TO_RING)
 define picture_rule
 $(1)/layout.png: export RESULTS_DIR = $(1)
-$(1)/layout.png: $(1)/12_final.def flow/picture.tcl scripts/layout_picture.py
-	klayout -zz -rd def=$(1)/12_final.def -rd out=$$@ $(if $(2),-rd mark=$(2)) -r scripts/layout_picture.py > $(1)/logs/picture.log 2>&1
+$(1)/layout.png: $(1)/12_final.def flow/picture.tcl scripts/layout_picture.py $(3)
+	klayout -zz -rd def=$(1)/12_final.def -rd out=$$@ $(if $(2),-rd mark=$(2)) $(if $(3),-rd used=$(3)) \
+	  -r scripts/layout_picture.py > $(1)/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl >> $(1)/logs/picture.log 2>&1
 endef
 $(eval $(call picture_rule,$(FLOW_DIR),spare_))
@@ -429,10 +430,10 @@ $(ECO_CHANGE)/bound.sv $(ECO_CHANGE)/binding.json $(ECO_CHANGE)/change.sdc &: $(
 $(ECO_CHANGE)/synth/change.v: $(FLOW_DIR)/stamps/eco_change_synth
 	$(call run_change_synthesis,$(ECO_CHANGE)/synth,$(ECO_CHANGE)/change.sdc,eco_bound,$(ECO_CHANGE)/bound.sv eco/change.sv)
 
-$(ECO_CHANGE)/edits.tcl $(ECO_CHANGE)/mapping.json &: $(FLOW_DIR)/stamps/eco_map
+$(ECO_CHANGE)/edits.tcl $(ECO_CHANGE)/mapping.json $(ECO_CHANGE)/used.txt &: $(FLOW_DIR)/stamps/eco_map
 	python3 eco/spare_map.py map --binding $(ECO_CHANGE)/binding.json --change-netlist $(ECO_CHANGE)/synth/change.v \
 	  --changed $(ECO_DIR)/changed/report.json --netlist $(FLOW_DIR)/12_final.v --def $(FLOW_DIR)/12_final.def \
-	  --tcl $(ECO_CHANGE)/edits.tcl --report $(ECO_CHANGE)/mapping.json
+	  --tcl $(ECO_CHANGE)/edits.tcl --report $(ECO_CHANGE)/mapping.json --used $(ECO_CHANGE)/used.txt
 
 # The ECO's layout stages
 # The rewiring leaves every cell in place and takes the wires off the nets
@@ -463,7 +464,7 @@ $(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: $(FL
 	$(call run_layout,finish,$(ECO_FLOW)/logs/finish.log)
 
 $(eval $(call gds_rule,$(ECO_FLOW)))
-$(eval $(call picture_rule,$(ECO_FLOW),spare_))
+$(eval $(call picture_rule,$(ECO_FLOW),spare_,$(ECO_CHANGE)/used.txt))
 
 define eco_report_rule
 $(ECO_FLOW)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)

@@ -517,6 +517,9 @@ def mapping(args):
     with open(args.report, "w") as stream:
         json.dump(report, stream, indent=2)
         stream.write("\n")
+    if args.used:
+        names = [entry["spare"] for entry in table] + [move["to"][0] for move in revision_moves]
+        Path(args.used).write_text("".join(f"{name}\n" for name in sorted(names)))
     print(f"spare_map.py: {len(table)} gates on spares, largest distance to loads "
           f"{report['largest_distance_um']} um, {len(revision_moves)} revision bits, {args.tcl}")
     for cell, count in sorted(counts.items()):
@@ -560,6 +563,7 @@ def main():
     step.add_argument("--lef", action="append", default=[])
     step.add_argument("--tcl", required=True)
     step.add_argument("--report", required=True)
+    step.add_argument("--used", help="list of the spare cells taken into use, to write")
     step.set_defaults(run=mapping)
     args = parser.parse_args()
     args.run(args)

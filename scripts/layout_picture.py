@@ -2,7 +2,8 @@
 # and the macros with their names. Run in the layout viewer:
 #   klayout -zz -rd def=DEF -rd out=PNG -r scripts/layout_picture.py
 # With -rd mark=PREFIX, the cells whose names start with PREFIX (an ECO's
-# new cells) are ringed.
+# new cells) are ringed, and with -rd used=FILE the cells listed there (a
+# metal-only change's spare cells in use) are ringed in cyan.
 import os
 import re
 
@@ -75,8 +76,11 @@ def main():
     unit_name_layer = layout.layer(5, 0)
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
     mark_layer = layout.layer(6, 0)
+    used_layer = layout.layer(7, 0)
     centres = {}
     marked = []
+    used = set(open(USED).read().split()) if USED else set()
+    found = []
 
     def box(x, y, width, height):
         return pya.DBox(x, y, x + width, y + height)
@@ -99,7 +103,11 @@ def main():
             text.valign = pya.VAlign.VAlignCenter
             top.shapes(name_layer if fits else unit_name_layer).insert(text)
             continue
-        if MARK and name.startswith(MARK):
+        if name in used:
+            centre = shape.center()
+            found.append(name)
+            top.shapes(used_layer).insert(pya.DBox(centre.x - 2.5, centre.y - 2.5, centre.x + 2.5, centre.y + 2.5))
+        elif MARK and name.startswith(MARK):
             centre = shape.center()
             marked.append(centre)
             top.shapes(mark_layer).insert(pya.DBox(centre.x - 1.5, centre.y - 1.5, centre.x + 1.5, centre.y + 1.5))
@@ -123,6 +131,8 @@ def main():
 
     if MARK and not marked:
         raise SystemExit(f"layout_picture: no cell starts with {MARK}")
+    if len(found) != len(used):
+        raise SystemExit(f"layout_picture: {len(used) - len(found)} cells of {USED} are not in the layout")
 
     view = pya.LayoutView()
     index = view.create_layout(True)
@@ -145,6 +155,7 @@ def main():
     style(name_layer, 0x000000)
     style(unit_name_layer, 0xffffff)
     style(mark_layer, 0xffff00, fill=False, frame=0xffff00)
+    style(used_layer, 0x00ffff, fill=False, frame=0x00ffff)
     view.set_config("background-color", "#000000")
     view.set_config("apply-text-trans", "true")
     view.set_config("text-font", "0")
@@ -157,6 +168,7 @@ def main():
 DEF = globals().get("def")
 OUT = globals().get("out")
 MARK = globals().get("mark")
+USED = globals().get("used")
 if not DEF or not OUT:
     raise SystemExit("layout_picture: give -rd def=DEF -rd out=PNG")
 main()
