@@ -3,7 +3,7 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7 and 10 to 13 take slack from the sign-off command, and
+both modes. Rows 2, 4 to 7 and 10 to 14 take slack from the sign-off command, and
 rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
 parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
@@ -209,6 +209,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 15.9%
      - 285 / 289
      - 14
+   * - 14
+     - 0f57057
+     - metal-only ECO and full sign-off, OPEN (fault of the command)
+     - +25.3
+     - 0
+     - +26.9 / +18.5 / +9.7
+     - n/a
+     - 0 / 0
+     - 5,726, 53.9%
+     - 5.1%
+     - 15.9%
+     - 285 / 290
+     - 14
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -230,6 +243,10 @@ release 1.2, a functional ECO on run 11's routed database. Its clean build
 rebuilt run 11's final DEF to the bit before the ECO, and it reports the
 ECO's layout. It has no overflow figure, since the ECO routes incrementally
 on the routed layout.
+Run 14 is release 1.4, a change in metal alone on run 13's routed
+database, rebuilt to the bit from a clean checkout first. Its slack and
+hold are the sign-off command's on the ECO's layout, and it has no overflow
+figure, since only 112 nets were routed, in a session of their own.
 
 Records
 -------
@@ -265,5 +282,13 @@ Records
   the pins held to release 1.1's, hold padding only where an end misses,
   the power split, sign-off and DRC draws). ``13_layout.png`` rings the
   islands.
+- ``14_metal_eco.rst``: release 1.4, the change made in metal alone on
+  release 1.3's routed database (the change against the database's nets,
+  each gate's spare cell, the revision's moved connections, the held
+  routing, hold and insertion before and after, the spares left, the
+  endpoints that release 1.3 added, sign-off, DRC draws and the command's
+  miscount of added cells). ``14_layout.png`` rings the spare cells in use.
 
-``signoff.csv`` holds the main figures of run 13 (``tsa``), for the sign-off's record check.
+``signoff.csv`` holds the main figures of run 14: ``tsa`` on release 1.3
+rebuilt as its base, and ``tsa-eco2`` on release 1.4, for the sign-off's
+record check.
