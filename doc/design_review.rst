@@ -555,3 +555,67 @@ release 1.3:
      - run 13's worst setup path (``u_cordic.g_stage[1].state_q`` to
        ``u_cordic.g_stage[2].state_q``, +25.3 ps at SS) is named in
        ``runs/13_spares.rst``
+
+Review of release 1.3
+---------------------
+
+Release 1.3 (run 13, build commit ``b8fdbb5``) was read against the
+requirements before release 1.4 was made. Its findings and what covers each
+in release 1.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The spare cells have never been used. No change had been made in
+       metal alone, ``eco/`` held only scripts that add cells, and the reach
+       was measured only for release 1.2's loads.
+     - serious
+     - Release 1.4 is made in metal alone on release 1.3's routed database.
+       Its change is mapped onto the islands' cells, rewired by query, and
+       only the 112 nets whose pins changed are routed again on M2 to M4,
+       with every other wire held.
+     - run 14: ``tsa-eco2`` with ``[frozen]`` ``base_layers`` and the
+       layers V4 to M7 unchanged, ``scripts/cells_frozen.py``, and the
+       table of every gate's spare cell, island and distance in
+       ``runs/14_metal_eco.rst``
+   * - G2
+     - SETTLE_TIMEOUT has no value that turns the timeout off. With 0 every
+       check that does not settle in its marker frame times out at once.
+     - minor
+     - 0 turns the timeout off (:doc:`interface`, section *Registers*).
+     - the ``restart`` run of the patched bench: 2,000 frames with
+       SETTLE_TIMEOUT 0 and no timeout, and writes of 0 timed to a frame
+       boundary; the patched bench fails on release 1.3's RTL (6 of 12
+       runs)
+   * - G3
+     - A marker that restarts an open check leaves no trace.
+     - minor
+     - STATUS bit 11, sticky, cleared by COMMAND clear and by ``rst_smp_n``,
+       with the outcome stated for each case where events meet.
+     - the ``restart``, ``config`` and ``smp_reset`` runs of the patched
+       bench, one check for each case of the table in :doc:`interface`,
+       and the four-state check of the patched copy (bit 11 known after
+       every reset)
+   * - G4
+     - The func hand-off SDC takes a spare register (``spare_41_dff_0/CLK``)
+       for clk_smp's reference pin.
+     - minor
+     - ``flow/handoff_sdc.tcl`` leaves spare cells out of that choice.
+     - ``make views`` on release 1.4's layout, whose func SDC names a
+       functional register (``runs/14_metal_eco.rst``)
+   * - G5
+     - Timed endpoints rose from 27,914 to 27,918 and excepted ones from
+       1,148 to 1,152 with the constraints unchanged, and the run record
+       did not say why.
+     - minor
+     - The ends are named in the next record.
+     - ``runs/14_metal_eco.rst``, section *Endpoints of release 1.3*: two
+       new scan lockup latches, each timed in both modes, and two scan
+       inputs behind them that became crossings

@@ -405,6 +405,13 @@ where placement put them, each with a tie cell of the other value
 (``spare_revision_<bit>``) beside it, so a metal change sets a revision
 bit by moving one connection.
 
+Release 1.4 is the first change made on the islands. It took 47 cells
+from nine islands between the configuration and tracker logic (26 NAND2,
+12 NOR2, 7 INV, one OAI22 and the register of island 17) and the revision
+ties of bits 0 to 2. Each gate lies within 19.5 um of its loads, and the
+free cells alone still fit two changes of the dry run's size within 20 um
+(``runs/14_metal_eco.rst``).
+
 Constraints
 -----------
 

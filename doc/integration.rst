@@ -9,7 +9,32 @@ the configuration ring, where a command reaches a node by its hop count (see
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
 Unless a figure says otherwise, it comes from run 13, release 1.3 (see
-``runs/13_spares.rst``).
+``runs/13_spares.rst``). Release 1.4 moves none of them by more than
+0.2 ps (``runs/14_metal_eco.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 is a change in metal alone on release 1.3's layout. For the
+chip it changes three things in the registers (see :doc:`interface`,
+section *Registers*):
+
+- ID reads 0x54534104.
+- SETTLE_TIMEOUT 0 turns the settling timeout off, where release 1.3
+  flagged a timeout at once.
+- STATUS bit 11 is set when a marker restarts a settling check that had
+  neither settled nor timed out, and COMMAND clear clears it with STATUS
+  bit 1 and DROP_COUNT. Release 1.3 reads it as 0.
+
+Only the lower masks changed: wires of M2 to M4 and vias of V1 to V3 on
+112 nets near the configuration and tracker logic. Every cell, the fill and
+every wire and via from V4 up are release 1.3's, so the base layers and the
+upper metal masks are reused. No port, pin shape, pin order, budget, clock
+pin, supply strap or outline changes, and the abstract LEF equals release
+1.3's. The timing views and the netlist are new and replace release 1.3's.
+The register behind STATUS bit 11 is a spare flop of the islands
+(``spare_17_dff_0``) and, like every spare, is in no scan chain (see
+`Scan`_).
 
 Release 1.3
 -----------
@@ -181,8 +206,12 @@ with functional data, so the chip must not use them there.
 Scan
 ----
 
-Every register is a scan flop, stitched into eight chains that start and
-end in ``clk_smp``. Within a chain, a third of its ``clk_smp`` flops come
+Every register of the function is a scan flop, stitched into eight chains
+that start and end in ``clk_smp``. The islands' spare registers are plain
+DFFHQNx1 cells outside the chains, placed after stitching. Since release
+1.4 one of them (``spare_17_dff_0``) holds STATUS bit 11, so a test program
+can neither load nor observe that bit through the chains. It is reset in
+logic by ``rst_smp_n``, and a functional read of STATUS sees it. Within a chain, a third of its ``clk_smp`` flops come
 first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 ``clk_fab`` flops and the last third. A DLLx1 lockup latch sits at each
 change of domain. The flops have QN outputs only, and chains 1, 4 and 6
