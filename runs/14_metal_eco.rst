@@ -709,10 +709,13 @@ From the two sign-off runs of the same build (``tsa`` on release 1.3,
      - 29 of 30 / 19 of 20
 
 The bench of release 1.4 fails on release 1.3's RTL in 6 of its 12 runs
-(``make eco-bench-on-base``): ``smp_reset``, ``all_reset`` and ``config`` on
-the ID (and ``smp_reset`` and ``config`` on bit 11), ``handoff`` and
-``crossover`` on bit 11, and ``restart`` on bit 11 and on the records and
-reads with SETTLE_TIMEOUT 0.
+(``make eco-bench-on-base`` on the release build). Each stops at its first
+error: ``smp_reset``, ``all_reset`` and ``config`` on the ID, and
+``handoff``, ``crossover`` and ``restart`` on bit 11::
+
+  fail run/test=config: BENCH FAIL, after: 268.9 ns ERROR ring: register 0 reads 54534103, expected 54534104 at reset
+  fail run/test=crossover: BENCH FAIL, after: 8793.9 ns ERROR: STATUS 00000301 in case frames 241 to 288: restarted while open 0, the live records give 1
+  fail run/test=restart: BENCH FAIL, after: 9573.9 ns ERROR: STATUS 00000501 after markers in two consecutive frames: restarted while open 0, the live records give 1
 
 DRC draws
 ---------
@@ -755,11 +758,16 @@ What failed or went unchecked
   database lists them with none and the comparison of netlists counts them
   as added once they are connected. ``base_layers`` finds the same cells in
   the same places, and a ``[frozen]`` except entry for them matches no
-  change and fails. The goal stays in ``signoff/pending`` as a fault of the
+  change and fails. A probe made of release 1.3's final DEF with nothing
+  changed but a net on the output pin of ``spare_revision_3`` alone gave
+  ``cells_added`` 1, again with ``base_layers`` passing. The goal stays in ``signoff/pending`` as a fault of the
   command, and ``scripts/cells_frozen.py`` (``make eco-own-checks``) stands
   in: 92,100 cells against 92,100, none added, removed, moved or resized
   (it fails on a copy with one cell moved). Hence ``tsa-eco2`` ends in
-  SIGNOFF OPEN, and its ``--release`` run cannot pass.
+  SIGNOFF OPEN, and ``signoff run signoff/tsa-eco2.toml --release`` on the
+  release build (15 minutes) ended in ``SIGNOFF FAIL tsa-eco2: 29 passed;
+  failed: goals``, the record among the passes (17 of 17 items), since a
+  release run allows nothing open.
 - The direct proof of the final netlist against the patched RTL ended
   undecided (exit 2) with the patched synthesis's hints, and with release
   1.3's. The own proof is in two steps instead: the patched synthesis
