@@ -760,9 +760,9 @@ What failed or went unchecked
   the same places, and a ``[frozen]`` except entry for them matches no
   change and fails. A probe made of release 1.3's final DEF with nothing
   changed but a net on the output pin of ``spare_revision_3`` alone gave
-  ``cells_added`` 1, again with ``base_layers`` passing. The goal stays in ``signoff/pending`` as a fault of the
-  command, and ``scripts/cells_frozen.py`` (``make eco-own-checks``) stands
-  in: 92,100 cells against 92,100, none added, removed, moved or resized
+  ``cells_added`` 1, again with ``base_layers`` passing. The goal stays
+  in ``signoff/pending`` as a fault of the command, and
+  ``scripts/cells_frozen.py`` (``make eco-own-checks``) stands in: 92,100 cells against 92,100, none added, removed, moved or resized
   (it fails on a copy with one cell moved). Hence ``tsa-eco2`` ends in
   SIGNOFF OPEN, and ``signoff run signoff/tsa-eco2.toml --release`` on the
   release build (15 minutes) ended in ``SIGNOFF FAIL tsa-eco2: 29 passed;
@@ -778,8 +778,13 @@ What failed or went unchecked
   patch had been read before they were written, so they are not wholly
   independent of it. The clear-and-set case relies on a read and a write
   acting at the same point after their last flit, which the ports cannot
-  show. None of the locked mutant draw fell in the new logic; eight faulty
-  copies of the new logic, run by hand, each failed the bench. A second
+  show. The STATUS read after ``rst_smp_n`` alone is sent during the reset
+  and carried out as soon as it ends, which a probe outside the bench put
+  at the second ``clk_smp`` cycle after the reset ends, the earliest at
+  which any command acts, not the first. None of the locked mutant draw
+  fell in the new logic. Eight faulty copies of the new logic, run by
+  hand, each failed the bench, and a ninth turned out to behave as the RTL
+  does. A second
   mutant draw (seed 7) caught 25 of 30, below the bar, all survivors in
   release 1.3's logic, and was not looked into.
 - No end missed its margin, so hold repair on spare BUF and INV cells was
