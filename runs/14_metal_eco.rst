@@ -556,8 +556,9 @@ registers, of all their cells:
      - 13/14
 
 On the free spares alone, ``scripts/spare_reach.py --free-only`` still fits
-two changes of the dry run's size within 20 um of their loads, so the one
-that the own checks require holds with room.
+two changes of the dry run's size within 20 um of their loads (the own
+checks require one). Three do not fit, short of INV and NAND2 cells first,
+and did not on release 1.3 either.
 
 Endpoints of release 1.3
 ------------------------
@@ -651,6 +652,15 @@ modes (no end under 0, hold buffers 5.1%), insertion and skew within the
 window at every corner, SLVT 15.9%, utilization 53.9%, and the scan shift
 through all eight chains. The two proofs of the final netlist (against the
 patched synthesis, and that against the patched RTL) ended EQUIVALENT.
+
+The stages and checks written for this release were each seen to fail on
+a bad input: the map step on a binding without the revision, the timing
+stage with a hold margin of 30 ps (3,479 ends listed),
+``cells_frozen.py`` on a copy with one cell moved, ``check_floorplan.py``
+on the ECO's layout without ``--allow-used`` (88 untied inputs, 47 outputs
+in use), ``spare_reach.py --free-only`` with three changes, the netlist
+proof on release 1.3's netlist, and the splice checks on a held net moved
+by 1 nm and on a listed net given an M5 segment.
 
 ``make views`` then wrote the hand-off views from the ECO's layout. The
 abstract LEF equals release 1.3's (size 183.6 x 116.37 um, the same 127
