@@ -536,6 +536,9 @@ def summary(case):
     if timeout:
         lines.append(f"  timeout from frame {timeout[0]}")
     lines.append(f"  SETTLE_TIME 0x{result.settle_register:05x} after the last frame")
+    restarted = [f.frame for f in result.frames if f.restarted]
+    if restarted:
+        lines.append(f"  restarted while open (STATUS bit 11) from frame {restarted[0]}")
     if result.history:
         lines.append(f"  history trigger {result.trigger_frame}, frozen {result.freeze_frame}")
     return "\n".join(lines)

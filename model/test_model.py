@@ -581,6 +581,167 @@ def test_settle_time_register():
     assert settling.register == 0x20000
 
 
+def test_timeout_off():
+    # SETTLE_TIMEOUT 0: a check far from its target runs on without a timeout
+    # and settles whenever it comes within the window
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=2, timeout=0))
+    settling = model.Settling(settings)
+    settling.step(True, 1, 5000)
+    for _ in range(3000):
+        settling.step(False, 1, 5000)
+        assert not settling.timeout and not settling.settled
+    assert settling.age == 3000
+    settling.step(False, 1, 1000)
+    settling.step(False, 1, 1000)
+    assert settling.register == 0x10000 | 3002
+
+    # the age still stops at 0xFFFF
+    settling.step(True, 1, 5000)
+    for _ in range(70000):
+        settling.step(False, 1, 5000)
+    assert settling.age == 0xFFFF and not settling.timeout
+
+
+def test_timeout_written_during_check():
+    # A new value holds from the next frame on. Written before the frame in
+    # which the timeout is due, 0 keeps it off. Written after, the flag stays.
+    for late, flagged in ((False, False), (True, True)):
+        settings = model.Settings(make_cases.registers(0, target=1000, window=10, timeout=4))
+        settling = model.Settling(settings)
+        settling.step(True, 1, 5000)
+        for age in range(1, 4 + late):
+            settling.step(False, 1, 5000)
+            assert settling.timeout == (age >= 4)
+        settings.settle_timeout = 0
+        for _ in range(100):
+            settling.step(False, 1, 5000)
+        assert settling.timeout == flagged
+
+    # a nonzero value reached long ago flags the first frame that uses it
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, timeout=0))
+    settling = model.Settling(settings)
+    settling.step(True, 1, 5000)
+    for _ in range(50):
+        settling.step(False, 1, 5000)
+    settings.settle_timeout = 1
+    settling.step(False, 1, 5000)
+    assert settling.timeout and settling.register == 0x20000
+
+
+def test_restarted_flag():
+    def fresh(**values):
+        settings = model.Settings(make_cases.registers(0, target=1000, window=10, **values))
+        return model.Settling(settings)
+
+    # the first marker finds no check
+    settling = fresh(dwell=3)
+    settling.step(True, 1, 5000)
+    assert not settling.restarted
+
+    # markers in two consecutive frames, the first not settled
+    settling.step(True, 1, 5000)
+    assert settling.restarted
+
+    # sticky until a clear, and a restart in the frame of the clear is kept
+    settling.step(False, 1, 5000)
+    assert settling.restarted
+    settling.clear()
+    assert not settling.restarted
+    settling.clear()
+    settling.step(True, 1, 5000)
+    assert settling.restarted
+
+    # markers in two consecutive frames, the first settled in its own frame
+    settling = fresh(dwell=1)
+    settling.step(True, 1, 1000)
+    assert settling.settled
+    settling.step(True, 1, 1000)
+    assert not settling.restarted
+
+    # a check that timed out is not open
+    settling = fresh(dwell=8, timeout=2)
+    settling.step(True, 1, 5000)
+    settling.step(False, 1, 5000)
+    settling.step(False, 1, 5000)
+    assert settling.timeout
+    settling.step(True, 1, 5000)
+    assert not settling.restarted
+
+    # a marker in the frame in which the channelizer restarts, and one in
+    # the frame after a restart without a marker
+    for restart_frame_marker in (True, False):
+        settling = fresh(dwell=8)
+        settling.step(True, 1, 5000)
+        settling.step(False, 1, 5000)
+        settling.step(restart_frame_marker, 1, 5000, restart=True)
+        assert settling.active == restart_frame_marker
+        if not restart_frame_marker:
+            settling.step(True, 1, 5000)
+        assert not settling.restarted
+
+    # with SETTLE_TIMEOUT 0 a check that never settles stays open
+    settling = fresh(dwell=8, timeout=0)
+    settling.step(True, 1, 5000)
+    for _ in range(5000):
+        settling.step(False, 1, 5000)
+    assert not settling.restarted
+    settling.step(True, 1, 5000)
+    assert settling.restarted
+
+
+def restarts_from_records(live):
+    """STATUS bit 11 after each frame as the testbench takes it from the
+    live records of one start of the channelizer."""
+    flags = []
+    running = False
+    restarted = False
+    previous = None
+    for record in live:
+        fields = model.unpack(model.LIVE_FIELDS, record)
+        if fields["marker"]:
+            if running and not previous["settled"] and not previous["timeout"]:
+                restarted = True
+            running = True
+        flags.append(restarted)
+        previous = fields
+    return flags
+
+
+def test_restarted_in_cases():
+    first = {"crossover": 241, "handoff": 534}
+    for name in make_cases.CASE_NAMES:
+        result = make_cases.build(name).result
+        flags = [frame.restarted for frame in result.frames]
+        assert restarts_from_records(result.live) == flags, name
+        assert flags.index(True) == first[name] if name in first else not any(flags), name
+
+
+def case_folder():
+    here = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    return here if os.path.isdir(here) else os.path.join("tests", "cases")
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().splitlines()[1:]]
+
+
+def test_cases_unchanged():
+    # No case turns the timeout off, so the records of release 1.3 stand
+    for name in make_cases.CASE_NAMES:
+        directory = os.path.join(case_folder(), name)
+        files = {key: read_hex(os.path.join(directory, key + ".hex"))
+                 for key in ("info", "regs", "coef", "stitch", "stimulus", "live", "hist")}
+        assert files["regs"][6] != 0
+        frames, history, taps = files["info"]
+        samples = [model.to_signed(word, 12) for word in files["stimulus"]]
+        markers = [bool(word >> 12) for word in files["stimulus"]]
+        rerun = model.run(samples, markers, files["coef"], files["stitch"], files["regs"], taps,
+                          armed=history > 0)
+        assert rerun.live == files["live"] and len(rerun.live) == frames, name
+        assert rerun.history == files["hist"], name
+
+
 # layouts and files
 
 def test_record_round_trip():

@@ -269,9 +269,18 @@ class Settling:
         self.settled = False
         self.timeout = False
         self.settle_time = 0
+        self.restarted = False
 
-    def step(self, marker, channel, frequency):
+    def step(self, marker, channel, frequency, restart=False):
+        """One frame. restart marks the frame in which the channelizer starts
+        again, which ends the check that was running."""
+        if restart:
+            self.active = False
+            self.settled = False
+            self.timeout = False
         if marker:
+            if self.active and not self.settled and not self.timeout:
+                self.restarted = True
             self.active = True
             self.age = 0
             self.count = 0
@@ -287,11 +296,17 @@ class Settling:
             self.count += 1
         else:
             self.count = 0
+        timeout = self.settings.settle_timeout
         if self.count >= self.settings.settle_dwell:
             self.settled = True
             self.settle_time = self.age
-        elif self.age >= self.settings.settle_timeout:
+        elif timeout and self.age >= timeout:
             self.timeout = True
+
+    def clear(self):
+        """COMMAND clear, ahead of the frame's own update, so that a restart
+        in the same frame sets the flag again."""
+        self.restarted = False
 
     @property
     def register(self):
@@ -338,7 +353,7 @@ class FrameResult:
     """Everything the model decided for one frame."""
 
     def __init__(self, m, readings, marker, marker_position, channel, handoff, offset,
-                 phase, frequency, magnitude, settled, timeout):
+                 phase, frequency, magnitude, settled, timeout, restarted=False):
         self.frame = m
         self.readings = readings
         self.marker = marker
@@ -351,6 +366,7 @@ class FrameResult:
         self.magnitude = magnitude
         self.settled = settled
         self.timeout = timeout
+        self.restarted = restarted
 
 
 class Result:
@@ -362,6 +378,7 @@ class Result:
         self.freeze_frame = None
         self.settle_time = 0
         self.settle_register = 0
+        self.restarted = False
 
 
 def frame_markers(markers, m):
@@ -445,7 +462,8 @@ def run(samples, markers, coefficient_words, stitch, registers, taps=8, armed=Fa
             phase = frequency = magnitude = 0
         settling.step(marker, t, frequency)
         frame = FrameResult(m, readings, marker, position, t, handoff, tracker.offset,
-                            phase, frequency, magnitude, settling.settled, settling.timeout)
+                            phase, frequency, magnitude, settling.settled, settling.timeout,
+                            settling.restarted)
         result.frames.append(frame)
         result.live.append(live_record(m, frame))
 
@@ -459,4 +477,5 @@ def run(samples, markers, coefficient_words, stitch, registers, taps=8, armed=Fa
     result.history = history.dump
     result.settle_time = settling.settle_time
     result.settle_register = settling.register
+    result.restarted = settling.restarted
     return result

@@ -59,13 +59,14 @@ module config_sync (
   input  logic         timed_out,
   input  logic [2:0]   tracked_channel,
   input  logic [15:0]  drop_count,
-  input  logic [15:0]  settle_time
+  input  logic [15:0]  settle_time,
+  input  logic         restarted_open
 );
 
   // ID: the design in the high bytes, and the revision in the low byte from
   // one tie cell per bit (revision_tie), which a metal-only change can set
   localparam logic [23:0] DESIGN_CODE = 24'h545341;
-  localparam logic [7:0] REVISION = 8'h03;
+  localparam logic [7:0] REVISION = 8'h05;
 
   logic [7:0] revision;
 
@@ -266,6 +267,7 @@ module config_sync (
   logic [15:0] settle_timeout;
   logic [6:0] post_trigger;
   logic refused_sticky;
+  logic restarted_sticky;
   logic register_write;
 
   assign register_write = start && operation == OPERATION_REG_WRITE;
@@ -327,6 +329,16 @@ module config_sync (
       refused_sticky <= 1'b0;
   end
 
+  // A restart is kept over a clear in the same cycle, so that none is lost
+  always_ff @(posedge clk) begin
+    if (reset)
+      restarted_sticky <= 1'b0;
+    else if (restarted_open)
+      restarted_sticky <= 1'b1;
+    else if (command_write && write_value[2])
+      restarted_sticky <= 1'b0;
+  end
+
   always_comb begin
     case (address)
       REGISTER_ID: read_value = {DESIGN_CODE, revision};
@@ -338,7 +350,7 @@ module config_sync (
       REGISTER_SETTLE_DWELL: read_value = {24'd0, settle_dwell};
       REGISTER_SETTLE_TIMEOUT: read_value = {16'd0, settle_timeout};
       REGISTER_POST_TRIGGER: read_value = {25'd0, post_trigger};
-      REGISTER_STATUS: read_value = {21'd0, tracked_channel, timed_out, settled, history_done,
+      REGISTER_STATUS: read_value = {20'd0, restarted_sticky, tracked_channel, timed_out, settled, history_done,
                                      history_dumping, history_triggered, history_armed,
                                      refused_sticky, running};
       REGISTER_DROP_COUNT: read_value = {16'd0, drop_count};

@@ -60,7 +60,8 @@ module hop_tracker (
   output logic [2:0]  tracked_channel,
   output logic        settled,
   output logic        timed_out,
-  output logic [15:0] settle_time
+  output logic [15:0] settle_time,
+  output logic        restarted_open
 );
 
   // The slot count is 4 when the tracker reads the table, so a ring access
@@ -522,7 +523,8 @@ module hop_tracker (
                    && distance_signed >= -window_signed;
       frame_age <= check_age;
       frame_count <= count_if_in;
-      age_reaches <= check_age >= frame_timeout;
+      // A timeout of 0 turns the timeout off
+      age_reaches <= frame_timeout != 16'd0 && check_age >= frame_timeout;
       count_reaches <= count_if_in >= frame_dwell;
     end
   end
@@ -540,6 +542,12 @@ module hop_tracker (
   assign reached = active && !was_settled && in_window && count_reaches;
   assign now_settled = was_settled || reached;
   assign now_timed_out = (!fresh && timed_out) || (active && !now_settled && age_reaches);
+
+  // A marker that restarts a check which has neither settled nor timed out.
+  // A restart of the channelizer in the same frame has ended the check, and
+  // the first marker after a reset or a restart finds none running.
+  assign restarted_open = step[6] && frame_marker && !frame_restart && checking
+                          && !settled && !timed_out;
 
   always_ff @(posedge clk) begin
     if (reset) begin

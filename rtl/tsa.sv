@@ -157,6 +157,7 @@ module tsa #(
   logic [2:0] tracked_channel;
   logic settled;
   logic timed_out;
+  logic restarted_open;
   logic [15:0] settle_time;
 
   hop_tracker u_hop_tracker (
@@ -209,7 +210,8 @@ module tsa #(
     .tracked_channel        (tracked_channel),
     .settled                (settled),
     .timed_out              (timed_out),
-    .settle_time            (settle_time)
+    .settle_time            (settle_time),
+    .restarted_open         (restarted_open)
   );
 
   // history
@@ -411,7 +413,8 @@ module tsa #(
     .timed_out              (timed_out),
     .tracked_channel        (tracked_channel),
     .drop_count             (drop_count),
-    .settle_time            (settle_time)
+    .settle_time            (settle_time),
+    .restarted_open         (restarted_open)
   );
 
 endmodule
