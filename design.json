@@ -43,6 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
+    "defines": {"TSA_ID": "32'h54534105"},
     "plusargs": [
       "+test=workload",
       "+test=stall",

@@ -1,5 +1,9 @@
 include = ["signoff/tsa.limits.toml", "signoff/tsa.common.toml"]
-design = "design.json"
+design = "$design_file"
+
+# Another release's design configuration can be given with -D design_file=FILE
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/flow/synth/tsa.v"

@@ -35,6 +35,7 @@ module tsa_ring_master (
   int         flits_received = 0;
   logic [8:0] received [$];
   realtime    in_first_time = -1;
+  realtime    in_last_time = -1;
   realtime    out_first_time = -1;
   bit         out_first_due = 0;
 
@@ -140,6 +141,7 @@ module tsa_ring_master (
     in_valid = 0;
     if (taken) begin
       flits_sent++;
+      in_last_time = drive_time - quarter_ns;
       if (flit[8])
         in_first_time = drive_time - quarter_ns;
       if (debug)

@@ -65,6 +65,11 @@ module tsa_trace_monitor (
   bit          settled_seen = 0;
   bit          timeout_seen = 0;
 
+  // STATUS bit 11 as the live records give it
+  bit          check_running = 0;
+  bit          restarted = 0;
+  bit          restarted_known = 1;
+
   // Held record across a sample-domain reset
   bit          held_pending = 0;
   logic [63:0] held_record;
@@ -143,7 +148,16 @@ module tsa_trace_monitor (
     timeout_frame = -1;
     settled_seen = 0;
     timeout_seen = 0;
+    check_running = 0;
+    restarted = 0;
+    restarted_known = 1;
     clear_tables();
+  endfunction
+
+  // COMMAND clear, once it has landed with no marker frame in flight
+  function automatic void clear_restarted();
+    restarted = 0;
+    restarted_known = 1;
   endfunction
 
   // SETTLE_TIME as the live records so far give it
@@ -388,6 +402,7 @@ module tsa_trace_monitor (
       handoffs++;
     if (debug && channel != last_live[51:49])
       $display("frame %0d: channel %0d, handoff flag %b, phase %h", frame, channel, record[45], record[44:29]);
+    follow_restarts(frame, marked);
     if (marked) begin
       last_marker_frame = frame;
       settle_time = 0;
@@ -415,6 +430,35 @@ module tsa_trace_monitor (
         fail($sformatf("frame %0d: settled cleared without a marker", frame));
       if (!marked && last_live[47] && !record[47])
         fail($sformatf("frame %0d: timeout cleared without a marker", frame));
+    end
+  endfunction
+
+  // A marker sets STATUS bit 11 when it restarts a check that has neither
+  // settled nor timed out. The first record after a start is the frame in
+  // which the channelizer restarts, and that restart ends any check. Where
+  // records were lost we cannot tell, unless the flag is already set.
+  function automatic void follow_restarts(longint frame, bit marked);
+    bit open_before;
+    bit lost_marker = 0;
+
+    if (last_frame < 0) begin
+      open_before = 0;
+      check_running = 0;
+    end else if (last_frame == frame - 1) begin
+      open_before = check_running && !last_live[48] && !last_live[47];
+    end else begin
+      for (longint lost = last_frame + 1; lost < frame; lost++)
+        if (marker_frame[int'(lost % TABLE)] == lost)
+          lost_marker = 1;
+      if ((lost_marker || marked) && !restarted)
+        restarted_known = 0;
+      open_before = 0;
+      check_running |= lost_marker;
+    end
+    if (marked) begin
+      if (open_before)
+        restarted = 1;
+      check_running = 1;
     end
   endfunction
 

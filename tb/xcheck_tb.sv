@@ -14,6 +14,9 @@ module xcheck_tb;
   logic        rst_ring_n = 0;
   logic        trc_tready = 0;
   logic        ring_out_ready = 0;
+  logic [7:0]  ring_in_data = 0;
+  logic        ring_in_first = 0;
+  logic        ring_in_valid = 0;
   logic [63:0] trc_tdata;
   logic        trc_tvalid;
   logic        trc_tlast;
@@ -36,9 +39,9 @@ module xcheck_tb;
     .trc_tvalid     (trc_tvalid),
     .trc_tlast      (trc_tlast),
     .trc_tready     (trc_tready),
-    .ring_in_data   (8'd0),
-    .ring_in_first  (1'b0),
-    .ring_in_valid  (1'b0),
+    .ring_in_data   (ring_in_data),
+    .ring_in_first  (ring_in_first),
+    .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
     .ring_out_data  (ring_out_data),
     .ring_out_first (ring_out_first),
@@ -97,6 +100,45 @@ module xcheck_tb;
     end
   end
 
+  // STATUS read over the ring after a reset. Bit 11 is a flip-flop whose
+  // reset comes through logic, so we read it rather than trust the outputs.
+  logic [7:0] response [$];
+  int         unknown_status = 0;
+  int         status_reads = 0;
+
+  always @(negedge clk_ring)
+    if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1)
+      response.push_back(ring_out_data);
+
+  task automatic send_flit(logic first, logic [7:0] data);
+    @(posedge clk_ring);
+    #(RING_HALF_NS / 2);
+    ring_in_data = data;
+    ring_in_first = first;
+    ring_in_valid = 1;
+    do
+      @(negedge clk_ring);
+    while (ring_in_ready !== 1'b1);
+    @(posedge clk_ring);
+    #(RING_HALF_NS / 2);
+    ring_in_valid = 0;
+  endtask
+
+  task automatic read_status(string what);
+    logic [31:0] value;
+    response.delete();
+    send_flit(1, 8'h00);
+    send_flit(0, 8'h02);
+    send_flit(0, 8'h0a);
+    for (int i = 0; i < 400 && response.size() < 8; i++)
+      @(posedge clk_ring);
+    value = response.size() == 8 ? {response[7], response[6], response[5], response[4]} : 'x;
+    status_reads++;
+    $display("%0.1f ns: STATUS %h %s", $realtime, value, what);
+    if ($isunknown(value[11]) || value[11] !== 1'b0)
+      unknown_status++;
+  endtask
+
   initial begin
     // All three resets from time zero; each has acted after three edges of
     // its own clock, the slowest being clk_ring.
@@ -108,13 +150,16 @@ module xcheck_tb;
     rst_fab_n = 1;
     #(10);
     rst_smp_n = 1;
-    #(400);
+    #(100);
+    read_status("after all resets");
+    #(200);
 
     // Each reset alone, released again
     rst_smp_n = 0;
     #(110);
     rst_smp_n = 1;
     #(100);
+    read_status("after rst_smp_n");
     rst_fab_n = 0;
     #(110);
     rst_fab_n = 1;
@@ -122,13 +167,17 @@ module xcheck_tb;
     rst_ring_n = 0;
     #(110);
     rst_ring_n = 1;
-    #(300);
+    #(100);
+    read_status("after rst_ring_n");
+    #(200);
 
-    if (unknown == 0) begin
-      $display("XCHECK PASS: control outputs known in %0d samples", samples);
+    if (unknown == 0 && unknown_status == 0) begin
+      $display("XCHECK PASS: control outputs known in %0d samples, STATUS bit 11 clear in %0d reads", samples,
+               status_reads);
       $finish;
     end
-    $display("XCHECK FAIL: control outputs unknown in %0d of %0d samples", unknown, samples);
+    $display("XCHECK FAIL: control outputs unknown in %0d of %0d samples, %0d of %0d STATUS reads with bit 11 %s",
+             unknown, samples, unknown_status, status_reads, "unknown or set");
     $fatal(1);
   end
 
