@@ -9,12 +9,6 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORNERS = ss tt ff
 REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(corner)/summary.tsv)
-# Release 1.4's change on release 1.3's routed database
-ECO_DIR = build/eco
-ECO_SOURCE = $(ECO_DIR)/source
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_CHANGE = $(ECO_DIR)/change
-ECO_REPORTS = $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/$(corner)/summary.tsv)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 # Sign-off groups that CI runs
@@ -28,7 +22,7 @@ export SDC_FILE = constraints/func.sdc
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck signoff-function eco-ci flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
+test: model-test xcheck signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -205,18 +199,14 @@ endef
 input-padding: $(REPORTS)
 	$(call input_padding,$(FLOW_DIR))
 
-# Full sign-off: release 1.3 rebuilt to its GDS and held to run 13's final
-# DEF, its configuration run on it, then release 1.4's change on that
-# database, its configuration and the project's own checks of the ECO's
-# layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Full sign-off from a clean checkout: the layout to its GDS, the proof of
+# the final netlist, the sign-off command and the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/12_final.gds $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json \
-  $(ECO_FLOW)/12_final.gds $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_DIR)/equivalence_final/report.json
+signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json
 	@status=0; \
-	echo "== release 1.3 final DEF"; sha256sum -c eco/base.sha256 || status=1; \
 	signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tsa-eco2.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Scan shift through every chain
@@ -227,10 +217,10 @@ signoff: $(FLOW_DIR)/12_final.gds $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence
 scan-shift:
 	GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(FLOW_DIR)
 
-# Hand-off views of the final layout, that of release 1.4's change
+# Hand-off views of the final layout
 # Like scan-shift, they take the layout as it stands and rebuild no stage.
 # Each corner's timing view is written in a session of its own.
-HANDOFF_DIR ?= $(ECO_FLOW)
+HANDOFF_DIR ?= $(FLOW_DIR)
 MODES = func shift
 HANDOFF_SESSIONS = views-abstract $(foreach corner,$(CORNERS),views-$(corner)) $(foreach mode,$(MODES),views-sdc-$(mode))
 .PHONY: views views-final views-reports sdc-check signoff-slack $(HANDOFF_SESSIONS)
@@ -292,13 +282,13 @@ views: $(HANDOFF_SESSIONS) views-reports
 # Hand-off SDCs read back in a plain timer session at each corner, against
 # sign-off's slack of the same layout: that of make signoff by default, or of
 # signoff-slack with SIGNOFF_SLACK=build/signoff/slack
-SIGNOFF_SLACK ?= build/signoff/tsa-eco2
+SIGNOFF_SLACK ?= build/signoff/tsa
 
 sdc-check:
 	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(HANDOFF_DIR)/12_final.def
 
 signoff-slack:
-	signoff run signoff/tsa-eco2.toml --only slack --out build/signoff/slack
+	signoff run signoff/tsa.toml --only slack --out build/signoff/slack
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -361,186 +351,17 @@ spare-demand:
 	$(call run_changed_registers,$(SPARE_DIR)/changed,$(SPARE_DIR)/release_1_1/synth/tsa.v,$(SPARE_DIR)/release_1_2/synth/tsa.v)
 	python3 eco/spare_demand.py demand --work $(SPARE_DIR) --sweep $(SPARE_DIR)/changed/report.json --out eco/spare_demand.json
 
-# Release 1.4: a metal-only change on release 1.3's routed database
-# Release 1.3's sources and stage scripts stay as they are. The change's
-# patches go to a copy, which is synthesised on its own for the equivalence
-# checks, and eco/change.sv, written against the database's own nets, is
-# mapped onto the spare islands and wired in by script.
-ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_TEST_PATCHES = eco/tb.patch eco/model.patch
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_SOURCE_INPUTS = eco/source.py design.json scripts/xcheck.sh tools/tools.mk $(shell find rtl tb model sim tests -type f | sort)
-
-.PHONY: eco-source eco-base-source eco-synth eco-changed eco-map eco-rewire eco-route eco-layout \
-  eco-reports eco-picture eco-own-checks eco-own-layout-checks eco-equivalence-final eco-ci
-eco-source: $(ECO_DIR)/design.json
-eco-base-source: $(ECO_DIR)/base.json
-eco-synth: $(ECO_DIR)/synth/tsa.v
-eco-changed: $(ECO_DIR)/changed/report.json
-eco-map: $(ECO_CHANGE)/edits.tcl
-eco-rewire: $(ECO_FLOW)/9_rewired.def
-eco-route: $(ECO_FLOW)/10_route.odb
-eco-layout: $(ECO_FLOW)/12_final.gds
-eco-reports: $(ECO_REPORTS)
-eco-picture: $(ECO_FLOW)/layout.png
-
-INPUTS_eco_source = $(ECO_SOURCE_INPUTS) $(ECO_PATCHES)
-INPUTS_eco_base_source = $(ECO_SOURCE_INPUTS) $(ECO_TEST_PATCHES)
-INPUTS_eco_synth = tools/synth.tcl $(SDC_FILE) $(ECO_RTL_FILES)
-INPUTS_eco_changed = tools/changed_registers.sh $(FLOW_DIR)/synth/tsa.v $(ECO_DIR)/synth/tsa.v
-INPUTS_eco_bind = eco/spare_map.py eco/cones.py eco/change.json $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
-INPUTS_eco_change_synth = tools/synth_change.tcl eco/change.sv $(ECO_CHANGE)/bound.sv $(ECO_CHANGE)/change.sdc
-INPUTS_eco_map = eco/spare_map.py eco/cones.py $(ECO_CHANGE)/binding.json $(ECO_CHANGE)/synth/change.v \
-  $(ECO_DIR)/changed/report.json $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
-INPUTS_eco_rewire = eco/rewire.tcl $(LAYOUT_COMMON) $(ECO_CHANGE)/edits.tcl $(FLOW_DIR)/12_final.odb
-INPUTS_eco_route = eco/route_held.tcl eco/splice_def.py eco/read_routed.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/12_final.def \
-  $(ECO_FLOW)/9_rewired.def $(ECO_FLOW)/9_rewired.odb $(ECO_FLOW)/rewire_nets.txt
-INPUTS_eco_timing = eco/timing.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/10_route.odb $(ECO_CHANGE)/mapping.json
-INPUTS_eco_finish = flow/finish.tcl $(LAYOUT_COMMON) $(ECO_FLOW)/11_eco.odb
-INPUTS_eco_report = flow/report.tcl $(LAYOUT_SCENES) $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef
-INPUTS_eco_equivalence_synth = tools/equivalence.sh $(ECO_RTL_FILES) $(ECO_DIR)/synth/tsa.v
-INPUTS_eco_equivalence_final = tools/netlist_equivalence.sh $(ECO_FLOW)/12_final.v $(ECO_DIR)/synth/tsa.v
-
-# The patched files come with the copy; their content decides a new synthesis
-$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
-
-$(ECO_DIR)/design.json: $(FLOW_DIR)/stamps/eco_source
-	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
-
-# The bench of release 1.4 on the RTL of release 1.3
-$(ECO_DIR)/base.json: $(FLOW_DIR)/stamps/eco_base_source
-	python3 eco/source.py --out $(ECO_DIR)/base --design $@ $(ECO_TEST_PATCHES)
-
-$(ECO_DIR)/synth/tsa.v: $(FLOW_DIR)/stamps/eco_synth
-	rm -rf $(ECO_DIR)/synth/stages
-	$(call run_synthesis,$(ECO_DIR)/synth,$(SDC_FILE),$(ECO_RTL_FILES))
-
-# Registers of the patched netlist whose next state differs from release 1.3
-$(ECO_DIR)/changed/report.json: $(FLOW_DIR)/stamps/eco_changed
-	$(call run_changed_registers,$(ECO_DIR)/changed,$(FLOW_DIR)/synth/tsa.v,$(ECO_DIR)/synth/tsa.v)
-
-# The change on the database's nets, synthesised with the islands' cells,
-# and each gate on a free spare cell
-$(ECO_CHANGE)/bound.sv $(ECO_CHANGE)/binding.json $(ECO_CHANGE)/change.sdc &: $(FLOW_DIR)/stamps/eco_bind
-	@mkdir -p $(ECO_CHANGE)
-	python3 eco/spare_map.py bind --change eco/change.json --netlist $(FLOW_DIR)/12_final.v \
-	  --def $(FLOW_DIR)/12_final.def --out $(ECO_CHANGE)/bound.sv --binding $(ECO_CHANGE)/binding.json \
-	  --sdc $(ECO_CHANGE)/change.sdc
-
-$(ECO_CHANGE)/synth/change.v: $(FLOW_DIR)/stamps/eco_change_synth
-	$(call run_change_synthesis,$(ECO_CHANGE)/synth,$(ECO_CHANGE)/change.sdc,eco_bound,$(ECO_CHANGE)/bound.sv eco/change.sv)
-
-$(ECO_CHANGE)/edits.tcl $(ECO_CHANGE)/mapping.json $(ECO_CHANGE)/used.txt &: $(FLOW_DIR)/stamps/eco_map
-	python3 eco/spare_map.py map --binding $(ECO_CHANGE)/binding.json --change-netlist $(ECO_CHANGE)/synth/change.v \
-	  --changed $(ECO_DIR)/changed/report.json --netlist $(FLOW_DIR)/12_final.v --def $(FLOW_DIR)/12_final.def \
-	  --tcl $(ECO_CHANGE)/edits.tcl --report $(ECO_CHANGE)/mapping.json --used $(ECO_CHANGE)/used.txt
-
-# The ECO's layout stages
-# The rewiring leaves every cell in place and takes the wires off the nets
-# whose pins changed. Those nets alone are routed again, on M2 to M4, with
-# every other wire held; release 1.3's finish and report stages follow.
-$(ECO_FLOW)/9_rewired.def $(ECO_FLOW)/9_rewired.odb $(ECO_FLOW)/rewire_nets.txt &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/9_rewired.def $(ECO_FLOW)/9_rewired.odb $(ECO_FLOW)/rewire_nets.txt &: $(FLOW_DIR)/stamps/eco_rewire
-	@mkdir -p $(ECO_FLOW)/logs
-	cp $(FLOW_DIR)/12_final.odb $(ECO_FLOW)/0_base.odb
-	for stage in repair groute eco; do cp $(FLOW_DIR)/hold_buffers_$$stage.tsv $(ECO_FLOW)/hold_buffers_$$stage.tsv; done
-	cp $(FLOW_DIR)/scan_chains.rpt $(ECO_FLOW)/scan_chains.rpt
-	ECO_EDITS=$(ECO_CHANGE)/edits.tcl $(LAYOUT) -log $(ECO_FLOW)/logs/rewire.log eco/rewire.tcl > /dev/null 2>&1 \
-	  || (tail -20 $(ECO_FLOW)/logs/rewire.log; exit 1)
-	@head -3 $(ECO_FLOW)/rewire.rpt; grep -E '^nets' $(ECO_FLOW)/rewire.rpt
-
-$(ECO_FLOW)/10_route.odb $(ECO_FLOW)/10_route.def &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/10_route.odb $(ECO_FLOW)/10_route.def &: $(FLOW_DIR)/stamps/eco_route
-	$(call run_held_route,$(ECO_FLOW),$(ECO_FLOW)/9_rewired.def,$(ECO_FLOW)/rewire_nets.txt)
-
-$(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef &: $(FLOW_DIR)/stamps/eco_timing
-	ECO_MAPPING=$(ECO_CHANGE)/mapping.json $(LAYOUT) -log $(ECO_FLOW)/logs/timing.log eco/timing.tcl > /dev/null 2>&1 \
-	  || (tail -20 $(ECO_FLOW)/logs/timing.log; exit 1)
-	@cat $(ECO_FLOW)/eco_timing.rpt
-
-$(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/12_final.odb $(ECO_FLOW)/12_final.def $(ECO_FLOW)/12_final.v &: $(FLOW_DIR)/stamps/eco_finish
-	$(call run_layout,finish,$(ECO_FLOW)/logs/finish.log)
-
-$(eval $(call gds_rule,$(ECO_FLOW)))
-$(eval $(call picture_rule,$(ECO_FLOW),spare_,$(ECO_CHANGE)/used.txt))
-
-define eco_report_rule
-$(ECO_FLOW)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)
-$(ECO_FLOW)/reports/$(1)/summary.tsv: export RESULTS_DIR = $(ECO_FLOW)
-$(ECO_FLOW)/reports/$(1)/summary.tsv: $(FLOW_DIR)/stamps/eco_report
-	$$(call run_layout,report,$(ECO_FLOW)/logs/report_$(1).log)
-endef
-$(foreach corner,$(CORNERS),$(eval $(call eco_report_rule,$(corner))))
-
-# The ECO's final netlist against the patched RTL, in two proofs
-# The final netlist keeps release 1.3's structure, which the patched RTL's
-# own synthesis hints do not describe, and a direct proof against the RTL
-# ends undecided. It is proved equal to the patched copy's synthesised
-# netlist, and that netlist to the patched RTL.
-eco-equivalence-final: $(ECO_DIR)/equivalence_final/report.json
-
-$(ECO_DIR)/equivalence_synth/report.json: $(FLOW_DIR)/stamps/eco_equivalence_synth
-	$(call run_equivalence,$(ECO_DIR)/equivalence_synth,$(ECO_DIR)/synth/tsa.v,$(ECO_DIR)/synth/stages,$(ECO_RTL_FILES))
-
-$(ECO_DIR)/equivalence_final/report.json: $(FLOW_DIR)/stamps/eco_equivalence_final $(ECO_DIR)/equivalence_synth/report.json
-	$(call run_netlist_equivalence,$(ECO_DIR)/equivalence_final,$(ECO_DIR)/synth/tsa.v,$(ECO_FLOW)/12_final.v)
-
-# Own checks of the ECO's layout: those of release 1.3 with the island cells
-# in use counted as used, one more change of the dry run's size on the free
-# spares (two are reported), and the clock wiring held to release 1.3's
-eco-own-checks: $(ECO_REPORTS) $(ECO_FLOW)/12_final.v $(ECO_FLOW)/12_final.def
-	@status=0; \
-	$(MAKE) --no-print-directory eco-own-layout-checks || status=1; \
-	echo "== spare_reach.py, two changes on the free spares (reported)"; \
-	python3 scripts/spare_reach.py --demand eco/spare_demand.json --def $(ECO_FLOW)/12_final.def --free-only --changes 2 \
-	  | tail -1; \
-	echo "== clock_wires.py"; python3 scripts/clock_wires.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def || status=1; \
-	echo "== cells_frozen.py"; python3 scripts/cells_frozen.py --start $(FLOW_DIR)/12_final.def --final $(ECO_FLOW)/12_final.def || status=1; \
-	echo "== splice_def.py --check, masks from V4 up against release 1.3"; \
-	python3 eco/splice_def.py --check $(ECO_FLOW)/12_final.def --patched $(ECO_FLOW)/9_rewired.def \
-	  --release $(FLOW_DIR)/12_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --nets $(ECO_FLOW)/rewire_nets.txt > $(ECO_FLOW)/masks_check.log || status=1; tail -2 $(ECO_FLOW)/masks_check.log; \
-	exit $$status
-
-eco-own-layout-checks:
-	$(call own_checks,$(ECO_FLOW),--allow-used,--free-only --changes 1)
-
-# Release 1.3's layout read back from its DEF and timed as the ECO's is, for
-# the record's before-and-after figures. The extraction of a database read
-# from DEF differs from the flow's own after routing (18,928 of 40,857 nets
-# by some capacitance), so the ECO is compared with this one.
-ECO_BEFORE = $(ECO_DIR)/before
-.PHONY: eco-before
-eco-before: export RESULTS_DIR = $(ECO_BEFORE)
-eco-before: $(FLOW_DIR)/12_final.def $(FLOW_DIR)/12_final.odb $(ECO_CHANGE)/mapping.json
-	@mkdir -p $(ECO_BEFORE)/logs $(ECO_BEFORE)/held_route
-	for stage in repair groute eco; do cp $(FLOW_DIR)/hold_buffers_$$stage.tsv $(ECO_BEFORE)/; done
-	ROUTE_DEF_OUT=$(FLOW_DIR)/12_final.def ROUTE_DB_OUT=$(ECO_BEFORE)/10_route.odb ROUTE_FLAGS_DB=$(FLOW_DIR)/12_final.odb \
-	  ROUTE_WORK=$(ECO_BEFORE)/held_route $(LAYOUT) -log $(ECO_BEFORE)/logs/read_routed.log eco/read_routed.tcl > /dev/null 2>&1 \
-	  || (tail -20 $(ECO_BEFORE)/logs/read_routed.log; exit 1)
-	ECO_MAPPING=$(ECO_CHANGE)/mapping.json $(LAYOUT) -log $(ECO_BEFORE)/logs/timing.log eco/timing.tcl > /dev/null 2>&1 \
-	  || (tail -20 $(ECO_BEFORE)/logs/timing.log; exit 1)
-	for corner in $(CORNERS); do \
-	  REPORT_CORNER=$$corner $(LAYOUT) -log $(ECO_BEFORE)/logs/report_$$corner.log flow/report.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(ECO_BEFORE)/logs/report_$$corner.log; exit 1; }; \
-	done
-	python3 scripts/hold_report.py --reports $(ECO_BEFORE)/reports
-	python3 scripts/clock_report.py --reports $(ECO_BEFORE)/reports
-
-# Release 1.4's bench on release 1.3's RTL, by hand: it must fail
-.PHONY: eco-bench-on-base
-eco-bench-on-base: $(ECO_DIR)/base.json
-	@if signoff run signoff/tsa-eco2.toml --only bench -D design_file=$(ECO_DIR)/base.json --out build/signoff/eco-base; then \
-	  echo "release 1.4's bench passes on release 1.3's RTL"; exit 1; \
-	else echo "release 1.4's bench fails on release 1.3's RTL, as it must"; fi
-
-# CI checks of release 1.4 on the patched copy
-eco-ci: $(ECO_DIR)/design.json
-	python3 $(ECO_SOURCE)/model/test_model.py
-	BUILD_DIR=$(CURDIR)/$(ECO_DIR) bash $(ECO_SOURCE)/scripts/xcheck.sh
-	signoff run signoff/tsa-eco2.toml --only lock,design,bench --out build/signoff/ci-eco
+# Today's bench on release 1.3's RTL, by hand: the cases of STATUS bit 11
+# and of the timeout turned off must fail there
+RELEASE_1_3 = b8fdbb5
+.PHONY: bench-on-release-1-3
+bench-on-release-1-3:
+	python3 scripts/release_rtl.py --commit $(RELEASE_1_3) --id 0x54534103 --out build/release_1_3 \
+	  --design build/release_1_3/design.json
+	@if signoff run signoff/tsa.toml --only design,bench -D design_file=build/release_1_3/design.json \
+	  --out build/signoff/release_1_3; then \
+	  echo "the bench passes on release 1.3's RTL"; exit 1; \
+	else echo "the bench fails on release 1.3's RTL, as it must"; fi
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
