@@ -171,7 +171,7 @@ define own_checks
 endef
 
 own-checks: $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/12_final.def
-	$(call own_checks,$(FLOW_DIR))
+	$(call own_checks,$(FLOW_DIR),--final)
 
 # Stage table of the clk_smp span, from its pin to the latest SS sink and
 # the earliest FF sink, one corner a session

@@ -59,7 +59,7 @@ set spare_mix {nand2 NAND2x1 5 oai22 OAI22x1 4 nor2 NOR2x1 4 inv INVx1 2 buf BUF
 set spare_vt L
 set spare_demand eco/spare_demand.json
 set spare_anchor_pitch 6
-set spare_anchor_reach 12
+set spare_anchor_reach 13
 set spare_late_units {u_config_sync u_hop_tracker u_channelizer.u_arbiter u_trace_formatter u_trace_output}
 set spare_late_pitch 14
 set spare_late_reach 10

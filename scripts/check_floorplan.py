@@ -11,6 +11,7 @@ import sys
 # The final layout is held to 54%. The trees, repair and hold buffers add about
 # 3 points after stitching, so the stitched layout is judged at 51%.
 UTILIZATION = 0.51
+UTILIZATION_FINAL = 0.54
 UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
@@ -191,7 +192,7 @@ def named(name, instance):
     return instance in unescape(name).split(".")
 
 
-def check_outline(design, settings, masters, faults, figures):
+def check_outline(design, settings, masters, faults, figures, target=UTILIZATION):
     dbu = design["dbu"]
     core_width = float(settings["core_width"])
     core_height = float(settings["core_height"])
@@ -215,8 +216,8 @@ def check_outline(design, settings, masters, faults, figures):
         area += master["size"][0] * master["size"][1]
     utilization = area / (core_width * core_height)
     figures["utilization"] = utilization
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization is {utilization:.1%}, not about {UTILIZATION:.0%}")
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        faults.append(f"utilization is {utilization:.1%}, not about {target:.0%}")
 
 
 def pin_edge(master, orientation):
@@ -744,6 +745,8 @@ def main():
                              "so that the spread check must fail")
     parser.add_argument("--allow-used", action="store_true",
                         help="after a metal-only change: count island cells that drive loads as used")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed layout, held to the final utilization instead of the stitched one")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -760,7 +763,8 @@ def main():
         design = read_def(args.def_file)
         if args.drop_island:
             print(drop_island(design, settings, masters, args.drop_island))
-        check_outline(design, settings, masters, faults, figures)
+        check_outline(design, settings, masters, faults, figures,
+                      UTILIZATION_FINAL if args.final else UTILIZATION)
         check_macros(design, masters, faults, figures)
         check_pins(design, faults)
         check_layers(design, settings, faults)
