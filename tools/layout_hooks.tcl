@@ -29,3 +29,11 @@ proc repair_design_all_nets {} {
 proc repair_hold_missed {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Cell delays read from the Liberty tables as they stand, as sign-off's timer
+# reads them. The layout timer otherwise takes a few ps off a gate whose
+# inputs switch together (2.8 ps on one AO32 of a port path at FF), which
+# moved the hold slack of some shift ends by up to 17 ps from sign-off's.
+proc delays_as_tabled {} {
+  set_joint_inputs 0
+}
