@@ -62,7 +62,7 @@ INPUTS_repair = flow/repair.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/7_cts.odb
 INPUTS_groute = flow/groute.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/8_repair.odb
 INPUTS_route = flow/route.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/9_groute.odb
 INPUTS_trim = flow/trim.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
-INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_trim.odb
+INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_trim.odb $(FLOW_DIR)/10_trim.spef
 INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_eco.odb
 INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
 INPUTS_equivalence = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_spares.v $(FLOW_DIR)/synth/tsa.v
@@ -112,7 +112,7 @@ $(FLOW_DIR)/9_groute.odb: $(FLOW_DIR)/stamps/groute
 $(FLOW_DIR)/10_route.odb: $(FLOW_DIR)/stamps/route
 	$(call run_layout,route,$(FLOW_DIR)/logs/route.log)
 
-$(FLOW_DIR)/10_trim.odb: $(FLOW_DIR)/stamps/trim
+$(FLOW_DIR)/10_trim.odb $(FLOW_DIR)/10_trim.spef &: $(FLOW_DIR)/stamps/trim
 	$(call run_layout,trim,$(FLOW_DIR)/logs/trim.log)
 
 $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef &: $(FLOW_DIR)/stamps/eco

@@ -3,10 +3,9 @@
 # reads a sink's arrival.
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
-load_scenes 11_eco {func} [list $corner]
+load_scenes 11_eco {func} [list $corner] 1 $results_dir/11_eco.spef
 set_mode func
 set_propagated_clock [all_clocks]
-read_spef $results_dir/11_eco.spef
 
 # Clock part of the path from a register clock pin, as {pin cell delay arrival}
 proc clock_stages {pin side} {

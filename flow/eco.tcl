@@ -1,7 +1,7 @@
 # ECO on the routed layout: time it on extracted parasitics and repair what
 # still misses, then route the touched nets again
 source [file dirname [info script]]/settings.tcl
-load_scenes 10_trim
+load_scenes 10_trim {func shift} {} 1 $results_dir/10_trim.spef
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
@@ -9,7 +9,6 @@ foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-read_extracted_parasitics $results_dir/10_trim.spef
 report_scenes $results_dir/eco_before.rpt
 
 set before {}

@@ -1,10 +1,9 @@
 # Padding of the pin-timed inputs at one corner
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
-load_scenes 11_eco {func} [list $corner]
+load_scenes 11_eco {func} [list $corner] 1 $results_dir/11_eco.spef
 set_mode func
 set_propagated_clock [all_clocks]
-read_spef $results_dir/11_eco.spef
 
 set out [open $results_dir/input_padding_$corner.tsv w]
 puts $out "port\tbuffers\thold_ps\tsetup_ps"

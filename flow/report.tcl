@@ -3,12 +3,11 @@
 # its own, as sign-off times them.
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
-load_scenes 11_eco {func shift} [list $corner]
+load_scenes 11_eco {func shift} [list $corner] 1 $results_dir/11_eco.spef
 foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-read_spef $results_dir/11_eco.spef
 
 set out_dir $results_dir/reports/$corner
 file mkdir $out_dir

@@ -59,7 +59,7 @@ set spare_mix {nand2 NAND2x1 5 oai22 OAI22x1 4 nor2 NOR2x1 4 inv INVx1 2 buf BUF
 set spare_vt L
 set spare_demand eco/spare_demand.json
 set spare_anchor_pitch 6
-set spare_anchor_reach 13
+set spare_anchor_islands 26
 set spare_late_units {u_config_sync u_hop_tracker u_channelizer.u_arbiter u_trace_formatter u_trace_output}
 set spare_late_pitch 14
 set spare_late_reach 10
@@ -86,6 +86,7 @@ proc load_checkpoint {name} {
   foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
   foreach lib $corner_libs { read_liberty $lib }
   read_db $results_dir/$name.odb
+  delays_as_tabled
   read_constraints
   source $platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
@@ -272,8 +273,10 @@ proc corner_lib_files {corner} {
 # A checkpoint timed in the given modes at the given corners, one scene for
 # each pair (func_ss and so on). Port budgets count from the tree's mean
 # arrival once ::clock_tree_built is set, so that is set before the
-# constraints are read.
-proc load_scenes {name {modes {func shift}} {corners {}} {built 1}} {
+# constraints are read. A SPEF given here is read before the constraints, so
+# that the port budgets' reference register is chosen on extracted wires, as
+# sign-off chooses it, and read again after them, in sign-off's order.
+proc load_scenes {name {modes {func shift}} {corners {}} {built 1} {spef ""}} {
   global tech_lef cell_lefs macro_masters platform_dir results_dir corner_names mode_sdc rcx_rules
   if {$corners eq ""} { set corners $corner_names }
   read_lef $tech_lef
@@ -294,11 +297,14 @@ proc load_scenes {name {modes {func shift}} {corners {}} {built 1}} {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_lib_files $corner]
     }
   }
+  delays_as_tabled
+  if {$spef ne ""} { read_spef $spef }
   set ::clock_tree_built $built
   foreach mode $modes { read_mode_constraints $mode }
   source $platform_dir/setRC.tcl
   estimate_with_rules $rcx_rules
   set_dont_use $::dont_use_cells
+  if {$spef ne ""} { read_spef $spef }
 }
 
 proc read_mode_constraints {mode} {

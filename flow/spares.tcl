@@ -271,9 +271,23 @@ proc island_near {x y distance} {
   return 0
 }
 
-foreach point [lattice [dbu $spare_anchor_pitch] [dbu $spare_anchor_reach] 1 $anchors] {
-  place_island {*}$point cones
+# The lattice points nearest those registers, as many as the dry run's
+# two changes need; a fixed reach gave from 22 to 26 as the registers
+# moved between layouts
+set nearest {}
+foreach point [lattice [dbu $spare_anchor_pitch] [dbu [expr {3 * $spare_anchor_pitch}]] 1 $anchors] {
+  lassign $point x y
+  set distance [tcl::mathfunc::min {*}[lmap anchor $anchors {
+    expr {abs([lindex $anchor 0] - $x) + abs([lindex $anchor 1] - $y)}
+  }]]
+  lappend nearest [list $distance $x $y]
 }
+set placed 0
+foreach point [lsort -integer -index 0 $nearest] {
+  if {$placed >= $spare_anchor_islands} break
+  incr placed [place_island {*}[lrange $point 1 2] cones]
+}
+if {$placed < $spare_anchor_islands} { error "$placed islands round the dry run's cones, not $spare_anchor_islands" }
 set late_pitch [dbu $spare_late_pitch]
 foreach point [lattice $late_pitch [dbu $spare_late_reach] $spare_late_registers $late] {
   if {[island_near {*}$point [expr {$late_pitch / 2}]]} continue

@@ -106,4 +106,8 @@ foreach scene {func_ss func_ff} {
     puts [format "%s %s: sinks at %.1f to %.1f ps" $scene $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 }
+
+# Parasitics of the trimmed layout, for the ECO stage to read before its
+# constraints
+read_extracted_parasitics $results_dir/10_trim.spef
 save_checkpoint 10_trim

@@ -1,14 +1,16 @@
 include = ["signoff/tsa.limits.toml", "signoff/tsa.common.toml"]
 design = "$design_file"
 
-# Another release's design configuration can be given with -D design_file=FILE
+# Another release's design configuration can be given with -D design_file=FILE,
+# and another layout folder with -D flow_dir=FOLDER
 [vars]
 design_file = "design.json"
+flow_dir = "build/flow"
 
 [files]
-synth = "build/flow/synth/tsa.v"
-def = "build/flow/12_final.def"
-gds = "build/flow/12_final.gds"
+synth = "$flow_dir/synth/tsa.v"
+def = "$flow_dir/12_final.def"
+gds = "$flow_dir/12_final.gds"
 
 # Spare cells
 # The islands' cells and the revision's spare ties drive nothing, and the
