@@ -127,6 +127,68 @@ def touched_windows(start_def, final_def, die, columns, rows):
     return len(added), len(rerouted), windows
 
 
+# Windows that hold a cell (by its LEF outline, macros included) or a wire
+# or via of a routed net, special nets too
+def occupied_windows(path, lefs, die, columns, rows):
+    sizes = {}
+    for lef in lefs:
+        macro = None
+        for line in open(lef):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units = None
+    part = None
+    width = die.width() / columns
+    height = die.height() / rows
+    windows = set()
+
+    def add_box(x1, y1, x2, y2):
+        for column in range(max(0, int(x1 / width)), min(columns - 1, int(x2 / width)) + 1):
+            for row in range(max(0, int(y1 / height)), min(rows - 1, int(y2 / height)) + 1):
+                windows.add((column, row))
+
+    text = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and len(words) > 1:
+            part = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] == part:
+            part = None
+        elif part == "COMPONENTS" and words[0] == "-" and "(" in words:
+            if units is None:
+                raise ValueError(f"{path}: no UNITS line before COMPONENTS")
+            at = words.index("(")
+            x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
+            if words[2] not in sizes:
+                raise ValueError(f"{path}: no LEF size for {words[2]}")
+            size = sizes[words[2]]
+            orientation = words[at + 4] if len(words) > at + 4 else "N"
+            if orientation in ("E", "W", "FE", "FW"):
+                size = size[::-1]
+            add_box(x, y, x + size[0], y + size[1])
+        elif part in ("NETS", "SPECIALNETS"):
+            text.append(line.strip())
+            if line.rstrip().endswith(";"):
+                previous = None
+                for point in wire_points(" ".join(text), units):
+                    if point is None:
+                        previous = None
+                        continue
+                    start = previous or point
+                    add_box(min(start[0], point[0]), min(start[1], point[1]),
+                            max(start[0], point[0]), max(start[1], point[1]))
+                    previous = point
+                text = []
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/ and report.json")
@@ -135,6 +197,10 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF of an ECO")
     parser.add_argument("--start", help="routed DEF that the ECO started from")
     parser.add_argument("--marked", help="with --def: list the windows that hold cells whose names begin so")
+    parser.add_argument("--occupied", action="store_true",
+                        help="with --def: list the windows that hold cells or wires and were not drawn")
+    parser.add_argument("--preview", action="store_true",
+                        help="runs stopped once their clips were written: list each one's windows, judge nothing")
     args = parser.parse_args()
 
     covered = set()
@@ -142,9 +208,10 @@ def main():
     die = None
     for run in args.runs:
         try:
-            report = json.load(open(os.path.join(run, "report.json")))
-            checks = report["checks"]
-            check = next(item for item in checks if item.get("name") == "drc") if isinstance(checks, list) else checks["drc"]
+            if not args.preview:
+                report = json.load(open(os.path.join(run, "report.json")))
+                checks = report["checks"]
+                check = next(item for item in checks if item.get("name") == "drc") if isinstance(checks, list) else checks["drc"]
             clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
             if not clips:
                 raise ValueError("no window clips")
@@ -162,6 +229,10 @@ def main():
             continue
         new = len(windows - covered)
         covered |= windows
+        if args.preview:
+            print(f"{run}: {len(clips)} windows ({new} not seen before): "
+                  + " ".join(f"{column},{row}" for column, row in sorted(windows)))
+            continue
         violations = check.get("figures", {}).get("drc_violations", {}).get("value")
         print(f"{run}: {check['status']}, {len(clips)} windows ({new} not seen before), {violations} violations")
         if check["status"] != "pass" or violations != 0 or len(windows) != len(clips):
@@ -179,6 +250,20 @@ def main():
         drawn = touched & covered
         print(f"ECO windows ({added} new cells, {rerouted} new or rerouted nets): {len(touched)}, drawn {len(drawn)}")
         print("  not drawn: " + (" ".join(f"{column},{row}" for column, row in sorted(touched - covered)) or "none"))
+    if args.def_file and args.occupied:
+        lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+        lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
+                if name.startswith(("asap7sc7p5t_28_", "fakeram", "fakeregfile"))]
+        try:
+            occupied = occupied_windows(args.def_file, lefs, die, columns, rows)
+        except (OSError, ValueError, IndexError) as error:
+            print(f"FAIL  {error}")
+            return 1
+        missing = occupied - covered
+        print(f"windows with cells or wires: {len(occupied)}, drawn {len(occupied & covered)}")
+        print("  not drawn: " + (" ".join(f"{column},{row}" for column, row in sorted(missing)) or "none"))
+        if missing and not args.preview:
+            status = 1
     if args.def_file and args.marked:
         try:
             units, cells, _ = def_parts(args.def_file)
