@@ -22,7 +22,7 @@ export SDC_FILE = constraints/func.sdc
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
+test: model-test xcheck order-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -314,6 +314,13 @@ model-test:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+# The config run with the order of a set and a clear of STATUS bit 11
+# checked by an assertion bound into config_sync, which the sign-off bench
+# may not bind
+.PHONY: order-check
+order-check:
+	bash scripts/order_check.sh
 
 # Sign-off checks that CI runs, in a folder of their own so that a whole run's
 # results are kept

@@ -32,3 +32,4 @@ sim/cells/TIELOx1_ASAP7_75t_R.sv
 tb/tsa_ring_master.sv
 tb/tsa_trace_monitor.sv
 tb/tsa_tb.sv
+tb/status_order_check.sv

@@ -1,6 +1,15 @@
 // Top-level testbench of tsa
 `timescale 1ns/1ps
 
+// Counts of status_order_check, where it is bound into the design
+package status_order;
+  bit bound = 0;
+  int meetings = 0;
+  int sets = 0;
+  int clears = 0;
+  int failures = 0;
+endpackage
+
 module tsa_tb;
 
   localparam int MAX_SAMPLES = 8 * 16384;
@@ -527,31 +536,41 @@ module tsa_tb;
     check_restarted(value, "after the stop");
   endtask
 
-  // STATUS bit 11 against the flag that the live records give
+  // STATUS bit 11 against the flag that the live records give, where they
+  // tell it
   function automatic void check_restarted(logic [31:0] status, string what);
-    if (u_trace.restarted_known)
+    if (u_trace.restarted_known && (u_trace.restarted || !u_trace.marker_unseen()))
       check(status[11] === u_trace.restarted,
-            $sformatf("STATUS %h %s: restarted while open %b, the live records give %b", status, what, status[11],
+            $sformatf("STATUS %h %s: bit 11 is %b, the live records give %b", status, what, status[11],
                       u_trace.restarted));
   endfunction
 
-  // The flag that a step must leave, read once the records of its markers
-  // are in
+  // Bit 11 as a step must leave it, read once the records of its markers are
+  // in. The records must agree where they tell the flag.
   task automatic expect_restarted(bit expected, string what);
     logic [31:0] value;
-    check(u_trace.restarted_known && u_trace.restarted == expected,
-          $sformatf("the live records give a restart flag of %b %s, expected %b", u_trace.restarted, what, expected));
     u_ring.reg_read(STATUS, value);
-    check(value[11] === expected,
-          $sformatf("STATUS %h %s: restarted while open %b, expected %b", value, what, value[11], expected));
+    $display("STATUS %h %s", value, what);
+    check(value[11] === expected, $sformatf("STATUS %h %s: bit 11 is %b, expected %b", value, what, value[11],
+                                            expected));
+    if (u_trace.restarted_known)
+      check(u_trace.restarted == expected,
+            $sformatf("the live records give bit 11 as %b %s, expected %b", u_trace.restarted, what, expected));
   endtask
 
+  // COMMAND clear with no marker frame near it
   task automatic clear_restarted(string what);
     u_ring.reg_write(COMMAND, 32'h4);
-    wait_frames(2);
     u_trace.clear_restarted();
     expect_restarted(0, what);
   endtask
+
+  // A marker at a position of a frame, planned ahead of the sample player
+  function automatic void mark_frame(longint frame, int position = 3);
+    if (frame0 + 8 * frame + position <= cycle + 1)
+      fail($sformatf("marker for frame %0d planned too late", frame));
+    marked_cycle[frame0 + 8 * frame + position] = 1;
+  endfunction
 
   // Settling reads. The state that a read returns may lag the last live
   // record taken by one frame and lead it by the frames of the record
@@ -639,7 +658,7 @@ module tsa_tb;
   task automatic finish_run();
     int total;
     run_finish_checks();
-    total = errors + u_ring.errors + u_trace.errors;
+    total = errors + u_ring.errors + u_trace.errors + status_order::failures;
     $display("live records %0d (compared %0d, dropped flags %0d, frames missing %0d), history records %0d (compared %0d, dumps %0d)",
              u_trace.live_count, u_trace.compared_live, u_trace.dropped_records, u_trace.missing_frames,
              u_trace.hist_count, u_trace.compared_hist, u_trace.dumps);
@@ -848,10 +867,12 @@ module tsa_tb;
       u_trace.compared_live = 0;
     end
 
-    // STATUS bit 11 set in mid-traffic, then rst_smp_n alone. A STATUS read
-    // that reaches the sample domain during the reset waits there and is
-    // carried out as soon as the reset ends, before any other command.
-    place_markers(marker, 2);
+    // Bit 11 set by markers in consecutive frames, then rst_smp_n alone. A
+    // STATUS read sent during the reset waits in the sample domain and acts
+    // in the first cycles after the release, where bit 11 must read 0.
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 1, 6);
     wait_record(marker + 2);
     expect_restarted(1, "before rst_smp_n");
     smp_phase();
@@ -869,10 +890,9 @@ module tsa_tb;
         released = $realtime;
       end
     join
-    check(u_ring.in_last_time + 20 < released,
-          "the STATUS read was not taken on ring_in well before the reset ended");
+    check(u_ring.in_last_time + 20 < released, "the STATUS read was not taken on ring_in before the reset ended");
     check(value === 0, $sformatf("STATUS reads %h in the first command after rst_smp_n, expected 0", value));
-    u_ring.reg_expect(STATUS, 0, "after rst_smp_n with the flag set");
+    u_ring.reg_expect(STATUS, 0, "in the second command after rst_smp_n");
   endtask
 
   // rst_fab_n alone during a stall
@@ -1280,29 +1300,31 @@ module tsa_tb;
     clear_meets_restart();
   endtask
 
-  // A marker frame that restarts an open check, and a STATUS read or a
-  // COMMAND clear whose last flit lies a chosen number of clk_smp cycles
-  // (the offset) from the start of that frame. On zero samples no channel is
-  // tracked and with SETTLE_TIMEOUT 0 every check stays open, so each marker
-  // sets the flag. The flag is 0 on entry and on return. A probe whose last
-  // flit was taken too close to a clk_smp edge gives no offset.
-  task automatic restart_probe(bit clear, int offsets [$], output bit placed, output int offset, output bit flag);
+  // A marker at position 3 of a frame and a COMMAND clear whose last flit
+  // is taken a chosen number of clk_smp cycles (the offset) after the start
+  // of that frame. The first offset in the list that a clk_ring edge allows
+  // is taken. The flag is read 12 frames later and cleared again, so it is
+  // 0 on return. A clear that was not taken at the planned edge gives no
+  // result.
+  task automatic clear_probe(int offsets [$], output bit placed, output int offset, output bit flag);
     logic [31:0] value;
     longint      smp_edge;
     longint      start = -1;
+    longint      planned = -1;
     int          idle = -1;
     int          rank = offsets.size();
 
     for (int tries = 0; tries < 500 && idle < 0; tries++) begin
       u_ring.drive_point();
       for (int k = 0; k < 24; k++) begin
-        smp_edge = planned_edge(clear ? 7 : 3, k);
+        smp_edge = planned_edge(7, k);
         if (smp_edge < 0)
           continue;
-        foreach (offsets[i])
-          if (i < rank && (smp_edge - offsets[i] - frame0) % 8 == 0 && smp_edge - offsets[i] > cycle + 12) begin
+        for (int i = 0; i < rank; i++)
+          if (smp_edge - offsets[i] > cycle + 16 && (smp_edge - offsets[i] - frame0) % 8 == 0) begin
             rank = i;
             idle = k;
+            planned = smp_edge;
             start = smp_edge - offsets[i];
           end
       end
@@ -1313,103 +1335,117 @@ module tsa_tb;
     offset = 0;
     flag = 0;
     if (idle < 0) begin
-      fail("no clk_ring edge found for a restart probe");
+      fail("no clk_ring edge found for a clear around a restart");
       return;
     end
 
-    marked_cycle[start + 3] = 1;
+    mark_frame((start - frame0) >>> 3);
     u_ring.idle(idle);
-    if (clear)
-      u_ring.reg_write(COMMAND, 32'h4);
-    else
-      u_ring.reg_read(STATUS, value);
-    placed = last_flit_edge() >= 0;
-    offset = int'(last_flit_edge() - start);
-    if (clear) begin
-      wait_frames(12);
-      u_ring.reg_read(STATUS, value);
-    end
+    u_ring.reg_write(COMMAND, 32'h4);
+    placed = last_flit_edge() == planned;
+    offset = int'(planned - start);
+    wait_frames(12);
+    u_ring.reg_read(STATUS, value);
     flag = value[11];
     u_ring.reg_write(COMMAND, 32'h4);
-    wait_frames(6);
+    wait_frames(4);
+    u_trace.clear_restarted();
+    if (placed)
+      $display("clear at offset %0d from the marker frame leaves bit 11 at %b", offset, flag);
   endtask
 
-  // Reads place the first offset R at which the flag can be read. A clear at
-  // R - 1 acts in the cycle in which the flag is set (a read there is the
-  // last to miss it) and must leave it set, one at R must clear it. This
-  // holds if a read and a write act at the same point after their last
-  // flit, which the ring node gives both.
+  // COMMAND clears around a marker that restarts an open check. On zero
+  // samples no channel is tracked, and with SETTLE_TIMEOUT 0 no check
+  // settles or times out, so every marker sets bit 11. A clear that acts
+  // before the set or in its cycle must leave the flag at 1, one that acts
+  // later must leave 0. We search for the last offset that leaves 1. At the
+  // ports this only shows one step from 1 to 0, since the cycle in which a
+  // clear acts is not known there. With the search done, the clear at that
+  // offset meets the set in one cycle, and status_order_check judges the
+  // order there.
   task automatic clear_meets_restart();
     int offsets [$];
     int offset;
+    int low = -32;
+    int high = 128;
+    bit low_found = 0;
+    bit high_found = 0;
     bit flag;
     bit placed;
-    int below = -16;
-    int above = 128;
-    bit low_read = 0;
-    bit bounded = 0;
     int middle;
-    int left [$];
+    int ends [$];
 
     u_ring.reg_write(SETTLE_TIMEOUT, 32'h0);
     start_channelizer(32'h5);
     wait_frames(2 * taps + 12);
-    marked_cycle[frame0 + 8 * (current_frame() + 2) + 3] = 1;
+    mark_frame(current_frame() + 2);
     wait_frames(8);
-    u_trace.restarted_known = 0;
+    expect_restarted(0, "after the first marker since the start");
 
-    // Reads far before and after the set, then halving
-    for (int i = 0; i < 40 && !(bounded && above - below == 1); i++) begin
+    // A clear well before the set and one well after it, moved further out
+    // where the flag says otherwise
+    for (int i = 0; i < 24 && !(low_found && high_found); i++) begin
       offsets.delete();
-      if (!bounded) begin
-        for (int o = 0; o < 8; o++)
-          offsets.push_back(low_read ? above + o : below + o);
-      end else begin
-        middle = (below + above) / 2;
-        for (int d = 0; d < above - below; d++) begin
-          if (middle - d > below)
-            offsets.push_back(middle - d);
-          if (middle + d + 1 < above)
-            offsets.push_back(middle + d + 1);
-        end
-      end
-      restart_probe(0, offsets, placed, offset, flag);
+      for (int step = 0; step < 8; step++)
+        offsets.push_back(low_found ? high + step : low - step);
+      clear_probe(offsets, placed, offset, flag);
       if (!placed)
         continue;
-      $display("restart probe: read at offset %0d sees the flag %b", offset, flag);
-      if (!low_read) begin
-        check(!flag, $sformatf("STATUS read %0d cycles before the marker frame's start sees the flag", -offset));
-        below = offset;
-        low_read = 1;
-      end else if (!bounded) begin
-        check(flag, $sformatf("STATUS read %0d cycles after the marker frame's start misses the flag", offset));
-        above = offset;
-        bounded = 1;
-      end else if (flag) begin
-        above = offset;
+      if (!low_found) begin
+        low = flag ? offset : offset - 64;
+        low_found = flag;
       end else begin
-        below = offset;
+        high = flag ? offset + 64 : offset;
+        high_found = !flag;
       end
     end
-    check(above - below == 1, $sformatf("reads did not close on the flag: %0d to %0d", below, above));
+    check(low_found && high_found, $sformatf("no clear left bit 11 at 1 from offset %0d, or at 0 from offset %0d",
+                                             low, high));
 
-    // Clears on both sides of the set
-    left = '{above - 2, above - 1, above, above + 1};
-    for (int i = 0; i < 12 && left.size() > 0; i++) begin
-      restart_probe(1, left, placed, offset, flag);
+    // Halving between them
+    for (int i = 0; i < 40 && low_found && high_found && high - low > 1; i++) begin
+      middle = (low + high) / 2;
+      offsets.delete();
+      for (int distance = 0; distance < high - low; distance++) begin
+        if (middle - distance > low)
+          offsets.push_back(middle - distance);
+        if (middle + distance + 1 < high)
+          offsets.push_back(middle + distance + 1);
+      end
+      clear_probe(offsets, placed, offset, flag);
       if (!placed)
         continue;
-      $display("restart probe: clear at offset %0d leaves the flag %b", offset, flag);
-      check(flag == (offset < above),
-            $sformatf("COMMAND clear at offset %0d leaves the flag %b, reads see it from offset %0d on%s", offset,
-                      flag, above, offset == above - 1 ? " (clear and set in one cycle)" : ""));
-      foreach (left[j])
-        if (left[j] == offset) begin
-          left.delete(j);
+      if (flag)
+        low = offset;
+      else
+        high = offset;
+    end
+    check(high - low == 1, $sformatf("clears did not close on the set: 1 at offset %0d, 0 at %0d", low, high));
+    $display("bit 11 survives a clear at offset %0d and not one at offset %0d", low, high);
+
+    // The same offsets again, and one on each side
+    ends = '{low - 1, low, high, high + 1};
+    for (int i = 0; i < 16 && high - low == 1 && ends.size() > 0; i++) begin
+      clear_probe(ends, placed, offset, flag);
+      if (!placed)
+        continue;
+      check(flag == (offset <= low), $sformatf("a clear at offset %0d leaves bit 11 at %b, expected %b", offset,
+                                               flag, offset <= low));
+      foreach (ends[j])
+        if (ends[j] == offset) begin
+          ends.delete(j);
           break;
         end
     end
-    check(left.size() == 0, $sformatf("%0d clears around the set not placed", left.size()));
+    check(ends.size() == 0, $sformatf("%0d clears around the set not placed", ends.size()));
+
+    if (status_order::bound) begin
+      $display("status order check: %0d cycles with a set and a clear together, %0d sets, %0d clears",
+               status_order::meetings, status_order::sets, status_order::clears);
+      check(status_order::meetings > 0, "no clear acted in the cycle of a set, so the order was not checked");
+    end else begin
+      $display("status order check not bound: the order of a set and a clear in one cycle is not checked");
+    end
 
     stop_channelizer(32'h5);
     wait_frames(2 * taps + 8);
@@ -1798,13 +1834,16 @@ module tsa_tb;
     start_channelizer(control);
     expect_reference("restart");
 
-    // rst_smp_n, released so that the frames meet the tones as before. A
-    // check that never settles is left open across it.
+    // rst_smp_n, released so that the frames meet the tones as before. Bit
+    // 11 is set before it, and a check that never settles is left open
+    // across it.
     tracked_with_offset("sample reset");
-    place_markers(marker, 1);
-    wait_record(marker + 2);
-    check(u_trace.check_running && !u_trace.last_live[48] && !u_trace.last_live[47],
-          "no open settling check before rst_smp_n");
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 1, 6);
+    wait_record(marker + 3);
+    check(u_trace.check_open(), "no open settling check before rst_smp_n");
+    expect_restarted(1, "after markers in consecutive frames, before rst_smp_n");
     old_frame0 = frame0;
     smp_phase();
     rst_smp_n = 0;
@@ -1821,7 +1860,8 @@ module tsa_tb;
     start_channelizer(control);
     expect_reference("sample reset");
     settling_checks(control);
-    restart_frame_marker(control);
+    restarted_checks();
+    restart_frame_checks(control);
     timeout_off_checks();
     pair_on = 0;
   endtask
@@ -1869,7 +1909,7 @@ module tsa_tb;
     settle_registers(CENTRE_5, 48, 32'hffff);
     place_markers(marker, 1);
     expect_settle(32'h0, marker, marker + 46, "between a marker and its settle");
-    expect_restarted(0, "after the first marker since rst_smp_n");
+    expect_restarted(0, "after the first marker since rst_smp_n, with a check open across the reset");
     expect_settle(32'h1002f, marker + 47, -1, "after a settle");
     check(u_trace.settled_frame == marker + 47,
           $sformatf("marker in frame %0d settled in frame %0d, expected %0d", marker, u_trace.settled_frame,
@@ -1879,15 +1919,14 @@ module tsa_tb;
     // Markers in two consecutive frames; the second restarts the check
     place_markers(marker, 2);
     expect_settle(32'h0, marker + 1, marker + 47, "after markers in two consecutive frames");
-    expect_restarted(1, "after markers in two consecutive frames");
+    expect_restarted(1, "after markers in consecutive frames that do not settle");
     u_ring.reg_write(COMMAND, 32'hfffffff9);
-    expect_restarted(1, "after a COMMAND write without the clear bit");
+    expect_restarted(1, "after a COMMAND write of every bit but the clear");
     expect_settle(32'h1002f, marker + 48, -1, "after the settle that followed two markers");
     check(u_trace.settled_frame == marker + 48,
           $sformatf("markers in frames %0d and %0d settled in frame %0d, expected %0d", marker, marker + 1,
                     u_trace.settled_frame, marker + 48));
     expect_steady(marker, marker + 48);
-    clear_restarted("after COMMAND clear");
 
     // Settled in the marker frame
     settle_registers(CENTRE_5, 1, 32'hffff);
@@ -1895,6 +1934,8 @@ module tsa_tb;
     expect_settle(32'h10000, marker, -1, "after a settle in the marker frame");
     check(u_trace.settled_frame == marker,
           $sformatf("marker in frame %0d with SETTLE_DWELL 1 settled in frame %0d", marker, u_trace.settled_frame));
+    expect_restarted(1, "after a marker that restarts a settled check, with bit 11 set before");
+    clear_restarted("after COMMAND clear");
 
     // Markers in two consecutive frames, the first settled in its own frame
     place_markers(marker, 2);
@@ -1902,7 +1943,7 @@ module tsa_tb;
     check(u_trace.live_table[int'(marker % 4096)][48] && u_trace.settled_frame == marker + 1,
           $sformatf("markers in frames %0d and %0d with SETTLE_DWELL 1 settled in frame %0d", marker, marker + 1,
                     u_trace.settled_frame));
-    expect_restarted(0, "after a marker that restarts a settled check");
+    expect_restarted(0, "after consecutive markers, the first settled in its own frame");
 
     // Timeout far from the tone, then a late settle that keeps the flag
     settle_registers(CENTRE_1, 8, 48);
@@ -1912,7 +1953,7 @@ module tsa_tb;
     check(u_trace.timeout_frame == marker + 48,
           $sformatf("marker in frame %0d timed out in frame %0d, expected %0d", marker, u_trace.timeout_frame,
                     marker + 48));
-    expect_restarted(0, "after the marker of the timeout step");
+    expect_restarted(0, "after a marker that restarts a check settled in its own frame");
     u_ring.reg_write(SETTLE_TARGET, CENTRE_5);
     for (int i = 0; i < 40 && u_trace.settled_frame < 0; i++)
       wait_frames(1);
@@ -1932,52 +1973,180 @@ module tsa_tb;
     expect_settle({16'd0, time_frames}, u_trace.first_frame_min, -1, "after a restart of the channelizer");
   endtask
 
-  // A marker in the frame in which the channelizer restarts. The check
-  // before the stop is left open, and the restart must end it. Every frame
-  // around the restart carries a marker, and with SETTLE_DWELL 1 each of
-  // them settles in its own frame, so no later marker sets the flag either.
-  task automatic restart_frame_marker(logic [31:0] control);
+  // Bit 11 where a marker restarts a check in the frame in which it would
+  // settle or time out, and one frame later. With the target on the tone a
+  // check settles SETTLE_DWELL - 1 frames after its marker, and with the
+  // target on channel 1 it times out SETTLE_TIMEOUT frames after it.
+  task automatic restarted_checks();
     longint marker;
-    longint first = -1;
 
-    settle_registers(CENTRE_1, 8, 32'h0);
-    place_markers(marker, 1);
-    wait_record(marker + 2);
-    check(u_trace.check_running && !u_trace.last_live[48] && !u_trace.last_live[47],
-          "no open settling check before the stop");
-    stop_channelizer(control);
-    wait_frames(2 * taps + 8);
-    settle_registers(CENTRE_5, 1, 32'h0);
+    // Restarted in the frame of its settle, then in the frame after it
+    settle_registers(CENTRE_5, 8, 32'hffff);
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 7);
+    wait_record(marker + 9);
+    check(!record_of(marker + 6)[48] && !record_of(marker + 7)[48],
+          $sformatf("markers in frames %0d and %0d: settled before the second", marker, marker + 7));
+    expect_restarted(1, "after a marker in the frame in which the check would settle");
+    clear_restarted("after COMMAND clear");
+
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 8);
+    wait_record(marker + 10);
+    check(record_of(marker + 7)[48] && !record_of(marker + 8)[48],
+          $sformatf("markers in frames %0d and %0d: no settle in frame %0d", marker, marker + 8, marker + 7));
+    expect_restarted(0, "after a marker in the frame after a settle");
+
+    // Restarted in the frame of its timeout, then in the frame after it
+    settle_registers(CENTRE_1, 8, 32'h8);
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 8);
+    wait_record(marker + 10);
+    check(!record_of(marker + 7)[47] && !record_of(marker + 8)[47],
+          $sformatf("markers in frames %0d and %0d: timed out before the second", marker, marker + 8));
+    expect_restarted(1, "after a marker in the frame in which the check would time out");
+    clear_restarted("after COMMAND clear");
+
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 9);
+    wait_record(marker + 11);
+    check(record_of(marker + 8)[47] && !record_of(marker + 9)[47],
+          $sformatf("markers in frames %0d and %0d: no timeout in frame %0d", marker, marker + 9, marker + 8));
+    expect_restarted(0, "after a marker in the frame after a timeout");
+  endtask
+
+  // The live record of a frame, unknown when it was not taken
+  function automatic logic [63:0] record_of(longint frame);
+    if (u_trace.live_table_frame[int'(frame % 4096)] != frame)
+      return 'x;
+    return u_trace.live_table[int'(frame % 4096)];
+  endfunction
+
+  // A start whose CONTROL write has its last flit taken at a planned clk_smp
+  // edge, at a position in its frame (any with residue < 0). The first
+  // record then lies a fixed number of frames after the frame of that edge
+  // for every start at the same position.
+  task automatic timed_start(logic [31:0] control, int residue, output int placed, output longint write_frame);
+    int     idle;
+    longint smp_edge;
+    plan_send(7, residue, cycle + 16, idle, smp_edge);
+    u_ring.idle(idle);
     start_channelizer(control);
-    for (longint frame = u_trace.first_frame_min - 2; frame <= u_trace.first_frame_max + 2; frame++)
-      marked_cycle[frame0 + 8 * frame + 2] = 1;
-    wait_record(u_trace.first_frame_max + 4);
+    check(last_flit_edge() == smp_edge, "CONTROL write not taken at the planned clk_ring edge");
+    placed = int'((smp_edge - frame0) % 8);
+    write_frame = (smp_edge - frame0) >>> 3;
+  endtask
+
+  // Frame of the first record after the last start
+  task automatic first_record(output longint first);
+    first = -1;
+    wait_record(u_trace.first_frame_max + 2);
     for (longint frame = u_trace.first_frame_max; frame >= u_trace.first_frame_min; frame--)
       if (u_trace.live_table_frame[int'(frame % 4096)] == frame)
         first = frame;
-    check(first >= 0 && u_trace.live_table[int'(first % 4096)][55] && u_trace.live_table[int'(first % 4096)][48],
-          $sformatf("the first record after the start (frame %0d) has no marker or did not settle", first));
+    check(first >= 0, "no record after a start");
+  endtask
+
+  // Bit 11 over a restart of the channelizer. SETTLE_TIMEOUT 0 and a target
+  // on channel 1 keep every check open, so each marker that finds a check
+  // running sets the flag. The channelizer restarts in the frame that
+  // follows the CONTROL write, and the first record comes 2 x TAPS + 2
+  // frames later.
+  task automatic restart_frame_checks(logic [31:0] control);
+    longint marker;
+    longint write_frame;
+    longint first;
+    longint restart;
+    int     residue;
+    int     lead;
+    logic [31:0] value;
+
+    // The timeout off keeps a check open, and the next marker restarts it
+    settle_registers(CENTRE_1, 8, 32'h0);
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    mark_frame(marker + 40);
+    wait_record(marker + 41);
+    for (longint frame = marker; frame < marker + 40; frame++)
+      check(record_of(frame)[48:47] === 2'b00,
+            $sformatf("frame %0d of a check with SETTLE_TIMEOUT 0: record %h", frame, record_of(frame)));
+    expect_restarted(1, "after a marker 40 frames on with SETTLE_TIMEOUT 0");
+
+    // Set over a stop and a start. The start gives the lead from the frame
+    // of the write to the first record.
+    check(u_trace.check_open(), "no open check before the stop");
+    stop_channelizer(control);
+    wait_frames(2 * taps + 8);
+    expect_restarted(1, "after a stop");
+    timed_start(control, -1, residue, write_frame);
+    first_record(first);
+    lead = int'(first - write_frame);
+    $display("CONTROL written at position %0d of frame %0d, first record in frame %0d", residue, write_frame,
+             first);
+    expect_restarted(1, "after a start");
+    clear_restarted("after COMMAND clear");
+
+    // First marker after the start, though the check before the stop was
+    // left open
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    expect_restarted(0, "after the first marker since a start");
+
+    // A marker in the frame of the first record. It starts a check that the
+    // next marker finds open.
+    check(u_trace.check_open(), "no open check before the stop");
+    stop_channelizer(control);
+    wait_frames(2 * taps + 8);
+    timed_start(control, residue, residue, write_frame);
+    mark_frame(write_frame + lead);
+    first_record(first);
+    check(first == write_frame + lead && record_of(first)[55] === 1'b1,
+          $sformatf("first record in frame %0d, expected a marked record in frame %0d", first, write_frame + lead));
+    expect_restarted(0, "after a marker in the frame of the first record after a start");
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    expect_restarted(1, "after a marker that restarts the check of the first record's frame");
+    clear_restarted("after COMMAND clear");
+
+    // A marker in the frame at whose start the channelizer restarts
+    check(u_trace.check_open(), "no open check before the stop");
+    stop_channelizer(control);
+    wait_frames(2 * taps + 8);
+    timed_start(control, residue, residue, write_frame);
+    restart = write_frame + lead - 2 * taps - 2;
+    mark_frame(restart);
+    first_record(first);
+    check(first == write_frame + lead, $sformatf("first record in frame %0d, expected %0d", first,
+                                                 write_frame + lead));
     expect_restarted(0, "after a marker in the frame in which the channelizer restarts");
+
+    // The records cannot tell whether that marker began a check. A marker
+    // and a clear bring the flag back to a known state.
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    u_ring.reg_read(STATUS, value);
+    $display("STATUS %h after the first marker that follows a marker in the restart frame", value);
+    clear_restarted("after COMMAND clear");
   endtask
 
   // SETTLE_TIMEOUT 0 turns the timeout off. A check that never settles runs
-  // on, and the next marker restarts it while open.
+  // on without a timeout until it settles.
   task automatic timeout_off_checks();
-    longint marker;
-    longint settled;
     longint long_check;
-
-    settle_registers(CENTRE_1, 8, 32'h0);
-    place_markers(marker, 1);
-    wait_record(marker + 40);
-    place_markers(marker, 1);
-    wait_record(marker + 1);
-    expect_restarted(1, "after a marker that restarts a check with SETTLE_TIMEOUT 0");
-    clear_restarted("after COMMAND clear");
+    longint settled;
 
     // Over 2000 frames with no settle and no timeout, then a settle that
     // counts from the marker
-    long_check = marker;
+    settle_registers(CENTRE_1, 8, 32'h0);
+    long_check = current_frame() + 4;
+    mark_frame(long_check);
     for (int i = 1; i <= 5; i++)
       expect_settle(32'h0, long_check + 400 * i, -1, $sformatf("%0d frames after a marker with SETTLE_TIMEOUT 0",
                                                                400 * i));
@@ -2010,6 +2179,7 @@ module tsa_tb;
     int     residue;
     int     lead;
     logic [63:0] record;
+    logic [31:0] value;
 
     settle_registers(CENTRE_1, 8, 32'h0);
     place_markers(marker, 1);
@@ -2052,7 +2222,8 @@ module tsa_tb;
                         boundary, record, frame));
       end
     end
-    expect_restarted(0, "after checks that timed out");
+    u_ring.reg_read(STATUS, value);
+    check_restarted(value, "after the SETTLE_TIMEOUT writes");
   endtask
 
   // Watchdog

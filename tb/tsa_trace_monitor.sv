@@ -67,8 +67,10 @@ module tsa_trace_monitor (
 
   // STATUS bit 11 as the live records give it
   bit          check_running = 0;
+  bit          running_known = 1;
   bit          restarted = 0;
   bit          restarted_known = 1;
+  longint      newest_marker = -1;
 
   // Held record across a sample-domain reset
   bit          held_pending = 0;
@@ -149,15 +151,27 @@ module tsa_trace_monitor (
     settled_seen = 0;
     timeout_seen = 0;
     check_running = 0;
+    running_known = 1;
     restarted = 0;
     restarted_known = 1;
+    newest_marker = -1;
     clear_tables();
   endfunction
 
-  // COMMAND clear, once it has landed with no marker frame in flight
+  // COMMAND clear, called once it has acted and no marker frame is in flight
   function automatic void clear_restarted();
     restarted = 0;
     restarted_known = 1;
+  endfunction
+
+  // A marker was placed in a frame whose record has not been taken
+  function automatic bit marker_unseen();
+    return newest_marker > last_frame;
+  endfunction
+
+  // The last record taken shows a check that has neither settled nor timed out
+  function automatic bit check_open();
+    return running_known && check_running && last_frame >= 0 && !last_live[48] && !last_live[47];
   endfunction
 
   // SETTLE_TIME as the live records so far give it
@@ -171,6 +185,8 @@ module tsa_trace_monitor (
       marker_frame[slot] = frame;
       marker_position[slot] = position;
     end
+    if (frame > newest_marker)
+      newest_marker = frame;
   endfunction
 
   function automatic longint frame_at(longint at_edge);
@@ -433,32 +449,51 @@ module tsa_trace_monitor (
     end
   endfunction
 
-  // A marker sets STATUS bit 11 when it restarts a check that has neither
-  // settled nor timed out. The first record after a start is the frame in
-  // which the channelizer restarts, and that restart ends any check. Where
-  // records were lost we cannot tell, unless the flag is already set.
+  // A marker sets STATUS bit 11 when it restarts a check that had neither
+  // settled nor timed out in the frame before. A check runs from a marker
+  // until the channelizer restarts or rst_smp_n. Markers in frames without a
+  // record make the flag unknown until the next clear, unless it is already
+  // set. Lost records hide the flags, and after a start nothing tells whether
+  // a marker in the 2 x TAPS + 2 frames before the first record begins a
+  // check.
   function automatic void follow_restarts(longint frame, bit marked);
-    bit open_before;
-    bit lost_marker = 0;
+    longint from;
+    bit     hidden = 0;
+    bit     open_before = 0;
+    bit     open_known;
 
     if (last_frame < 0) begin
-      open_before = 0;
       check_running = 0;
-    end else if (last_frame == frame - 1) begin
-      open_before = check_running && !last_live[48] && !last_live[47];
+      running_known = 1;
+      from = frame - 2 * taps - 2;
     end else begin
-      for (longint lost = last_frame + 1; lost < frame; lost++)
-        if (marker_frame[int'(lost % TABLE)] == lost)
-          lost_marker = 1;
-      if ((lost_marker || marked) && !restarted)
-        restarted_known = 0;
-      open_before = 0;
-      check_running |= lost_marker;
+      from = last_frame + 1;
     end
+    for (longint earlier = from; earlier < frame; earlier++)
+      if (earlier >= 0 && marker_frame[int'(earlier % TABLE)] == earlier)
+        hidden = 1;
+
+    if (last_frame >= 0 && frame == last_frame + 1) begin
+      open_before = check_running && !last_live[48] && !last_live[47];
+      open_known = running_known;
+    end else begin
+      open_known = !hidden && !check_running && running_known;
+    end
+
+    if (hidden) begin
+      if (!restarted)
+        restarted_known = 0;
+      check_running = 1;
+      running_known = last_frame >= 0;
+    end
+
     if (marked) begin
-      if (open_before)
+      if (!open_known && !restarted)
+        restarted_known = 0;
+      if (open_known && open_before)
         restarted = 1;
       check_running = 1;
+      running_known = 1;
     end
   endfunction
 

@@ -1,0 +1,42 @@
+#!/bin/bash
+# The bench's config run with status_order_check bound into config_sync
+set -u
+cd "$(dirname "$0")/.."
+
+# The simulator command is followed by the top module and "-f FILE_LIST"
+sim=${FOUR_STATE_SIM:-}
+if [ -z "$sim" ] && [ -f tools/tools.mk ]; then
+  sim=$(printf 'print:\n\t@echo $(FOUR_STATE_SIM)\n' | make -s -f tools/tools.mk -f - print 2>/dev/null)
+fi
+if [ -z "$sim" ]; then
+  echo "ORDER CHECK FAIL: no simulator command (FOUR_STATE_SIM) in the environment or tools/tools.mk"
+  exit 2
+fi
+
+# The release's ID, as the sign-off bench takes it from the design configuration
+id=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["TSA_ID"])') || {
+  echo "ORDER CHECK FAIL: no TSA_ID in design.json"
+  exit 2
+}
+
+work=${BUILD_DIR:-build}/order_check
+files=${ORDER_CHECK_FILES:-tb/files.f}
+mkdir -p "$work"
+grep -q '^tb/status_order_check.sv$' "$files" || {
+  echo "ORDER CHECK FAIL: $files does not list tb/status_order_check.sv"
+  exit 2
+}
+
+$sim tsa_tb -f "$files" "-DTSA_ID=$id" +test=config +period_ns=0.833 > "$work/config.log" 2>&1
+status=$?
+grep -E 'status order|BENCH' "$work/config.log" | tail -4
+
+# A pass needs the checker bound, a set and a clear seen together, and the run's own pass
+if [ $status -eq 0 ] && [ "$(grep -v '^$' "$work/config.log" | tail -1)" = "BENCH PASS" ] \
+   && ! grep -q 'BENCH FAIL' "$work/config.log" \
+   && grep -Eq '^status order check: [1-9][0-9]* cycles with a set and a clear together' "$work/config.log"; then
+  echo "ORDER CHECK PASS"
+  exit 0
+fi
+echo "ORDER CHECK FAIL (exit $status, log in $work/config.log)"
+exit 1
