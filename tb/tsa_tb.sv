@@ -224,6 +224,25 @@ module tsa_tb;
     wait_frames(40);
   endtask
 
+  // Up to three tones at any frequency, given in channels (channel k is
+  // centred on k), each with a phase of its own, so a change of frequency
+  // keeps the phase continuous
+  bit  mix_on = 0;
+  real mix_channel [3] = '{0.0, 0.0, 0.0};
+  real mix_level [3] = '{0.0, 0.0, 0.0};
+  real mix_phase [3] = '{0.0, 0.3, 0.6};
+
+  function automatic logic [11:0] mix_sample();
+    real pi = 3.14159265358979;
+    real value = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      value += mix_level[i] * $cos(2.0 * pi * mix_phase[i]);
+      mix_phase[i] += mix_channel[i] / 16.0;
+      mix_phase[i] -= $floor(mix_phase[i]);
+    end
+    return 12'(int'(value));
+  endfunction
+
   always @(posedge clk_smp) begin
     #(quarter_ns);
     drive_sample();
@@ -242,6 +261,8 @@ module tsa_tb;
       word[11:0] = tone_sample(capture);
     if (pair_on)
       word[11:0] = pair_sample(capture);
+    if (mix_on)
+      word[11:0] = mix_sample();
     if (capture == marker_at || capture == next_marker_at || marked_cycle.exists(capture))
       word[12] = 1;
     smp_data = word[11:0];
@@ -705,6 +726,13 @@ module tsa_tb;
     load_case("workload");
     configure_case();
     play_case(case_frames, case_hist > 0);
+    if (case_hist > 0 && case_regs[0][4] && case_regs[7][6:0] > 8)
+      fork
+        begin
+          wait_frame(stimulus_start + first_marker + case_regs[7][6:0] / 2);
+          expect_history_status(4'b0011, "during the post-trigger frames");
+        end
+      join_none
 
     // Stalls within the buffer depth while the model is compared, then
     // stalls during the dump. They never overlap, to stay within 128 records.
@@ -733,7 +761,10 @@ module tsa_tb;
       while (u_trace.hist_count < 700 && u_trace.dumps == 0)
         wait_cycles(16);
       set_ready(0);
-      wait_frames(90);
+      fork
+        wait_frames(90);
+        expect_history_status(4'b0100, "while a dump waits for the trace port");
+      join
       set_ready(100);
     end
     wait_case(case_frames, case_hist > 0);
@@ -744,6 +775,8 @@ module tsa_tb;
       check(value[5:2] == 4'b1000, $sformatf("STATUS %h: arming during the dump was not ignored", value));
     end
     check(u_trace.dropped_records == 0, "dropped flag after stalls within the buffer");
+
+    stall_below_full();
 
     // A stall longer than the buffer loses records
     set_ready(0);
@@ -963,6 +996,7 @@ module tsa_tb;
     wait_frames(4);
     u_ring.reg_read(STATUS, value);
     check(value[5:2] == 4'b1000, $sformatf("STATUS %h after the dump", value));
+    history_trigger_checks();
   endtask
 
   // rst_ring_n alone in mid-traffic and in mid-packet
@@ -1040,6 +1074,8 @@ module tsa_tb;
     join
     u_ring.drive_point();
     rst_ring_n = 1;
+    packet = {8'h00, 8'h01, THRESHOLD, 8'h11, 8'h22, 8'h33, 8'h00};
+    send_leftover(packet);
     u_ring.stitch_read(0, value);
     transfers++;
     check(value == 32'h0123456, $sformatf("stitching entry 0 reads %h after a cut write", value));
@@ -1066,6 +1102,8 @@ module tsa_tb;
     u_ring.drive_point();
     u_ring.ready_percent = 100;
     rst_ring_n = 1;
+    packet = {8'h5a, 8'h5a, 8'h5a};
+    send_leftover(packet);
     u_ring.reg_read(SETTLE_WINDOW, value);
     check(value == (case_regs[4] & WRITE_MASK[SETTLE_WINDOW]), $sformatf("SETTLE_WINDOW reads %h", value));
     u_ring.expect_quiet(60, "after the second ring reset");
@@ -1218,6 +1256,7 @@ module tsa_tb;
       expected = {8'h80, 8'h03, unknown[i], 8'(8'h30 + i)};
       u_ring.expect_packet(expected, "unknown opcode");
     end
+    unknown_neighbours();
     u_ring.expect_quiet(30, "after unknown opcodes");
 
     // Cut packets are abandoned
@@ -1275,6 +1314,7 @@ module tsa_tb;
     // Responses go between forwarded packets, in any order but never inside one
     interleave_check();
     u_ring.expect_quiet(30, "after interleaving");
+    response_behind_forward();
 
     // A response that became ready during a forwarded packet goes before the
     // next forwarded packet, whose first flit came later
@@ -1588,6 +1628,490 @@ module tsa_tb;
     join
   endtask
 
+  // Config run: opcodes one bit away from a known one. The node must treat
+  // each as unknown, answering its own with status 3 and passing others on
+  // whole, up to the next first flit.
+  task automatic unknown_neighbours();
+    logic [7:0] packet [$];
+    logic [7:0] expected [$];
+    logic [7:0] opcode;
+    logic [7:0] address;
+    bit         sent [256];
+
+    for (int known = 1; known <= 6; known++)
+      for (int b = 0; b < 8; b++) begin
+        opcode = 8'(known) ^ (8'd1 << b);
+        address = 8'(8 * known + b);
+        if (opcode inside {[8'd1 : 8'd6]} || sent[opcode])
+          continue;
+        sent[opcode] = 1;
+        u_ring.command(packet, 0, opcode, address);
+        u_ring.send_packet(packet);
+        expected = {8'h80, 8'h03, opcode, address};
+        u_ring.expect_packet(expected, $sformatf("unknown opcode %h", opcode));
+        forward_check(2, opcode, address, 4);
+      end
+  endtask
+
+  // Config run: a response waits behind a forwarded packet whose first flit
+  // was already waiting when the response became ready, and goes before one
+  // that arrives later. With ring_out_ready low, a packet of one flit fills
+  // the output register and a read for this node follows it, so the next
+  // forwarded packet's first flit waits at the head.
+  task automatic response_behind_forward();
+    logic [7:0] packet [$];
+    logic [7:0] stream_bytes [$];
+    logic [7:0] expected [$];
+    logic [7:0] forwarded [$];
+    int         ready_percent = u_ring.ready_percent;
+    int         gap_percent = u_ring.gap_percent;
+
+    u_ring.gap_percent = 0;
+    u_ring.ready_percent = 0;
+    u_ring.idle(2);
+    stream_bytes = {8'h02};
+    u_ring.command(packet, 0, 8'h02, HANDOFF_RATIO);
+    stream_bytes = {stream_bytes, packet};
+    u_ring.write_packet(packet, 2, 8'h01, THRESHOLD, 32'h0000_5678);
+    stream_bytes = {stream_bytes, packet};
+    forwarded = packet;
+    forwarded[0] = 8'h01;
+    fork
+      send_stream(stream_bytes, '{0, 1, 4});
+      begin
+        u_ring.idle(60);
+        u_ring.ready_percent = 100;
+      end
+    join
+    expected = {8'h01};
+    u_ring.expect_packet(expected, "packet of one flit ahead of a read");
+    u_ring.expect_packet(forwarded, "forwarded packet that waited while the read was answered");
+    expected = {8'h80, 8'h00, 8'h02, HANDOFF_RATIO, 8'h40, 8'h00, 8'h00, 8'h00};
+    u_ring.expect_packet(expected, "response behind a forwarded packet that was waiting");
+
+    // The same with the forwarded packet sent once the response is ready.
+    // Its first flit then waits behind the response.
+    u_ring.ready_percent = 0;
+    u_ring.idle(2);
+    stream_bytes = {8'h02};
+    u_ring.command(packet, 0, 8'h02, HANDOFF_RATIO);
+    stream_bytes = {stream_bytes, packet};
+    fork
+      begin
+        send_stream(stream_bytes, '{0, 1, 1});
+        u_ring.idle(40);
+        u_ring.send_packet(forwarded);
+      end
+      begin
+        u_ring.idle(80);
+        u_ring.ready_percent = 100;
+      end
+    join
+    expected = {8'h01};
+    u_ring.expect_packet(expected, "packet of one flit ahead of a read");
+    expected = {8'h80, 8'h00, 8'h02, HANDOFF_RATIO, 8'h40, 8'h00, 8'h00, 8'h00};
+    u_ring.expect_packet(expected, "response ahead of a forwarded packet that came after it was ready");
+    forwarded[0] = 8'h00;
+    u_ring.expect_packet(forwarded, "forwarded packet that came after the response was ready");
+    u_ring.ready_percent = ready_percent;
+    u_ring.gap_percent = gap_percent;
+  endtask
+
+  // Ring reset run: flits without a first bit right after a reset are
+  // dropped, whatever packet the reset cut
+  task automatic send_leftover(logic [7:0] bytes [$]);
+    logic [7:0] none [$];
+    send_stray(none, bytes);
+    u_ring.expect_quiet(40, "after flits left over from a packet cut by the reset");
+  endtask
+
+  // All-reset run: an odd number of own commands before the resets, the
+  // last a register write, so that both handshake toggles stand at 1.
+  // Only their clear in a common reset keeps that write from being carried
+  // out again after the reset.
+  task automatic odd_commands_before_reset();
+    logic [31:0] value;
+    int          commands = 8 + 7 + 64 + 1 + (case_regs[0][4] ? 1 : 0);
+    if (commands % 2 == 1)
+      u_ring.reg_read(THRESHOLD, value);
+    u_ring.reg_write(THRESHOLD, case_regs[1]);
+    u_ring.idle(20);
+  endtask
+
+  // Stall run: history bits of STATUS
+  task automatic expect_history_status(logic [3:0] expected, string what);
+    logic [31:0] value;
+    u_ring.reg_read(STATUS, value);
+    check(value[5:2] === expected,
+          $sformatf("STATUS %h %s: history bits %b, expected %b", value, what, value[5:2], expected));
+  endtask
+
+  // Stall run: a stall that leaves the live buffer just short of full loses
+  // nothing. Three records wait outside the buffer (output, skid and read
+  // registers), so 118 frames leave 115 in it. We start so that the write
+  // pointer has bit 4 clear when the buffer holds 112 records, where a full
+  // test that missed that bit would already refuse records.
+  task automatic stall_below_full();
+    while ((u_trace.live_count + 115) % 32 != 8)
+      @(posedge clk_fab);
+    set_ready(0);
+    wait_frames(118);
+    set_ready(100);
+    wait_frames(40);
+    check(u_trace.dropped_records == 0, "dropped flag after a stall of 118 frames");
+    u_ring.reg_expect(DROP_COUNT, 0, "after a stall of 118 frames");
+  endtask
+
+  // Fabric reset run: dumps triggered from COMMAND at chosen positions of a
+  // frame, and by a marker. A tone at 1.1 channels is tracked in channel 1,
+  // and its phase turns from frame to frame, so a word that missed the
+  // memory differs from the live record of its frame, which the monitor
+  // compares.
+  task automatic arm_and_fill(int post_trigger);
+    u_ring.reg_write(POST_TRIGGER, post_trigger);
+    u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
+    wait_frames(132);
+  endtask
+
+  task automatic wait_new_dump(int dumps_before, string what);
+    for (int i = 0; i < 300 && u_trace.dumps == dumps_before; i++)
+      wait_frames(4);
+    check(u_trace.dumps == dumps_before + 1, {"no dump after ", what});
+  endtask
+
+  // A COMMAND trigger whose last flit lands at a position of its frame (any
+  // with residue < 0). Returns the frames from the last flit to the end of
+  // the dump, less the post-trigger frames.
+  task automatic timed_trigger(int post_trigger, inout int residue, output int lead);
+    longint smp_edge;
+    int     idle;
+    int     dumps_before = u_trace.dumps;
+    arm_and_fill(post_trigger);
+    plan_send(7, residue, cycle + 16, idle, smp_edge);
+    residue = int'((smp_edge - frame0) % 8);
+    u_ring.idle(idle);
+    u_ring.reg_write(COMMAND, 32'h1);
+    check(last_flit_edge() == smp_edge, "COMMAND trigger not taken at the planned clk_ring edge");
+    wait_new_dump(dumps_before, $sformatf("a COMMAND trigger at position %0d", residue));
+    lead = int'(u_trace.dump_base + 127 - post_trigger - ((smp_edge - frame0) >>> 3));
+    $display("COMMAND trigger at position %0d, POST_TRIGGER %0d: the dump ends %0d frames after the last flit",
+             residue, post_trigger, lead + post_trigger);
+  endtask
+
+  task automatic history_trigger_checks();
+    int          residue = -1;
+    int          first_residue;
+    int          lead;
+    int          first_lead;
+    int          dumps_before;
+    longint      first;
+    longint      switched;
+
+    set_tones(1.1, 1200.0, 0.0, 0.0, 0.0, 0.0);
+    mix_on = 1;
+    wait_frames(2 * taps + 8);
+
+    // No post-trigger frames, so the trigger meets the last frame's words
+    // on their way into the memories, at four positions of a frame
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0)
+        residue = (residue + 2) % 8;
+      timed_trigger(0, residue, lead);
+      check(lead >= -4 && lead <= 4, $sformatf("COMMAND trigger at position %0d ends the dump %0d frames on",
+                                               residue, lead));
+      if (i == 0) begin
+        first_residue = residue;
+        first_lead = lead;
+      end
+    end
+    residue = first_residue;
+    timed_trigger(40, residue, lead);
+    check(lead == first_lead,
+          $sformatf("COMMAND trigger at position %0d: the dump ends %0d frames on with POST_TRIGGER 40, %0d with 0",
+                    residue, lead + 40, first_lead));
+
+    // Stopped while armed and triggered while stopped, so the dump ends with
+    // the last frame before the stop
+    dumps_before = u_trace.dumps;
+    arm_and_fill(0);
+    stop_channelizer(case_regs[0]);
+    wait_frames(2 * taps + 8);
+    u_ring.reg_write(COMMAND, 32'h1);
+    wait_new_dump(dumps_before, "a trigger while stopped");
+
+    // One CONTROL write changes the bank and enables the marker trigger,
+    // with a marker in every frame. Both take effect at the same frame
+    // boundary, so the marker of the first frame read with the new bank
+    // triggers, and with no post-trigger frames that frame ends the dump.
+    for (int c = 8; c < 16; c++)
+      u_ring.coef_write(6'(c), case_coef[c]);
+    start_channelizer(32'h1);
+    dumps_before = u_trace.dumps;
+    arm_and_fill(0);
+    first = current_frame() + 2;
+    for (longint frame = first; frame < first + 16; frame++)
+      marked_cycle[frame0 + 8 * frame + 2] = 1;
+    wait_frame(first + 2);
+    u_ring.reg_write(CONTROL, 32'h13);
+    wait_new_dump(dumps_before, "a marker trigger enabled with a bank switch");
+    switched = -1;
+    for (longint frame = first; frame < first + 16 && switched < 0; frame++)
+      if (have_record(frame) && live_record(frame)[10:0] != live_record(first)[10:0])
+        switched = frame;
+    $display("bank switched in frame %0d, marker trigger in frame %0d", switched, u_trace.dump_base + 127);
+    check(switched > first && u_trace.dump_base + 127 == switched,
+          $sformatf("the bank changed in frame %0d, but the marker trigger acted in frame %0d", switched,
+                    u_trace.dump_base + 127));
+    mix_on = 0;
+  endtask
+
+  // Tracker checks on tones of the bench's own, after the ratio case. The
+  // coefficient banks are those of the case: bank 0 (Kaiser) keeps each
+  // tone in its channel, bank 1 (Gaussian) leaks it into the neighbours.
+  task automatic ratio_checks();
+    u_ring.ready_percent = 100;
+    u_ring.gap_percent = 0;
+    for (int c = 0; c < 8; c++)
+      u_ring.coef_write(6'(c), case_coef[c]);
+    for (int from = 2; from <= 5; from++)
+      for (int to = 2; to <= 5; to++)
+        if (from != to)
+          u_ring.stitch_write(6'(8 * from + to), 32'h0);
+    mix_on = 1;
+    second_best_handoffs();
+    hold_window_checks();
+    threshold_edge_checks(1000.0);
+    threshold_edge_checks(1370.0);
+    mix_on = 0;
+  endtask
+
+  function automatic bit have_record(longint frame);
+    return u_trace.live_table_frame[int'(frame % 4096)] == frame;
+  endfunction
+
+  function automatic logic [63:0] live_record(longint frame);
+    return u_trace.live_table[int'(frame % 4096)];
+  endfunction
+
+  task automatic set_tones(real channel0, real level0, real channel1, real level1, real channel2, real level2);
+    mix_channel = '{channel0, channel1, channel2};
+    mix_level = '{level0, level1, level2};
+  endtask
+
+  // Records from first on must hop between the top channel and the second
+  // one in every frame. The second channel's frequency, and its phase where
+  // known, are those of its tone. The top channel keeps one phase, as all
+  // its records fall on one frame parity.
+  task automatic expect_hops(longint first, logic [2:0] top, logic [2:0] second, logic [17:0] second_frequency,
+                             logic [15:0] second_phase, bit second_phase_known, string what);
+    logic [63:0] record;
+    logic [2:0]  previous = 0;
+    logic [15:0] top_phase;
+    bit          top_seen = 0;
+    logic signed [17:0] frequency_error;
+    logic signed [15:0] phase_error;
+
+    wait_record(first + 16);
+    for (longint frame = first; frame < first + 16; frame++) begin
+      record = live_record(frame);
+      check(have_record(frame) && (record[51:49] == top || record[51:49] == second) && record[51:49] != previous
+            && record[45],
+            $sformatf("%s: frame %0d is %h, expected a hop between channels %0d and %0d", what, frame, record,
+                      top, second));
+      if (!have_record(frame))
+        continue;
+      previous = record[51:49];
+      if (record[51:49] == second) begin
+        frequency_error = record[28:11] - second_frequency;
+        phase_error = record[44:29] - second_phase;
+        check(frequency_error >= -16 && frequency_error <= 16,
+              $sformatf("%s: frame %0d in channel %0d reads frequency %h, expected %h", what, frame, second,
+                        record[28:11], second_frequency));
+        check(!second_phase_known || (phase_error >= -32 && phase_error <= 32),
+              $sformatf("%s: frame %0d in channel %0d reads phase %h, expected %h", what, frame, second,
+                        record[44:29], second_phase));
+      end else if (record[51:49] == top) begin
+        if (!top_seen)
+          top_phase = record[44:29];
+        top_seen = 1;
+        phase_error = record[44:29] - top_phase;
+        check(phase_error >= -32 && phase_error <= 32,
+              $sformatf("%s: frame %0d in channel %0d reads phase %h, and %h earlier", what, frame, top,
+                        record[44:29], top_phase));
+      end
+    end
+  endtask
+
+  // Handoffs to the second strongest passing channel. A HANDOFF_RATIO below
+  // 16 lets a weaker channel overtake the tracked one, so the tracker hops
+  // in every frame. Away from the strongest channel it takes the second
+  // entry of the sorted readings. Channel 4 enters that entry directly when
+  // channel 2 is the strongest, and a weaker channel 7, sorted after it,
+  // must leave it there. Channel 2 is pushed down into it when channel 5 is
+  // the strongest. Stitching entries among these channels are 0, so each
+  // record shows its channel's own phase.
+  task automatic second_best_handoffs();
+    logic [63:0] record;
+    logic [15:0] phase2;
+
+    u_ring.reg_write(THRESHOLD, 32'h400);
+    u_ring.reg_write(HANDOFF_RATIO, 32'h40);
+    set_tones(2.0, 900.0, 4.2, 700.0, 7.0, 300.0);
+    start_channelizer(32'h1);
+    wait_record(u_trace.first_frame_max + 8);
+    record = u_trace.last_live;
+    check(record[51:49] == 3'd2 && !record[45], $sformatf("channel 2 not held on its own: %h", record));
+    phase2 = record[44:29];
+
+    u_ring.reg_write(HANDOFF_RATIO, 32'hb);
+    expect_hops(u_trace.last_frame + 8, 3'd2, 3'd4, 18'h2199a, 0, 0, "HANDOFF_RATIO 11, channel 2 strongest");
+
+    // Channel 5 strongest, channel 2 second
+    u_ring.reg_write(HANDOFF_RATIO, 32'h40);
+    set_tones(2.0, 800.0, 4.2, 0.0, 5.0, 1000.0);
+    wait_frames(16);
+    u_ring.reg_write(HANDOFF_RATIO, 32'h9);
+    expect_hops(u_trace.last_frame + 8, 3'd5, 3'd2, 18'h10000, phase2, 1, "HANDOFF_RATIO 9, channel 5 strongest");
+
+    u_ring.reg_write(HANDOFF_RATIO, 32'h40);
+    stop_channelizer(32'h1);
+    wait_frames(2 * taps + 8);
+  endtask
+
+  // A held channel must read within 0.75 of a channel spacing from its
+  // centre, which the monitor checks on every held record. With
+  // HANDOFF_RATIO 0 no channel overtakes another, and through the Gaussian
+  // bank a tone far from a centre still clears THRESHOLD, so the hold window
+  // alone ends each hold. The tone moves from channel 2 down to 1.15, where
+  // channel 1 must have taken over, and then up to 2.85, through channel 2
+  // into channel 3.
+  task automatic sweep_tone(real to, int frames);
+    real from = mix_channel[0];
+    for (int i = 1; i <= frames; i++) begin
+      mix_channel[0] = from + (to - from) * i / frames;
+      wait_frames(1);
+    end
+  endtask
+
+  task automatic hold_window_checks();
+    u_ring.reg_write(THRESHOLD, 32'h20);
+    u_ring.reg_write(HANDOFF_RATIO, 32'h0);
+    set_tones(2.0, 1500.0, 0.0, 0.0, 0.0, 0.0);
+    start_channelizer(32'h3);
+    wait_record(u_trace.first_frame_max + 8);
+    check(u_trace.last_live[51:49] == 3'd2, $sformatf("tone in channel 2 not tracked: %h", u_trace.last_live));
+    sweep_tone(1.15, 68);
+    wait_frames(12);
+    check(u_trace.last_live[51:49] == 3'd1,
+          $sformatf("tone at 1.15 channels tracked in channel %0d", u_trace.last_live[51:49]));
+    sweep_tone(2.85, 136);
+    wait_frames(12);
+    check(u_trace.last_live[51:49] == 3'd3,
+          $sformatf("tone at 2.85 channels tracked in channel %0d", u_trace.last_live[51:49]));
+    u_ring.reg_write(HANDOFF_RATIO, 32'h40);
+    stop_channelizer(32'h3);
+    wait_frames(2 * taps + 8);
+  endtask
+
+  // THRESHOLD at the edge of a tracked magnitude. The arbiter passes a
+  // channel whose magnitude reaches THRESHOLD, and the tracker holds one by
+  // the same rule, so a tone alone in channel 2 must stay tracked with
+  // THRESHOLD at its magnitude and be lost one above. We first find the
+  // magnitude by acquisitions from an empty track, which the arbiter's test
+  // alone decides.
+  task automatic threshold_result(logic [19:0] value, output longint from, output int tracked, output int lost);
+    u_ring.reg_write(THRESHOLD, {12'd0, value});
+    from = current_frame() + 4;
+    wait_record(from + 12);
+    tracked = 0;
+    lost = 0;
+    for (longint frame = from; frame <= from + 12; frame++)
+      if (have_record(frame) && live_record(frame)[51:49] == 3'd2)
+        tracked++;
+      else
+        lost++;
+  endtask
+
+  // A THRESHOLD write whose last flit lands at a chosen position of its
+  // frame (any with residue < 0), and the first frame after it that is
+  // tracked in channel
+  task automatic timed_threshold(logic [19:0] value, logic [2:0] channel, inout int residue, output int lead);
+    longint smp_edge;
+    longint frame;
+    int     idle;
+    plan_send(7, residue, cycle + 16, idle, smp_edge);
+    residue = int'((smp_edge - frame0) % 8);
+    u_ring.idle(idle);
+    u_ring.reg_write(THRESHOLD, {12'd0, value});
+    check(last_flit_edge() == smp_edge, "THRESHOLD write not taken at the planned clk_ring edge");
+    frame = (smp_edge - frame0) >>> 3;
+    wait_record(frame + 12);
+    lead = -1;
+    for (int k = 0; k <= 12 && lead < 0; k++)
+      if (have_record(frame + k) && live_record(frame + k)[51:49] == channel)
+        lead = k;
+  endtask
+
+  task automatic threshold_edge_checks(real level);
+    logic [19:0] low;
+    logic [19:0] high;
+    logic [19:0] middle;
+    logic [19:0] magnitude;
+    longint      from;
+    int          tracked;
+    int          lost;
+    int          residue = -1;
+    int          acquire_lead;
+    int          lose_lead;
+
+    u_ring.reg_write(THRESHOLD, 32'h400);
+    set_tones(2.0, level, 0.0, 0.0, 0.0, 0.0);
+    start_channelizer(32'h1);
+    wait_record(u_trace.first_frame_max + 8);
+    check(u_trace.last_live[51:49] == 3'd2, $sformatf("tone in channel 2 not tracked: %h", u_trace.last_live));
+    low = {u_trace.last_live[10:0], 9'd0};
+    high = low + 20'd512;
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      threshold_result(20'hfffff, from, tracked, lost);
+      check(tracked == 0, $sformatf("channel 2 tracked in %0d frames with THRESHOLD 0xfffff", tracked));
+      threshold_result(middle, from, tracked, lost);
+      if (tracked > 0)
+        low = middle;
+      else
+        high = middle;
+    end
+    magnitude = low;
+    $display("tone of level %0.0f: magnitude %h in channel 2", level, magnitude);
+
+    for (int step = -1; step <= 1; step++) begin
+      threshold_result(magnitude + 20'(step), from, tracked, lost);
+      check(step > 0 ? tracked == 0 : lost == 0,
+            $sformatf("magnitude %h with THRESHOLD %h: channel 2 tracked in %0d and lost in %0d frames from %0d",
+                      magnitude, magnitude + 20'(step), tracked, lost, from));
+    end
+
+    // Both settings act at the same frame boundary. A write at a given
+    // position of its frame starts the acquisition, seen by the arbiter
+    // alone, and the loss, which needs the tracker too, the same number of
+    // frames after it. We try the four positions of one parity, since the
+    // other parity only comes with the slow drift of clk_ring.
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0)
+        residue = (residue + 2) % 8;
+      timed_threshold(magnitude, 3'd2, residue, acquire_lead);
+      timed_threshold(magnitude + 20'd1, 3'd0, residue, lose_lead);
+      $display("THRESHOLD written at position %0d of a frame: acquired %0d and lost %0d frames later", residue,
+               acquire_lead, lose_lead);
+      check(acquire_lead >= 1 && acquire_lead == lose_lead,
+            $sformatf("THRESHOLD written at position %0d of a frame: acquired %0d but lost %0d frames later",
+                      residue, acquire_lead, lose_lead));
+    end
+    stop_channelizer(32'h1);
+    wait_frames(2 * taps + 8);
+  endtask
+
   // All three resets at arbitrary phases in mid-traffic
   task automatic run_all_reset();
     logic [31:0] value;
@@ -1597,6 +2121,7 @@ module tsa_tb;
     play_case(case_frames, 0);
     wait_frame(stimulus_start + 32);
     u_trace.compare_frames = 32;
+    odd_commands_before_reset();
 
     fork
       begin
@@ -2257,6 +2782,8 @@ module tsa_tb;
         run_model_case(test_name);
         if (test_name == "handoff")
           stitch_meeting();
+        if (test_name == "ratio")
+          ratio_checks();
       end
       default: fail({"unknown test ", test_name});
     endcase

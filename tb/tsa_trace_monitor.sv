@@ -56,6 +56,7 @@ module tsa_trace_monitor (
   int          latency = -1;
   int          max_latency = 0;
   int          clean_records = 0;
+  longint      last_hist_edge = -1;
   longint      last_frame = -1;
   logic [63:0] last_live;
   longint      last_marker_frame = -1;
@@ -375,6 +376,9 @@ module tsa_trace_monitor (
         fail($sformatf("frame %0d: latency %0d with no backlog, expected %0d", frame, record_latency, latency));
       else if (record_latency < latency)
         fail($sformatf("frame %0d: latency %0d below the constant %0d", frame, record_latency, latency));
+      if (clean && last_hist_edge == at_edge - 2)
+        fail($sformatf("frame %0d: a history record was taken in the clk_fab cycle before the live record",
+                       frame));
       if (clean)
         clean_records++;
     end
@@ -400,6 +404,13 @@ module tsa_trace_monitor (
     last_frame = frame;
     last_live = record;
     last_live_edge = at_edge;
+  endfunction
+
+  // A channel is held only while its own reading lies within 0.75 of a
+  // channel spacing from its centre
+  function automatic bit in_hold_window(logic [63:0] record);
+    logic signed [17:0] difference = record[28:11] - {record[51:49], 15'd0};
+    return difference >= -18'sd24576 && difference < 18'sd24576;
   endfunction
 
   // Rules that hold for any stimulus
@@ -446,6 +457,9 @@ module tsa_trace_monitor (
         fail($sformatf("frame %0d: settled cleared without a marker", frame));
       if (!marked && last_live[47] && !record[47])
         fail($sformatf("frame %0d: timeout cleared without a marker", frame));
+      if (channel != 0 && channel == previous && !in_hold_window(record))
+        fail($sformatf("frame %0d: channel %0d held with frequency %h, outside its hold window", frame, channel,
+                       record[28:11]));
     end
   endfunction
 
@@ -505,6 +519,7 @@ module tsa_trace_monitor (
     logic [63:0] live;
 
     hist_count++;
+    last_hist_edge = at_edge;
     if (!hist_open) begin
       fail($sformatf("history record %h with no dump expected", record));
       return;
