@@ -619,3 +619,71 @@ in release 1.4:
      - ``runs/14_metal_eco.rst``, section *Endpoints of release 1.3*: two
        new scan lockup latches, each timed in both modes, and two scan
        inputs behind them that became crossings
+
+Review of release 1.4
+---------------------
+
+Release 1.4 (run 14, build commit ``0f57057``) was read against the
+requirements before release 1.5 was made. Its findings and what covers each
+in release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A second mutant draw (seed 7) caught 25 of 30, under the bar of 26,
+       and its survivors were not looked into, so the locked draw's 29 of
+       30 overstated the bench.
+     - serious
+     - Every survivor of the locked draw and of seeds 1 to 7 gets a better
+       test or a written reason why no run at the ports reaches it.
+     - ``runs/15_release.rst``, section *Mutant draws*: the table of
+       survivors by seed, and each draw run again on the final bench
+   * - H2
+     - STATUS bit 11 lives on a spare register outside the scan chains, so
+       manufacturing test neither loads nor observes it.
+     - minor
+     - Release 1.5 takes the change into the RTL, where the flag is an
+       ordinary register of ``config_sync``, reset and scanned like the
+       others.
+     - run 15's netlist, where ``u_config_sync.restarted_sticky`` is a
+       scan flop with its scan input and enable on a chain, the scan shift
+       through every chain, and the four-state check (bit 11 known after
+       every reset)
+   * - H3
+     - The flow's one-corner sessions read +3.2 ps of FF shift hold on port
+       paths where sign-off read +9.7 ps for its worst end, without a known
+       cause.
+     - minor
+     - The routed sessions read the parasitics before the constraints, so
+       the port budgets' reference register is chosen on extracted wires as
+       sign-off chooses it, and cell delays are read from the tables as
+       sign-off reads them.
+     - ``runs/15_release.rst``, section *Port hold in the flow and in
+       sign-off*: the same ends in every session and in sign-off, in one
+       table
+   * - H4
+     - Release 1.4's bench cases were written after the RTL patch had been
+       read, and the order of a clear and a set of bit 11 in one cycle
+       cannot be seen at the ports.
+     - minor
+     - Bit 11's cases are written again from :doc:`interface` without
+       reading the RTL, and an assertion bound into ``config_sync`` checks
+       the order.
+     - the bench's bit 11 cases, the bound assertion (seen to fire on a
+       copy with the order swapped), and ``make bench-on-release-1-3``,
+       where the cases fail
+   * - H5
+     - ``eco/timing.tcl`` stops on a hold miss, and no repair on spare BUF
+       and INV cells exists, so a metal change that misses hold has no
+       scripted fix.
+     - minor
+     - None now. The next metal change that misses hold writes the repair
+       and shows it on that miss.
+     - open; release 1.5 is a base-layer revision and makes no metal change

@@ -37,8 +37,9 @@ At 54% this needs 19,998 um2, which at 1.6:1 is 178.9 x 111.8 um. We
 rounded to 3,320 sites by 415 rows, a core of 179.28 x 112.05 um inside a
 margin of 2.16 um, so the die is 183.60 x 116.37 um (21,366 um2). The
 placed layout of the latest run fills 51.6% of it, spare islands included,
-and the final layout 53.9% (run 13; 53.5% in run 11), and the floorplan
-check in CI holds the placed layout to 51 +- 3%.
+and the final layout 53.8% (run 15; 53.9% in run 13), and the floorplan
+check holds the placed layout to 51 +- 3% in CI and the final one to
+54 +- 3%.
 
 By unit, the same RTL synthesized with its hierarchy kept gave the counts
 below. They are for orientation only, since the flat netlist optimizes across
@@ -363,8 +364,13 @@ demand's proportions at about a twentieth of two changes, rounded up, and
 keeps one XOR2 and one register for changes of another kind. Islands are
 placed in three tiers, all after scan stitching:
 
-- 25 on a 6 um lattice within 12 um of the 20 registers in which the dry
-  run's cones end, the registers where a change last landed.
+- 26 on a 6 um lattice, at the points nearest the 20 registers in which
+  the dry run's cones end, the registers where a change last landed. The
+  lattice points within a fixed reach of those registers (12 um, 25
+  islands in run 13) gave 22 to 26 islands in the trial layouts of release
+  1.5 as the registers moved, and with 24 or fewer two INV gates of the
+  second change found no spare. 26 is the count at which every layout
+  tried fitted two changes.
 - 16 on a 14 um lattice wherever at least 20 registers of ``u_config_sync``,
   ``u_hop_tracker``, the arbiter, ``u_trace_formatter`` and
   ``u_trace_output`` lie within 10 um, and no island stands within 7 um.
@@ -372,14 +378,14 @@ placed in three tiers, all after scan stitching:
   corner) in which rows make up half the area and no island stands yet.
 
 A target is moved to the nearest free place two rows tall outside the macro
-halos, the channel blockages and the taps. The 51 islands take 117.5 um2,
-2.05% of the standard-cell area of run 13 (2.2% at placement, before the
-tree and the repairs). They are counted apart from the function's cells in
+halos, the channel blockages and the taps. The 52 islands take 119.8 um2,
+2.10% of the standard-cell area of run 15 (2.27% at placement, before the
+tree and the repairs; 51 islands and 2.05% in run 13). They are counted apart from the function's cells in
 every table of this project and are not part of the planned cell count.
 
-On run 13 the tightest kind is INV, with 50 spare cells within reach of
+On run 15 the tightest kind is INV, with 54 spare cells within reach of
 the loads for 38 gates, and the matching of two changes to spare cells
-puts every gate within 19.9 um of its loads
+puts every gate within 18.8 um of its loads (19.9 um on run 13)
 (``scripts/spare_reach.py``, in CI on the placed layout and in ``make
 signoff`` on the final one). The floorplan check in CI counts the islands
 and their mix, ties, places and spread, and fails when one island is taken
@@ -389,8 +395,8 @@ Spare registers and the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each island's register joins the domain that has the most registers within
-15 um of it (49 on ``clk_smp``, one on ``clk_ring`` and one on ``clk_fab``
-in run 13), and is a sink of that clock tree from the start, so a later
+15 um of it (51 on ``clk_smp`` and one on ``clk_fab`` in run 15; 49, one
+on ``clk_ring`` and one on ``clk_fab`` in run 13), and is a sink of that clock tree from the start, so a later
 change that uses it leaves the tree as it is. The tree builder first
 gathered the lone spare registers into leaves up to 45 um across, which
 arrived 10 ps after the other registers at SS, so leaves are now bounded to

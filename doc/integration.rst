@@ -8,9 +8,31 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 13, release 1.3 (see
-``runs/13_spares.rst``). Release 1.4 moves none of them by more than
-0.2 ps (``runs/14_metal_eco.rst``).
+Unless a figure says otherwise, it comes from run 15, release 1.5 (see
+``runs/15_release.rst``).
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout with release 1.4's function in the RTL, on
+release 1.1's outline, pins and macro places. For the chip it changes
+these:
+
+- ID reads 0x54534105.
+- SETTLE_TIMEOUT 0 and STATUS bit 11 behave as in release 1.4 (see
+  :doc:`interface`, section *Registers*).
+- The register behind STATUS bit 11 is an ordinary scan flop of
+  ``config_sync``, in a chain like every other register of the function,
+  where release 1.4 held it in a spare register outside the chains. The
+  chains are stitched anew, so their order, lockups and inversions differ
+  from release 1.3's and 1.4's (see `Scan`_), and a test program must take
+  them from release 1.5's netlist.
+
+No port, pin shape, pin order, budget, clock pin, supply strap or outline
+changes, and the abstract LEF has release 1.3's size and pins. Every cell
+and wire was placed and routed again, so the chip must read release 1.5's
+timing views, netlist and GDS in place of release 1.4's. Every spare island
+is free again, 52 of them in place of release 1.3's 51.
 
 Release 1.4
 -----------
@@ -110,8 +132,8 @@ spans are in die coordinates.
 
 The sample inputs are the exception. They are timed against the ``clk_smp``
 edge at our pin, and the block pays its own insertion with hold buffers on
-those 13 inputs. On run 13 their worst slack against the budgets above is
-+7.9 ps of hold at FF and +142.2 ps of setup at SS (the flow's extraction),
+those 13 inputs. On run 15 their worst slack against the budgets above is
++12.4 ps of hold at FF and +147.9 ps of setup at SS (the flow's extraction),
 so the chip's sample source has that much to spare beyond the 40 ps and 300
 ps that it must meet. In shift mode every port has an input and output
 budget of 0 to 2500 ps against the mean arrival of the shift clock.
@@ -129,9 +151,9 @@ their setup and hold margins. ``clk_ring``
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
-``clk_fab`` about 289 ps (TT) after our ``clk_fab`` pin does.
+``clk_fab`` about 287 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 13
+.. list-table:: Clock insertion (ps), run 15
    :header-rows: 1
 
    * - corner
@@ -139,25 +161,25 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 333.6 / 338.0 / 345.9
-     - 334.1 / 335.9 / 337.4
-     - -2.1
+     - 336.5 / 339.9 / 347.2
+     - 329.6 / 335.0 / 338.6
+     - -4.9
    * - TT
-     - 280.6 / 284.7 / 293.5
-     - 287.3 / 289.1 / 291.2
-     - +4.4
+     - 281.9 / 285.5 / 292.7
+     - 284.1 / 287.3 / 289.2
+     - +1.8
    * - FF
-     - 253.2 / 257.4 / 266.9
-     - 262.9 / 265.5 / 268.1
-     - +8.1
+     - 253.3 / 257.3 / 264.8
+     - 261.6 / 263.3 / 264.1
+     - +6.0
 
 The window is 250 to 350 ps at every corner, and both clocks lie inside it
 at SS, TT and FF. The middle of each tree is set on the routed layout (see
 ``doc/floorplan.rst``, section Clock trees), so the figures above are those
-of the final wires. The trees were built again for release 1.3 and also
-clock the 51 spare registers, so the arrivals differ from release 1.2's by
-up to 1.9 ps for ``clk_smp`` and 4.0 ps for ``clk_fab`` (its mean at FF),
-all inside the window.
+of the final wires. The trees were built again for release 1.5 and also
+clock the 52 spare registers, so the arrivals differ from release 1.3's and
+1.4's by up to 2.9 ps for ``clk_smp`` and 4.5 ps for ``clk_fab``, all
+inside the window.
 
 Resets
 ------
@@ -207,17 +229,15 @@ Scan
 ----
 
 Every register of the function is a scan flop, stitched into eight chains
-that start and end in ``clk_smp``. The islands' spare registers are plain
-DFFHQNx1 cells outside the chains, placed after stitching. Since release
-1.4 one of them (``spare_17_dff_0``) holds STATUS bit 11, so a test program
-can neither load nor observe that bit through the chains. It is reset in
-logic by ``rst_smp_n``, and a functional read of STATUS sees it. Within a chain, a third of its ``clk_smp`` flops come
+that start and end in ``clk_smp``, STATUS bit 11's among them since release
+1.5. The islands' spare registers are plain DFFHQNx1 cells outside the
+chains, placed after stitching. Within a chain, a third of its ``clk_smp`` flops come
 first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 ``clk_fab`` flops and the last third. A DLLx1 lockup latch sits at each
-change of domain. The flops have QN outputs only, and chains 1, 4 and 6
+change of domain. The flops have QN outputs only, and chains 2 and 6
 deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 13), in shift order
+.. list-table:: Chains of the final netlist (run 15), in shift order
    :header-rows: 1
 
    * - chain
@@ -226,32 +246,32 @@ deliver their pattern inverted at ``scan_out``.
      - domains, in order
    * - 0
      - 818
-     - 4
-     - smp, ring, smp, fab, smp
+     - 2
+     - smp, ring, smp
    * - 1
-     - 817
-     - 4
-     - smp, ring, smp, fab, smp
-   * - 2
      - 818
      - 4
      - smp, ring, smp, fab, smp
+   * - 2
+     - 817
+     - 2
+     - smp, ring, smp
    * - 3
      - 818
      - 4
      - smp, ring, smp, fab, smp
    * - 4
-     - 817
+     - 818
      - 4
      - smp, ring, smp, fab, smp
    * - 5
      - 818
-     - 2
-     - smp, ring, smp
+     - 4
+     - smp, ring, smp, fab, smp
    * - 6
      - 817
-     - 2
-     - smp, ring, smp
+     - 0
+     - smp
    * - 7
      - 818
      - 2
@@ -282,26 +302,26 @@ a limit of 3%. The memories make 67.7 mW of that power, from their views and
 fixed figures of 8, 5, 4 and 1.5 mW for each instance of the four memory
 types, so both figures are estimates.
 
-.. list-table:: Power at TT on the workload, run 13 (mW, estimates)
+.. list-table:: Power at TT on the workload, run 15 (mW, estimates)
    :header-rows: 1
 
    * - group
      - power
    * - registers
-     - 6.08
+     - 6.09
    * - logic
-     - 4.30
+     - 4.33
    * - clock trees
-     - 4.55
+     - 4.49
    * - memories
      - 67.68
    * - total
-     - 82.61
+     - 82.59
 
-By kind, the cells and the memories' Liberty figures draw 38.95 mW internal,
+By kind, the cells and the memories' Liberty figures draw 38.92 mW internal,
 5.04 mW switching and 1.13 mW leakage. Leakage alone, from the flow's report
-at each corner with no activity, is 521.7 uW (SS), 76.2 uW (TT) and
-47.9 uW (FF) for the cells, and 1,030 uW for the memories at every corner,
+at each corner with no activity, is 527.8 uW (SS), 77.4 uW (TT) and
+48.7 uW (FF) for the cells, and 1,030 uW for the memories at every corner,
 since they have a typical view only.
 
 Hand-off files
@@ -346,7 +366,7 @@ SDCs back and compares them with the sign-off run of the same layout
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 13, ps)
+.. list-table:: Results on the final layout (run 15, ps)
    :header-rows: 1
 
    * - figure
@@ -354,32 +374,31 @@ SDCs back and compares them with the sign-off run of the same layout
      - TT
      - FF
    * - setup, functional mode (sign-off)
-     - +25.3
-     - +166.7
-     - +209.6
+     - +21.8
+     - +169.7
+     - +212.1
    * - hold, functional and shift mode (sign-off)
-     - +26.8
-     - +18.5
+     - +30.4
+     - +18.7
      - +9.7
    * - setup, functional mode, hand-off SDC and views in OpenSTA
-     - +21.3
-     - +170.8
-     - +212.7
+     - +16.2
+     - +171.6
+     - +213.1
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +27.5
-     - +18.6
-     - +7.6
+     - +30.9
+     - +18.9
+     - +7.4
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 5.1%
-     - 5.1%
-     - 5.1%
+     - 4.9%
+     - 4.9%
+     - 4.9%
 
 On sign-off's own parasitics, the hand-off SDCs give every worst setup and
-hold slack, to registers and to outputs, within 1.7 ps of sign-off's, in
-both modes. What is left comes from the reference pins. Sign-off takes the
-pin nearest the mean at each corner on its own, and the hand-off SDC one pin
-for all three corners, within 0.9 ps (``clk_smp``), 0.8 ps (``clk_fab``)
-and 2.8 ps (``clk_ring``) of the mean.
+hold slack, to registers and to outputs, within 1.4 ps of sign-off's, in
+both modes (run 15). What is left comes from the reference pins. Sign-off
+takes the pin nearest the mean at each corner on its own, and the hand-off
+SDC one pin for all three corners.
 
 What the views leave out
 ------------------------
@@ -392,8 +411,8 @@ What the views leave out
   pins as asynchronous inputs.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
   same parasitics and the corners differ only in the cell libraries. The
-  views' extraction is not sign-off's own, and the worst setup reads 6 to
-  12 ps lower on it (11.7 against 18.2 ps at SS).
+  views' extraction is not sign-off's own, and the worst setup reads up
+  to 6 ps lower on it (16.2 against 21.8 ps at SS in run 15).
 - The memories have typical views only, and carry a 10% derate at every
   corner. Every figure that rests on them is an estimate: slack through the
   memory pins, hold repair at those pins, and the power and IR drop.

@@ -424,9 +424,9 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534104
+     - 0x54534105
      - design identifier in bits 31:8 (0x545341), revision in bits 7:0
-       (4 for release 1.4; releases 1.1 to 1.3 read 1 to 3)
+       (5 for release 1.5, see the table of releases below)
    * - 1
      - CONTROL
      - read, write
@@ -579,14 +579,42 @@ a reset on ``rst_smp_n``. The cases where events meet are these:
    * - ``rst_smp_n`` asserted
      - cleared, and reads 0 from the first cycle after the reset ends
 
-Release 1.3 and earlier read bit 11 as 0.
+Release 1.3 and earlier read bit 11 as 0. Release 1.4 held the flag in a
+spare register outside the scan chains, and release 1.5 holds it in an
+ordinary register of the block, in a scan chain like the others.
 
-The revision in bits 7:0 of ID comes from metal. Each of the eight bits is
-read from a tie cell of its own (``u_config_sync.u_revision``), and a tie
+The revision in bits 7:0 of ID comes from tie cells. Each of the eight bits
+is read from a tie cell of its own (``u_config_sync.u_revision``), and a tie
 cell of the other value stands beside it in the layout, so a later change
 made in metal alone sets the revision by moving one connection per bit.
-Release 1.4 moved the connections of bits 0, 1 and 2 (revision 3 to 4).
-Bits 31:8 are logic like any other register value.
+Bits 31:8 are logic like any other register value. Each release reads its
+own ID:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ID
+     - how the revision was set
+   * - 1.0
+     - 0x54534101
+     - RTL
+   * - 1.1
+     - 0x54534101
+     - RTL (unchanged from 1.0)
+   * - 1.2
+     - 0x54534102
+     - RTL patch of a cell-adding change on release 1.1's layout
+   * - 1.3
+     - 0x54534103
+     - RTL, from the tie cells
+   * - 1.4
+     - 0x54534104
+     - metal alone on release 1.3's layout (bits 0, 1 and 2 moved to
+       their spare ties)
+   * - 1.5
+     - 0x54534105
+     - RTL, from the tie cells
 
 Writing CONTROL with run set starts the channelizer at the next frame
 boundary. The first live record belongs to the first frame that starts at
