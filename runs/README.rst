@@ -3,7 +3,7 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7 and 10 to 14 take slack from the sign-off command, and
+both modes. Rows 2, 4 to 7 and 10 to 15 take slack from the sign-off command, and
 rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
 parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
@@ -222,6 +222,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 15.9%
      - 285 / 290
      - 14
+   * - 15
+     - 67c0c07
+     - full sign-off, PASS
+     - +21.8
+     - 0
+     - +30.4 / +18.7 / +9.7
+     - 0
+     - 0 / 0
+     - 5,710, 53.8%
+     - 4.9%
+     - 16.7%
+     - 286 / 287
+     - 12
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -247,6 +260,9 @@ Run 14 is release 1.4, a change in metal alone on run 13's routed
 database, rebuilt to the bit from a clean checkout first. Its slack and
 hold are the sign-off command's on the ECO's layout, and it has no overflow
 figure, since only 112 nets were routed, in a session of their own.
+Run 15 is release 1.5, release 1.4's change in the RTL laid out again,
+built from a clean checkout beside the DRC draws. Its final DEF equals the
+working build's, built at 6 and at 8 threads.
 
 Records
 -------
@@ -289,6 +305,12 @@ Records
   endpoints that release 1.3 added, sign-off, DRC draws and the command's
   miscount of added cells). ``14_layout.png`` rings the spare cells in use.
 
-``signoff.csv`` holds the main figures of run 14: ``tsa`` on release 1.3
-rebuilt as its base, and ``tsa-eco2`` on release 1.4, for the sign-off's
-record check.
+- ``15_release.rst``: release 1.5, release 1.4's change in the RTL and a
+  new layout (the bench's ID from the design configuration, bit 11's cases
+  from the specification and the bound order check, the mutant survivors
+  of eight draws, the islands round the dry run's cones, the port hold of
+  the flow against sign-off's, sign-off and the DRC draws).
+  ``15_layout.png`` rings the islands.
+
+``signoff.csv`` holds the main figures of run 15 for the sign-off's record
+check.
