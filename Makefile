@@ -22,7 +22,7 @@ export SDC_FILE = constraints/func.sdc
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck order-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
+test: model-test xcheck order-check signoff-function bench-periods-ci flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -369,6 +369,23 @@ bench-on-release-1-3:
 	  --out build/signoff/release_1_3; then \
 	  echo "the bench passes on release 1.3's RTL"; exit 1; \
 	else echo "the bench fails on release 1.3's RTL, as it must"; fi
+
+# The bench at other clk_smp periods, clk_fab twice each, with tb/ as it
+# stands. CI runs BENCH_PERIODS_CI beside the sign-off command's own run.
+BENCH_PERIODS ?= 0.833 0.800 0.750 0.700
+BENCH_PERIODS_CI = 0.750
+.PHONY: bench-periods bench-periods-ci
+BENCH_PERIOD_RUNS = $(addprefix bench-period-,$(sort $(BENCH_PERIODS) $(BENCH_PERIODS_CI)))
+bench-periods: $(addprefix bench-period-,$(BENCH_PERIODS))
+bench-periods-ci: $(addprefix bench-period-,$(BENCH_PERIODS_CI))
+
+.PHONY: $(BENCH_PERIOD_RUNS)
+$(BENCH_PERIOD_RUNS): bench-period-%:
+	python3 scripts/period_design.py --period $* --design build/periods/$*/design.json
+	signoff run signoff/tsa.toml --only design,bench -D design_file=build/periods/$*/design.json \
+	  --out build/signoff/bench_$* > build/periods/$*/bench.log 2>&1 \
+	  || { cat build/periods/$*/bench.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  bench' build/periods/$*/bench.log | sed 's/^/clk_smp $* ns: /'
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

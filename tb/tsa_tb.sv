@@ -119,9 +119,59 @@ module tsa_tb;
   real    smp_high_ns;
   real    smp_low_ns;
   real    quarter_ns;
-  real    ring_half_ns = 2.5;
   longint first_edge_ps;
   longint edge_period_ps;
+  int     ring_period_ps = 0;
+  real    ring_period_ns;
+
+  localparam int RING_PERIOD_PS = 5000;
+
+  // The ring node hands a command to the sample domain on the second
+  // clk_ring edge after it takes the last flit. The command acts a fixed
+  // number of clk_smp cycles after the first clk_smp edge that follows that
+  // clk_ring edge, unless the two edges lie so close that the synchronizer
+  // may take either one. We keep 12 ps from every clk_smp edge for that.
+  localparam int HANDOVER_EDGES = 2;
+  localparam longint EDGE_MARGIN_PS = 12;
+
+  // clk_ring must stay asynchronous to clk_smp at any period. We move it off
+  // 5 ns by at most 0.5% to a period that shares no factor with clk_smp's, so
+  // its edges pass through every clk_smp phase, and that reaches every
+  // position of a frame within 48 of its edges from any start.
+  function automatic bit reaches_every_position(int ring_ps, int smp_ps);
+    for (longint start = 0; start < 8 * smp_ps; start += 97) begin
+      logic [7:0] seen = '0;
+      for (int k = 0; k < 48 && seen != 8'hff; k++) begin
+        longint at = start + longint'(k) * ring_ps;
+        longint edge_index = at / smp_ps + 1;
+        longint after = edge_index * smp_ps - at;
+        if (after >= EDGE_MARGIN_PS && smp_ps - after >= EDGE_MARGIN_PS)
+          seen[int'(edge_index % 8)] = 1;
+      end
+      if (seen != 8'hff)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int common_factor(int a, int b);
+    while (b != 0) begin
+      int rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  function automatic int ring_period_for(int smp_ps);
+    for (int step = 0; step <= RING_PERIOD_PS / 200; step++)
+      for (int sign = 1; sign >= -1; sign -= 2) begin
+        int ring_ps = RING_PERIOD_PS + sign * step;
+        if (common_factor(ring_ps, smp_ps) == 1 && reaches_every_position(ring_ps, smp_ps))
+          return ring_ps;
+      end
+    return 0;
+  endfunction
 
   // clk_fab toggles on every clk_smp rising edge, so it rises on the odd ones
   initial begin
@@ -135,6 +185,15 @@ module tsa_tb;
     edge_period_ps = period_ps;
     u_trace.quarter_ns = quarter_ns;
     u_trace.period_ns = period_ps / 1000.0;
+    ring_period_ps = ring_period_for(period_ps);
+    if (ring_period_ps == 0) begin
+      $display("ERROR: no clk_ring period within 0.5%% of %0d ps for clk_smp at %0d ps", RING_PERIOD_PS, period_ps);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    ring_period_ns = ring_period_ps / 1000.0;
+    u_ring.quarter_ns = (ring_period_ps / 4) / 1000.0;
+    $display("clk_smp period %0d ps, clk_ring period %0d ps", period_ps, ring_period_ps);
     forever begin
       #(smp_low_ns);
       clk_smp = 1;
@@ -147,14 +206,15 @@ module tsa_tb;
     end
   end
 
-  // An odd offset keeps clk_ring edges off the others for a long stretch
+  // An odd offset keeps the first clk_ring edges off the others
   initial begin
+    wait (ring_period_ps > 0);
     #(1.371);
     forever begin
       clk_ring = 1;
-      #(ring_half_ns);
+      #((ring_period_ps / 2) / 1000.0);
       clk_ring = 0;
-      #(ring_half_ns);
+      #((ring_period_ps - ring_period_ps / 2) / 1000.0);
     end
   end
 
@@ -217,8 +277,12 @@ module tsa_tb;
                     + pair_level(1, n) * $cos(2.0 * pi * 5.0 * (n % 16) / 16.0 + 0.3)));
   endfunction
 
+  // The levels are read before the pattern is assigned, since the
+  // simulator clears the array before it evaluates the pattern's elements.
   task automatic ramp_pair(real level2, real level5);
-    pair_from = '{pair_level(0, cycle), pair_level(1, cycle)};
+    real now2 = pair_level(0, cycle);
+    real now5 = pair_level(1, cycle);
+    pair_from = '{now2, now5};
     pair_to = '{level2, level5};
     pair_ramp_at = cycle;
     wait_frames(40);
@@ -299,6 +363,15 @@ module tsa_tb;
     #(quarter_ns);
   endtask
 
+  // Reset pulses, in clk_ring cycles where ring traffic runs during them
+  localparam int RESET_CYCLES = 132;
+  localparam int RESET_RING_CYCLES = 22;
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count)
+      @(posedge clk_ring);
+  endtask
+
   task automatic wait_frames(int count);
     wait_cycles(8 * count);
   endtask
@@ -335,16 +408,12 @@ module tsa_tb;
 
   task automatic ring_phase();
     @(posedge clk_ring);
-    #(2 * ring_half_ns * fraction(0.1, 0.45));
+    #(ring_period_ns * fraction(0.1, 0.45));
   endtask
 
   // Ring commands timed to a clk_smp edge. While ring_in_ready stays high, a
   // packet offered at a drive point has its last flit taken a known number
-  // of clk_ring edges later. A command acts a fixed number of clk_smp cycles
-  // after the first clk_smp edge that follows that clk_ring edge, unless the
-  // two edges lie so close that the synchronizer may take either one. We
-  // keep 12 ps from every clk_smp edge for that.
-  localparam longint EDGE_MARGIN_PS = 12;
+  // of clk_ring edges later.
 
   function automatic longint smp_edge_after(realtime at);
     longint at_ps = longint'(at * 1000.0);
@@ -358,17 +427,23 @@ module tsa_tb;
   // Edge for a packet of a number of flits sent after idle clk_ring cycles
   // from the drive point we are at
   function automatic longint planned_edge(int flits, int idle);
-    return smp_edge_after(u_ring.drive_time - u_ring.quarter_ns + (idle + flits) * 2 * ring_half_ns);
+    return smp_edge_after(u_ring.drive_time - u_ring.quarter_ns
+                          + (idle + flits + HANDOVER_EDGES) * ring_period_ns);
   endfunction
 
-  function automatic longint last_flit_edge();
-    return smp_edge_after(u_ring.in_last_time);
+  function automatic longint command_edge();
+    return smp_edge_after(u_ring.in_last_time + HANDOVER_EDGES * ring_period_ns);
+  endfunction
+
+  // Frame of the command's clk_smp edge, whichever edge the synchronizer
+  // takes
+  function automatic longint command_frame();
+    longint at_ps = longint'((u_ring.in_last_time + HANDOVER_EDGES * ring_period_ns) * 1000.0);
+    return ((at_ps - first_edge_ps) / edge_period_ps + 2 - frame0) >>> 3;
   endfunction
 
   // The first drive point and idle count whose edge lies at or after
-  // min_edge, at a given position in its frame (any with residue < 0).
-  // A position of the other parity waits for the slow drift of clk_ring
-  // against clk_smp, about 2 us.
+  // min_edge, at a given position in its frame (any with residue < 0)
   task automatic plan_send(int flits, int residue, longint min_edge, output int idle, output longint smp_edge);
     idle = -1;
     for (int tries = 0; tries < 500 && idle < 0; tries++) begin
@@ -456,7 +531,7 @@ module tsa_tb;
     rst_smp_n = 0;
     rst_fab_n = 0;
     rst_ring_n = 0;
-    #(120);
+    wait_ring_cycles(RESET_RING_CYCLES);
     u_ring.drive_point();
     rst_ring_n = 1;
     @(posedge clk_fab);
@@ -806,7 +881,7 @@ module tsa_tb;
     frame0 = -1;
     wait_cycles(4);
     u_trace.smp_reset_seen();
-    #(110);
+    wait_cycles(RESET_CYCLES);
     smp_point();
     rst_smp_n = 1;
     u_ring.reg_expect(DROP_COUNT, 0, "after rst_smp_n");
@@ -854,11 +929,11 @@ module tsa_tb;
 
       fork
         begin
-          #(30);
+          wait_ring_cycles(6);
           u_ring.reg_write(SETTLE_DWELL, dwell);
         end
         begin
-          #(110);
+          wait_ring_cycles(RESET_RING_CYCLES);
           @(posedge clk_smp);
           while ((cycle + 1) % 2 != (round ? 0 : 1))
             @(posedge clk_smp);
@@ -917,13 +992,13 @@ module tsa_tb;
     fork
       u_ring.reg_read(STATUS, value);
       begin
-        #(110);
+        wait_ring_cycles(RESET_RING_CYCLES);
         smp_point();
         rst_smp_n = 1;
         released = $realtime;
       end
     join
-    check(u_ring.in_last_time + 20 < released, "the STATUS read was not taken on ring_in before the reset ended");
+    check(u_ring.in_last_time + 4 * ring_period_ns < released, "the STATUS read was not taken on ring_in before the reset ended");
     check(value === 0, $sformatf("STATUS reads %h in the first command after rst_smp_n, expected 0", value));
     u_ring.reg_expect(STATUS, 0, "in the second command after rst_smp_n");
   endtask
@@ -953,7 +1028,7 @@ module tsa_tb;
     fab_phase();
     rst_fab_n = 0;
     assert_edge = cycle;
-    #(110);
+    wait_cycles(RESET_CYCLES);
     @(posedge clk_fab);
     u_trace.ready_percent = 100;
     #(quarter_ns);
@@ -1022,7 +1097,7 @@ module tsa_tb;
     ring_phase();
     rst_ring_n = 0;
     u_ring.abort = 1;
-    #(110);
+    wait_ring_cycles(RESET_RING_CYCLES);
     u_ring.abort = 0;
   endtask
 
@@ -1340,9 +1415,9 @@ module tsa_tb;
     clear_meets_restart();
   endtask
 
-  // A marker at position 3 of a frame and a COMMAND clear whose last flit
-  // is taken a chosen number of clk_smp cycles (the offset) after the start
-  // of that frame. The first offset in the list that a clk_ring edge allows
+  // A marker at position 3 of a frame and a COMMAND clear handed over a
+  // chosen number of clk_smp cycles (the offset) after the start of that
+  // frame. The first offset in the list that a clk_ring edge allows
   // is taken. The flag is read 12 frames later and cleared again, so it is
   // 0 on return. A clear that was not taken at the planned edge gives no
   // result.
@@ -1382,7 +1457,7 @@ module tsa_tb;
     mark_frame((start - frame0) >>> 3);
     u_ring.idle(idle);
     u_ring.reg_write(COMMAND, 32'h4);
-    placed = last_flit_edge() == planned;
+    placed = command_edge() == planned;
     offset = int'(planned - start);
     wait_frames(12);
     u_ring.reg_read(STATUS, value);
@@ -1780,9 +1855,9 @@ module tsa_tb;
     check(u_trace.dumps == dumps_before + 1, {"no dump after ", what});
   endtask
 
-  // A COMMAND trigger whose last flit lands at a position of its frame (any
-  // with residue < 0). Returns the frames from the last flit to the end of
-  // the dump, less the post-trigger frames.
+  // A COMMAND trigger handed over at a position of its frame (any with
+  // residue < 0). Returns the frames from that frame to the end of the dump,
+  // less the post-trigger frames.
   task automatic timed_trigger(int post_trigger, inout int residue, output int lead);
     longint smp_edge;
     int     idle;
@@ -1792,10 +1867,10 @@ module tsa_tb;
     residue = int'((smp_edge - frame0) % 8);
     u_ring.idle(idle);
     u_ring.reg_write(COMMAND, 32'h1);
-    check(last_flit_edge() == smp_edge, "COMMAND trigger not taken at the planned clk_ring edge");
+    check(command_edge() == smp_edge, "COMMAND trigger not taken at the planned clk_ring edge");
     wait_new_dump(dumps_before, $sformatf("a COMMAND trigger at position %0d", residue));
     lead = int'(u_trace.dump_base + 127 - post_trigger - ((smp_edge - frame0) >>> 3));
-    $display("COMMAND trigger at position %0d, POST_TRIGGER %0d: the dump ends %0d frames after the last flit",
+    $display("COMMAND trigger at position %0d, POST_TRIGGER %0d: the dump ends %0d frames after the command",
              residue, post_trigger, lead + post_trigger);
   endtask
 
@@ -1964,15 +2039,17 @@ module tsa_tb;
     check(record[51:49] == 3'd2 && !record[45], $sformatf("channel 2 not held on its own: %h", record));
     phase2 = record[44:29];
 
+    // A setting acts from a frame boundary after the command crosses, well
+    // within six frames
     u_ring.reg_write(HANDOFF_RATIO, 32'hb);
-    expect_hops(u_trace.last_frame + 8, 3'd2, 3'd4, 18'h2199a, 0, 0, "HANDOFF_RATIO 11, channel 2 strongest");
+    expect_hops(command_frame() + 6, 3'd2, 3'd4, 18'h2199a, 0, 0, "HANDOFF_RATIO 11, channel 2 strongest");
 
     // Channel 5 strongest, channel 2 second
     u_ring.reg_write(HANDOFF_RATIO, 32'h40);
     set_tones(2.0, 800.0, 4.2, 0.0, 5.0, 1000.0);
     wait_frames(16);
     u_ring.reg_write(HANDOFF_RATIO, 32'h9);
-    expect_hops(u_trace.last_frame + 8, 3'd5, 3'd2, 18'h10000, phase2, 1, "HANDOFF_RATIO 9, channel 5 strongest");
+    expect_hops(command_frame() + 6, 3'd5, 3'd2, 18'h10000, phase2, 1, "HANDOFF_RATIO 9, channel 5 strongest");
 
     u_ring.reg_write(HANDOFF_RATIO, 32'h40);
     stop_channelizer(32'h1);
@@ -2044,7 +2121,7 @@ module tsa_tb;
     residue = int'((smp_edge - frame0) % 8);
     u_ring.idle(idle);
     u_ring.reg_write(THRESHOLD, {12'd0, value});
-    check(last_flit_edge() == smp_edge, "THRESHOLD write not taken at the planned clk_ring edge");
+    check(command_edge() == smp_edge, "THRESHOLD write not taken at the planned clk_ring edge");
     frame = (smp_edge - frame0) >>> 3;
     wait_record(frame + 12);
     lead = -1;
@@ -2095,8 +2172,7 @@ module tsa_tb;
     // Both settings act at the same frame boundary. A write at a given
     // position of its frame starts the acquisition, seen by the arbiter
     // alone, and the loss, which needs the tracker too, the same number of
-    // frames after it. We try the four positions of one parity, since the
-    // other parity only comes with the slow drift of clk_ring.
+    // frames after it. We try every other position to keep the run short.
     for (int i = 0; i < 4; i++) begin
       if (i > 0)
         residue = (residue + 2) % 8;
@@ -2142,7 +2218,7 @@ module tsa_tb;
     wait_cycles(4);
     u_trace.smp_reset_seen();
     u_trace.held_pending = 0;
-    #(110);
+    wait_ring_cycles(RESET_RING_CYCLES);
     u_ring.drive_point();
     rst_ring_n = 1;
     @(posedge clk_fab);
@@ -2195,7 +2271,7 @@ module tsa_tb;
       frame0 = -1;
       wait_cycles(4);
       u_trace.smp_reset_seen();
-      #(110);
+      wait_cycles(RESET_CYCLES);
       smp_point();
       rst_smp_n = 1;
       u_ring.reg_expect(STATUS, 0, $sformatf("after rst_smp_n at position %0d", position));
@@ -2375,7 +2451,7 @@ module tsa_tb;
     frame0 = -1;
     wait_cycles(4);
     u_trace.smp_reset_seen();
-    #(110);
+    wait_cycles(RESET_CYCLES);
     smp_point();
     while ((cycle + 7 + ((cycle + 7) % 2 == 0) - old_frame0) % 16 != 0)
       smp_point();
@@ -2551,8 +2627,8 @@ module tsa_tb;
     return u_trace.live_table[int'(frame % 4096)];
   endfunction
 
-  // A start whose CONTROL write has its last flit taken at a planned clk_smp
-  // edge, at a position in its frame (any with residue < 0). The first
+  // A start whose CONTROL write is handed over at a planned clk_smp edge, at
+  // a position in its frame (any with residue < 0). The first
   // record then lies a fixed number of frames after the frame of that edge
   // for every start at the same position.
   task automatic timed_start(logic [31:0] control, int residue, output int placed, output longint write_frame);
@@ -2561,7 +2637,7 @@ module tsa_tb;
     plan_send(7, residue, cycle + 16, idle, smp_edge);
     u_ring.idle(idle);
     start_channelizer(control);
-    check(last_flit_edge() == smp_edge, "CONTROL write not taken at the planned clk_ring edge");
+    check(command_edge() == smp_edge, "CONTROL write not taken at the planned clk_ring edge");
     placed = int'((smp_edge - frame0) % 8);
     write_frame = (smp_edge - frame0) >>> 3;
   endtask
@@ -2713,7 +2789,7 @@ module tsa_tb;
     residue = int'((smp_edge - frame0) % 8);
     u_ring.idle(idle);
     u_ring.reg_write(SETTLE_TIMEOUT, 32'h1);
-    check(last_flit_edge() == smp_edge, "SETTLE_TIMEOUT write not taken at the planned clk_ring edge");
+    check(command_edge() == smp_edge, "SETTLE_TIMEOUT write not taken at the planned clk_ring edge");
     wait_record(((smp_edge - frame0) >>> 3) + 12);
     boundary = -1;
     for (longint frame = (smp_edge - frame0) >>> 3; frame < ((smp_edge - frame0) >>> 3) + 12 && boundary < 0;
@@ -2738,7 +2814,7 @@ module tsa_tb;
       next_marker_at = -1;
       u_ring.idle(idle);
       u_ring.reg_write(SETTLE_TIMEOUT, 32'h0);
-      check(last_flit_edge() == smp_edge, "SETTLE_TIMEOUT write not taken at the planned clk_ring edge");
+      check(command_edge() == smp_edge, "SETTLE_TIMEOUT write not taken at the planned clk_ring edge");
       wait_record(boundary + 24);
       for (longint frame = marker; frame <= boundary + 24; frame++) begin
         record = u_trace.live_table[int'(frame % 4096)];
@@ -2751,13 +2827,14 @@ module tsa_tb;
     check_restarted(value, "after the SETTLE_TIMEOUT writes");
   endtask
 
-  // Watchdog
-  real limit_us = 80;
+  // Watchdog, in clk_smp cycles
+  int limit_cycles = 120000;
 
   initial begin
-    void'($value$plusargs("watchdog_us=%f", limit_us));
-    #(limit_us * 1000.0);
-    $display("ERROR: watchdog after %0.1f us", limit_us);
+    void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
+    repeat (limit_cycles)
+      @(posedge clk_smp);
+    $display("ERROR: watchdog after %0d clk_smp cycles", limit_cycles);
     $display("BENCH FAIL");
     $finish;
   end
