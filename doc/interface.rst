@@ -551,14 +551,24 @@ A SETTLE_TIMEOUT of 0 turns the timeout off. The check then runs until it
 settles, a marker restarts it or the channelizer restarts. As with every
 settling register, a value written during a check takes effect at the next
 frame boundary, and a timeout already flagged stays until the next marker.
+A nonzero value that the age of a running check has already reached times
+the check out in the first frame that uses the value, unless that frame
+settles. For example, SETTLE_TIMEOUT lowered from 0x400 to 16 while a check
+is 50 frames old flags the timeout in the first frame that uses 16.
 Release 1.3 and earlier flagged every check that did not settle in its
 marker frame as timed out at once when the value was 0, so 65,535 frames
 (437 us) was the longest check they could run.
 
 STATUS bit 11 shows software that reads once per marker that a hop never
-settled. It is set in the marker frame when the marker restarts a check that
-had neither settled nor timed out, and it stays set until a COMMAND clear or
-a reset on ``rst_smp_n``. The cases where events meet are these:
+settled. It is set when a marker restarts a check that had neither settled
+nor timed out, and it stays set until a COMMAND clear or a reset on
+``rst_smp_n``. The set lands in the ``clk_smp`` cycle in which the check
+takes the marker frame, which is the cycle in which STATUS bits 6 and 7 and
+SETTLE_TIME take that frame's values, so one STATUS read gives bit 11 and
+bits 6 and 7 as they stand after the same frame. The cycle comes before the
+frame's live record is offered on ``trc_tdata``, and a STATUS read sent
+after that record has been taken reads the bit set. The cases where events
+meet are these:
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +580,18 @@ a reset on ``rst_smp_n``. The cases where events meet are these:
    * - markers in consecutive frames
      - set by the second marker, unless the first marker's check settled in
        its own frame
-   * - marker in the frame in which the channelizer restarts
-     - not set, because the restart has ended the check
+   * - marker in the frame of the first live record after a start
+     - not set, because the restart in that frame has ended the check, and
+       the marker begins a new one
+   * - marker while the channelizer is stopped, or between a start and its
+       first live record
+     - not set, and no check begins
    * - first marker after a reset or a restart of the channelizer
      - not set, because no check is running
+   * - SETTLE_TIMEOUT lowered below the age of a running check, then a
+       marker
+     - not set, because the check timed out in the first frame that used
+       the new value
    * - SETTLE_TIMEOUT 0 and a check that never settles
      - set by the next marker
    * - ``rst_smp_n`` asserted
@@ -621,6 +639,20 @@ boundary. The first live record belongs to the first frame that starts at
 least 2 x TAPS + 2 frames after that boundary, so the delay line and the
 pipeline hold only samples taken while running. Clearing run stops it at the
 next frame boundary. A new bank takes effect at a frame boundary too.
+
+The settling check sees only frames for which a live record is made. It
+takes the frame of the first live record after a start as the restart of
+the channelizer. That frame ends the check that was running, clears STATUS
+bits 6 and 7 and keeps the time in SETTLE_TIME. Until then the flags and
+SETTLE_TIME keep the values of the last frame before the stop, although
+STATUS bit 0 already reads 1. A marker in a frame without a record, while
+the channelizer is stopped or between a start and its first record, appears
+in no record and is ignored. It starts no check and changes neither STATUS
+nor SETTLE_TIME. A marker in the frame of the first record starts a check
+as in any later frame. For example, with TAPS 9 and a start at the boundary
+of frame 100, the first record is that of frame 120. Markers in frames 100
+to 119 are ignored, and a marker in frame 120 starts a check. A record lost
+in a full live buffer was still made, so its frame counts.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~

@@ -689,6 +689,91 @@ def test_restarted_flag():
     assert settling.restarted
 
 
+def test_restart_in_first_record():
+    # The channelizer restarts in the frame of its first live record after a
+    # start. That frame ends the check that was running, clears the flags
+    # and keeps the time. A marker in it begins a check, which the next
+    # marker finds open.
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=3, timeout=0))
+    settling = model.Settling(settings)
+    settling.step(True, 1, 1000)
+    settling.step(False, 1, 1000)
+    settling.step(False, 1, 1000)
+    assert settling.register == 0x10002
+    settling.step(False, 1, 5000, restart=True)
+    assert not settling.active and settling.register == 0x00002
+
+    settling.step(True, 1, 5000)
+    settling.step(False, 1, 5000)
+    settling.step(True, 1, 5000, restart=True)
+    assert settling.active and not settling.restarted and settling.register == 0
+    settling.step(True, 1, 5000)
+    assert settling.restarted
+
+
+def test_markers_without_record():
+    # Frames without a live record, while stopped and between a start and
+    # its first record, never reach the check. Their markers start nothing,
+    # and SETTLE_TIME keeps its value and flags until the restart.
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=4, timeout=0))
+    settling = model.Settling(settings)
+    settling.step(True, 1, 1000)
+    for _ in range(3):
+        settling.step(False, 1, 1000)
+    assert settling.register == 0x10003
+    for marker in (True, False, True, True):
+        settling.step(marker, 0, 0, recorded=False)
+    assert settling.register == 0x10003 and not settling.restarted
+    settling.step(False, 1, 5000, restart=True)
+    assert settling.register == 0x00003 and not settling.active
+    settling.step(True, 1, 5000)
+    assert not settling.restarted
+    settling.step(True, 1, 5000)
+    assert settling.restarted
+
+
+def test_restarted_with_frame_flags():
+    # A marker that restarts an open check and settles in its own frame
+    # sets bit 11 in the same frame update as the settled flag
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=1, timeout=0))
+    settling = model.Settling(settings)
+    settling.step(True, 1, 5000)
+    settling.step(False, 1, 5000)
+    assert not settling.restarted and not settling.settled
+    settling.clear()
+    settling.step(True, 1, 1000)
+    assert settling.restarted and settling.settled and settling.register == 0x10000
+
+
+def test_timeout_lowered_below_age():
+    # SETTLE_TIMEOUT lowered below the age of an open check times it out in
+    # the first frame that uses it, and the next marker finds no open check.
+    # A check that has settled does not time out.
+    settings = model.Settings(make_cases.registers(0, target=1000, window=10, dwell=8, timeout=0x400))
+    settling = model.Settling(settings)
+    settling.step(True, 1, 5000)
+    for _ in range(50):
+        settling.step(False, 1, 5000)
+    assert not settling.timeout
+    settings.settle_timeout = 16
+    settling.step(False, 1, 5000)
+    assert settling.timeout and settling.register == 0x20000
+    settings.settle_timeout = 0x400
+    for _ in range(5):
+        settling.step(False, 1, 5000)
+    assert settling.timeout
+    settling.step(True, 1, 5000)
+    assert not settling.restarted
+
+    settings.settle_dwell = 1
+    settling.step(True, 1, 1000)
+    for _ in range(50):
+        settling.step(False, 1, 5000)
+    settings.settle_timeout = 16
+    settling.step(False, 1, 5000)
+    assert settling.register == 0x10000
+
+
 def restarts_from_records(live):
     """STATUS bit 11 after each frame as the testbench takes it from the
     live records of one start of the channelizer."""

@@ -271,9 +271,14 @@ class Settling:
         self.settle_time = 0
         self.restarted = False
 
-    def step(self, marker, channel, frequency, restart=False):
-        """One frame. restart marks the frame in which the channelizer starts
-        again, which ends the check that was running."""
+    def step(self, marker, channel, frequency, restart=False, recorded=True):
+        """One frame. restart marks the frame of the first live record after
+        a start, in which the channelizer restarts and ends the check that
+        was running. A frame without a live record (recorded False), while
+        stopped or before that first record, never reaches the check, so its
+        marker starts nothing."""
+        if not recorded:
+            return
         if restart:
             self.active = False
             self.settled = False
@@ -301,11 +306,13 @@ class Settling:
             self.settled = True
             self.settle_time = self.age
         elif timeout and self.age >= timeout:
+            # also a timeout lowered below the age, in its first frame
             self.timeout = True
 
     def clear(self):
         """COMMAND clear, ahead of the frame's own update, so that a restart
-        in the same frame sets the flag again."""
+        in the same frame sets the flag again. The flag is set in that
+        update, together with the frame's settled and timeout flags."""
         self.restarted = False
 
     @property

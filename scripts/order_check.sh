@@ -36,7 +36,41 @@ if [ $status -eq 0 ] && [ "$(grep -v '^$' "$work/config.log" | tail -1)" = "BENC
    && ! grep -q 'BENCH FAIL' "$work/config.log" \
    && grep -Eq '^status order check: [1-9][0-9]* cycles with a set and a clear together' "$work/config.log"; then
   echo "ORDER CHECK PASS"
+else
+  echo "ORDER CHECK FAIL (exit $status, log in $work/config.log)"
+  exit 1
+fi
+
+# The same run on a copy of config_sync whose COMMAND clear leaves bit 11
+# as it is must fire the clear-alone assertion
+copy=$work/clear_ignored
+mkdir -p "$copy"
+python3 - rtl/config_sync.sv "$copy/config_sync.sv" <<'EOF_COPY'
+import sys
+text = open(sys.argv[1]).read()
+clear = "    else if (command_write && write_value[2])\n      restarted_sticky <= 1'b0;\n"
+if text.count(clear) != 1:
+    sys.exit(1)
+kept = "    else if (command_write && write_value[2])\n      restarted_sticky <= restarted_sticky;\n"
+open(sys.argv[2], "w").write(text.replace(clear, kept))
+EOF_COPY
+if [ $? -ne 0 ]; then
+  echo "ORDER CHECK FAIL: rtl/config_sync.sv has no clear of restarted_sticky to take out"
+  exit 2
+fi
+sed "s#^rtl/config_sync.sv\$#$copy/config_sync.sv#" "$files" > "$copy/files.f"
+grep -q "^$copy/config_sync.sv\$" "$copy/files.f" || {
+  echo "ORDER CHECK FAIL: $files does not list rtl/config_sync.sv"
+  exit 2
+}
+
+$sim tsa_tb -f "$copy/files.f" "-DTSA_ID=$id" +test=config +period_ns=0.833 > "$copy/config.log" 2>&1
+status=$?
+fired=$(grep -m1 'STATUS bit 11 is 1 after a COMMAND clear' "$copy/config.log")
+if [ -n "$fired" ] && ! grep -q 'BENCH PASS' "$copy/config.log"; then
+  echo "$fired"
+  echo "ORDER CHECK PASS on the copy whose clear does nothing: the clear-alone assertion fired"
   exit 0
 fi
-echo "ORDER CHECK FAIL (exit $status, log in $work/config.log)"
+echo "ORDER CHECK FAIL: the clear-alone assertion did not fire on the copy whose clear does nothing (exit $status, log in $copy/config.log)"
 exit 1

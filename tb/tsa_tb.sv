@@ -2388,7 +2388,10 @@ module tsa_tb;
     restarted_checks();
     restart_frame_checks(control);
     timeout_off_checks();
+    unrecorded_marker_checks(control);
+    lowered_timeout_checks();
     pair_on = 0;
+    settle_read_checks();
   endtask
 
   // Settling on the steady tone of channel 5, whose readings stay within
@@ -2578,9 +2581,9 @@ module tsa_tb;
 
   // Bit 11 over a restart of the channelizer. SETTLE_TIMEOUT 0 and a target
   // on channel 1 keep every check open, so each marker that finds a check
-  // running sets the flag. The channelizer restarts in the frame that
-  // follows the CONTROL write, and the first record comes 2 x TAPS + 2
-  // frames later.
+  // running sets the flag. The channelizer starts at the frame boundary
+  // that follows the CONTROL write, and the check restarts 2 x TAPS + 2
+  // frames later, in the frame of the first record.
   task automatic restart_frame_checks(logic [31:0] control);
     longint marker;
     longint write_frame;
@@ -2588,7 +2591,6 @@ module tsa_tb;
     longint restart;
     int     residue;
     int     lead;
-    logic [31:0] value;
 
     // The timeout off keeps a check open, and the next marker restarts it
     settle_registers(CENTRE_1, 8, 32'h0);
@@ -2639,7 +2641,7 @@ module tsa_tb;
     expect_restarted(1, "after a marker that restarts the check of the first record's frame");
     clear_restarted("after COMMAND clear");
 
-    // A marker in the frame at whose start the channelizer restarts
+    // A marker in the frame at whose start the channelizer starts
     check(u_trace.check_open(), "no open check before the stop");
     stop_channelizer(control);
     wait_frames(2 * taps + 8);
@@ -2649,16 +2651,271 @@ module tsa_tb;
     first_record(first);
     check(first == write_frame + lead, $sformatf("first record in frame %0d, expected %0d", first,
                                                  write_frame + lead));
-    expect_restarted(0, "after a marker in the frame in which the channelizer restarts");
+    expect_restarted(0, "after a marker in the frame at whose start the channelizer starts");
 
-    // The records cannot tell whether that marker began a check. A marker
-    // and a clear bring the flag back to a known state.
+    // That marker came before the first record, so it began no check and
+    // the next marker finds none running
     marker = current_frame() + 4;
     mark_frame(marker);
     wait_record(marker + 2);
-    u_ring.reg_read(STATUS, value);
-    $display("STATUS %h after the first marker that follows a marker in the restart frame", value);
+    expect_restarted(0, "after the marker that follows one in the frame at whose start the channelizer starts");
     clear_restarted("after COMMAND clear");
+  endtask
+
+  // Frames without a live record do not reach the settling check: those
+  // while the channelizer is stopped, and those between a start and its
+  // first record. A check that settled 3 frames after its marker reads
+  // 0x10003, and the restart in the frame of the first record clears the
+  // flags and keeps the time. A marker that began a check would put the
+  // time back to 0.
+  task automatic unrecorded_marker_checks(logic [31:0] control);
+    longint marker;
+    longint write_frame;
+    longint first;
+    int     residue;
+    int     lead;
+    logic [31:0] value;
+
+    settle_registers(CENTRE_5, 4, 32'h0);
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    expect_settle(32'h10003, marker + 3, -1, "after a settle 3 frames after its marker");
+    clear_restarted("after COMMAND clear");
+    settle_registers(CENTRE_1, 8, 32'h0);
+
+    // A marker while stopped
+    stop_channelizer(control);
+    wait_frames(2 * taps + 8);
+    mark_frame(current_frame() + 2);
+    wait_frames(6);
+    u_ring.reg_expect(SETTLE_TIME, 32'h10003, "after a marker while stopped");
+
+    // Until the first record the flags are those of the last check. The
+    // read must return before that record is taken.
+    timed_start(control, -1, residue, write_frame);
+    u_ring.reg_read(STATUS, value);
+    $display("STATUS %h after a start, before the first record", value);
+    check(u_trace.last_frame < 0, "STATUS read after a start returned only after the first record");
+    check(value[0] === 1'b1 && value[7:6] === 2'b01 && value[11] === 1'b0,
+          $sformatf("STATUS %h after a start, before the first record: expected running and settled", value));
+    first_record(first);
+    lead = int'(first - write_frame);
+    expect_settle(32'h3, first, -1, "after the first record of a start");
+
+    // Markers while stopped, at the frame boundary where the channelizer
+    // starts and in the frame before the first record, none in that record
+    stop_channelizer(control);
+    wait_frames(2 * taps + 8);
+    mark_frame(current_frame() + 2);
+    wait_frames(6);
+    timed_start(control, residue, residue, write_frame);
+    mark_frame(write_frame + lead - 2 * taps - 2);
+    mark_frame(write_frame + lead - 1);
+    first_record(first);
+    check(first == write_frame + lead && record_of(first)[55] === 1'b0,
+          $sformatf("first record in frame %0d, expected one without a marker in frame %0d", first,
+                    write_frame + lead));
+    expect_settle(32'h3, first, -1, "after markers while stopped and before the first record");
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    expect_restarted(0, "after the first marker since markers before the first record");
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    expect_restarted(1, "after a marker that restarts the check of the first marker since the start");
+    clear_restarted("after COMMAND clear");
+  endtask
+
+  // SETTLE_TIMEOUT written below the age of an open check times it out in
+  // the first frame that uses it, and a marker then finds no open check
+  task automatic lowered_timeout_checks();
+    longint marker;
+    longint write_frame;
+    longint timed_out = -1;
+
+    settle_registers(CENTRE_1, 8, 32'h400);
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    clear_restarted("after COMMAND clear");
+    wait_record(marker + 40);
+    u_ring.reg_write(SETTLE_TIMEOUT, 32'd16);
+    write_frame = current_frame();
+    wait_record(write_frame + 12);
+    for (longint frame = marker; frame <= write_frame + 12 && timed_out < 0; frame++)
+      if (record_of(frame)[47] === 1'b1)
+        timed_out = frame;
+    $display("SETTLE_TIMEOUT 16 written in frame %0d, %0d frames after a marker, times out frame %0d",
+             write_frame, write_frame - marker, timed_out);
+    check(timed_out >= write_frame && timed_out <= write_frame + 5,
+          $sformatf("SETTLE_TIMEOUT 16 written in frame %0d: timeout in frame %0d", write_frame, timed_out));
+    for (longint frame = marker; frame <= write_frame + 12 && timed_out >= 0; frame++)
+      check(record_of(frame)[48:47] === {1'b0, frame >= timed_out},
+            $sformatf("SETTLE_TIMEOUT 16 from frame %0d: record %h of frame %0d", timed_out, record_of(frame),
+                      frame));
+    expect_settle(32'h20000, timed_out, -1, "after SETTLE_TIMEOUT written below the age of a check");
+    marker = current_frame() + 4;
+    mark_frame(marker);
+    wait_record(marker + 2);
+    expect_restarted(0, "after a marker that follows a timeout by a lowered SETTLE_TIMEOUT");
+  endtask
+
+  // STATUS bit 11 and the settled flag in one read, where a marker restarts
+  // an open check and the new check settles in its own frame. The stimulus
+  // is silence with bursts of the channel 5 tone, which through the boxcar
+  // bank reaches the window a fixed number of frames after a burst starts.
+  // With SETTLE_DWELL 1 that frame settles, and a marker there finds open
+  // the check of a marker before the burst.
+  int     burst_settle = -1;
+  longint burst_end = -1;
+
+  function automatic void play_burst(longint start, int frames);
+    for (int i = 0; i < 8 * frames; i++)
+      stimulus[i] = {1'b0, 12'(int'(900.0 * $cos(2.0 * 3.14159265358979 * 5.0 * (i % 16) / 16.0 + 0.3)))};
+    stimulus_start = start;
+    stimulus_frames = frames;
+    burst_end = start + frames;
+  endfunction
+
+  // Bursts start on even frames, so that each meets the same frame parity
+  task automatic burst_calibrate();
+    longint start = current_frame() + 6;
+    start += start % 2;
+    play_burst(start, 8);
+    mark_frame(start - 1);
+    wait_record(start + 10);
+    burst_settle = int'(u_trace.settled_frame - start);
+    $display("a burst from frame %0d reaches the window in frame %0d", start, u_trace.settled_frame);
+    check(u_trace.settled_frame >= start && burst_settle <= 4,
+          $sformatf("burst from frame %0d: settled in frame %0d", start, u_trace.settled_frame));
+  endtask
+
+  // A STATUS read whose last flit is taken a chosen number of clk_smp cycles
+  // (the offset) after the start of the frame that settles. The first
+  // offset in the list that a clk_ring edge allows is taken. The flag is
+  // cleared afterwards.
+  task automatic settle_read_probe(int offsets [$], output bit placed, output int offset,
+                                   output logic [31:0] value);
+    longint smp_edge;
+    longint candidate;
+    longint frame;
+    longint start = -1;
+    longint planned = -1;
+    int     idle = -1;
+    int     rank = offsets.size();
+
+    for (int tries = 0; tries < 500 && idle < 0; tries++) begin
+      u_ring.drive_point();
+      for (int k = 0; k < 48; k++) begin
+        smp_edge = planned_edge(3, k);
+        if (smp_edge < 0)
+          continue;
+        for (int i = 0; i < rank; i++) begin
+          candidate = smp_edge - offsets[i];
+          frame = (candidate - frame0) >>> 3;
+          if ((candidate - frame0) % 8 == 0 && (frame - burst_settle) % 2 == 0
+              && frame - burst_settle - 8 > current_frame() + 2 && frame - burst_settle >= burst_end + 8) begin
+            rank = i;
+            idle = k;
+            planned = smp_edge;
+            start = candidate;
+          end
+        end
+      end
+      if (idle < 0)
+        u_ring.idle(7);
+    end
+    placed = 0;
+    offset = 0;
+    value = 'x;
+    if (idle < 0) begin
+      fail("no clk_ring edge found for a STATUS read around a settle");
+      return;
+    end
+
+    frame = (start - frame0) >>> 3;
+    play_burst(frame - burst_settle, burst_settle + 2);
+    mark_frame(frame - burst_settle - 8);
+    mark_frame(frame);
+    u_ring.idle(idle);
+    u_ring.reg_read(STATUS, value);
+    placed = last_flit_edge() == planned;
+    offset = int'(planned - start);
+    wait_record(frame + 1);
+    check(record_of(frame)[55] === 1'b1 && record_of(frame)[48:47] === 2'b10
+          && record_of(frame - 1)[48:47] === 2'b00,
+          $sformatf("marker frame %0d: records %h %h, expected an open check and then a settle", frame,
+                    record_of(frame - 1), record_of(frame)));
+    if (placed) begin
+      $display("STATUS %h read at offset %0d from the marker frame", value, offset);
+      check(value[11] === value[6] && value[7] === 1'b0,
+            $sformatf("STATUS %h read at offset %0d from a marker frame that restarts an open check and settles",
+                      value, offset));
+    end
+    u_ring.reg_write(COMMAND, 32'h4);
+    wait_frames(4);
+    u_trace.clear_restarted();
+  endtask
+
+  // Reads before and after the settle, then halving until the step of the
+  // settled flag lies between adjacent offsets. Each read must show bit 11
+  // equal to the settled flag.
+  task automatic settle_read_checks();
+    int offsets [$];
+    int offset;
+    int low = 0;
+    int high = 48;
+    int middle;
+    bit low_found = 0;
+    bit high_found = 0;
+    bit placed;
+    logic [31:0] value;
+
+    settle_registers(CENTRE_5, 1, 32'h0);
+    burst_calibrate();
+    clear_restarted("before the reads around a settle");
+
+    for (int i = 0; i < 16 && !(low_found && high_found); i++) begin
+      offsets.delete();
+      for (int step = 0; step < 8; step++)
+        offsets.push_back(low_found ? high + step : low - step);
+      settle_read_probe(offsets, placed, offset, value);
+      if (!placed)
+        continue;
+      if (!low_found) begin
+        low = offset;
+        low_found = 1;
+        check(value[6] === 1'b0, $sformatf("STATUS %h read at offset %0d: settled already", value, offset));
+      end else begin
+        high = offset;
+        high_found = 1;
+        check(value[6] === 1'b1, $sformatf("STATUS %h read at offset %0d: not settled yet", value, offset));
+      end
+    end
+    check(low_found && high_found, "no STATUS reads placed before and after a settle");
+
+    for (int i = 0; i < 40 && low_found && high_found && high - low > 1; i++) begin
+      middle = (low + high) / 2;
+      offsets.delete();
+      for (int distance = 0; distance < high - low; distance++) begin
+        if (middle - distance > low)
+          offsets.push_back(middle - distance);
+        if (middle + distance + 1 < high)
+          offsets.push_back(middle + distance + 1);
+      end
+      settle_read_probe(offsets, placed, offset, value);
+      if (!placed)
+        continue;
+      if (value[6])
+        high = offset;
+      else
+        low = offset;
+    end
+    check(high - low == 1, $sformatf("STATUS reads did not close on the settle: 0 at offset %0d, 1 at %0d", low,
+                                     high));
+    $display("settled and bit 11 read 0 at offset %0d and 1 at offset %0d", low, high);
+    stimulus_start = -1;
   endtask
 
   // SETTLE_TIMEOUT 0 turns the timeout off. A check that never settles runs

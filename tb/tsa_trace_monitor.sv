@@ -429,7 +429,7 @@ module tsa_trace_monitor (
       handoffs++;
     if (debug && channel != last_live[51:49])
       $display("frame %0d: channel %0d, handoff flag %b, phase %h", frame, channel, record[45], record[44:29]);
-    follow_restarts(frame, marked);
+    follow_restarts(frame, marked, record[46]);
     if (marked) begin
       last_marker_frame = frame;
       settle_time = 0;
@@ -465,12 +465,13 @@ module tsa_trace_monitor (
 
   // A marker sets STATUS bit 11 when it restarts a check that had neither
   // settled nor timed out in the frame before. A check runs from a marker
-  // until the channelizer restarts or rst_smp_n. Markers in frames without a
-  // record make the flag unknown until the next clear, unless it is already
-  // set. Lost records hide the flags, and after a start nothing tells whether
-  // a marker in the 2 x TAPS + 2 frames before the first record begins a
-  // check.
-  function automatic void follow_restarts(longint frame, bit marked);
+  // until rst_smp_n or the channelizer restarts, which it does in the frame
+  // of the first record after a start. Frames before that record start no
+  // check. Markers in frames whose records were lost make the flag unknown
+  // until the next clear, unless it is already set, and lost records hide
+  // the flags. A first record with the dropped flag may follow lost records
+  // of the frames since the start.
+  function automatic void follow_restarts(longint frame, bit marked, bit dropped);
     longint from;
     bit     hidden = 0;
     bit     open_before = 0;
@@ -479,7 +480,7 @@ module tsa_trace_monitor (
     if (last_frame < 0) begin
       check_running = 0;
       running_known = 1;
-      from = frame - 2 * taps - 2;
+      from = dropped ? frame - 2 * taps - 2 : frame;
     end else begin
       from = last_frame + 1;
     end
