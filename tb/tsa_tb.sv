@@ -2916,7 +2916,7 @@ module tsa_tb;
     mark_frame(frame);
     u_ring.idle(idle);
     u_ring.reg_read(STATUS, value);
-    placed = last_flit_edge() == planned;
+    placed = command_edge() == planned;
     offset = int'(planned - start);
     wait_record(frame + 1);
     check(record_of(frame)[55] === 1'b1 && record_of(frame)[48:47] === 2'b10
