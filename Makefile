@@ -18,6 +18,14 @@ export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func.sdc
 
+# Trial clock periods in ps, unset for release 1.5
+CLK_SMP_PERIOD_PS ?=
+CLK_FAB_PERIOD_PS ?=
+PERIOD_SETTING = $(strip $(if $(CLK_SMP_PERIOD_PS),clk_smp=$(CLK_SMP_PERIOD_PS)) $(if $(CLK_FAB_PERIOD_PS),clk_fab=$(CLK_FAB_PERIOD_PS)))
+ifneq ($(PERIOD_SETTING),)
+export CLK_SMP_PERIOD_PS CLK_FAB_PERIOD_PS
+endif
+
 .PHONY: equivalence-final test synth floorplan pdn scan place stitch spares dplace cts repair groute route trim eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -47,6 +55,8 @@ flow-ci: spares
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns when an input's content changes and not when it is only touched.
+# A trial period is hashed with the inputs, so that a build folder never
+# reuses a stage built for another period.
 LAYOUT_COMMON = flow/settings.tcl tools/layout_hooks.tcl $(SDC_FILE)
 INPUTS_synth = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 INPUTS_floorplan = flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth/tsa.v
@@ -70,7 +80,7 @@ INPUTS_equivalence_final = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/12_fina
 
 $(FLOW_DIR)/stamps/%: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@{ sha256sum $(INPUTS_$*);$(if $(PERIOD_SETTING), echo 'periods $(PERIOD_SETTING)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
@@ -372,3 +382,47 @@ bench-on-release-1-3:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Trial of a faster speed grade, by hand only
+# It builds release 1.5's RTL at other periods in a folder of its own, then
+# sorts the setup endpoints of each stage by class and unit. Nothing of it
+# enters test, signoff or CI.
+TRIAL_DIR ?= build/trial
+TRIAL_SMP_PERIOD_PS ?= 750
+TRIAL_FAB_PERIOD_PS ?= 1500
+TRIAL_NEAR_PS ?= 20
+TRIAL_THREADS ?= 6
+TRIAL_STAGES = 6_dplace 7_cts 8_repair 9_groute 11_eco
+TRIAL_NEAR_STAGES = 8_repair 9_groute 11_eco
+TRIAL_SETTING = CLK_SMP_PERIOD_PS=$(TRIAL_SMP_PERIOD_PS) CLK_FAB_PERIOD_PS=$(TRIAL_FAB_PERIOD_PS)
+TRIAL_TABLES = $(TRIAL_STAGES) $(foreach stage,$(TRIAL_NEAR_STAGES),$(stage)_within_$(TRIAL_NEAR_PS))
+.PHONY: trial trial-paths
+trial trial-paths: THREADS = $(TRIAL_THREADS)
+trial:
+	$(MAKE) --no-print-directory FLOW_DIR=$(TRIAL_DIR) THREADS=$(TRIAL_THREADS) $(TRIAL_SETTING) \
+	  $(TRIAL_DIR)/12_final.def $(foreach corner,$(CORNERS),$(TRIAL_DIR)/reports/$(corner)/summary.tsv)
+	$(MAKE) --no-print-directory THREADS=$(TRIAL_THREADS) trial-paths
+
+# $(call trial_table,STAGE,SLACK_MAX)
+define trial_table
+	TRIAL_STAGE=$(1) TRIAL_SLACK_MAX=$(2) RESULTS_DIR=$(TRIAL_DIR) $(TRIAL_SETTING) \
+	  $(LAYOUT) -log $(TRIAL_DIR)/logs/paths_$(1)_$(2).log flow/trial_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
+
+endef
+
+trial-paths:
+	@mkdir -p $(TRIAL_DIR)/logs
+	$(foreach stage,$(TRIAL_STAGES),$(call trial_table,$(stage),0))
+	$(foreach stage,$(TRIAL_NEAR_STAGES),$(call trial_table,$(stage),$(TRIAL_NEAR_PS)))
+	python3 scripts/trial_paths.py --dir $(TRIAL_DIR)/paths --stages $(TRIAL_TABLES) > $(TRIAL_DIR)/trial_paths.rpt; \
+	  status=$$?; head -12 $(TRIAL_DIR)/trial_paths.rpt; exit $$status
+
+# Sign-off, CI and hand-off targets refuse a trial period
+TRIAL_REFUSED = test signoff own-checks signoff-function signoff-slack early views sdc-check flow-ci \
+  equivalence equivalence-final check-floorplan check-floorplan-drop spare-reach
+ifneq ($(PERIOD_SETTING),)
+ifneq ($(filter $(TRIAL_REFUSED),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
+$(error a trial period ($(PERIOD_SETTING)) is set: $(filter $(TRIAL_REFUSED),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))) judge release 1.5's periods only)
+endif
+endif

@@ -2,9 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# Clock periods
+# A trial of another speed grade sets CLK_SMP_PERIOD_PS and CLK_FAB_PERIOD_PS.
+# Sign-off reads this file with neither set and gets release 1.5's periods.
+set smp_period 833
+set fab_period 1666
+if {[info exists ::env(CLK_SMP_PERIOD_PS)] && $::env(CLK_SMP_PERIOD_PS) ne ""} { set smp_period $::env(CLK_SMP_PERIOD_PS) }
+if {[info exists ::env(CLK_FAB_PERIOD_PS)] && $::env(CLK_FAB_PERIOD_PS) ne ""} { set fab_period $::env(CLK_FAB_PERIOD_PS) }
+
 # Clocks
-create_clock -name clk_smp -period 833 [get_ports clk_smp]
-create_clock -name clk_fab -period 1666 [get_ports clk_fab]
+create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 
 set_clock_uncertainty -setup 25 [get_clocks clk_smp]
@@ -55,9 +63,9 @@ set_output_delay {*}$sample -min 0 [get_ports {scan_out[*]}]
 # Each reset is asynchronous and enters its domain through a two-stage
 # synchronizer, so only the delay to the first stage is bounded, to one period
 # of that domain, and hold is not checked.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_smp_n]
+set_max_delay $smp_period -ignore_clock_latency -from [get_ports rst_smp_n]
 set_false_path -hold -from [get_ports rst_smp_n]
-set_max_delay 1666 -ignore_clock_latency -from [get_ports rst_fab_n]
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports rst_fab_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
@@ -67,7 +75,7 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # two-stage synchronizers, and the data beside them is held until the other
 # side answers, so every path between the two clocks is bounded to one clk_smp
 # period, which keeps the data ahead of the toggle, and hold is not checked.
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_max_delay $smp_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]

@@ -189,7 +189,17 @@ foreach clock $clock_domains {
         set fraction [expr {($low + $high) / 2}]
         $inst setLocation {*}[lmap from $start to $target { expr {round($from + $fraction * ($to - $from))} }]
         set middle [aimed_middle $clock]
+        puts [format "%s waypoint %d moved back to %.4f of its line, middle arrival %.1f ps" $clock $waypoints \
+          $fraction $middle]
         if {$middle > $aim} { set high $fraction } else { set low $fraction }
+      }
+      # The halving can end over the aim when legalization moves the waypoint
+      # past a macro (clk_ring in run 17). We put it back at the last place
+      # under the aim and let the wire into the root make up the rest.
+      if {$middle > $aim + $clock_lift_tolerance} {
+        $inst setLocation {*}[lmap from $start to $target { expr {round($from + $low * ($to - $from))} }]
+        set middle [aimed_middle $clock]
+        puts [format "%s waypoint %d back at %.4f of its line, middle arrival %.1f ps" $clock $waypoints $low $middle]
       }
     }
     set start [$inst getLocation]

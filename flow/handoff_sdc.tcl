@@ -97,10 +97,23 @@ set in [open $source_sdc]
 set lines [split [string trimright [read $in] \n] \n]
 close $in
 
+# Periods taken from the environment are written as numbers
+set settings {}
+foreach line $lines {
+  if {[regexp {^\s*if \{\[info exists ::env\((\w+)\)\] && \$::env\(\1\) ne ""\} \{ set (\w+) \$::env\(\1\) \}\s*$} $line -> name variable]
+      && [info exists ::env($name)] && $::env($name) ne ""} {
+    dict set settings $variable $::env($name)
+  }
+}
+
 set references {}
 set kept {}
 foreach line $lines {
   if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} continue
+  if {[regexp {^\s*if \{\[info exists ::env\(\w+\)\]} $line]} continue
+  if {[regexp {^(\s*set\s+(\w+)\s+)\S+\s*$} $line -> head variable] && [dict exists $settings $variable]} {
+    set line $head[dict get $settings $variable]
+  }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
     dict set references $variable [list $clock {*}[reference_pin $clock $scenes]]
     continue
@@ -120,7 +133,7 @@ foreach line $kept {
 }
 
 set text [join $body \n]
-foreach word {at_mean_arrival mean_clock_arrival /opt/signoff "{*}\$"} {
+foreach word {at_mean_arrival mean_clock_arrival /opt/signoff "{*}\$" ::env} {
   if {[string first $word $text] >= 0} { error "$source_sdc uses $word in a way that this script does not resolve" }
 }
 
