@@ -273,7 +273,10 @@ A dump sends the 128 stored frames oldest first, words 0 to 7 of each frame in
 order, 1024 records in all. ``trc_tlast`` is high on the last of them and low
 on every other record, live ones included. Entries that were not written since
 power-up hold unknown data, so a dump is only meaningful once 128 frames have
-been recorded since the history was armed.
+been recorded since the history was armed. In a dump triggered earlier, the
+entries of frames before the arm are not defined. They may hold unknown data,
+words of an earlier recording or words of frames that ran while the history
+was idle.
 
 Order on the trace port
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1883,6 +1883,7 @@ module tsa_tb;
     hold_window_checks();
     threshold_edge_checks(1000.0);
     threshold_edge_checks(1370.0);
+    ratio_edge_checks();
     mix_on = 0;
   endtask
 
@@ -2749,6 +2750,156 @@ module tsa_tb;
     end
     u_ring.reg_read(STATUS, value);
     check_restarted(value, "after the SETTLE_TIMEOUT writes");
+  endtask
+
+  // Words of the last history dump, in dump order, taken where the monitor
+  // takes them
+  logic [63:0] dump_word [1024];
+  int          dump_words = 0;
+
+  always @(negedge clk_smp)
+    if (clk_fab == 1'b0 && trc_tvalid === 1'b1 && trc_tready && trc_tdata[63:62] == 2'd1) begin
+      dump_word[dump_words % 1024] = trc_tdata;
+      dump_words++;
+    end
+
+  // Ratio run: the tracker's decision in each frame of a dump, from the
+  // channel words of the frame and the channel of the live record before it.
+  // The tracked channel is held while it reaches THRESHOLD, reads within its
+  // hold window and no other passing channel has 16 times its magnitude
+  // above HANDOFF_RATIO times the tracked one's. Otherwise the strongest
+  // other passing channel takes over. The words give every magnitude without
+  // bit 0, so a frame is judged only where both values of that bit give one
+  // outcome. Returns the frames held and handed off, and the held frames in
+  // which the nearest passing channel came within 256 of the ratio product.
+  task automatic judge_dump_decisions(logic [19:0] threshold, logic [7:0] ratio, output int held,
+                                      output int released, output int near);
+    held = 0;
+    released = 0;
+    near = 0;
+    for (int index = 1; index < 128; index++) begin
+      longint      frame;
+      logic [2:0]  tracked;
+      logic [2:0]  channel;
+      logic [63:0] word;
+      logic [19:0] low [8];
+      logic        passing [8];
+      logic signed [15:0] difference;
+      bit          in_window;
+      longint      product_low;
+      longint      product_high;
+      longint      margin;
+      bit          overtaken_sure;
+      bit          overtaken_maybe;
+      logic [2:0]  strongest;
+      bit          tie;
+
+      frame = u_trace.dump_base + index;
+      if (!have_record(frame - 1) || !have_record(frame))
+        continue;
+      tracked = live_record(frame - 1)[51:49];
+      channel = live_record(frame)[51:49];
+      if (tracked == 0)
+        continue;
+
+      // Readings of the frame, bit 0 of each magnitude cleared
+      for (int k = 1; k <= 7; k++) begin
+        word = dump_word[8 * index + k];
+        low[k] = {word[18:0], 1'b0};
+        passing[k] = word[51];
+      end
+      word = dump_word[8 * index + tracked];
+      difference = word[34:19];
+      in_window = difference >= -16'sd24576 && difference < 16'sd24576;
+      product_low = longint'(ratio) * low[tracked];
+      product_high = longint'(ratio) * (low[tracked] + 1);
+
+      // Ratio test against every other passing channel
+      margin = 1 << 30;
+      overtaken_sure = 0;
+      overtaken_maybe = 0;
+      strongest = 0;
+      tie = 0;
+      for (int k = 1; k <= 7; k++) begin
+        if (k == tracked || !passing[k])
+          continue;
+        if (ratio != 0 && 16 * longint'(low[k]) > product_high)
+          overtaken_sure = 1;
+        if (ratio != 0 && 16 * (longint'(low[k]) + 1) > product_low)
+          overtaken_maybe = 1;
+        if (product_low - 16 * (longint'(low[k]) + 1) < margin)
+          margin = product_low - 16 * (longint'(low[k]) + 1);
+        if (strongest == 0 || low[k] > low[strongest]) begin
+          strongest = 3'(k);
+          tie = 0;
+        end else if (low[k] == low[strongest]) begin
+          tie = 1;
+        end
+      end
+
+      if (low[tracked] >= threshold && in_window && !overtaken_maybe) begin
+        held++;
+        if (ratio != 0 && margin < 256)
+          near++;
+        check(channel == tracked,
+              $sformatf("frame %0d: channel %0d must be held at HANDOFF_RATIO %0d (magnitudes %p, bit 0 cleared), record %h",
+                        frame, tracked, ratio, low, live_record(frame)));
+      end else if (low[tracked] + 1 < threshold || !in_window || overtaken_sure) begin
+        released++;
+        check(tie || channel == strongest,
+              $sformatf("frame %0d: channel %0d must hand off to channel %0d at HANDOFF_RATIO %0d (magnitudes %p, bit 0 cleared), record %h",
+                        frame, tracked, strongest, ratio, low, live_record(frame)));
+      end
+    end
+  endtask
+
+  // Ratio run: HANDOFF_RATIO 9 at the edge of the ratio test. Tones at the
+  // centres of channels 2 and 4 give the same readings in every frame.
+  // Channel 2 is the stronger and tracked, and channel 4 rises slowly until
+  // 16 times its magnitude passes 9 times that of channel 2, from where the
+  // tracker hops in every frame. The frames before are held with the two
+  // sides less than 256 apart, so an error of 256 in the product moves the
+  // first handoff.
+  task automatic ratio_edge_checks();
+    int  held;
+    int  released;
+    int  near;
+    int  dumps_before;
+    real from;
+
+    u_ring.reg_write(THRESHOLD, 32'h400);
+    u_ring.reg_write(HANDOFF_RATIO, 32'h40);
+    set_tones(2.0, 1195.5, 4.0, 666.0, 0.0, 0.0);
+    start_channelizer(32'h1);
+    wait_record(u_trace.first_frame_max + 8);
+    check(u_trace.last_live[51:49] == 3'd2, $sformatf("channel 2 not tracked: %h", u_trace.last_live));
+
+    // Armed with the ratio in place, then the sweep and a trigger
+    u_ring.reg_write(HANDOFF_RATIO, 32'h9);
+    u_ring.reg_write(POST_TRIGGER, 32'h0);
+    dumps_before = u_trace.dumps;
+    u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
+    dump_words = 0;
+    wait_frames(10);
+    from = mix_level[1];
+    for (int i = 1; i <= 112; i++) begin
+      mix_level[1] = from + 12.0 * i / 112;
+      wait_frames(1);
+    end
+    wait_frames(12);
+    u_ring.reg_write(COMMAND, 32'h1);
+    wait_new_dump(dumps_before, "a trigger at the ratio edge");
+
+    judge_dump_decisions(20'h400, 8'd9, held, released, near);
+    $display("HANDOFF_RATIO 9 at its edge: %0d frames held, %0d handed off, %0d held within 256 of the product",
+             held, released, near);
+    check(near >= 4 && released >= 4,
+          $sformatf("the dump reaches the ratio edge in %0d held frames and %0d handoffs", near, released));
+
+    u_ring.reg_write(HANDOFF_RATIO, 32'h40);
+    stop_channelizer(32'h1);
+    wait_frames(2 * taps + 8);
   endtask
 
   // Watchdog
