@@ -687,3 +687,74 @@ in release 1.5:
      - None now. The next metal change that misses hold writes the repair
        and shows it on that miss.
      - open; release 1.5 is a base-layer revision and makes no metal change
+
+Review of release 1.5
+---------------------
+
+Release 1.5 (run 15, build commit ``67c0c07``) was read against the
+requirements before the next speed grade was planned. Its findings and what
+covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The sign-off command's bench, given a design configuration with
+       ``clk_smp`` at 0.750 ns, failed 4 of its 12 runs, and 1 at 0.700 ns.
+       ``clk_ring`` was a fixed 5 ns, which locks to 20 ``clk_smp`` cycles in
+       three periods at 0.750 ns, the bench timed commands from the last
+       flit's ``clk_ring`` edge, which is a fixed number of ``clk_smp``
+       cycles from the hand-over only at 0.833 ns, a ramp read one level as
+       0, and two checks waited a fixed time after a write.
+     - serious
+     - The bench chooses a ``clk_ring`` period within 0.5% of 5 ns for each
+       ``clk_smp`` period, plans commands on the ring node's hand-over edge
+       and counts every wait in cycles or frames. No fault of the design was
+       found.
+     - ``make bench-periods`` at 0.833, 0.800, 0.750 and 0.700 ns, the
+       0.750 ns bench in CI, and the mutant check of the locked draw and
+       seed 4 at 0.750 ns (``runs/16_bench.rst``)
+   * - I2
+     - Three mutant survivors reach the ports with no run that catches them
+       (seed 2 ratio product carry, seed 6 arbiter result gate, seed 7
+       history records while idle).
+     - minor
+     - A check for each, or the place in :doc:`interface` that leaves the
+       outcome free.
+     - seed 2: the ``ratio`` run's check near the HANDOFF_RATIO product,
+       seen to fail on the mutant; seed 7: :doc:`interface` leaves history
+       entries older than the arm undefined; seed 6: not caught, its reason
+       (the gate is not reached at the interface's clocks) rests on probes
+       and the interface does not state the ring's pacing
+       (``runs/16_bench.rst``)
+   * - I3
+     - :doc:`interface` was silent on the restart frame, on markers before
+       the first record or while stopped, on when the bit 11 set lands in
+       the marker frame, and on lowering SETTLE_TIMEOUT under a running
+       check's age.
+     - minor
+     - The four outcomes are written down, the model follows them and the
+       bench checks each that the ports show.
+     - the ``restart`` run and the model's tests
+   * - I4
+     - The order check's clear-alone assertion was never seen to fire.
+     - minor
+     - ``make order-check`` also runs a copy of ``config_sync`` whose clear
+       does nothing and fails unless the assertion fires there.
+     - ``make order-check`` in CI
+   * - I5
+     - The next speed grade (``clk_smp`` at 1.333 GHz, ``clk_fab`` at 667
+       MHz) has no plan, and nothing shows which paths of release 1.5 would
+       miss at 0.750 ns.
+     - serious
+     - A trial of release 1.5's RTL at the new periods through placement
+       and the clock tree, with the failing paths by unit and class and what
+       would close each.
+     - ``runs/17_trial.rst``; open until the speed grade is built
+
