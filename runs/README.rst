@@ -235,6 +235,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 16.7%
      - 286 / 287
      - 12
+   * - 16
+     - 995b5a7
+     - full sign-off, PASS
+     - +21.8
+     - 0
+     - +30.4 / +18.7 / +9.7
+     - 0
+     - 0 / 0
+     - 5,710, 53.8%
+     - 4.9%
+     - 16.7%
+     - 286 / 287
+     - 12
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -262,7 +275,9 @@ hold are the sign-off command's on the ECO's layout, and it has no overflow
 figure, since only 112 nets were routed, in a session of their own.
 Run 15 is release 1.5, release 1.4's change in the RTL laid out again,
 built from a clean checkout beside the DRC draws. Its final DEF equals the
-working build's, built at 6 and at 8 threads.
+working build's, built at 6 and at 8 threads. Run 16 is release 1.5 again,
+built from a clean checkout with the bench for any ``clk_smp`` period, to
+run 15's final DEF.
 
 Records
 -------
@@ -311,6 +326,11 @@ Records
   of eight draws, the islands round the dry run's cones, the port hold of
   the flow against sign-off's, sign-off and the DRC draws).
   ``15_layout.png`` rings the islands.
+- ``16_bench.rst``: release 1.5 signed off again with the bench for any
+  ``clk_smp`` period (the causes of its failures at 0.750 and 0.700 ns, the
+  bench at four periods, the survivors that reach the ports, the
+  interface's four new outcomes and their checks, the mutant draws at
+  0.833 and 0.750 ns, sign-off). Its layout is run 15's.
 
-``signoff.csv`` holds the main figures of run 15 for the sign-off's record
+``signoff.csv`` holds the main figures of run 16 for the sign-off's record
 check.

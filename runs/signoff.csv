@@ -9,7 +9,7 @@ tsa,exceptions,12
 tsa,hold_slack_ns,0.009699
 tsa,max_delays_ns,7.499
 tsa,period_ns,0.833
-tsa,power_mw,82.5935
+tsa,power_mw,82.58
 tsa,setup_slack_ns,0.021838
 tsa,synth_cells,31612
 tsa,timed_endpoints,27914
