@@ -3,9 +3,9 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7 and 10 to 15 take slack from the sign-off command, and
-rows 1, 3, 8 and 9 from the flow's own reports on the ECO stage's extracted
-parasitics.
+both modes. Rows 2, 4 to 7 and 10 to 16 take slack from the sign-off command, and
+rows 1, 3, 8, 9 and 17 from the flow's own reports on the ECO stage's
+extracted parasitics.
 Insertion is the mean clock arrival at the flops at TT, and skew is the
 spread of those arrivals at the worst corner, both from
 ``scripts/clock_report.py``. Overflow is that of global routing, and DRC
@@ -248,6 +248,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 16.7%
      - 286 / 287
      - 12
+   * - 17
+     - 981cfc2, at 750 / 1500 ps
+     - final DEF and flow reports, trial
+     - +12.7
+     - 0
+     - +31.9 / +19.4 / +6.5
+     - 0
+     - 0
+     - 5,900, 54.7%
+     - 4.5%
+     - 21.2%
+     - 285 / 289
+     - 13
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -277,7 +290,10 @@ Run 15 is release 1.5, release 1.4's change in the RTL laid out again,
 built from a clean checkout beside the DRC draws. Its final DEF equals the
 working build's, built at 6 and at 8 threads. Run 16 is release 1.5 again,
 built from a clean checkout with the bench for any ``clk_smp`` period, to
-run 15's final DEF.
+run 15's final DEF. Run 17 is a trial of release 1.5's RTL with
+``clk_smp`` at 750 ps and ``clk_fab`` at 1500 ps and is not signed off.
+Its record gives the router's last overflow line (1 track), and the final
+congestion report, which this table gives, reads 0.
 
 Records
 -------
@@ -331,6 +347,10 @@ Records
   bench at four periods, the survivors that reach the ports, the
   interface's four new outcomes and their checks, the mutant draws at
   0.833 and 0.750 ns, sign-off). Its layout is run 15's.
+- ``17_trial.rst``: the trial of release 1.5's RTL at 750 and 1500 ps
+  (the periods as a setting, the failing endpoints by class and unit after
+  placement and the clock tree, the worst paths of each class and what
+  would close each). ``17_trial_layout.png`` is its final layout.
 
 ``signoff.csv`` holds the main figures of run 16 for the sign-off's record
 check.
