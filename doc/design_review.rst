@@ -729,10 +729,10 @@ covers each:
        outcome free.
      - seed 2: the ``ratio`` run's check near the HANDOFF_RATIO product,
        seen to fail on the mutant; seed 7: :doc:`interface` leaves history
-       entries older than the arm undefined; seed 6: not caught, its reason
-       (the gate is not reached at the interface's clocks) rests on probes
-       and the interface does not state the ring's pacing
-       (``runs/16_bench.rst``)
+       entries older than the arm undefined; seed 6: not caught, since
+       :doc:`interface` now carries two register writes to one node out
+       at least ten ``clk_ring`` cycles apart, which keeps a trigger out of
+       the 57 cycles where the gate matters (``runs/16_bench.rst``)
    * - I3
      - :doc:`interface` was silent on the restart frame, on markers before
        the first record or while stopped, on when the bit 11 set lands in

@@ -392,7 +392,12 @@ packet it was forwarding is passed on cut, and the next node abandons it in
 the same way.
 
 Commands are carried out in the order they arrive. A read takes effect after
-every earlier write to the same node.
+every earlier write to the same node. The node takes the first flit of a
+command only once the command before it has been carried out and answered
+in the sample domain, and it takes at most one flit per ``clk_ring`` cycle,
+so ``ring_in_ready`` falls once two flits wait. Two register writes to one
+node are therefore carried out at least ten ``clk_ring`` cycles apart
+(about 60 ``clk_smp`` cycles at the design's clocks).
 
 A stitching entry is the phase offset for a handoff from channel *from* to
 channel *to*, the bandpass phase of *from* minus that of *to*. It is a 28-bit

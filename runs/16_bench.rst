@@ -123,11 +123,18 @@ Of the three mutant survivors that reach the ports in run 15:
   dump entries older than the arm change. The interface now says that
   those entries are not defined (section *History record (type 1)*), and
   the bench's mutant table cites it.
-- Seed 6, the clock gate of the arbiter's result registers. Not caught.
-  Its reason in ``tb/README.rst`` (section *Mutants*) is that no trigger
-  acts within 57 ``clk_smp`` cycles of a register write, which rests on
-  probes and on the ring's pacing at 5 ns. The interface does not state
-  that pacing.
+- Seed 6, the clock gate of the arbiter's result registers. It changes the
+  outcome only for a COMMAND trigger carried out within 57 ``clk_smp``
+  cycles of a write of CONTROL or POST_TRIGGER. The interface now states
+  the ring node's pacing (section *Configuration ring*): it takes a
+  command's first flit only once the one before it has been carried out,
+  so two register writes to one node act at least ten ``clk_ring`` cycles
+  apart. Counted through ``config_ring`` and ``config_sync``, a trigger acts
+  at least 10 ``clk_ring`` and 3 ``clk_smp`` cycles after the write, which
+  is 62 cycles at 0.833 ns with ``clk_ring`` 1% fast, and the probes of
+  run 15 found 67 at the nearest. No run can reach it at the interface's
+  clocks, so it has no test, and ``tb/README.rst`` (section *Mutants*)
+  gives the count.
 
 The interface now gives four outcomes where it was silent (finding I3):
 the channelizer restarts in the frame of its first record after a start,
@@ -283,9 +290,11 @@ What failed or was not checked
 ------------------------------
 
 - The seed 6 survivor at the arbiter's result gate is not caught. Its
-  reason rests on probes over the twelve runs and on ``clk_ring`` pacing
-  the ring node at 5 ns, which the interface does not state. A much slower
-  ``clk_smp`` could bring a trigger within 57 cycles of a register write.
+  reason is a count of edges through the RTL, checked against probes, and
+  not a formal proof. The bench does not check the pacing that the
+  interface now states, since the ports do not show when a command is
+  carried out. A ``clk_smp`` slower than about 0.92 ns would bring a
+  trigger within 57 cycles of a register write.
 - Seed 4 stands on the bar of 26 of 30 at both periods. No survivor of it
   reaches the ports, so one more survivor in a later draw would miss.
 - The bench was run at the four periods above only. At another period it
