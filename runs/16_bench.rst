@@ -43,8 +43,8 @@ The failures and their causes
        write, which at 0.700 ns fell before the frame in which the write
        acted.
      - hops expected from the frame in which the command acts, plus six
-   * - ``config``, ``restart``, ``bit11`` at 0.800 and 0.750 ns, once the
-       ring drifted
+   * - ``ratio``, ``config`` and ``restart`` at 0.800 and 0.750 ns, once
+       the ring drifted
      - THRESHOLD acquire and lose leads of 3 frames against 4, the clear's
        1-to-0 step seen at more than one offset, a SETTLE_TIMEOUT write
        acting a frame late
@@ -155,7 +155,7 @@ passed the same way (17 of 17):
 
    * - outcome
      - fault in the copy
-     - first error of its own check (``restart``)
+     - the error of its own check (``restart``)
    * - restart in the frame of the first record
      - ``hop_tracker`` ends a running check when the channelizer starts
      - ``STATUS 00000501 after a start, before the first record: expected
@@ -183,7 +183,7 @@ errors follow from it, below the bench's print limit of 40.
 ``config_sync`` whose COMMAND clear leaves bit 11 as it is, and passes only
 when the clear-alone assertion fires there::
 
-  status order check: 2 cycles with a set and a COMMAND clear together, 13 sets, 29 clears
+  status order check: 2 cycles with a set and a clear together, 13 sets, 29 clears
   BENCH PASS
   ORDER CHECK PASS
   ERROR: tb/status_order_check.sv:46: STATUS bit 11 is 1 after a COMMAND clear
