@@ -8,7 +8,11 @@ export THREADS
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CORNERS = ss tt ff
-REPORTS = $(foreach corner,$(CORNERS),$(FLOW_DIR)/reports/$(corner)/summary.tsv)
+# The final layout's timing tables of each grade: reports/ for tsa1333, the
+# grade the layout is built against, and reports_tsa/ for tsa
+REPORT_FOLDER_tsa1333 = reports
+REPORT_FOLDER_tsa = reports_tsa
+REPORTS = $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(FLOW_DIR)/$(REPORT_FOLDER_$(level))/$(corner)/summary.tsv))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
 # Sign-off groups that CI runs
@@ -16,21 +20,16 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 export RESULTS_DIR = $(FLOW_DIR)
 export NETLIST = $(FLOW_DIR)/synth/tsa.v
-export SDC_FILE = constraints/func.sdc
-
-# Trial clock periods in ps, unset for release 1.5
-CLK_SMP_PERIOD_PS ?=
-CLK_FAB_PERIOD_PS ?=
-PERIOD_SETTING = $(strip $(if $(CLK_SMP_PERIOD_PS),clk_smp=$(CLK_SMP_PERIOD_PS)) $(if $(CLK_FAB_PERIOD_PS),clk_fab=$(CLK_FAB_PERIOD_PS)))
-ifneq ($(PERIOD_SETTING),)
-export CLK_SMP_PERIOD_PS CLK_FAB_PERIOD_PS
-endif
+# The layout is built once, against the faster grade's functional SDC, and
+# signed off as both grades
+export SDC_FILE = constraints/func_tsa1333.sdc
+LEVELS = tsa1333 tsa
 
 .PHONY: equivalence-final test synth floorplan pdn scan place stitch spares dplace cts repair groute route trim eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: model-test xcheck order-check signoff-function bench-periods-ci flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
+test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -55,8 +54,6 @@ flow-ci: spares
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns when an input's content changes and not when it is only touched.
-# A trial period is hashed with the inputs, so that a build folder never
-# reuses a stage built for another period.
 LAYOUT_COMMON = flow/settings.tcl tools/layout_hooks.tcl $(SDC_FILE)
 INPUTS_synth = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 INPUTS_floorplan = flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth/tsa.v
@@ -80,7 +77,7 @@ INPUTS_equivalence_final = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/12_fina
 
 $(FLOW_DIR)/stamps/%: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*);$(if $(PERIOD_SETTING), echo 'periods $(PERIOD_SETTING)';) } | sha256sum > $@.new
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
@@ -131,13 +128,16 @@ $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef &: $(FLOW_DIR)/stamps/eco
 $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final.def $(FLOW_DIR)/12_final.v &: $(FLOW_DIR)/stamps/finish
 	$(call run_layout,finish,$(FLOW_DIR)/logs/finish.log)
 
-# Timing of the final layout, one corner a session
+# Timing of the final layout, one grade and corner a session
+# $(call report_rule,LEVEL,CORNER)
 define report_rule
-$(FLOW_DIR)/reports/$(1)/summary.tsv: export REPORT_CORNER = $(1)
-$(FLOW_DIR)/reports/$(1)/summary.tsv: $(FLOW_DIR)/stamps/report
-	$$(call run_layout,report,$(FLOW_DIR)/logs/report_$(1).log)
+$(FLOW_DIR)/$(REPORT_FOLDER_$(1))/$(2)/summary.tsv: export REPORT_CORNER = $(2)
+$(FLOW_DIR)/$(REPORT_FOLDER_$(1))/$(2)/summary.tsv: export REPORT_FOLDER = $(REPORT_FOLDER_$(1))
+$(FLOW_DIR)/$(REPORT_FOLDER_$(1))/$(2)/summary.tsv: export GRADE_SDC = constraints/func_$(1).sdc
+$(FLOW_DIR)/$(REPORT_FOLDER_$(1))/$(2)/summary.tsv: $(FLOW_DIR)/stamps/report constraints/func_$(1).sdc
+	$$(call run_layout,report,$(FLOW_DIR)/logs/report_$(1)_$(2).log)
 endef
-$(foreach corner,$(CORNERS),$(eval $(call report_rule,$(corner))))
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call report_rule,$(level),$(corner)))))
 
 # GDS merge and picture, with the open tools
 # The technology file names its LEFs relative to the DEF's folder, or the
@@ -169,9 +169,9 @@ $(eval $(call picture_rule,$(FLOW_DIR),spare_))
 # $(call own_checks,FLOW_FOLDER,FLOORPLAN_OPTIONS,REACH_OPTIONS)
 define own_checks
 	@status=0; \
-	for check in hold_report.py clock_report.py; do \
-	  echo "== $$check"; python3 scripts/$$check --reports $(1)/reports || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),for check in hold_report.py clock_report.py; do \
+	  echo "== $$check, $(level)"; python3 scripts/$$check --reports $(1)/$(REPORT_FOLDER_$(level)) || status=1; \
+	done; )\
 	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(1)/12_final.v || status=1; \
 	echo "== utilization.py"; python3 scripts/utilization.py --def $(1)/12_final.def || status=1; \
 	echo "== scan_shift.py"; GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(1) || status=1; \
@@ -213,9 +213,13 @@ input-padding: $(REPORTS)
 # the final netlist, the sign-off command and the project's own checks.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# Both grades sign off the same files, one run after the other.
 signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/equivalence_final/report.json
 	@status=0; \
-	signoff run signoff/tsa.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/grade_check.py || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -229,17 +233,23 @@ scan-shift:
 
 # Hand-off views of the final layout
 # Like scan-shift, they take the layout as it stands and rebuild no stage.
-# Each corner's timing view is written in a session of its own.
+# Each corner's timing view is written in a session of its own. The layout,
+# its netlist, Liberty, parasitics and shift-mode SDC serve both grades, and
+# each grade has a folder of its own with its func-mode SDC, hold reports and
+# clock insertion.
 HANDOFF_DIR ?= $(FLOW_DIR)
 MODES = func shift
-HANDOFF_SESSIONS = views-abstract $(foreach corner,$(CORNERS),views-$(corner)) $(foreach mode,$(MODES),views-sdc-$(mode))
+HANDOFF_SESSIONS = views-abstract $(foreach corner,$(CORNERS),views-$(corner)) views-sdc-shift \
+  $(foreach level,$(LEVELS),views-sdc-func-$(level))
 .PHONY: views views-final views-reports sdc-check signoff-slack $(HANDOFF_SESSIONS)
 export VIEWS_DIR = build/views
 FINAL_FILES = 12_final.odb 12_final.gds 12_final.v
-FLOW_TABLES = $(foreach corner,$(CORNERS),$(foreach table,summary hold_buffers hold_func hold_shift clock_latency,reports/$(corner)/$(table).tsv))
-VIEW_FILES = tsa.gds tsa.lef tsa.v clock_insertion.rpt \
+FLOW_TABLES = $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),\
+  $(foreach table,summary hold_buffers hold_func hold_shift clock_latency,$(REPORT_FOLDER_$(level))/$(corner)/$(table).tsv)))
+GRADE_VIEW_FILES = tsa_func.sdc clock_insertion.rpt $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),hold_$(mode)_$(corner).rpt))
+VIEW_FILES = tsa.gds tsa.lef tsa.v tsa_shift.sdc \
   $(foreach corner,$(CORNERS),tsa_$(corner).lib tsa_$(corner).spef clock_latency_$(corner).tsv) \
-  $(foreach mode,$(MODES),tsa_$(mode).sdc $(foreach corner,$(CORNERS),hold_$(mode)_$(corner).rpt))
+  $(foreach level,$(LEVELS),$(addprefix $(level)/,$(GRADE_VIEW_FILES)))
 
 # The timing tables come from the ECO stage and must not be older than it.
 views-final:
@@ -262,20 +272,31 @@ views-$(1): views-final
 endef
 $(foreach corner,$(CORNERS),$(eval $(call view_rule,$(corner))))
 
-define handoff_sdc_rule
-views-sdc-$(1): export HANDOFF_MODE = $(1)
-views-sdc-$(1): export RESULTS_DIR = $(HANDOFF_DIR)
-views-sdc-$(1): views-final
-	$$(call run_layout,handoff_sdc,$(VIEWS_DIR)/logs/handoff_sdc_$(1).log)
+views-sdc-shift: export HANDOFF_MODE = shift
+views-sdc-shift: export HANDOFF_SDC_OUT = $(VIEWS_DIR)/tsa_shift.sdc
+views-sdc-shift: export RESULTS_DIR = $(HANDOFF_DIR)
+views-sdc-shift: views-final
+	$(call run_layout,handoff_sdc,$(VIEWS_DIR)/logs/handoff_sdc_shift.log)
+
+define handoff_func_rule
+views-sdc-func-$(1): export HANDOFF_MODE = func
+views-sdc-func-$(1): export GRADE_SDC = constraints/func_$(1).sdc
+views-sdc-func-$(1): export HANDOFF_SDC_OUT = $(VIEWS_DIR)/$(1)/tsa_func.sdc
+views-sdc-func-$(1): export RESULTS_DIR = $(HANDOFF_DIR)
+views-sdc-func-$(1): views-final
+	@mkdir -p $(VIEWS_DIR)/$(1)
+	$$(call run_layout,handoff_sdc,$(VIEWS_DIR)/logs/handoff_sdc_func_$(1).log)
 endef
-$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_func_rule,$(level))))
 
 views-reports: views-final
 	@mkdir -p $(VIEWS_DIR)/logs
-	python3 scripts/hold_report.py --reports $(HANDOFF_DIR)/reports --out $(VIEWS_DIR) > $(VIEWS_DIR)/logs/hold_report.log \
-	  || (cat $(VIEWS_DIR)/logs/hold_report.log; exit 1)
-	python3 scripts/clock_report.py --reports $(HANDOFF_DIR)/reports --out $(VIEWS_DIR)/clock_insertion.rpt \
-	  > $(VIEWS_DIR)/logs/clock_report.log || (cat $(VIEWS_DIR)/logs/clock_report.log; exit 1)
+	$(foreach level,$(LEVELS),python3 scripts/hold_report.py --reports $(HANDOFF_DIR)/$(REPORT_FOLDER_$(level)) \
+	  --out $(VIEWS_DIR)/$(level) > $(VIEWS_DIR)/logs/hold_report_$(level).log \
+	  || (cat $(VIEWS_DIR)/logs/hold_report_$(level).log; exit 1); \
+	python3 scripts/clock_report.py --reports $(HANDOFF_DIR)/$(REPORT_FOLDER_$(level)) \
+	  --out $(VIEWS_DIR)/$(level)/clock_insertion.rpt > $(VIEWS_DIR)/logs/clock_report_$(level).log \
+	  || (cat $(VIEWS_DIR)/logs/clock_report_$(level).log; exit 1);)
 	for corner in $(CORNERS); do cp $(HANDOFF_DIR)/reports/$$corner/clock_latency.tsv $(VIEWS_DIR)/clock_latency_$$corner.tsv; done
 
 # A view that is missing, empty or older than the final layout fails.
@@ -287,18 +308,36 @@ views: $(HANDOFF_SESSIONS) views-reports
 	  if [ ! -s $$view ]; then echo "views: $$view is missing or empty"; missing=1; \
 	  elif [ $$view -ot $(HANDOFF_DIR)/12_final.odb ]; then echo "views: $$view is older than the final layout"; missing=1; fi; \
 	done; exit $$missing
-	@ls -l $(VIEWS_DIR) | grep -v '^total'
+	@ls -lR $(VIEWS_DIR) | grep -v '^total'
 
 # Hand-off SDCs read back in a plain timer session at each corner, against
 # sign-off's slack of the same layout: that of make signoff by default, or of
-# signoff-slack with SIGNOFF_SLACK=build/signoff/slack
-SIGNOFF_SLACK ?= build/signoff/tsa
+# signoff-slack with SIGNOFF_SLACK=build/signoff/slack_, one grade at a time
+SIGNOFF_SLACK ?= build/signoff/
 
 sdc-check:
-	python3 scripts/sdc_check.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_SLACK) --layout $(HANDOFF_DIR)/12_final.def
+	$(foreach level,$(LEVELS),python3 scripts/sdc_check.py --views $(VIEWS_DIR) --grade $(level) \
+	  --signoff $(SIGNOFF_SLACK)$(level) --layout $(HANDOFF_DIR)/12_final.def --work build/sdc_check/$(level) &&) true
 
 signoff-slack:
-	signoff run signoff/tsa.toml --only slack --out build/signoff/slack
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only slack --out build/signoff/slack_$(level) &&) true
+
+# The flow's SS setup of each func-mode endpoint against sign-off's, end by
+# end, on the ECO stage's parasitics and on sign-off's (needs a sign-off run
+# of tsa1333 under SIGNOFF_SLACK, such as make signoff-slack)
+.PHONY: setup-compare
+$(FLOW_DIR)/reports/ss/setup_func.tsv: flow/setup_endpoints.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
+	$(call run_layout,setup_endpoints,$(FLOW_DIR)/logs/setup_endpoints.log)
+
+$(FLOW_DIR)/reports/ss/setup_func_signoff_spef.tsv: $(FLOW_DIR)/reports/ss/setup_func.tsv
+	SETUP_SPEF=$(SIGNOFF_SLACK)tsa1333/parasitics/SS.spef SETUP_TABLE=$@ \
+	  $(LAYOUT) -log $(FLOW_DIR)/logs/setup_endpoints_signoff_spef.log flow/setup_endpoints.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/setup_endpoints_signoff_spef.log; exit 1)
+
+setup-compare: $(FLOW_DIR)/reports/ss/setup_func.tsv $(FLOW_DIR)/reports/ss/setup_func_signoff_spef.tsv
+	python3 scripts/setup_compare.py --flow $< --signoff $(SIGNOFF_SLACK)tsa1333/timing/func/SS/sta.tsv \
+	  --explain $(FLOW_DIR)/reports/ss/setup_func_signoff_spef.tsv --count 100 --detail 10 \
+	  > $(FLOW_DIR)/setup_compare.rpt; status=$$?; tail -8 $(FLOW_DIR)/setup_compare.rpt; exit $$status
 
 # Equivalence of the stitched netlist with the RTL
 equivalence: $(FLOW_DIR)/equivalence/report.json
@@ -332,13 +371,32 @@ xcheck:
 order-check:
 	bash scripts/order_check.sh
 
+# The history's post-trigger setting against the last POST_TRIGGER write, by
+# an assertion bound into config_sync, on the bench's runs that trigger while
+# armed and on a bench of its own; the same check must fire on a copy of the
+# ring node without its pacing
+.PHONY: setting-check
+setting-check:
+	bash scripts/setting_check.sh
+
 # Sign-off checks that CI runs, in a folder of their own so that a whole run's
 # results are kept
 signoff-function:
-	signoff run signoff/tsa.toml --only $(SIGNOFF_ONLY) --out build/signoff/ci
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(SIGNOFF_ONLY) --out build/signoff/ci_$(level) &&) true
+
+# Each grade's SDC is the one its generator writes, and its design
+# configuration, SDC and limits agree on the periods. The same check must
+# fail on a level given the other grade's design configuration.
+.PHONY: grade-check
+grade-check:
+	python3 scripts/grade_sdc.py --check
+	python3 scripts/grade_check.py
+	@if python3 scripts/grade_check.py --level tsa1333 --design design.json > build/grade_mismatch.log 2>&1; then \
+	  cat build/grade_mismatch.log; echo "grade check passed tsa1333 with tsa's design configuration"; exit 1; \
+	else sed 's/^/mismatch, as it must: /' build/grade_mismatch.log; fi
 
 early: $(FLOW_DIR)/5_spares.def
-	signoff run signoff/tsa.toml --early $(FLOW_DIR)/5_spares.def
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(FLOW_DIR)/5_spares.def --out build/signoff/early_$(level) &&) true
 
 check-floorplan: $(FLOW_DIR)/5_spares.def
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/5_spares.def --settings flow/settings.tcl
@@ -381,13 +439,11 @@ bench-on-release-1-3:
 	else echo "the bench fails on release 1.3's RTL, as it must"; fi
 
 # The bench at other clk_smp periods, clk_fab twice each, with tb/ as it
-# stands. CI runs BENCH_PERIODS_CI beside the sign-off command's own run.
+# stands. CI runs none of them, since each grade's own bench runs there.
 BENCH_PERIODS ?= 0.833 0.800 0.750 0.700
-BENCH_PERIODS_CI = 0.750
-.PHONY: bench-periods bench-periods-ci
-BENCH_PERIOD_RUNS = $(addprefix bench-period-,$(sort $(BENCH_PERIODS) $(BENCH_PERIODS_CI)))
+.PHONY: bench-periods
+BENCH_PERIOD_RUNS = $(addprefix bench-period-,$(sort $(BENCH_PERIODS)))
 bench-periods: $(addprefix bench-period-,$(BENCH_PERIODS))
-bench-periods-ci: $(addprefix bench-period-,$(BENCH_PERIODS_CI))
 
 .PHONY: $(BENCH_PERIOD_RUNS)
 $(BENCH_PERIOD_RUNS): bench-period-%:
@@ -400,46 +456,26 @@ $(BENCH_PERIOD_RUNS): bench-period-%:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Trial of a faster speed grade, by hand only
-# It builds release 1.5's RTL at other periods in a folder of its own, then
-# sorts the setup endpoints of each stage by class and unit. Nothing of it
-# enters test, signoff or CI.
-TRIAL_DIR ?= build/trial
-TRIAL_SMP_PERIOD_PS ?= 750
-TRIAL_FAB_PERIOD_PS ?= 1500
-TRIAL_NEAR_PS ?= 20
-TRIAL_THREADS ?= 6
-TRIAL_STAGES = 6_dplace 7_cts 8_repair 9_groute 11_eco
-TRIAL_NEAR_STAGES = 8_repair 9_groute 11_eco
-TRIAL_SETTING = CLK_SMP_PERIOD_PS=$(TRIAL_SMP_PERIOD_PS) CLK_FAB_PERIOD_PS=$(TRIAL_FAB_PERIOD_PS)
-TRIAL_TABLES = $(TRIAL_STAGES) $(foreach stage,$(TRIAL_NEAR_STAGES),$(stage)_within_$(TRIAL_NEAR_PS))
-.PHONY: trial trial-paths
-trial trial-paths: THREADS = $(TRIAL_THREADS)
-trial:
-	$(MAKE) --no-print-directory FLOW_DIR=$(TRIAL_DIR) THREADS=$(TRIAL_THREADS) $(TRIAL_SETTING) \
-	  $(TRIAL_DIR)/12_final.def $(foreach corner,$(CORNERS),$(TRIAL_DIR)/reports/$(corner)/summary.tsv)
-	$(MAKE) --no-print-directory THREADS=$(TRIAL_THREADS) trial-paths
+# Setup endpoints by class and unit at each stage of a layout folder (the
+# release build by default), with those within CLASS_NEAR_PS of the clock
+# after repair, and each class's worst path with its registers in SLVT
+CLASS_NEAR_PS ?= 20
+CLASS_STAGES = 6_dplace 7_cts 8_repair 9_groute 11_eco
+CLASS_NEAR_STAGES = 8_repair 9_groute 11_eco
+CLASS_TABLES = $(CLASS_STAGES) $(foreach stage,$(CLASS_NEAR_STAGES),$(stage)_within_$(CLASS_NEAR_PS))
+.PHONY: class-paths
 
-# $(call trial_table,STAGE,SLACK_MAX)
-define trial_table
-	TRIAL_STAGE=$(1) TRIAL_SLACK_MAX=$(2) RESULTS_DIR=$(TRIAL_DIR) $(TRIAL_SETTING) \
-	  $(LAYOUT) -log $(TRIAL_DIR)/logs/paths_$(1)_$(2).log flow/trial_paths.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(TRIAL_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
+# $(call class_table,STAGE,SLACK_MAX)
+define class_table
+	CLASS_STAGE=$(1) CLASS_SLACK_MAX=$(2) RESULTS_DIR=$(FLOW_DIR) \
+	  $(LAYOUT) -log $(FLOW_DIR)/logs/paths_$(1)_$(2).log flow/class_paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
 
 endef
 
-trial-paths:
-	@mkdir -p $(TRIAL_DIR)/logs
-	$(foreach stage,$(TRIAL_STAGES),$(call trial_table,$(stage),0))
-	$(foreach stage,$(TRIAL_NEAR_STAGES),$(call trial_table,$(stage),$(TRIAL_NEAR_PS)))
-	python3 scripts/trial_paths.py --dir $(TRIAL_DIR)/paths --stages $(TRIAL_TABLES) > $(TRIAL_DIR)/trial_paths.rpt; \
-	  status=$$?; head -12 $(TRIAL_DIR)/trial_paths.rpt; exit $$status
-
-# Sign-off, CI and hand-off targets refuse a trial period
-TRIAL_REFUSED = test signoff own-checks signoff-function signoff-slack early views sdc-check flow-ci \
-  equivalence equivalence-final check-floorplan check-floorplan-drop spare-reach
-ifneq ($(PERIOD_SETTING),)
-ifneq ($(filter $(TRIAL_REFUSED),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))),)
-$(error a trial period ($(PERIOD_SETTING)) is set: $(filter $(TRIAL_REFUSED),$(or $(MAKECMDGOALS),$(.DEFAULT_GOAL))) judge release 1.5's periods only)
-endif
-endif
+class-paths:
+	@mkdir -p $(FLOW_DIR)/logs
+	$(foreach stage,$(CLASS_STAGES),$(call class_table,$(stage),0))
+	$(foreach stage,$(CLASS_NEAR_STAGES),$(call class_table,$(stage),$(CLASS_NEAR_PS)))
+	python3 scripts/class_paths.py --dir $(FLOW_DIR)/paths --stages $(CLASS_TABLES) > $(FLOW_DIR)/class_paths.rpt; \
+	  status=$$?; head -12 $(FLOW_DIR)/class_paths.rpt; exit $$status

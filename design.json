@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "defines": {"TSA_ID": "32'h54534105"},
+    "defines": {"TSA_ID": "32'h54534106"},
     "plusargs": [
       "+test=workload",
       "+test=stall",
@@ -63,7 +63,7 @@
   "model": "model/tsa_model.py",
   "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x28"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func_tsa1333.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": ["A Hardware Efficient Multirate Digital Channelized Receiver Architecture (Zahirniak, Sharpin and Fields), section IV"]}
 }

@@ -3,17 +3,20 @@
 source /opt/signoff/sdc.tcl
 
 # Clock periods
-# A trial of another speed grade sets CLK_SMP_PERIOD_PS and CLK_FAB_PERIOD_PS.
-# Sign-off reads this file with neither set and gets release 1.5's periods.
-set smp_period 833
-set fab_period 1666
-if {[info exists ::env(CLK_SMP_PERIOD_PS)] && $::env(CLK_SMP_PERIOD_PS) ne ""} { set smp_period $::env(CLK_SMP_PERIOD_PS) }
-if {[info exists ::env(CLK_FAB_PERIOD_PS)] && $::env(CLK_FAB_PERIOD_PS) ne ""} { set fab_period $::env(CLK_FAB_PERIOD_PS) }
+# This is the one source of the functional-mode constraints of both speed
+# grades. scripts/grade_sdc.py writes constraints/func_tsa.sdc and
+# constraints/func_tsa1333.sdc from it, each setting smp_period, fab_period
+# and ring_period (ps) from its level's limits ahead of this text. Every
+# bound below that holds a path to one period follows the period of its
+# own domain.
+if {![info exists smp_period] || ![info exists fab_period] || ![info exists ring_period]} {
+  error "func_source.sdc is read through a grade's generated SDC, which sets the three periods"
+}
 
 # Clocks
 create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
-create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
 set_clock_uncertainty -setup 25 [get_clocks clk_smp]
 set_clock_uncertainty -setup 50 [get_clocks {clk_fab clk_ring}]
@@ -67,7 +70,7 @@ set_max_delay $smp_period -ignore_clock_latency -from [get_ports rst_smp_n]
 set_false_path -hold -from [get_ports rst_smp_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports rst_fab_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # Ring and sample handshake

@@ -9,7 +9,9 @@ foreach mode [dict keys $mode_sdc] {
   set_propagated_clock [all_clocks]
 }
 
-set out_dir $results_dir/reports/$corner
+set folder reports
+if {[info exists ::env(REPORT_FOLDER)] && $::env(REPORT_FOLDER) ne ""} { set folder $::env(REPORT_FOLDER) }
+set out_dir $results_dir/$folder/$corner
 file mkdir $out_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

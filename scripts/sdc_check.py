@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--netlist", help="default tsa.v of the views")
     parser.add_argument("--signoff", default="build/signoff/slack", help="output folder of a sign-off slack run")
     parser.add_argument("--layout", default="build/flow/12_final.def", help="what sign-off timed")
+    parser.add_argument("--grade", default="tsa1333", help="the level whose func-mode SDC is read back")
     parser.add_argument("--work", default="build/sdc_check")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
@@ -81,7 +82,7 @@ def main():
     sessions = {}
     for mode in args.modes:
         for corner in args.corners:
-            sdc = os.path.join(args.views, f"tsa_{mode}.sdc")
+            sdc = os.path.join(args.views, args.grade if mode == "func" else "", f"tsa_{mode}.sdc")
             common = {"CHECK_CORNER": corner, "CHECK_SDC": sdc, "CHECK_NETLIST": netlist}
             sessions[(mode, corner, "handoff")] = dict(common, CHECK_SPEF=os.path.join(args.views, f"tsa_{corner}.spef"))
             sessions[(mode, corner, "signoff")] = dict(common, CHECK_OPEN_GATES="1", CHECK_SPEF=os.path.join(

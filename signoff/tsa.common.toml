@@ -1,13 +1,7 @@
-# Modes, memories, scan and crossings shared by every configuration of tsa
+# Memories, scan and crossings shared by both speed grades, tsa and
+# tsa1333, which sign off the same layout. Each level gives its own modes,
+# since its functional-mode SDC holds its own periods.
 related_clocks = [["clk_smp", "clk_fab"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Memories, with the project's own models
 [[macro]]
