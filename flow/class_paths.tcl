@@ -1,8 +1,8 @@
-# Setup endpoints of one trial stage at SS, by class and unit
+# Setup endpoints of one stage at SS, by class and unit
 source [file dirname [info script]]/settings.tcl
-set stage $::env(TRIAL_STAGE)
+set stage $::env(CLASS_STAGE)
 set slack_max 0
-if {[info exists ::env(TRIAL_SLACK_MAX)] && $::env(TRIAL_SLACK_MAX) ne ""} { set slack_max $::env(TRIAL_SLACK_MAX) }
+if {[info exists ::env(CLASS_SLACK_MAX)] && $::env(CLASS_SLACK_MAX) ne ""} { set slack_max $::env(CLASS_SLACK_MAX) }
 set table [expr {$slack_max == 0 ? $stage : "${stage}_within_$slack_max"}]
 set out_dir $results_dir/paths
 file mkdir $out_dir

@@ -222,6 +222,11 @@ set clock_trim_tolerance 1
 # extraction change, and to 5 ps on extracted wires in the ECO round.
 set port_buffer BUFx4_ASAP7_75t_R
 set hold_margin 12
+# Registers at the ends of near paths, sized once at detailed placement
+# (ps of setup slack at SS with ideal clocks, and the loads from which a
+# launching register takes the next drive). Repair never sizes a register.
+set flop_margin 40
+set flop_fanout 4
 set setup_margin 5
 set eco_hold_margin 5
 # Inputs timed against the clock edge at the pin, whose hold needs about
@@ -252,7 +257,12 @@ proc read_extracted_parasitics {spef} {
 # Setup is repaired at SS and hold at every corner, in both modes. The
 # memories have one typical view, which every corner shares.
 set corner_names {ss tt ff}
-set mode_sdc [dict create func constraints/func.sdc shift constraints/shift.sdc]
+# The layout is built against the flow's SDC (SDC_FILE, the faster grade's);
+# the final reports, views and hand-off SDC of another grade read that
+# grade's functional SDC from GRADE_SDC.
+set func_sdc $sdc_file
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} { set func_sdc $::env(GRADE_SDC) }
+set mode_sdc [dict create func $func_sdc shift constraints/shift.sdc]
 
 proc corner_lib_files {corner} {
   global lib_dir macro_masters

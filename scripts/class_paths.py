@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Failing and near setup endpoints of a trial's stages, by class and unit."""
+"""Failing and near setup endpoints of a layout's stages, by class and unit."""
 
 import argparse
 import collections
@@ -157,7 +157,7 @@ def stage_report(name, table_file, rows, summary, worst_count):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--dir", required=True, help="folder of the stages' tables (TRIAL_DIR/paths)")
+    parser.add_argument("--dir", required=True, help="folder of the stages' tables (FLOW_DIR/paths)")
     parser.add_argument("--stages", nargs="+", required=True, help="tables: STAGE or STAGE_within_N")
     parser.add_argument("--worst", type=int, default=3, help="paths of each class to list")
     args = parser.parse_args()
