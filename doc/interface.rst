@@ -23,13 +23,13 @@ Ports
      - 1
      -
      - south
-     - sample clock, 1.2 GHz
+     - sample clock, 1.2 GHz (grade ``tsa``) or 1.333 GHz (grade ``tsa1333``)
    * - ``clk_fab``
      - in
      - 1
      -
      - south
-     - fabric clock, 600 MHz, rises with every second ``clk_smp`` edge
+     - fabric clock, 600 or 667 MHz, rises with every second ``clk_smp`` edge
    * - ``clk_ring``
      - in
      - 1
@@ -184,7 +184,8 @@ One live record is made for every frame while the channelizer runs.
        offset rounded half up to 16 bits (:doc:`plan`, section *Tracking*)
    * - 28:11
      - frequency
-     - absolute frequency, 1.2 GHz / 2\ :sup:`19` (2.289 kHz), 0 with no channel
+     - absolute frequency in units of the ``clk_smp`` rate / 2\ :sup:`19`
+       (2.289 kHz at 1.2 GHz, 2.543 kHz at 1.333 GHz), 0 with no channel
    * - 10:0
      - magnitude
      - tracked channel's magnitude divided by 2\ :sup:`9`, rounded down
@@ -397,7 +398,15 @@ command only once the command before it has been carried out and answered
 in the sample domain, and it takes at most one flit per ``clk_ring`` cycle,
 so ``ring_in_ready`` falls once two flits wait. Two register writes to one
 node are therefore carried out at least ten ``clk_ring`` cycles apart
-(about 60 ``clk_smp`` cycles at the design's clocks).
+(about 60 ``clk_smp`` cycles at 0.833 ns and 67 at 0.750 ns).
+
+``config_sync`` relies on this spacing for its own copy of the history
+settings. The copy follows the frames still inside the channelizer and can
+keep the old POST_TRIGGER for up to seven frames after a write, so without
+the spacing a COMMAND trigger sent right behind a POST_TRIGGER write could
+start the post-trigger count with the old value. An assertion that the bench
+binds into ``config_sync`` (``history_setting_check``) checks at every
+COMMAND trigger that the history takes the value of the last write.
 
 A stitching entry is the phase offset for a handoff from channel *from* to
 channel *to*, the bandpass phase of *from* minus that of *to*. It is a 28-bit
@@ -432,7 +441,7 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534105
+     - 0x54534106
      - design identifier in bits 31:8 (0x545341), revision in bits 7:0
        (5 for release 1.5, see the table of releases below)
    * - 1
@@ -641,6 +650,9 @@ own ID:
    * - 1.5
      - 0x54534105
      - RTL, from the tie cells
+   * - 2.0
+     - 0x54534106
+     - RTL, from the tie cells, the same for both speed grades
 
 Writing CONTROL with run set starts the channelizer at the next frame
 boundary. The first live record belongs to the first frame that starts at
