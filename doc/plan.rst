@@ -15,6 +15,20 @@ K = 16 channels and decimation M = 8, so K = 2M (F = 2). The arbitration rule
 is that paper's equation 34. Ports, registers and record formats are in
 :doc:`interface`.
 
+Speed grades
+------------
+
+One layout serves two speed grades. Grade ``tsa`` runs ``clk_smp`` at
+1.2 GHz (0.833 ns) and ``clk_fab`` at 600 MHz, and grade ``tsa1333`` runs
+them at 1.333 GHz (0.750 ns) and 667 MHz. ``clk_ring`` stays at 5 ns and the
+scan clock at 10 ns in both. The layout is built against the faster grade's
+constraints and signed off as both grades from the same netlist, GDS and
+parasitics. Whatever is counted in clock cycles is the same in both grades
+(a record every eight ``clk_smp`` cycles, a live record latency of 42), and
+what is counted in time or frequency follows the grade: the latency is
+35.0 ns at 1.2 GHz and 31.5 ns at 1.333 GHz, and a frequency unit is the
+sample rate / 2\ :sup:`19`.
+
 Data flow
 ---------
 
@@ -207,7 +221,7 @@ The bandpass phase of channel *k* in frame *m* is phase\ :sub:`k` +
 (-1)\ :sup:`km` term, so that channels an odd distance apart agree in odd
 frames and only the static filter term is left for the stitching table. The
 absolute frequency is *T* x 2\ :sup:`15` + *d*\ :sub:`T`, in units of
-1.2 GHz / 2\ :sup:`19`.
+the sample rate / 2\ :sup:`19` (1.2 GHz or 1.333 GHz by the speed grade).
 
 Entry (*a*, *b*) of the stitching table is at address 8\ *a* + *b*. It holds
 the calibrated bandpass phase of channel *a* minus that of channel *b* as a
@@ -337,8 +351,10 @@ Latency is counted from the ``clk_smp`` edge that captures position 0 of a
 frame. The frame's last sample is captured seven cycles later, and its last
 branch pair leaves the MAC's two stages and enters the DFT sum in the same
 pass. The DFT's last sum goes straight into a holding register, from which the
-seven bins leave one per cycle into the CORDIC (a pre-rotation stage and seven
-stages of two iterations). The discriminator and arbiter add one register.
+seven bins leave one per cycle into the CORDIC. The CORDIC has a pre-rotation
+stage and eight iteration stages, where iterations 4 and 5 take a stage each
+and every other stage takes two. The discriminator and arbiter add one
+register.
 
 .. list-table::
    :header-rows: 1
@@ -348,25 +364,40 @@ stages of two iterations). The discriminator and arbiter add one register.
    * - position 7 captured
      - 7
    * - channel 1 result from the arbiter
-     - 21
+     - 22
    * - channel 7 result from the arbiter
-     - 27
+     - 28
    * - live record written to ``u_trace_live``
-     - 35
+     - 36
    * - live record taken on ``trc_*`` (``trc_tready`` high)
      - 42
 
 The 42 cycles are what the testbench measures in every run with ready high,
 against the limit of 96, so a backlog of six frames can still drain without
-breaking the limit. The tracker decides in a six-stage pipeline after
-channel 7, because the stitching read and the ratio comparison do not fit one
-833 ps cycle at SS. The 28-bit offset sum and its rounding must fit within
-these six stages, so the 42 cycles do not change.
+breaking the limit. The figure is counted in ``clk_smp`` cycles, so it holds
+for both speed grades, ``clk_smp`` at 0.833 ns and at 0.750 ns, and the
+testbench measures it at both. The tracker decides in a six-stage pipeline
+after channel 7, because the stitching read and the ratio comparison do not
+fit one ``clk_smp`` cycle at SS. The 28-bit offset sum and its rounding must fit
+within these six stages, so the 42 cycles do not change.
+
+For the 0.750 ns speed grade we split iterations 4 and 5 into a stage each,
+which delays every result by one ``clk_smp`` cycle. Frames start on a
+``clk_smp`` edge that coincides with a ``clk_fab`` edge and records leave on
+``clk_fab`` edges, so a stage added on ``clk_smp`` moves the latency by two
+cycles or not at all. Before the split, the live record was written at the end
+of cycle 35, on the edge at 36, which is also a ``clk_fab`` edge. Now it is
+written at the end of cycle 36, on the edge at 37, between two ``clk_fab``
+edges. The ``clk_fab`` edge at 38 still reads it, so the latency stays at 42.
 
 The trace buffers are written on ``clk_smp`` and read on ``clk_fab``. A live
 record is written at a fixed position of the frame, so its read falls on the
-same ``clk_fab`` edge of every frame. The read side is told a cycle ahead and
-starts no history word on that edge or the one before it.
+same ``clk_fab`` edge of every frame, 38 cycles after position 0. The read side
+starts no history word on the ``clk_fab`` edge at 36, so no history record
+leaves in the ``clk_fab`` cycle before the live one. On that edge it sees the
+tracker's early strobe for the record. We take the write strobe as well, which
+holds back the right edge when the write falls on a ``clk_fab`` edge, as it
+did before the split.
 
 Size
 ----

@@ -31,9 +31,11 @@ module arbiter (
   output logic [2:0]  result_marker_position
 );
 
-  // Frame settings are taken as channel 7 enters the CORDIC and kept until
-  // channel 7 of the next frame does. This covers all seven results of a
-  // frame only for a CORDIC of seven or eight stages.
+  // Frame settings are taken a cycle after channel 7 enters the CORDIC, on
+  // the edge at which the DFT moves on to the next frame, and kept until the
+  // same edge of the next frame. This covers all seven results of a frame
+  // only for a CORDIC of eight or nine stages.
+  logic        tag_enable;
   logic        tag_clk;
   logic        produce;
   logic        restart;
@@ -42,9 +44,16 @@ module arbiter (
   logic [2:0]  marker_position;
   logic [19:0] threshold;
 
+  always_ff @(posedge clk) begin
+    if (reset)
+      tag_enable <= 1'b0;
+    else
+      tag_enable <= tag_load;
+  end
+
   clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    (tag_load),
+    .enable    (tag_enable),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)

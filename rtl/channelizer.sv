@@ -52,8 +52,8 @@ module channelizer #(
 
   // frame timing and delay line
   logic               boundary;
-  logic [12*TAPS-1:0] newer_taps;
-  logic [12*TAPS-1:0] older_taps;
+  logic [18*TAPS-1:0] newer_digits;
+  logic [18*TAPS-1:0] older_digits;
   logic               previous_produce;
   logic               previous_restart;
   logic [6:0]         previous_frame;
@@ -76,8 +76,8 @@ module channelizer #(
     .frames_started           (frames_started),
     .boundary                 (boundary),
     .running                  (running),
-    .newer_taps               (newer_taps),
-    .older_taps               (older_taps),
+    .newer_digits             (newer_digits),
+    .older_digits             (older_digits),
     .previous_produce         (previous_produce),
     .previous_restart         (previous_restart),
     .previous_frame           (previous_frame),
@@ -126,8 +126,8 @@ module channelizer #(
     .in_valid     (word_valid),
     .in_position  (word_position),
     .coefficients (word[28*TAPS-1:0]),
-    .newer_taps   (newer_taps),
-    .older_taps   (older_taps),
+    .newer_digits (newer_digits),
+    .older_digits (older_digits),
     .out_valid    (branch_valid),
     .out_position (branch_position),
     .newer_branch (newer_branch),

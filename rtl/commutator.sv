@@ -3,7 +3,8 @@
 // four edges after the first one out of reset, and the position and frame
 // number then run freely. The channelizer starts and stops at frame
 // boundaries, and each frame hands its settings, marker summary and warm-up
-// state on to the result stage.
+// state on to the result stage. The taps leave as radix-4 Booth digits,
+// encoded from the line stage ahead of each tap and registered beside it.
 module commutator #(
   parameter int TAPS = 8
 ) (
@@ -19,8 +20,8 @@ module commutator #(
   output logic               frames_started,
   output logic               boundary,
   output logic               running,
-  output logic [12*TAPS-1:0] newer_taps,
-  output logic [12*TAPS-1:0] older_taps,
+  output logic [18*TAPS-1:0] newer_digits,
+  output logic [18*TAPS-1:0] older_digits,
   output logic               previous_produce,
   output logic               previous_restart,
   output logic [6:0]         previous_frame,
@@ -85,9 +86,35 @@ module commutator #(
       line[i] <= line[i-1];
   end
 
+  // Booth digits of the taps
+  // Each tap's digits are encoded from the stage ahead of it and written on
+  // the same edge as the tap, so they always match line[16t] and
+  // line[16t + 8]. This takes the encoding off the path into the MAC's
+  // product registers at no cost in latency. A digit is {negative, double,
+  // single}, and 111 is zero.
+  function automatic logic [17:0] booth_digits(input logic [11:0] value);
+    logic [12:0] bits;
+    logic [17:0] digits;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      digits[3*k+2] = bits[2*k+2];
+      digits[3*k+1] = bits[2*k+2] != bits[2*k+1] && bits[2*k+1] == bits[2*k];
+      digits[3*k]   = bits[2*k+1] != bits[2*k];
+    end
+    return digits;
+  endfunction
+
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
-    assign newer_taps[12*t +: 12] = line[16*t];
-    assign older_taps[12*t +: 12] = line[16*t + 8];
+    if (t == 0) begin : g_first
+      always_ff @(posedge line_clk)
+        newer_digits[17:0] <= booth_digits(sample);
+    end else begin : g_later
+      always_ff @(posedge line_clk)
+        newer_digits[18*t +: 18] <= booth_digits(line[16*t - 1]);
+    end
+
+    always_ff @(posedge line_clk)
+      older_digits[18*t +: 18] <= booth_digits(line[16*t + 7]);
   end
 
   // marker summary of the frame being captured

@@ -1,6 +1,6 @@
 // Vectoring CORDIC for one channel per cycle, giving the magnitude
-// floor(x14/8) and the phase z14 after a pre-rotation stage and seven stages
-// of two iterations. The (-1)^km sign of odd channels is applied here rather
+// floor(x14/8) and the phase z14 after a pre-rotation stage and eight
+// iteration stages. The (-1)^km sign of odd channels is applied here rather
 // than in the DFT. A negated bin has the same |X|, so only the pre-rotation
 // choice and the sign of y change and no negator is needed.
 module cordic (
@@ -18,7 +18,7 @@ module cordic (
   output logic [15:0] phase
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   typedef struct packed {
     logic signed [23:0] x;
@@ -42,6 +42,22 @@ module cordic (
       11:      return 16'd5;
       12:      return 16'd3;
       default: return 16'd1;
+    endcase
+  endfunction
+
+  // Iterations 4 and 5 get a stage each and the other stages two. The stage
+  // that held both had the least setup slack with clk_smp at 750 ps.
+  function automatic int first_iteration(input int s);
+    case (s)
+      1:       return 0;
+      2:       return 2;
+      3:       return 4;
+      4:       return 5;
+      5:       return 6;
+      6:       return 8;
+      7:       return 10;
+      8:       return 12;
+      default: return 14;
     endcase
   endfunction
 
@@ -110,18 +126,27 @@ module cordic (
 
   // iterations
   for (genvar s = 1; s < STAGES; s++) begin : g_stage
+    localparam int FIRST = first_iteration(s);
+
     logic       stage_clk;
+    vector_t    previous;
     vector_t    next;
     logic [2:0] next_channel;
     vector_t    state_q;
     logic [2:0] channel_q;
 
     if (s == 1) begin : g_first
-      assign next = rotate(rotate(entry, 0), 1);
+      assign previous = entry;
       assign next_channel = entry_channel;
     end else begin : g_later
-      assign next = rotate(rotate(state[s-1], 2*s - 2), 2*s - 1);
+      assign previous = state[s-1];
       assign next_channel = channel[s-1];
+    end
+
+    if (first_iteration(s + 1) - FIRST == 1) begin : g_single
+      assign next = rotate(previous, FIRST);
+    end else begin : g_double
+      assign next = rotate(rotate(previous, FIRST), FIRST + 1);
     end
 
     clock_gate u_stage_gate (

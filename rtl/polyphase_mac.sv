@@ -1,8 +1,10 @@
 // Polyphase filter arithmetic, two branch outputs per cycle. The newer taps
 // meet coefficient slots 0 to TAPS-1 and give branch 7 - c, the older taps
-// meet slots TAPS to 2*TAPS-1 and give branch 15 - c. The products are
-// registered, then each half is summed, floored by 2^10 and saturated to
-// 18 bits in the second stage.
+// meet slots TAPS to 2*TAPS-1 and give branch 15 - c. The taps arrive as
+// the commutator's radix-4 Booth digits, so each product is the sum of six
+// selected multiples of the coefficient. The products are registered, then
+// each half is summed, floored by 2^10 and saturated to 18 bits in the
+// second stage.
 module polyphase_mac #(
   parameter int TAPS = 8
 ) (
@@ -12,8 +14,8 @@ module polyphase_mac #(
   input  logic               in_valid,
   input  logic [2:0]         in_position,
   input  logic [28*TAPS-1:0] coefficients,
-  input  logic [12*TAPS-1:0] newer_taps,
-  input  logic [12*TAPS-1:0] older_taps,
+  input  logic [18*TAPS-1:0] newer_digits,
+  input  logic [18*TAPS-1:0] older_digits,
   output logic               out_valid,
   output logic [2:0]         out_position,
   output logic [17:0]        newer_branch,
@@ -36,8 +38,6 @@ module polyphase_mac #(
   logic               product_clk;
   logic signed [13:0] newer_coefficient [TAPS];
   logic signed [13:0] older_coefficient [TAPS];
-  logic signed [11:0] newer_sample [TAPS];
-  logic signed [11:0] older_sample [TAPS];
   logic signed [25:0] newer_product [TAPS];
   logic signed [25:0] older_product [TAPS];
   logic [2:0]         product_position;
@@ -45,9 +45,36 @@ module polyphase_mac #(
   for (genvar t = 0; t < TAPS; t++) begin : g_operand
     assign newer_coefficient[t] = coefficients[14*t +: 14];
     assign older_coefficient[t] = coefficients[14*(TAPS+t) +: 14];
-    assign newer_sample[t] = newer_taps[12*t +: 12];
-    assign older_sample[t] = older_taps[12*t +: 12];
   end
+
+  // A negative digit takes the complement of its multiple, and the missing
+  // ones join as a seventh operand, so no partial product has a carry chain
+  // of its own.
+  function automatic logic signed [25:0] partial(input logic signed [13:0] coefficient,
+                                                 input logic [2:0] digit, input int k);
+    logic signed [15:0] multiple;
+    if (digit[1])
+      multiple = 16'(coefficient) <<< 1;
+    else if (digit[0])
+      multiple = 16'(coefficient);
+    else
+      multiple = '0;
+    if (digit[2])
+      multiple = ~multiple;
+    return 26'(multiple) <<< (2 * k);
+  endfunction
+
+  function automatic logic signed [25:0] product(input logic signed [13:0] coefficient,
+                                                 input logic [17:0] digits);
+    logic [25:0] ones;
+    ones = '0;
+    for (int k = 0; k < 6; k++)
+      ones[2*k] = digits[3*k+2];
+    return partial(coefficient, digits[2:0], 0) + partial(coefficient, digits[5:3], 1)
+         + partial(coefficient, digits[8:6], 2) + partial(coefficient, digits[11:9], 3)
+         + partial(coefficient, digits[14:12], 4) + partial(coefficient, digits[17:15], 5)
+         + $signed(ones);
+  endfunction
 
   clock_gate u_product_gate (
     .clk       (clk),
@@ -59,8 +86,8 @@ module polyphase_mac #(
 
   always_ff @(posedge product_clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      newer_product[t] <= newer_coefficient[t] * newer_sample[t];
-      older_product[t] <= older_coefficient[t] * older_sample[t];
+      newer_product[t] <= product(newer_coefficient[t], newer_digits[18*t +: 18]);
+      older_product[t] <= product(older_coefficient[t], older_digits[18*t +: 18]);
     end
     product_position <= in_position;
   end

@@ -51,6 +51,11 @@ module trace_formatter (
 
   assign live_full = live_write_pointer == {~live_read_pointer[7], live_read_pointer[6:0]};
   assign live_write = record_valid && !live_full && !fab_reset;
+
+  // A live record is written on the clk_smp edge 37 cycles after position 0
+  // of its frame, between two clk_fab edges, and read on the clk_fab edge at
+  // 38. We hold history back on the edge at 36, which sees record_next, and
+  // keep record_valid so that a write on a clk_fab edge holds the right one.
   assign live_soon = record_next || record_valid;
 
   always_ff @(posedge clk) begin
