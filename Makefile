@@ -54,7 +54,7 @@ flow-ci: spares
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns when an input's content changes and not when it is only touched.
-LAYOUT_COMMON = flow/settings.tcl tools/layout_hooks.tcl $(SDC_FILE)
+LAYOUT_COMMON = flow/settings.tcl flow/extract.tcl tools/layout_hooks.tcl $(SDC_FILE)
 INPUTS_synth = tools/synth.tcl $(SDC_FILE) $(RTL_FILES)
 INPUTS_floorplan = flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/synth/tsa.v
 INPUTS_pdn = flow/pdn.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb

@@ -1,5 +1,6 @@
 # Settings shared by every stage
 
+set ::flow_scripts [file normalize [file dirname [info script]]]
 source [file dirname [info script]]/../tools/layout_hooks.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -246,10 +247,17 @@ foreach vt {R L SL} {
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Parasitics of the routed layout, handed to the timer through a SPEF file
+# The layout tool's own extractor read about 10% more capacitance than
+# sign-off's from the same DEF and rules, 20 to 25% on the clock lift nets,
+# which put the shift-mode hold of clk_smp to clk_ring paths 30 ps over
+# sign-off's. The routed layout is therefore extracted by OpenROAD, as
+# sign-off extracts it (flow/extract.tcl).
 proc read_extracted_parasitics {spef} {
-  global rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -exit \
+    $::flow_scripts/extract.tcl > [file rootname $spef]_extract.log 2>@1
+  file delete $def
   read_spef $spef
 }
 
