@@ -758,3 +758,82 @@ covers each:
        would close each.
      - ``runs/17_trial.rst``; open until the speed grade is built
 
+
+Review of the speed-grade plan
+------------------------------
+
+The plan for the 1.333 GHz grade and the bench of run 16 (project at
+``8b789dd``) were read against the requirements and both levels' limits
+before release 2.0 was built. Its findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - An added ``clk_smp`` stage was expected to move the live record
+       latency from 42 to 43 cycles. Frames start on an edge shared with
+       ``clk_fab`` and records leave on ``clk_fab`` edges, so the latency
+       keeps its parity, and a figure of 43 in the specification would put
+       the instrument's fixed offset one sample off.
+     - serious
+     - The plan says 0 or 2 by the parity of the live write edge, the
+       figure comes from the bench, and the history hold-back is derived
+       again from the new write edge.
+     - The CORDIC's added stage moves the write from the edge at 36 to 37,
+       still read at 38: 42 cycles, measured by the bench at 0.833, 0.800,
+       0.750 and 0.700 ns and in both levels' sign-off runs; the hold-back
+       stays on the edge at 36 and a copy without it fails the bench
+       (:doc:`plan`, section *Pipeline and latency*; ``runs/18_closure.rst``)
+   * - J2
+     - Sign-off's window for port registers is 5% of the period, 37.5 ps
+       on ``clk_smp`` at 0.750 ns against 41.7 ps at 0.833 ns, so one tree
+       could pass tsa and fail tsa1333.
+     - minor
+     - The faster grade's window binds the one tree.
+     - The tsa1333 sign-off's clock check at every corner, and
+       ``scripts/port_offsets.py`` giving each grade's worst port register
+       offset (``runs/19_release.rst``)
+   * - J3
+     - "Only the period lines differ" would leave the crossing and reset
+       bounds at 833 ps in the faster grade.
+     - minor
+     - Each grade's func SDC is written from one source with its periods,
+       and the bounds follow them.
+     - ``make grade-check`` (in CI), the sdc and exceptions checks at both
+       levels, and the table of bounds in ``doc/floorplan.rst``
+   * - J4
+     - The sign-off command allows 1.5 times the planned cells, so both
+       levels pass up to 150,000 synthesized cells.
+     - minor
+     - The limits are not changed. The placed count is reported in every
+       run.
+     - the runs' records
+   * - J5
+     - ``config_sync``'s copy of the history settings would give a COMMAND
+       trigger the old POST_TRIGGER if the trigger came soon after the
+       write. Only the ring node's pacing prevents it, and nothing checked
+       it.
+     - minor
+     - :doc:`interface` states the dependency, and an assertion bound into
+       ``config_sync`` checks every COMMAND trigger the armed history
+       takes.
+     - ``make setting-check`` in CI, seen to fire on a copy of the ring
+       node without its pacing (``tb/README.rst``, section *History setting
+       at a trigger*)
+   * - I5
+     - The flow's extraction gave the clock lift nets about 20% more
+       capacitance than sign-off's, and the flow's SS figures steer the
+       faster grade's closure.
+     - minor
+     - The cause is the layout tool's extractor itself, not a setting. The
+       flow now extracts with OpenROAD and sign-off's rules, and compares
+       its SS setup with sign-off's end by end.
+     - ``runs/18_closure.rst`` (cause, the 100 worst ends on build A, and a
+       hold path that the old extraction put 30 ps over sign-off's),
+       ``make setup-compare`` on release 2.0 (``runs/19_release.rst``)

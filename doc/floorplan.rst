@@ -421,8 +421,16 @@ free cells alone still fit two changes of the dry run's size within 20 um
 Constraints
 -----------
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` are arranged by clock
-and interface. Times are in ps and loads in fF.
+The functional constraints are written once, in
+``constraints/func_source.sdc``, and ``scripts/grade_sdc.py`` writes each
+speed grade's file from it, ``constraints/func_tsa1333.sdc`` and
+``constraints/func_tsa.sdc``, with that grade's periods from its limits at
+the top. The layout is built against ``func_tsa1333.sdc``, and each grade's
+sign-off reads its own. ``constraints/shift.sdc`` serves both grades. The
+files are arranged by clock and interface, with times in ps and loads in fF.
+``make grade-check`` fails if a written file differs from what the
+generator gives, or if a grade's design configuration, SDC and limits
+disagree on a period.
 
 .. list-table::
    :header-rows: 1
@@ -466,13 +474,29 @@ by 16 to 21 ps at FF and meet setup at SS by 118 to 132 ps (run 10: 73 to
 There are two kinds of exception, both with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``:
 
-- Each reset port is bounded to one period of its own domain (833, 1666 and
-  5000 ps) up to the first stage of its synchronizer.
-- Every path between ``clk_ring`` and ``clk_smp`` is bounded to 833 ps in both
-  directions. These are the request and answer toggles, the other side's
+- Each reset port is bounded to one period of its own domain up to the
+  first stage of its synchronizer.
+- Every path between ``clk_ring`` and ``clk_smp`` is bounded to one
+  ``clk_smp`` period in both directions. These are the request and answer toggles, the other side's
   reset state, and the command and answer words that are held stable
   beside them. One ``clk_smp`` period keeps the data ahead of the toggle,
   which needs at least one more ``clk_smp`` edge to pass the synchronizer.
+
+.. list-table:: Bounds that follow the period (ps)
+   :header-rows: 1
+
+   * - bound
+     - ``tsa``
+     - ``tsa1333``
+   * - ``rst_smp_n``, ``clk_ring`` to ``clk_smp`` and back
+     - 833
+     - 750
+   * - ``rst_fab_n``
+     - 1666
+     - 1500
+   * - ``rst_ring_n``
+     - 5000
+     - 5000
 
 ``clk_smp`` and ``clk_fab`` are both created at time zero and timed together
 in both directions. Cells and nets carry 5% early and late derates, and the

@@ -8,8 +8,37 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 15, release 1.5 (see
-``runs/15_release.rst``).
+Unless a figure says otherwise, it comes from run 19, release 2.0 (see
+``runs/19_release.rst``).
+
+Release 2.0
+-----------
+
+Release 2.0 is one layout with two speed grades. Grade ``tsa1333`` runs
+``clk_smp`` at 1.333 GHz (0.750 ns) and ``clk_fab`` at 667 MHz (1.500 ns),
+and grade ``tsa`` at 1.2 GHz and 600 MHz as before. ``clk_ring`` stays at
+5 ns and the scan clock at 10 ns. The layout is built against the faster
+grade's constraints and signed off as both from the same netlist, GDS and
+parasitics, so the chip takes the same files for either grade except the
+functional-mode SDC, of which each grade has its own. For the chip it
+changes these:
+
+- ID reads 0x54534106 in both grades.
+- The live record latency stays 42 ``clk_smp`` cycles: 35.0 ns at 1.2 GHz
+  and 31.5 ns at 1.333 GHz. A frequency unit in a record is the sample
+  rate / 2\ :sup:`19`, 2.289 kHz or 2.543 kHz.
+- The CORDIC has one more stage and the MAC takes its taps as Booth
+  digits, so the register count and the scan chains differ from release
+  1.5's (8 chains of 865 or 866 flops), and a test program must take them
+  from release 2.0's netlist.
+- The reset bounds and the ``clk_ring`` crossings follow each grade's
+  periods (see `Resets`_).
+
+No port, pin shape, pin order, budget, clock pin, supply strap or outline
+changes, and the abstract LEF has release 1.5's size and pins. The port
+budgets are absolute, so the sample input keeps 300 ps after its edge and
+has 450 ps left at 0.750 ns. Every cell and wire was placed and routed
+again, and there are 53 spare islands.
 
 Release 1.5
 -----------
@@ -148,12 +177,36 @@ with no synchronizer, so any skew between the two pins comes straight out of
 their setup and hold margins. ``clk_ring``
 (200 MHz) is asynchronous to both.
 
+.. list-table:: Clock periods by grade (ns)
+   :header-rows: 1
+
+   * - clock
+     - ``tsa``
+     - ``tsa1333``
+   * - ``clk_smp``
+     - 0.833
+     - 0.750
+   * - ``clk_fab``
+     - 1.666
+     - 1.500
+   * - ``clk_ring``
+     - 5.0
+     - 5.0
+   * - scan clock (shift mode, all three pins)
+     - 10.0
+     - 10.0
+
+The tree is the same in both grades. Sign-off holds the registers on port
+paths within 5% of the period of the clock's mean arrival, so the faster
+grade's 37.5 ps on ``clk_smp`` and 75 ps on ``clk_fab`` bind it. The worst
+such register lies 4.0 ps from the mean (SS, ``clk_smp``).
+
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
 ``clk_fab`` about 287 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 15
+.. list-table:: Clock insertion (ps), run 19, both grades
    :header-rows: 1
 
    * - corner
@@ -161,25 +214,26 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 336.5 / 339.9 / 347.2
-     - 329.6 / 335.0 / 338.6
-     - -4.9
+     - 329.9 / 337.7 / 346.8
+     - 333.5 / 335.0 / 336.5
+     - -2.6
    * - TT
-     - 281.9 / 285.5 / 292.7
-     - 284.1 / 287.3 / 289.2
-     - +1.8
+     - 278.8 / 285.2 / 291.8
+     - 287.1 / 288.1 / 291.9
+     - +3.0
    * - FF
-     - 253.3 / 257.3 / 264.8
-     - 261.6 / 263.3 / 264.1
-     - +6.0
+     - 252.7 / 258.3 / 263.4
+     - 263.1 / 264.5 / 269.9
+     - +6.2
 
 The window is 250 to 350 ps at every corner, and both clocks lie inside it
 at SS, TT and FF. The middle of each tree is set on the routed layout (see
 ``doc/floorplan.rst``, section Clock trees), so the figures above are those
-of the final wires. The trees were built again for release 1.5 and also
-clock the 52 spare registers, so the arrivals differ from release 1.3's and
-1.4's by up to 2.9 ps for ``clk_smp`` and 4.5 ps for ``clk_fab``, all
-inside the window.
+of the final wires. Release 2.0 extracts those wires as sign-off does,
+where earlier releases read the lift nets about 20% heavier, so its trim
+puts ``clk_ring`` about 25 ps later than release 1.5 did (387 ps at SS
+against 363). ``clk_ring`` has no insertion window, since it crosses only
+through synchronizers and held words.
 
 Resets
 ------
@@ -189,7 +243,8 @@ through a two-stage synchronizer, so both its assertion and its release take
 effect on a clock edge of that domain. A reset must be held low for at
 least 100 ns with all three clocks running. The path from each reset pin to
 its first synchronizer stage is bounded to one period of its domain (833,
-1666 and 5000 ps) and has no hold check.
+1666 and 5000 ps in grade ``tsa``, 750, 1500 and 5000 ps in grade
+``tsa1333``) and has no hold check.
 
 .. list-table::
    :header-rows: 1
