@@ -532,3 +532,13 @@ and +18.8 ps on run 11.
 
 All these figures rest on the typical-only memory views and are estimates.
 ``make dplace`` writes the current list to ``build/flow/worst_paths.rpt``.
+
+At 750 ps the same stage also sizes registers. Each register that launches
+or captures a path with less than 40 ps of setup slack there takes SLVT,
+and a launching one with four loads or more the next drive, before the
+tree is built on them (``flop_margin`` and ``flop_fanout`` in
+``flow/settings.tcl``). Repair never sizes a register, because a register's
+clock pin is a load of the tree, which the tree stage balances to the
+insertion window and the port registers' window. On release 2.0 the rule
+moved 476 registers to SLVT, 36 of them to the next drive, and took the
+stage from -33.1 ps to -2.1 ps (``runs/18_closure.rst``).

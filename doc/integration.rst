@@ -289,10 +289,10 @@ that start and end in ``clk_smp``, STATUS bit 11's among them since release
 chains, placed after stitching. Within a chain, a third of its ``clk_smp`` flops come
 first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 ``clk_fab`` flops and the last third. A DLLx1 lockup latch sits at each
-change of domain. The flops have QN outputs only, and chains 2 and 6
-deliver their pattern inverted at ``scan_out``.
+change of domain. The flops have QN outputs only, and chains 0, 2, 4, 5
+and 7 deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 15), in shift order
+.. list-table:: Chains of the final netlist (run 19), in shift order
    :header-rows: 1
 
    * - chain
@@ -300,35 +300,35 @@ deliver their pattern inverted at ``scan_out``.
      - lockups
      - domains, in order
    * - 0
-     - 818
-     - 2
-     - smp, ring, smp
+     - 865
+     - 4
+     - smp, ring, smp, fab, smp
    * - 1
-     - 818
+     - 866
      - 4
      - smp, ring, smp, fab, smp
    * - 2
-     - 817
-     - 2
-     - smp, ring, smp
-   * - 3
-     - 818
+     - 865
      - 4
      - smp, ring, smp, fab, smp
+   * - 3
+     - 866
+     - 2
+     - smp, ring, smp
    * - 4
-     - 818
+     - 865
      - 4
      - smp, ring, smp, fab, smp
    * - 5
-     - 818
+     - 865
      - 4
      - smp, ring, smp, fab, smp
    * - 6
-     - 817
+     - 866
      - 0
      - smp
    * - 7
-     - 818
+     - 865
      - 2
      - smp, ring, smp
 
@@ -351,43 +351,53 @@ doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
 5.4 um pitch. The memories' supply bars on M4 are joined to the M5 stripes
 that pass over them.
 
-At the testbench's sustained workload the block draws 82.6 mW, and the
-static drop with the supply fed at the M7 straps is 2.06% (14.4 mV) against
-a limit of 3%. The memories make 67.7 mW of that power, from their views and
-fixed figures of 8, 5, 4 and 1.5 mW for each instance of the four memory
-types, so both figures are estimates.
+At the testbench's sustained workload the block draws 92.6 mW in grade
+``tsa1333`` and 83.9 mW in grade ``tsa``, and the static drop with the
+supply fed at the M7 straps is 2.30% (16.1 mV) and 2.06% (14.4 mV)
+against a limit of 3%. The memories make 75.4 and 67.7 mW of that power,
+from their views and fixed figures for each instance of the four memory
+types (8.9, 5.6, 4.5 and 1.7 mW at 1.333 GHz, 8, 5, 4 and 1.5 mW at
+1.2 GHz), so both figures are estimates.
 
-.. list-table:: Power at TT on the workload, run 15 (mW, estimates)
+.. list-table:: Power at TT on the workload, run 19 (mW, estimates)
    :header-rows: 1
 
    * - group
-     - power
+     - ``tsa1333``
+     - ``tsa``
    * - registers
-     - 6.09
+     - 6.90
+     - 6.55
    * - logic
-     - 4.33
+     - 5.25
+     - 4.84
    * - clock trees
-     - 4.49
+     - 5.08
+     - 4.85
    * - memories
-     - 67.68
+     - 75.38
+     - 67.66
    * - total
-     - 82.59
+     - 92.60
+     - 83.90
 
-By kind, the cells and the memories' Liberty figures draw 38.92 mW internal,
-5.04 mW switching and 1.13 mW leakage. Leakage alone, from the flow's report
-at each corner with no activity, is 527.8 uW (SS), 77.4 uW (TT) and
-48.7 uW (FF) for the cells, and 1,030 uW for the memories at every corner,
-since they have a typical view only.
+By kind, the cells and the memories' Liberty figures draw 43.74 and
+39.91 mW internal, 5.71 and 5.34 mW switching and 1.15 mW leakage. Leakage
+alone, from the flow's report at each corner with no activity, is
+668.0 uW (SS), 99.3 uW (TT) and 62.5 uW (FF) for the cells, and 1,030 uW
+for the memories at every corner, since they have a typical view only.
 
 Hand-off files
 --------------
 
 ``make views`` writes the files below into ``build/views`` from the final
 layout, without running any layout stage, and fails if any of them is
-missing, empty or older than the layout. ``make sdc-check`` reads the two
-SDCs back and compares them with the sign-off run of the same layout
-(``make signoff``, or ``make signoff-slack`` with
-``SIGNOFF_SLACK=build/signoff/slack``).
+missing, empty or older than the layout. The layout, netlist, timing models,
+parasitics and shift-mode SDC serve both grades, and ``build/views/tsa1333``
+and ``build/views/tsa`` hold each grade's func-mode SDC, hold reports and
+clock insertion. ``make sdc-check`` reads each grade's SDCs back and
+compares them with that level's sign-off run of the same layout (``make
+signoff``, or ``make signoff-slack`` with ``SIGNOFF_SLACK=build/signoff/slack_``).
 
 .. list-table::
    :header-rows: 1
@@ -411,49 +421,60 @@ SDCs back and compares them with the sign-off run of the same layout
    * - ``tsa_ss.spef``, ``tsa_tt.spef``, ``tsa_ff.spef``
      - parasitics of the final layout
      - ``make sdc-check``
-   * - ``tsa_func.sdc``, ``tsa_shift.sdc``
-     - constraints of both modes, port budgets tied to a register clock pin
+   * - ``tsa_shift.sdc``, ``GRADE/tsa_func.sdc``
+     - constraints of shift mode and of each grade's func mode, port budgets
+       tied to a register clock pin
      - ``make sdc-check``: no warning, slack as sign-off's (see below)
-   * - ``clock_insertion.rpt``, ``clock_latency_*.tsv``
+   * - ``GRADE/clock_insertion.rpt``, ``clock_latency_*.tsv``
      - insertion of ``clk_smp`` and ``clk_fab``, and every sink's arrival
      - ``scripts/clock_report.py``
-   * - ``hold_MODE_CORNER.rpt``
+   * - ``GRADE/hold_MODE_CORNER.rpt``
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 15, ps)
+.. list-table:: Results on the final layout (run 19, ps)
    :header-rows: 1
 
    * - figure
      - SS
      - TT
      - FF
-   * - setup, functional mode (sign-off)
-     - +21.8
-     - +169.7
-     - +212.1
-   * - hold, functional and shift mode (sign-off)
-     - +30.4
-     - +18.7
-     - +9.7
-   * - setup, functional mode, hand-off SDC and views in OpenSTA
-     - +16.2
-     - +171.6
-     - +213.1
+   * - setup, functional mode, ``tsa1333`` (sign-off)
+     - +17.0
+     - +159.6
+     - +198.4
+   * - setup, functional mode, ``tsa`` (sign-off)
+     - +100.0
+     - +201.1
+     - +239.9
+   * - hold, functional mode, both grades (sign-off)
+     - +29.4
+     - +18.3
+     - +8.0
+   * - hold, shift mode (sign-off)
+     - +29.4
+     - +18.3
+     - +9.6
+   * - setup, functional mode, ``tsa1333``, hand-off SDC and views in OpenSTA
+     - +17.0
+     - +159.6
+     - +198.4
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +30.9
-     - +18.9
-     - +7.4
+     - +29.4
+     - +18.3
+     - +8.0
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 4.9%
-     - 4.9%
-     - 4.9%
+     - 4.8%
+     - 4.8%
+     - 4.8%
 
-On sign-off's own parasitics, the hand-off SDCs give every worst setup and
-hold slack, to registers and to outputs, within 1.4 ps of sign-off's, in
-both modes (run 15). What is left comes from the reference pins. Sign-off
-takes the pin nearest the mean at each corner on its own, and the hand-off
-SDC one pin for all three corners.
+The views' parasitics are sign-off's own extraction since release 2.0, so
+the hand-off SDCs give every worst setup and hold slack to registers
+within 0.1 ps of sign-off's in functional mode, and outputs within 1 ps.
+In shift mode the plain timer, which keeps the clock gates' test-pin
+condition, reads hold up to 11.6 ps and output hold up to 28 ps more
+optimistic than sign-off, and equals it once that condition is dropped (see
+below).
 
 What the views leave out
 ------------------------
@@ -465,9 +486,9 @@ What the views leave out
   block and are not in the models either. The chip must treat the reset
   pins as asynchronous inputs.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the
-  same parasitics and the corners differ only in the cell libraries. The
-  views' extraction is not sign-off's own, and the worst setup reads up
-  to 6 ps lower on it (16.2 against 21.8 ps at SS in run 15).
+  same parasitics and the corners differ only in the cell libraries. They
+  are OpenROAD's extraction with sign-off's rules, the same as sign-off's
+  own.
 - The memories have typical views only, and carry a 10% derate at every
   corner. Every figure that rests on them is an estimate: slack through the
   memory pins, hold repair at those pins, and the power and IR drop.
@@ -475,9 +496,9 @@ What the views leave out
   no layout.
 - In shift mode ``scan_en`` holds the clock gates open. With the kit's
   clock-gate views, OpenSTA then passes no clock edge through a gate, so a
-  plain session leaves the registers behind the 29 gates untimed. Sign-off
+  plain session leaves the registers behind the 30 gates untimed. Sign-off
   drops the condition on the gate's clock arc that causes it, and the chip's
-  timing should do the same. Without that, shift-mode hold reads up to 7 ps
-  and output hold up to 34 ps too optimistic. The reference pins of the
+  timing should do the same. Without that, shift-mode hold reads up to
+  11.6 ps and output hold up to 28 ps too optimistic (run 19). The reference pins of the
   hand-off SDCs are taken from registers that no clock gate drives, so the
   ports stay timed either way.

@@ -193,7 +193,8 @@ One live record is made for every frame while the channelizer runs.
 The latency of a live record is counted in ``clk_smp`` cycles from the edge
 that captures position 0 of its frame to the ``clk_fab`` edge on which the
 record is taken. With ``trc_tready`` held high and no backlog it is the same
-for every record, and it must not exceed 96 cycles.
+for every record, and it must not exceed 96 cycles. It is 42 cycles in both
+speed grades, 35.0 ns at 1.2 GHz and 31.5 ns at 1.333 GHz.
 
 History record (type 1)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,9 +3,10 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7 and 10 to 16 take slack from the sign-off command, and
-rows 1, 3, 8, 9 and 17 from the flow's own reports on the ECO stage's
-extracted parasitics.
+both modes. Rows 2, 4 to 7, 10 to 16 and 19 take slack from the sign-off
+command, and rows 1, 3, 8, 9, 17 and 18 from the flow's own reports on the
+ECO stage's extracted parasitics. Rows 17 to 19 are timed at ``clk_smp``
+750 ps, row 19 at 833 ps as well (level ``tsa``).
 Insertion is the mean clock arrival at the flops at TT, and skew is the
 spread of those arrivals at the worst corner, both from
 ``scripts/clock_report.py``. Overflow is that of global routing, and DRC
@@ -261,6 +262,45 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 21.2%
      - 285 / 289
      - 13
+   * - 18 A
+     - 6c79c2b, release 1.5's RTL at revision 6
+     - full sign-off at both levels, FAIL on the record alone
+     - +13.0
+     - 0
+     - +31.1 / +18.5 / +5.5
+     - 0
+     - 0 / 0
+     - 5,924, 54.9%
+     - 5.1%
+     - 20.3%
+     - 286 / 288
+     - 13
+   * - 18 D
+     - 7ccc295, with the flow's old extraction
+     - full sign-off at tsa1333, FAIL on the record alone
+     - +7.3
+     - 0
+     - +30.9 / +18.7 / +7.0
+     - 0
+     - 0 / 0
+     - 6,153, 56.0%
+     - 4.8%
+     - 18.4%
+     - 286 / 287
+     - 18
+   * - 19
+     - 837a527, release 2.0
+     - full sign-off at both levels, PASS
+     - +17.0 (tsa1333), +100.0 (tsa)
+     - 0
+     - +29.4 / +18.3 / +8.0
+     - 0
+     - 0 / 0
+     - 6,153, 56.0%
+     - 4.8%
+     - 18.4%
+     - 285 / 288
+     - 17
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -352,5 +392,15 @@ Records
   placement and the clock tree, the worst paths of each class and what
   would close each). ``17_trial_layout.png`` is its final layout.
 
-``signoff.csv`` holds the main figures of run 16 for the sign-off's record
-check.
+- ``18_closure.rst``: the 1.333 GHz grade closed at its cause (the
+  register rule at placement, the Booth digits and the CORDIC split judged
+  on the class tables of five builds, the latency kept at 42, the RTL
+  freeze, the extraction gap traced to the layout tool's extractor and the
+  hold path it hid). Rows 18 A and 18 D are two of its builds.
+- ``19_release.rst``: release 2.0, one layout signed off at both levels
+  (sign-off, before and after against runs 15 and 17, port registers, hold
+  by class, the flow against sign-off, views, spares, mutant draws, DRC
+  draws). ``19_layout.png`` is its picture.
+
+``signoff.csv`` holds the main figures of run 19 at both levels, ``tsa1333``
+and ``tsa``, for the sign-off's record check.
