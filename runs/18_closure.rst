@@ -235,5 +235,8 @@ What was not done
   no further stage was added (see above).
 - Build B was not taken past the tree, and build C was built from a copy
   of the RTL with revision 5, which changes only the ID's tie cells.
+- The CORDIC comparison over 359,676 inputs was a bench of its own outside
+  the project, and is not kept. The project's bench covers the CORDIC at
+  four periods.
 - Shift mode and the TT and FF corners were compared with sign-off only
   for hold, on the worst ends each check reports.

@@ -390,3 +390,10 @@ What failed or went unchecked
   was found that changes a cell on the routed layout.
 - The memories' timing, power and IR drop rest on typical-only views and
   fixed figures, and are estimates.
+- The spare islands follow release 1.5's rules but number 53, not 52.
+- ``clk_ring``'s insertion rose from 363 to 387 ps at SS once the trim saw
+  sign-off's parasitics. No limit bounds it, and its port registers stay
+  2.9 ps from their mean.
+- The record run's checkout lay where the sign-off command finds no lock,
+  so its lock check was not applicable. The release runs checked the lock
+  at both levels.
