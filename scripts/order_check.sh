@@ -3,21 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The simulator command is followed by the top module and "-f FILE_LIST"
-sim=${FOUR_STATE_SIM:-}
-if [ -z "$sim" ] && [ -f tools/tools.mk ]; then
-  sim=$(printf 'print:\n\t@echo $(FOUR_STATE_SIM)\n' | make -s -f tools/tools.mk -f - print 2>/dev/null)
-fi
-if [ -z "$sim" ]; then
-  echo "ORDER CHECK FAIL: no simulator command (FOUR_STATE_SIM) in the environment or tools/tools.mk"
-  exit 2
-fi
-
-# The release's ID, as the sign-off bench takes it from the design configuration
-id=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["defines"]["TSA_ID"])') || {
-  echo "ORDER CHECK FAIL: no TSA_ID in design.json"
-  exit 2
-}
+label="ORDER CHECK"
+source scripts/four_state.sh
 
 work=${BUILD_DIR:-build}/order_check
 files=${ORDER_CHECK_FILES:-tb/files.f}
