@@ -228,7 +228,7 @@ the same extraction as sign-off.
    * - DRC draws, windows checked
      - 48 draws, 216 of 228
      - not run
-     - draws still running, each finished one clean
+     - 48 draws clean, 215 of 228
      - the same
 
 The aim of the plan was no more failing ends after the tree at 0.750 ns
@@ -326,9 +326,12 @@ Mutant draws
 ------------
 
 Each level's sign-off runs the locked draw: 29 of 30 and 19 of 20 at both.
-Seeds 1 to 7 were drawn at ``tsa1333``, each in a run of its own::
+Seeds 1 to 7 were drawn at both levels, each in a run of its own::
 
-  signoff run signoff/tsa1333.toml --only design,mutants --seed N --out DIR -j 3
+  signoff run signoff/LEVEL.toml --only design,mutants --seed N --out DIR -j 3
+
+A seed draws the same mutants at both levels, and each draw gave the same
+counts and the same survivors at both periods:
 
 .. list-table::
    :header-rows: 1
@@ -375,15 +378,87 @@ later change of the bench.
 DRC draws
 ---------
 
-The draws of run 15 are being repeated over the new GDS, seed for seed, each in a run of its own with two cores. At this commit 14 of the 48 draws have finished, all clean, over 183 of the 228 windows. The section will give the full list.
+The drc check draws 46 of the die's 228 windows (19 columns by 12 rows of
+9.66 x 9.70 um), and ``--seed`` draws others. Every window holds cells or
+wires. The 47 seeds that run 15 drew were drawn again over the new GDS,
+each in a run of its own with two cores, on a copy of the working build's
+final files (the same final DEF as the release build)::
+
+  signoff run signoff/tsa1333.toml --only drc --seed N -D flow_dir=FOLDER --out drc/seedN -j 2
+
+The first run below is the working build's full sign-off, the default
+draw, and the list is in run 15's order. ``scripts/drc_windows.py`` read
+them all::
+
+  working build, default draw: pass, 46 windows (46 not seen before), 0 violations
+  drc/seed10: pass, 46 windows (31 not seen before), 0 violations
+  drc/seed29: pass, 46 windows (26 not seen before), 0 violations
+  drc/seed37: pass, 46 windows (13 not seen before), 0 violations
+  drc/seed26: pass, 46 windows (15 not seen before), 0 violations
+  drc/seed50: pass, 46 windows (6 not seen before), 0 violations
+  drc/seed74: pass, 46 windows (6 not seen before), 0 violations
+  drc/seed24: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed6: pass, 46 windows (7 not seen before), 0 violations
+  drc/seed46: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed35: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed49: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed63: pass, 46 windows (5 not seen before), 0 violations
+  drc/seed21: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed39: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed13: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed2: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed14: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed3: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed27: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed34: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed60: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed11: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed5: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed7: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed18: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed19: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed23: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed32: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed28: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed38: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed45: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed44: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed40: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed56: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed48: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed47: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed70: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed57: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed75: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed112: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed99: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed84: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed107: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed86: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed132: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed137: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed125: pass, 46 windows (0 not seen before), 0 violations
+  215 of the die's 228 windows checked (94.3%)
+  windows with cells or wires: 228, drawn 215
+    not drawn: 1,3 2,4 4,11 7,1 9,4 10,8 12,2 13,1 13,3 16,2 16,11 18,0 18,11
+  windows with spare_* cells: 55, drawn 54
+    not drawn: 7,1
+
+Every one of the 48 draws was clean (0 violations; the stock blocks'
+markers in 13 rules are not judged by the command). The same seeds drew
+215 windows where they drew 216 on release 1.5, since the draw follows the
+layout. The 13 windows not drawn are 1,3, 2,4, 4,11, 7,1, 9,4, 10,8, 12,2,
+13,1, 13,3, 16,2, 16,11, 18,0 and 18,11 (column, row from the die's lower
+left corner). Nine of them were also missed on release 1.5. One holds spare
+cells, 7,1 (x 67.6 to 77.3, y 9.7 to 19.4 um, over ``u_hist0`` with the
+edge of one island, as before). They stay unchecked, and
+``drc_windows.py`` fails on them as it must. No further seed was previewed.
 
 What failed or went unchecked
 -----------------------------
 
 - Seed 2's survivor in the Booth multiple is a listed miss, not a row of
   ``signoff/pending``, because the sign-off command's own draw passes.
-- Seeds 1 to 7 were drawn at ``tsa1333`` only. The locked draw ran at
-  both levels.
 - The ends within 20 ps of the clock after the tree were not cleared
   (run 18).
 - Leakage is above release 1.5's and the trial's, and no power recovery
