@@ -23,7 +23,7 @@ parasitics, so the chip takes the same files for either grade except the
 functional-mode SDC, of which each grade has its own. For the chip it
 changes these:
 
-- ID reads 0x54534106 in both grades.
+- ID reads 0x54534107 in both grades.
 - The live record latency stays 42 ``clk_smp`` cycles: 35.0 ns at 1.2 GHz
   and 31.5 ns at 1.333 GHz. A frequency unit in a record is the sample
   rate / 2\ :sup:`19`, 2.289 kHz or 2.543 kHz.

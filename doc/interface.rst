@@ -442,9 +442,9 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534106
+     - 0x54534107
      - design identifier in bits 31:8 (0x545341), revision in bits 7:0
-       (5 for release 1.5, see the table of releases below)
+       (7 for release 2.1, see the table of releases below)
    * - 1
      - CONTROL
      - read, write
@@ -654,6 +654,10 @@ own ID:
    * - 2.0
      - 0x54534106
      - RTL, from the tie cells, the same for both speed grades
+   * - 2.1
+     - 0x54534107
+     - RTL, from the tie cells (release 2.0's RTL otherwise), the same for
+       both speed grades
 
 Writing CONTROL with run set starts the channelizer at the next frame
 boundary. The first live record belongs to the first frame that starts at

@@ -66,7 +66,7 @@ module config_sync (
   // ID: the design in the high bytes, and the revision in the low byte from
   // one tie cell per bit (revision_tie), which a metal-only change can set
   localparam logic [23:0] DESIGN_CODE = 24'h545341;
-  localparam logic [7:0] REVISION = 8'h06;
+  localparam logic [7:0] REVISION = 8'h07;
 
   logic [7:0] revision;
 
