@@ -29,7 +29,7 @@ LEVELS = tsa1333 tsa
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach
+test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach cordic-check
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -222,6 +222,12 @@ signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The CORDIC against the reference model over random and edge inputs, and
+# the same bench on a copy with one iteration's shift changed, which must fail
+.PHONY: cordic-check
+cordic-check:
+	bash scripts/cordic_check.sh
 
 # Scan shift through every chain
 # It reads the netlist as it stands in $(FLOW_DIR) and has no prerequisites,

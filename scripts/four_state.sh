@@ -1,4 +1,4 @@
-# Simulator command and release ID for the bench runs with a bound checker,
+# Simulator command and release ID for the bench runs and the CORDIC check,
 # sourced from the project root with the check's name in $label
 
 # The simulator command is followed by the top module and "-f FILE_LIST"
