@@ -25,11 +25,11 @@ export NETLIST = $(FLOW_DIR)/synth/tsa.v
 export SDC_FILE = constraints/func_tsa1333.sdc
 LEVELS = tsa1333 tsa
 
-.PHONY: equivalence-final test synth floorplan pdn scan place stitch spares dplace cts repair groute route trim eco finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
+.PHONY: equivalence-final test synth floorplan pdn scan place stitch spares dplace cts repair groute route trim eco recover finish gds reports picture own-checks signoff flow-ci equivalence early check-floorplan signoff-function model-test xcheck tools-present clean-flow FORCE
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach cordic-check
+test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach cordic-check leakage-target-check
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -45,6 +45,7 @@ groute: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
 trim: $(FLOW_DIR)/10_trim.odb
 eco: $(FLOW_DIR)/11_eco.odb
+recover: $(FLOW_DIR)/11_recover.odb
 finish: $(FLOW_DIR)/12_final.def
 gds: $(FLOW_DIR)/12_final.gds
 reports: $(REPORTS)
@@ -70,8 +71,9 @@ INPUTS_groute = flow/groute.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/8_repair.odb
 INPUTS_route = flow/route.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/9_groute.odb
 INPUTS_trim = flow/trim.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_route.odb
 INPUTS_eco = flow/eco.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/10_trim.odb $(FLOW_DIR)/10_trim.spef
-INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_eco.odb
-INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
+INPUTS_recover = flow/recover.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
+INPUTS_finish = flow/finish.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/11_recover.odb
+INPUTS_report = flow/report.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_recover.odb $(FLOW_DIR)/11_recover.spef
 INPUTS_equivalence = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/5_spares.v $(FLOW_DIR)/synth/tsa.v
 INPUTS_equivalence_final = tools/equivalence.sh $(RTL_FILES) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/synth/tsa.v
 
@@ -125,6 +127,9 @@ $(FLOW_DIR)/10_trim.odb $(FLOW_DIR)/10_trim.spef &: $(FLOW_DIR)/stamps/trim
 $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef &: $(FLOW_DIR)/stamps/eco
 	$(call run_layout,eco,$(FLOW_DIR)/logs/eco.log)
 
+$(FLOW_DIR)/11_recover.odb $(FLOW_DIR)/11_recover.spef &: $(FLOW_DIR)/stamps/recover
+	$(call run_layout,recover,$(FLOW_DIR)/logs/recover.log)
+
 $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final.def $(FLOW_DIR)/12_final.v &: $(FLOW_DIR)/stamps/finish
 	$(call run_layout,finish,$(FLOW_DIR)/logs/finish.log)
 
@@ -138,6 +143,18 @@ $(FLOW_DIR)/$(REPORT_FOLDER_$(1))/$(2)/summary.tsv: $(FLOW_DIR)/stamps/report co
 	$$(call run_layout,report,$(FLOW_DIR)/logs/report_$(1)_$(2).log)
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call report_rule,$(level),$(corner)))))
+
+# The same tables on the ECO stage, before the leakage recovery, in
+# eco_reports and eco_reports_tsa
+define eco_report
+	REPORT_CHECKPOINT=11_eco REPORT_CORNER=$(2) REPORT_FOLDER=eco_$(REPORT_FOLDER_$(1)) GRADE_SDC=constraints/func_$(1).sdc \
+	  $(LAYOUT) -log $(FLOW_DIR)/logs/report_eco_$(1)_$(2).log flow/report.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/report_eco_$(1)_$(2).log; exit 1; }
+
+endef
+.PHONY: reports-eco
+reports-eco: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
+	$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(call eco_report,$(level),$(corner))))
 
 # GDS merge and picture, with the open tools
 # The technology file names its LEFs relative to the DEF's folder, or the
@@ -173,6 +190,8 @@ define own_checks
 	  echo "== $$check, $(level)"; python3 scripts/$$check --reports $(1)/$(REPORT_FOLDER_$(level)) || status=1; \
 	done; )\
 	echo "== slvt_share.py"; python3 scripts/slvt_share.py --netlist $(1)/12_final.v || status=1; \
+	echo "== leakage_target.py"; python3 scripts/leakage_target.py --summary $(1)/$(REPORT_FOLDER_tsa1333)/ss/summary.tsv \
+	  --netlist $(1)/12_final.v || status=1; \
 	echo "== utilization.py"; python3 scripts/utilization.py --def $(1)/12_final.def || status=1; \
 	echo "== scan_shift.py"; GATE_SIM="$(GATE_SIM)" python3 scripts/scan_shift.py --flow-dir $(1) || status=1; \
 	echo "== check_floorplan.py"; python3 scripts/check_floorplan.py --def $(1)/12_final.def --settings flow/settings.tcl $(2) || status=1; \
@@ -229,6 +248,26 @@ signoff: $(FLOW_DIR)/12_final.gds $(REPORTS) $(FLOW_DIR)/12_final.v $(FLOW_DIR)/
 cordic-check:
 	bash scripts/cordic_check.sh
 
+# Release 2.1's leakage and SLVT check on made-up figures on each side of
+# its bounds
+.PHONY: leakage-target-check
+leakage-target-check:
+	bash scripts/leakage_target_check.sh
+
+# Leakage of a routed checkpoint by Vt, kind of cell, unit and setup slack,
+# one corner a session
+LEAKAGE_CHECKPOINT ?= 11_recover
+LEAKAGE_DIR ?= $(FLOW_DIR)/leakage_$(LEAKAGE_CHECKPOINT)
+.PHONY: leakage-report
+leakage-report: $(FLOW_DIR)/$(LEAKAGE_CHECKPOINT).odb $(FLOW_DIR)/$(LEAKAGE_CHECKPOINT).spef
+	@mkdir -p $(LEAKAGE_DIR)/logs
+	for corner in $(CORNERS); do \
+	  REPORT_CORNER=$$corner LEAKAGE_CHECKPOINT=$(LEAKAGE_CHECKPOINT) LEAKAGE_DIR=$(LEAKAGE_DIR) \
+	    $(LAYOUT) -log $(LEAKAGE_DIR)/logs/leakage_$$corner.log flow/leakage_report.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LEAKAGE_DIR)/logs/leakage_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/leakage_report.py --leakage $(LEAKAGE_DIR)
+
 # Scan shift through every chain
 # It reads the netlist as it stands in $(FLOW_DIR) and has no prerequisites,
 # so it never starts a stage of the layout.
@@ -257,13 +296,13 @@ VIEW_FILES = tsa.gds tsa.lef tsa.v tsa_shift.sdc \
   $(foreach corner,$(CORNERS),tsa_$(corner).lib tsa_$(corner).spef clock_latency_$(corner).tsv) \
   $(foreach level,$(LEVELS),$(addprefix $(level)/,$(GRADE_VIEW_FILES)))
 
-# The timing tables come from the ECO stage and must not be older than it.
+# The timing tables come from the recovery stage and must not be older than it.
 views-final:
 	@for file in $(FINAL_FILES) $(FLOW_TABLES); do \
 	  test -s $(HANDOFF_DIR)/$$file || { echo "views: no $(HANDOFF_DIR)/$$file"; exit 1; }; \
 	done
 	@for file in $(FLOW_TABLES); do \
-	  if [ $(HANDOFF_DIR)/$$file -ot $(HANDOFF_DIR)/11_eco.odb ]; then echo "views: $(HANDOFF_DIR)/$$file is older than the ECO stage"; exit 1; fi; \
+	  if [ $(HANDOFF_DIR)/$$file -ot $(HANDOFF_DIR)/11_recover.odb ]; then echo "views: $(HANDOFF_DIR)/$$file is older than the recovery stage"; exit 1; fi; \
 	done
 
 views-abstract: export RESULTS_DIR = $(HANDOFF_DIR)
@@ -329,10 +368,10 @@ signoff-slack:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only slack --out build/signoff/slack_$(level) &&) true
 
 # The flow's SS setup of each func-mode endpoint against sign-off's, end by
-# end, on the ECO stage's parasitics and on sign-off's (needs a sign-off run
+# end, on the recovery stage's parasitics and on sign-off's (needs a sign-off run
 # of tsa1333 under SIGNOFF_SLACK, such as make signoff-slack)
 .PHONY: setup-compare
-$(FLOW_DIR)/reports/ss/setup_func.tsv: flow/setup_endpoints.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.spef
+$(FLOW_DIR)/reports/ss/setup_func.tsv: flow/setup_endpoints.tcl $(LAYOUT_SCENES) $(FLOW_DIR)/11_recover.odb $(FLOW_DIR)/11_recover.spef
 	$(call run_layout,setup_endpoints,$(FLOW_DIR)/logs/setup_endpoints.log)
 
 $(FLOW_DIR)/reports/ss/setup_func_signoff_spef.tsv: $(FLOW_DIR)/reports/ss/setup_func.tsv
@@ -466,8 +505,8 @@ clean-flow:
 # release build by default), with those within CLASS_NEAR_PS of the clock
 # after repair, and each class's worst path with its registers in SLVT
 CLASS_NEAR_PS ?= 20
-CLASS_STAGES = 6_dplace 7_cts 8_repair 9_groute 11_eco
-CLASS_NEAR_STAGES = 8_repair 9_groute 11_eco
+CLASS_STAGES = 6_dplace 7_cts 8_repair 9_groute 11_eco 11_recover
+CLASS_NEAR_STAGES = 8_repair 9_groute 11_eco 11_recover
 CLASS_TABLES = $(CLASS_STAGES) $(foreach stage,$(CLASS_NEAR_STAGES),$(stage)_within_$(CLASS_NEAR_PS))
 .PHONY: class-paths
 

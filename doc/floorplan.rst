@@ -542,3 +542,86 @@ clock pin is a load of the tree, which the tree stage balances to the
 insertion window and the port registers' window. On release 2.0 the rule
 moved 476 registers to SLVT, 36 of them to the next drive, and took the
 stage from -33.1 ps to -2.1 ps (``runs/18_closure.rst``).
+
+Threshold voltages
+------------------
+
+Synthesis is offered every Vt and picks each cell for delay at SS, repair
+then sizes the logic on the placed and routed layout, and the register rule
+above makes the registers of near paths SLVT before the tree. That closes
+the faster grade but leaves far more SLVT than the slack needs, and SLVT
+is what leaks: at SS the Liberty gives an INVx1 0.71 nW in RVT, 4.83 in LVT
+and 30.7 in SLVT, and an SDFHx1 3.7, 25.3 and 161.6 nW. So the last stage
+of the layout, after the ECO round on extracted wires, takes cells back to
+a higher Vt where their paths can afford it (``flow/recover.tcl``, with its
+settings at its head). The three Vt of a cell share one footprint and
+differ only in the implant layer, so no cell moves and no wire changes.
+Only the GDS is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - Vt
+   * - tree buffers and clock gates
+     - as the tree stage built them (SLVT), never changed later
+   * - registers
+     - synthesis, SLVT (and the next drive) at detailed placement on paths
+       with under 40 ps, then the recovery
+   * - logic and hold buffers
+     - synthesis and repair, then the recovery
+   * - spare cells
+     - LVT, never changed
+   * - port buffers and ties
+     - RVT, never changed
+
+The recovery tries every LVT and SLVT cell outside the clock network, the
+spares and the port buffers, from the most setup slack down. An SLVT cell
+tries RVT first, then LVT. A swap stands only if, at every mode and corner
+the stage times (func and shift at SS, TT and FF):
+
+- every pin of the cell keeps 20 ps of setup slack,
+- no output of a gate that the cell drives loses slack inside those 20 ps
+  (the timer takes the worst slew at a gate's output from any input, so a
+  slower cell also slows the other paths through the gates it drives),
+- and a register's data pins keep the hold floor of the ECO round (5 ps, or
+  the worst hold before the stage if lower).
+
+A higher Vt has less input capacitance (an INVx1's input is 0.579 fF in
+RVT and 0.618 fF in SLVT), so the cell's drivers get no slower. The stage
+then extracts the layout again and stops with an error if an end inside the
+margin lost more than 0.25 ps against its own slack before the stage, if
+hold fell under the floor or if a net lost its wires.
+
+The margin is derived as follows. The target is +5 ps of setup at sign-off.
+The flow's SS setup equals sign-off's to within 0.14 ps end by end on the
+100 worst ends (``runs/19_release.rst``). The stage takes each pin's worst
+over both modes and all three corners, and setup is always worst in func
+mode at SS, so the modes and corners add nothing, and the design has no
+generated clock, whose latency a session with several corners would mix.
+The registers' swaps move the clock arrivals at their leaves by 0.11 ps at
+most, and a path can see that at both ends. So +5.4 ps would be the
+smallest margin that keeps the target. We take 20 ps, because the cells
+whose worst path has less carry little leakage (release 2.0: 38 cells with
+10 to 20 ps of slack, 4.7 uW of 668.7 at SS), while a margin near 5 ps
+would move many ends close to the clock and leave the block fragile to the
+next change. With 20 ps the recovery can bring ends just under 20 ps of
+the clock, but no end already inside that band loses more than 0.25 ps.
+
+Registers were barred from every Vt change after placement because a swap
+loads a leaf of the tree. The Liberty puts the clock pin of an SDFHx1 at
+0.448, 0.462 and 0.476 fF in RVT, LVT and SLVT, and the stage measures the
+clock arrival at every register before and after its swaps
+(``recover_arrivals.tsv``): the largest shift is 0.11 ps at SS, against a
+port-register window of 37.5 ps on ``clk_smp`` at 0.750 ns. So registers
+go through the recovery like logic, and the clock check measures the
+offsets, skew and insertion again on the final layout.
+
+The placement rule stays at 40 ps. On release 2.0 (run 19) the setup slack
+through each register's data input and output moved between detailed
+placement, timed with ideal clocks, and the final layout by -41 to +148 ps
+(-26 ps at the first percentile), from the tree's skew and the routed
+wires (``flow/register_slack.tcl``). A register with 40 ps at placement can
+therefore end near the clock, and a lower bound would leave the tree and
+repair to close paths that the register's own Vt closes more cheaply. The
+recovery takes back the registers that ended with margin.

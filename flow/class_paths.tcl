@@ -16,7 +16,7 @@ if {$stage eq "6_dplace"} {
   estimate_parasitics -placement
   set scene_args {}
 } else {
-  set spef [expr {$stage eq "11_eco" ? "$results_dir/11_eco.spef" : ""}]
+  set spef [expr {[string match 11_* $stage] ? "$results_dir/$stage.spef" : ""}]
   load_scenes $stage {func shift} {} 1 $spef
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_trunk_layers
   foreach mode [dict keys $mode_sdc] {
@@ -309,7 +309,8 @@ if {$slack_max == 0 && $stage ni {6_dplace 7_cts} && [file exists $followed]} {
 
 # Cells by Vt, area and hold buffers
 set dbu [$block getDbUnitsPerMicron]
-set hold_lists [dict create 8_repair {repair} 9_groute {repair groute} 11_eco {repair groute eco}]
+set hold_lists [dict create 8_repair {repair} 9_groute {repair groute} 11_eco {repair groute eco} \
+  11_recover {repair groute eco}]
 set listed {}
 if {[dict exists $hold_lists $stage]} {
   foreach list_stage [dict get $hold_lists $stage] {

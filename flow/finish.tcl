@@ -1,6 +1,6 @@
 # Fill, then the final database, DEF and netlist
 source [file dirname [info script]]/settings.tcl
-load_checkpoint 11_eco
+load_checkpoint 11_recover
 
 set block [ord::get_db_block]
 

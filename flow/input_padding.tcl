@@ -1,7 +1,7 @@
 # Padding of the pin-timed inputs at one corner
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
-load_scenes 11_eco {func} [list $corner] 1 $results_dir/11_eco.spef
+load_scenes 11_recover {func} [list $corner] 1 $results_dir/11_recover.spef
 set_mode func
 set_propagated_clock [all_clocks]
 

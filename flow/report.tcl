@@ -1,9 +1,13 @@
 # Timing of the final layout at one corner (REPORT_CORNER), both modes, on
-# the parasitics extracted in the ECO stage. Each corner runs in a session of
-# its own, as sign-off times them.
+# the parasitics extracted after the leakage recovery. Each corner runs in a
+# session of its own, as sign-off times them.
 source [file dirname [info script]]/settings.tcl
 set corner $::env(REPORT_CORNER)
-load_scenes 11_eco {func shift} [list $corner] 1 $results_dir/11_eco.spef
+# REPORT_CHECKPOINT times another routed stage, such as the ECO stage before
+# the recovery
+set checkpoint 11_recover
+if {[info exists ::env(REPORT_CHECKPOINT)] && $::env(REPORT_CHECKPOINT) ne ""} { set checkpoint $::env(REPORT_CHECKPOINT) }
+load_scenes $checkpoint {func shift} [list $corner] 1 $results_dir/$checkpoint.spef
 foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]
@@ -93,7 +97,7 @@ foreach mode [dict keys $mode_sdc] {
 # Leakage at this corner, cells and memories apart. The memories have one
 # view for every corner, so their figure is an estimate.
 set_mode func
-with_output_to_variable power { report_power -scene func_$corner -format json }
+with_output_to_variable power { report_power -scene func_$corner -format json -digits 6 }
 foreach group {Sequential Combinational Clock Macro} {
   if {![regexp "\"$group\": \\{\[^\\}\]*\"leakage\": (\[-0-9.e+\]+)" $power -> leakage($group)]} {
     error "no leakage of $group in the power report"

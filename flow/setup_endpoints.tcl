@@ -5,9 +5,9 @@ source [file dirname [info script]]/settings.tcl
 # Func mode at SS alone
 # One mode and one corner in the session, as sign-off times them.
 # SETUP_SPEF times the layout on other parasitics, such as sign-off's.
-set spef $results_dir/11_eco.spef
+set spef $results_dir/11_recover.spef
 if {[info exists ::env(SETUP_SPEF)] && $::env(SETUP_SPEF) ne ""} { set spef $::env(SETUP_SPEF) }
-load_scenes 11_eco func ss 1 $spef
+load_scenes 11_recover func ss 1 $spef
 set_mode func
 set_propagated_clock [all_clocks]
 

@@ -12,25 +12,33 @@ CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.MULTILINE)
 LEFT_OUT = ("TAPCELL", "FILLER", "DECAP")
 
 
+def count_cells(netlist):
+    """Standard cells by Vt, or None with the failure printed."""
+    try:
+        text = open(netlist).read()
+    except OSError as error:
+        print(f"FAIL  could not read {netlist}: {error}")
+        return None
+    counts = {"R": 0, "L": 0, "SL": 0}
+    for cell, flavour in CELL.findall(text):
+        if not cell.startswith(LEFT_OUT):
+            counts[flavour] += 1
+    if sum(counts.values()) == 0:
+        print(f"FAIL  no ASAP7 cell found in {netlist}")
+        return None
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/flow/12_final.v")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    try:
-        text = open(args.netlist).read()
-    except OSError as error:
-        print(f"FAIL  SLVT share could not read {args.netlist}: {error}")
+    counts = count_cells(args.netlist)
+    if counts is None:
         return 1
-    counts = {"R": 0, "L": 0, "SL": 0}
-    for cell, flavour in CELL.findall(text):
-        if not cell.startswith(LEFT_OUT):
-            counts[flavour] += 1
     total = sum(counts.values())
-    if total == 0:
-        print(f"FAIL  no ASAP7 cell found in {args.netlist}")
-        return 1
     share = counts["SL"] / total
     print(f"cells {total}: RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}; "
           f"SLVT share {share:.1%} against {LIMIT:.0%}")
