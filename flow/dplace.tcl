@@ -8,7 +8,7 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in this mode, so repair would leave its
 # thousands of loads on one net unless nets under case analysis are repaired
 # too.
-repair_design_all_nets
+repair_design_every_net
 detailed_placement
 improve_placement
 check_placement

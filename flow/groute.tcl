@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 report_scenes $results_dir/groute_before.rpt
 
 global_route -start_incremental
-repair_design_all_nets
+repair_design_every_net
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set before {}
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }

@@ -26,6 +26,7 @@ proc unwired_nets {} {
   return $count
 }
 set unwired_before [unwired_nets]
+set violations_before [design_rule_violations]
 foreach mode [dict keys $mode_sdc] {
   set_mode $mode
   set_propagated_clock [all_clocks]
@@ -226,6 +227,9 @@ if {[worst_slack -min] < $hold_floor} {
 set unwired_after [unwired_nets]
 puts "signal nets without detailed wires: $unwired_before before, $unwired_after after"
 if {$unwired_after > $unwired_before} { error "the swaps left [expr {$unwired_after - $unwired_before}] nets without wires" }
+set violations_after [design_rule_violations]
+puts "pins over a slew or capacitance limit: $violations_before before, $violations_after after"
+if {$violations_after} { error "$violations_after pins over a slew or capacitance limit" }
 check_placement
 report_design_area
 save_checkpoint 11_recover

@@ -55,7 +55,7 @@ detailed_placement
 set_dont_touch $kept
 estimate_parasitics -placement
 
-repair_design_all_nets
+repair_design_every_net
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # Hold

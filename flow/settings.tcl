@@ -89,6 +89,7 @@ proc load_checkpoint {name} {
   read_db $results_dir/$name.odb
   delays_as_tabled
   read_constraints
+  set ::loaded_modes {}
   source $platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
@@ -222,6 +223,8 @@ set clock_trim_tolerance 1
 # Hold is padded to 12 ps on estimated wires, for what routing and
 # extraction change, and to 5 ps on extracted wires in the ECO round.
 set port_buffer BUFx4_ASAP7_75t_R
+# scan_en's value in each mode
+set scan_enable_case [dict create func 0 shift 1]
 set hold_margin 12
 # Registers at the ends of near paths, sized once at detailed placement
 # (ps of setup slack at SS with ideal clocks, and the loads from which a
@@ -259,6 +262,38 @@ proc read_extracted_parasitics {spef} {
     $::flow_scripts/extract.tcl > [file rootname $spef]_extract.log 2>@1
   file delete $def
   read_spef $spef
+}
+
+# Slew, load and fanout repair of every net
+# The timer gives a net that case analysis holds constant no slew, while
+# sign-off times its slew, so scan_en's case is lifted for the repair. With
+# it in place, an INVx1 of release 2.1's first build drove 11 scan enable
+# pins at 341 ps against the 320 ps limit at SS, seen only at sign-off.
+proc with_scan_enable_free {script} {
+  global loaded_modes scan_enable_case
+  set modes [expr {[llength $loaded_modes] ? $loaded_modes : {func}}]
+  foreach mode $modes {
+    if {[llength $loaded_modes]} { set_mode $mode }
+    unset_case_analysis [get_ports scan_en]
+  }
+  set result [uplevel 1 $script]
+  foreach mode $modes {
+    if {[llength $loaded_modes]} { set_mode $mode }
+    set_case_analysis [dict get $scan_enable_case $mode] [get_ports scan_en]
+  }
+  return $result
+}
+
+proc repair_design_every_net {} {
+  with_scan_enable_free { repair_design_all_nets }
+}
+
+# Pins over a slew or capacitance limit, nets under case analysis included
+proc design_rule_violations {} {
+  with_scan_enable_free {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  }
+  return [regexp -all {VIOLATED} $text]
 }
 
 # Corners and modes
@@ -309,6 +344,7 @@ proc load_scenes {name {modes {func shift}} {corners {}} {built 1} {spef ""}} {
     }
   }
   read_db $results_dir/$name.odb
+  set ::loaded_modes $modes
   foreach mode $modes { set_mode $mode }
   foreach mode $modes {
     foreach corner $corners {
