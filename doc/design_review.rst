@@ -837,3 +837,72 @@ before release 2.0 was built. Its findings and what covers each:
      - ``runs/18_closure.rst`` (cause, the 100 worst ends on build A, and a
        hold path that the old extraction put 30 ps over sign-off's),
        ``make setup-compare`` on release 2.0 (``runs/19_release.rst``)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 (run 19, build commit ``837a527``, project at ``e148338``) was
+read against the requirements and both levels' limits. Its findings and
+what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The faster grade cost 27% of cell leakage at SS (668.0 uW against
+       release 1.5's 527.8 uW), with SLVT at 18.4%, and repair's power
+       recovery changed no cell for a cause that was not traced.
+     - serious
+     - The cause was traced: the recovery gives slack away over the whole
+       design in one pass and takes the pass back when it misses the
+       margin anywhere, which at 17 ps of setup it always did. A stage of
+       the flow now swaps Vt cell by cell on the routed layout where each
+       path keeps 20 ps (:doc:`floorplan`, section *Threshold voltages*).
+     - Release 2.1 (``runs/20_release.rst``): the leakage and SLVT bounds
+       checked by ``scripts/leakage_target.py`` in ``make signoff``, which
+       ``make leakage-target-check`` (in CI) sees fail on figures over
+       either bound
+   * - K2
+     - The flow barred registers from every Vt change after placement,
+       although a swap moves a leaf's load by under 0.03 fF, and 476
+       registers made SLVT by the placement rule leaked about 77 uW.
+     - minor
+     - Registers go through the recovery like logic. The stage measures the
+       clock arrival at every register before and after its swaps, and the
+       placement rule is kept at 40 ps from the slack that the tree and
+       the route moved in run 19.
+     - ``recover_arrivals.tsv`` of each build (largest shift 0.11 ps), the
+       clock check's offsets, skew and insertion at every corner, and the
+       register slack from placement to the final layout
+       (``flow/register_slack.tcl``), all in ``runs/20_release.rst``
+   * - K3
+     - Seed 2's survivor (a coefficient bit lost in the MAC's doubled Booth
+       multiple) reaches the ports and no run catches it, and seed 4 stands
+       on the bar.
+     - minor
+     - The bench is locked through release 2.1, so it stays a listed miss
+       until the bench is unlocked.
+     - the mutant draws of seeds 1 to 7 at both levels in
+       ``runs/20_release.rst``
+   * - K4
+     - Run 18's figure of 359,676 CORDIC inputs equal to release 1.5's came
+       from a bench that was not kept.
+     - minor
+     - A unit bench compares the CORDIC with the reference model's
+       ``cordic()`` over 358,122 random, edge and sign-change inputs.
+     - ``make cordic-check`` in CI, which also requires a copy with
+       iteration 12's shift changed to fail (62,695 mismatches)
+   * - K5
+     - ``clk_smp``'s insertion had 3 ps of room at each end of the window,
+       and any change to a tree cell or a leaf's load moves both ends.
+     - minor
+     - The tree's buffers and the clock gates keep their Vt and drive in
+       the recovery.
+     - the insertion at every corner before and after the recovery in
+       ``runs/20_release.rst``

@@ -278,6 +278,15 @@ chain drives ``scan_out`` through a buffer, and ``scan_en`` is buffered as a
 tree by the repair that follows. ``make stitch`` writes the chains to
 ``build/flow/scan_chains.rpt``.
 
+Case analysis holds ``scan_en`` in both modes, and the layout timer gives
+a net held constant no slew, while sign-off times its slew like any
+other. So every slew and load repair lifts the case on ``scan_en`` while
+it runs (``repair_design_every_net`` in ``flow/settings.tcl``), and the
+last stage of the layout stops if a pin is over a limit with the case
+lifted. Before that, release 2.1's first build left an INVx1 driving 11
+scan enable pins at 341 ps against the 320 ps limit at SS, which only
+sign-off saw (``runs/20_release.rst``).
+
 Spare cells
 -----------
 
@@ -607,6 +616,9 @@ whose worst path has less carry little leakage (release 2.0: 38 cells with
 would move many ends close to the clock and leave the block fragile to the
 next change. With 20 ps the recovery can bring ends just under 20 ps of
 the clock, but no end already inside that band loses more than 0.25 ps.
+On release 2.1 (run 20) the stage swapped 7,310 cells, took cell leakage
+at SS from 621.8 to 483.3 uW and SLVT from 15.8% to 9.5%, and moved the
+worst setup from +17.3 to +18.3 ps.
 
 Registers were barred from every Vt change after placement because a swap
 loads a leaf of the tree. The Liberty puts the clock pin of an SDFHx1 at

@@ -8,8 +8,27 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 19, release 2.0 (see
-``runs/19_release.rst``).
+Unless a figure says otherwise, it comes from run 20, release 2.1 (see
+``runs/20_release.rst``).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's function, both grades and files, laid out
+again with less leakage. For the chip it changes these:
+
+- ID reads 0x54534107 in both grades.
+- Cell leakage at SS is 483.3 uW, against release 2.0's 668.0 uW, and the
+  workload draws 92.27 mW in grade ``tsa1333`` and 83.59 mW in grade
+  ``tsa`` (release 2.0: 92.60 and 83.90), see `Supplies`_. Each timing
+  model now carries the block's leakage at its corner.
+- Every cell and wire was placed and routed again, so the chip must read
+  release 2.1's timing views, netlist and GDS. The scan chains keep their
+  lengths but not their flops (see `Scan`_), and there are 54 spare
+  islands.
+
+No port, pin shape, pin order, budget, clock pin, supply strap or outline
+changes, and the abstract LEF has release 2.0's size and pins.
 
 Release 2.0
 -----------
@@ -23,7 +42,7 @@ parasitics, so the chip takes the same files for either grade except the
 functional-mode SDC, of which each grade has its own. For the chip it
 changes these:
 
-- ID reads 0x54534107 in both grades.
+- ID reads 0x54534106 in both grades.
 - The live record latency stays 42 ``clk_smp`` cycles: 35.0 ns at 1.2 GHz
   and 31.5 ns at 1.333 GHz. A frequency unit in a record is the sample
   rate / 2\ :sup:`19`, 2.289 kHz or 2.543 kHz.
@@ -199,14 +218,14 @@ their setup and hold margins. ``clk_ring``
 The tree is the same in both grades. Sign-off holds the registers on port
 paths within 5% of the period of the clock's mean arrival, so the faster
 grade's 37.5 ps on ``clk_smp`` and 75 ps on ``clk_fab`` bind it. The worst
-such register lies 4.0 ps from the mean (SS, ``clk_smp``).
+such register lies 3.6 ps from the mean (FF, ``clk_smp``).
 
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
-``clk_fab`` about 287 ps (TT) after our ``clk_fab`` pin does.
+``clk_fab`` about 288 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 19, both grades
+.. list-table:: Clock insertion (ps), run 20, both grades
    :header-rows: 1
 
    * - corner
@@ -214,25 +233,25 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 329.9 / 337.7 / 346.8
-     - 333.5 / 335.0 / 336.5
-     - -2.6
+     - 334.1 / 339.8 / 345.4
+     - 332.7 / 334.9 / 336.7
+     - -4.9
    * - TT
-     - 278.8 / 285.2 / 291.8
-     - 287.1 / 288.1 / 291.9
-     - +3.0
+     - 284.5 / 288.2 / 292.2
+     - 286.6 / 288.1 / 289.8
+     - -0.1
    * - FF
-     - 252.7 / 258.3 / 263.4
-     - 263.1 / 264.5 / 269.9
-     - +6.2
+     - 258.1 / 262.0 / 265.7
+     - 263.1 / 264.6 / 267.4
+     - +2.6
 
 The window is 250 to 350 ps at every corner, and both clocks lie inside it
 at SS, TT and FF. The middle of each tree is set on the routed layout (see
 ``doc/floorplan.rst``, section Clock trees), so the figures above are those
-of the final wires. Release 2.0 extracts those wires as sign-off does,
-where earlier releases read the lift nets about 20% heavier, so its trim
-puts ``clk_ring`` about 25 ps later than release 1.5 did (387 ps at SS
-against 363). ``clk_ring`` has no insertion window, since it crosses only
+of the final wires. Since release 2.0 the flow extracts those wires as
+sign-off does, where earlier releases read the lift nets about 20%
+heavier. ``clk_ring`` arrives at 356 ps at SS (release 2.0: 387, release
+1.5: 363). ``clk_ring`` has no insertion window, since it crosses only
 through synchronizers and held words.
 
 Resets
@@ -292,7 +311,7 @@ first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 change of domain. The flops have QN outputs only, and chains 0, 2, 4, 5
 and 7 deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 19), in shift order
+.. list-table:: Chains of the final netlist (run 20), in shift order
    :header-rows: 1
 
    * - chain
@@ -301,8 +320,8 @@ and 7 deliver their pattern inverted at ``scan_out``.
      - domains, in order
    * - 0
      - 865
-     - 4
-     - smp, ring, smp, fab, smp
+     - 2
+     - smp, ring, smp
    * - 1
      - 866
      - 4
@@ -313,20 +332,20 @@ and 7 deliver their pattern inverted at ``scan_out``.
      - smp, ring, smp, fab, smp
    * - 3
      - 866
-     - 2
-     - smp, ring, smp
-   * - 4
-     - 865
      - 4
      - smp, ring, smp, fab, smp
+   * - 4
+     - 865
+     - 2
+     - smp, ring, smp
    * - 5
      - 865
      - 4
      - smp, ring, smp, fab, smp
    * - 6
      - 866
-     - 0
-     - smp
+     - 2
+     - smp, fab, smp
    * - 7
      - 865
      - 2
@@ -351,41 +370,68 @@ doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
 5.4 um pitch. The memories' supply bars on M4 are joined to the M5 stripes
 that pass over them.
 
-At the testbench's sustained workload the block draws 92.6 mW in grade
-``tsa1333`` and 83.9 mW in grade ``tsa``, and the static drop with the
-supply fed at the M7 straps is 2.30% (16.1 mV) and 2.06% (14.4 mV)
+At the testbench's sustained workload the block draws 92.3 mW in grade
+``tsa1333`` and 83.6 mW in grade ``tsa``, and the static drop with the
+supply fed at the M7 straps is 2.29% (16.0 mV) and 2.06% (14.4 mV)
 against a limit of 3%. The memories make 75.4 and 67.7 mW of that power,
 from their views and fixed figures for each instance of the four memory
 types (8.9, 5.6, 4.5 and 1.7 mW at 1.333 GHz, 8, 5, 4 and 1.5 mW at
 1.2 GHz), so both figures are estimates.
 
-.. list-table:: Power at TT on the workload, run 19 (mW, estimates)
+.. list-table:: Power at TT on the workload, run 20 (mW, estimates)
    :header-rows: 1
 
    * - group
      - ``tsa1333``
      - ``tsa``
    * - registers
-     - 6.90
-     - 6.55
+     - 6.87
+     - 6.53
    * - logic
-     - 5.25
-     - 4.84
+     - 4.98
+     - 4.60
    * - clock trees
-     - 5.08
-     - 4.85
+     - 5.03
+     - 4.80
    * - memories
      - 75.38
      - 67.66
    * - total
-     - 92.60
-     - 83.90
+     - 92.27
+     - 83.59
 
-By kind, the cells and the memories' Liberty figures draw 43.74 and
-39.91 mW internal, 5.71 and 5.34 mW switching and 1.15 mW leakage. Leakage
-alone, from the flow's report at each corner with no activity, is
-668.0 uW (SS), 99.3 uW (TT) and 62.5 uW (FF) for the cells, and 1,030 uW
-for the memories at every corner, since they have a typical view only.
+By kind, the cells and the memories' Liberty figures draw 43.48 and
+39.68 mW internal, 5.67 and 5.30 mW switching and 1.12 mW leakage. The
+leakage does not follow the period, so it is the same at both grades.
+From the flow's report at each corner with no activity it is:
+
+.. list-table:: Leakage, run 20 (uW)
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - of which SLVT
+     - memories (estimate)
+     - in the timing model
+   * - SS
+     - 483.3
+     - 372.0
+     - 1,031
+     - 1,514.5
+   * - TT
+     - 69.7
+     - 59.5
+     - 1,031
+     - 1,100.9
+   * - FF
+     - 43.9
+     - 37.7
+     - 1,031
+     - 1,075.1
+
+The clock trees' buffers carry 179.4 uW of the cells' leakage at SS, and
+they stay SLVT to hold the insertion window. Release 2.0 leaked 668.0,
+99.3 and 62.5 uW in its cells.
 
 Hand-off files
 --------------
@@ -416,7 +462,8 @@ signoff``, or ``make signoff-slack`` with ``SIGNOFF_SLACK=build/signoff/slack_``
      - scan shift simulation through all eight chains, gate-level bench in
        sign-off, equivalence with the RTL (``make signoff``)
    * - ``tsa_ss.lib``, ``tsa_tt.lib``, ``tsa_ff.lib``
-     - timing models, functional mode
+     - timing models, functional mode, with the block's leakage at that
+       corner (``cell_leakage_power``)
      - read without warning by OpenSTA
    * - ``tsa_ss.spef``, ``tsa_tt.spef``, ``tsa_ff.spef``
      - parasitics of the final layout

@@ -237,6 +237,10 @@ What was not done
   of the RTL with revision 5, which changes only the ID's tie cells.
 - The CORDIC comparison over 359,676 inputs was a bench of its own outside
   the project, and is not kept. The project's bench covers the CORDIC at
-  four periods.
+  four periods. Since release 2.1, ``make cordic-check`` (in CI) compares
+  the CORDIC with the reference model's ``cordic()`` over 358,122 inputs
+  and sees a copy with one iteration's shift changed fail, so the
+  comparison against release 1.5 itself is not repeated but the split
+  CORDIC's results are checked against the model.
 - Shift mode and the TT and FF corners were compared with sign-off only
   for hold, on the worst ends each check reports.
