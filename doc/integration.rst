@@ -479,7 +479,7 @@ signoff``, or ``make signoff-slack`` with ``SIGNOFF_SLACK=build/signoff/slack_``
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 19, ps)
+.. list-table:: Results on the final layout (run 20, ps)
    :header-rows: 1
 
    * - figure
@@ -487,39 +487,39 @@ signoff``, or ``make signoff-slack`` with ``SIGNOFF_SLACK=build/signoff/slack_``
      - TT
      - FF
    * - setup, functional mode, ``tsa1333`` (sign-off)
-     - +17.0
-     - +159.6
-     - +198.4
+     - +18.4
+     - +135.5
+     - +178.6
    * - setup, functional mode, ``tsa`` (sign-off)
-     - +100.0
-     - +201.1
-     - +239.9
+     - +101.4
+     - +177.0
+     - +220.1
    * - hold, functional mode, both grades (sign-off)
-     - +29.4
-     - +18.3
-     - +8.0
+     - +29.5
+     - +17.4
+     - +7.6
    * - hold, shift mode (sign-off)
-     - +29.4
-     - +18.3
-     - +9.6
+     - +29.5
+     - +17.4
+     - +7.6
    * - setup, functional mode, ``tsa1333``, hand-off SDC and views in OpenSTA
-     - +17.0
-     - +159.6
-     - +198.4
+     - +18.4
+     - +135.5
+     - +178.6
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +29.4
-     - +18.3
-     - +8.0
+     - +29.5
+     - +17.4
+     - +7.7
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 4.8%
-     - 4.8%
-     - 4.8%
+     - 4.7%
+     - 4.7%
+     - 4.7%
 
 The views' parasitics are sign-off's own extraction since release 2.0, so
 the hand-off SDCs give every worst setup and hold slack to registers
-within 0.1 ps of sign-off's in functional mode, and outputs within 1 ps.
+within 0.1 ps of sign-off's in functional mode, and outputs within 1.2 ps.
 In shift mode the plain timer, which keeps the clock gates' test-pin
-condition, reads hold up to 11.6 ps and output hold up to 28 ps more
+condition, reads hold up to 6.8 ps and output hold up to 33 ps more
 optimistic than sign-off, and equals it once that condition is dropped (see
 below).
 
@@ -546,6 +546,6 @@ What the views leave out
   plain session leaves the registers behind the 30 gates untimed. Sign-off
   drops the condition on the gate's clock arc that causes it, and the chip's
   timing should do the same. Without that, shift-mode hold reads up to
-  11.6 ps and output hold up to 28 ps too optimistic (run 19). The reference pins of the
+  6.8 ps and output hold up to 33 ps too optimistic (run 20). The reference pins of the
   hand-off SDCs are taken from registers that no clock gate drives, so the
   ports stay timed either way.

@@ -5,8 +5,8 @@ Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
 both modes. Rows 2, 4 to 7, 10 to 16 and 19 take slack from the sign-off
 command, and rows 1, 3, 8, 9, 17 and 18 from the flow's own reports on the
-ECO stage's extracted parasitics. Rows 17 to 19 are timed at ``clk_smp``
-750 ps, row 19 at 833 ps as well (level ``tsa``).
+ECO stage's extracted parasitics. Rows 17 to 20 are timed at ``clk_smp``
+750 ps, rows 19 and 20 at 833 ps as well (level ``tsa``).
 Insertion is the mean clock arrival at the flops at TT, and skew is the
 spread of those arrivals at the worst corner, both from
 ``scripts/clock_report.py``. Overflow is that of global routing, and DRC
@@ -301,6 +301,33 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 18.4%
      - 285 / 288
      - 17
+   * - 20 A
+     - 05dc423
+     - full sign-off at tsa1333, FAIL (electrical: 21 scan enable pins over
+       the slew limit)
+     - +18.2
+     - 0
+     - +30.6 / +18.2 (flow) / +7.5
+     - not kept
+     - 0 / 0
+     - 6,137, 55.9%
+     - 4.7%
+     - 9.5%
+     - 286 / 288
+     - 11
+   * - 20
+     - 7def175, release 2.1
+     - full sign-off at both levels, PASS
+     - +18.4 (tsa1333), +101.4 (tsa)
+     - 0
+     - +29.5 / +17.4 / +7.6
+     - 2
+     - 0 / 0
+     - 6,137, 55.9%
+     - 4.7%
+     - 9.5%
+     - 288 / 288
+     - 11
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -402,5 +429,12 @@ Records
   by class, the flow against sign-off, views, spares, mutant draws, DRC
   draws). ``19_layout.png`` is its picture.
 
-``signoff.csv`` holds the main figures of run 19 at both levels, ``tsa1333``
+- ``20_release.rst``: release 2.1, the faster grade's leakage recovered
+  on the routed layout (where the leakage was and why the power recovery
+  changed nothing, the recovery stage and the builds that failed on the
+  way, registers and the tree, the scan enable's slew, sign-off, before
+  and after against run 19, mutant and DRC draws). Row 20 A is its first
+  clean build. ``20_layout.png`` is its picture.
+
+``signoff.csv`` holds the main figures of run 20 at both levels, ``tsa1333``
 and ``tsa``, for the sign-off's record check.
