@@ -584,6 +584,31 @@ Only the GDS is new.
    * - port buffers and ties
      - RVT, never changed
 
+By stage, the Vt may change as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - may change
+     - because
+   * - synthesis
+     - every cell, any Vt
+     - it maps for delay at SS with all three libraries
+   * - detailed placement
+     - registers on paths under 40 ps, to SLVT
+     - the tree is then built on their final clock pins
+   * - clock tree
+     - its own buffers, SLVT
+     - the insertion window has little room (release 2.1: 4.6 ps at SS,
+       8.1 ps at FF)
+   * - repair, global routing, ECO round
+     - logic and the buffers they add, any Vt, never a register
+     - a register's clock pin is a load of the balanced tree
+   * - recovery
+     - logic and registers, to a higher Vt only
+     - leakage, where the slack allows; the tree and spares stay
+
 The recovery tries every LVT and SLVT cell outside the clock network, the
 spares and the port buffers, from the most setup slack down. An SLVT cell
 tries RVT first, then LVT. A swap stands only if, at every mode and corner
