@@ -622,7 +622,9 @@ the stage times (func and shift at SS, TT and FF):
   the worst hold before the stage if lower).
 
 A higher Vt has less input capacitance (an INVx1's input is 0.579 fF in
-RVT and 0.618 fF in SLVT), so the cell's drivers get no slower. The stage
+RVT and 0.618 fF in SLVT), so the cell's drivers get no slower. They get
+a little faster, which costs hold on their other paths (0.6 ps at SS on
+one scan path in run 20), and the final check holds that to the floor. The stage
 then extracts the layout again and stops with an error if an end inside the
 margin lost more than 0.25 ps against its own slack before the stage, if
 hold fell under the floor or if a net lost its wires.

@@ -130,9 +130,9 @@ section *Threshold voltages*. Four builds led to it:
   with its own error: the worst setup fell from 17.21 to 15.97 ps
   (``u_cordic.g_stage[5].state_q[17]`` into ``g_stage[6].state_q[63]``),
   although no cell of that path had been swapped. The output slew of a
-  full adder on the path (``_45793_/CON``) rose from 48.4 to 56.1 ps
-  because a cell on another of its inputs had been swapped, and the timer
-  carries the worst input's slew to the output. 19 ends lay within 20 ps
+  full adder on the path (``_45793_/CON``) rose from 48.4 to 56.1 ps,
+  because the slew on another of its inputs had grown with swaps further
+  back, and the timer carries the worst input's slew to the output. 19 ends lay within 20 ps
   against 11 before.
 - With the gates that a cell drives held to their slack inside the margin,
   the stage passed: 7,292 swaps, cell leakage at SS from 621.7 to
@@ -299,8 +299,9 @@ The recovery swapped 7,310 cells (4,686 LVT to RVT, 1,366 SLVT to RVT,
 1,258 SLVT to LVT), 7,095 of them logic and 215 registers, and saved
 111.0 and 27.5 uW at SS. The tree buffers are now the largest share, 37%
 of the cells' leakage at SS, and stay as they are (see below). Of the
-2,906 SLVT logic cells left, most lie on paths with 20 to 40 ps of slack,
-where the next Vt up costs more than the margin allows.
+2,906 SLVT logic cells left, 2,797 lie on paths with 20 to 30 ps of
+slack, where the next Vt up (about 7 ps on an inverter at SS) would take
+the path under the margin.
 
 The layout itself is new, since synthesis of the revision-7 RTL gave
 another netlist (34,639 cells against release 2.0's 34,281): before any
@@ -516,7 +517,7 @@ reports.
      - 215 of 228 (48 draws)
      - the same
      - not run
-     - 161 of 228 (10 draws)
+     - 167 of 228 (12 draws)
      - the same
 
 The ends near the clock come from sign-off's timing at SS
@@ -571,9 +572,14 @@ The recovery added no hold buffer. At FF, where hold binds, the worst func
 hold rose from 6.7 to 7.2 ps in the flow, and every class there kept or
 raised its worst figure (before: cross-domain 18.6, SRAM pins 8.1, scan
 6.7, ports 7.9, other 13.5 ps). At SS and TT the worst hold fell by
-0.6 ps, from 30.2 to 29.6 and from 18.0 to 17.4 ps, on a scan path into
-the MAC. The stage holds hold only to its floor of 5 ps, and did not look
-further into that change.
+0.6 ps, from 30.2 to 29.6 and from 18.0 to 17.4 ps, on the scan path from
+``u_commutator.older_digits[91]`` into ``u_polyphase_mac.newer_product[6][22]``.
+Neither register was swapped. The other loads of the launching register's
+output took a higher Vt and with it less input capacitance (the net fell
+from 4.98 to 4.84 fF), so its clock-to-output at SS fell from 77.70 to
+77.00 ps and the data arrived 0.7 ps earlier. A higher Vt thus costs hold
+on the paths that share a driver with the swapped cell. The stage holds
+hold to its floor of 5 ps, which this path keeps by far.
 
 Mutant draws
 ------------
@@ -634,7 +640,7 @@ cores, on a copy of the release build's final files::
 
   signoff run signoff/tsa1333.toml --only drc --seed N -D flow_dir=FOLDER --out drc/seedN -j 2
 
-9 of the 47 seeds had run when this record was written.
+11 of the 47 seeds had run when this record was written.
 ``scripts/drc_windows.py`` read them and the release build's own draw::
 
   release build, default draw: pass, 46 windows (46 not seen before), 0 violations
@@ -647,14 +653,16 @@ cores, on a copy of the release build's final files::
   drc/seed24: pass, 46 windows (7 not seen before), 0 violations
   drc/seed6: pass, 46 windows (5 not seen before), 0 violations
   drc/seed46: pass, 46 windows (5 not seen before), 0 violations
-  161 of the die's 228 windows checked (70.6%)
-  windows with cells or wires: 228, drawn 161
-    not drawn: 0,1 0,2 0,5 0,9 0,10 0,11 1,1 1,2 1,3 1,4 1,11 2,0 2,1 2,3 2,4 2,10 3,0 3,2 3,11 6,0 7,0 7,1 7,3 8,0 8,1 8,2 8,4 9,1 9,4 10,2 10,8 10,9 11,0 11,1 11,2 12,0 12,2 12,3 13,1 13,2 13,3 14,11 15,0 15,1 15,4 16,1 16,2 16,3 16,5 16,7 16,10 16,11 17,0 17,1 17,2 17,8 17,11 18,0 18,1 18,2 18,3 18,6 18,7 18,8 18,9 18,10 18,11
+  drc/seed35: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed49: pass, 46 windows (2 not seen before), 0 violations
+  167 of the die's 228 windows checked (73.2%)
+  windows with cells or wires: 228, drawn 167
+    not drawn: 0,2 0,5 0,9 0,10 0,11 1,1 1,3 1,4 1,11 2,0 2,1 2,3 2,4 2,10 3,0 3,2 3,11 6,0 7,0 7,1 7,3 8,0 8,1 8,2 8,4 9,4 10,2 10,8 10,9 11,0 11,1 12,0 12,2 12,3 13,1 13,3 15,0 15,1 15,4 16,1 16,2 16,3 16,5 16,7 16,10 16,11 17,0 17,1 17,2 17,8 17,11 18,0 18,1 18,2 18,3 18,6 18,7 18,8 18,9 18,10 18,11
   windows with spare_* cells: 58, drawn 53
     not drawn: 3,2 7,1 8,4 9,4 10,8
 
 Every draw was clean (0 violations). Together they checked
-161 of the 228 windows (run 19: 215), and the 67 that no draw reached are
+167 of the 228 windows (run 19: 215), and the 61 that no draw reached are
 named above.
 
 What failed or went unchecked
@@ -669,8 +677,6 @@ What failed or went unchecked
 - Global routing left 2 tracks over the derated capacity on two M7 edges,
   where run 19 had none. The edges still have free tracks, and detailed
   routing ended with no violation.
-- The worst hold at SS and TT fell by 0.6 ps in the recovery, on a scan
-  path into the MAC, and the cause was not traced.
 - The ends within 20 ps of the clock rose from 1 in run 19 to 8, with the
   new layout rather than the recovery (13 before it in the flow, 10 after).
 - The recovery is judged at ``tsa1333`` only. The slower grade has at
