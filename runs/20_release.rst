@@ -517,7 +517,7 @@ reports.
      - 215 of 228 (48 draws)
      - the same
      - not run
-     - 167 of 228 (12 draws)
+     - 214 of 228 (48 draws)
      - the same
 
 The ends near the clock come from sign-off's timing at SS
@@ -640,8 +640,16 @@ cores, on a copy of the release build's final files::
 
   signoff run signoff/tsa1333.toml --only drc --seed N -D flow_dir=FOLDER --out drc/seedN -j 2
 
-11 of the 47 seeds had run when this record was written.
-``scripts/drc_windows.py`` read them and the release build's own draw::
+The first build's draws stopped after 11 seeds when its machine was shut
+down. The release build was then made again on another machine from a
+clean checkout of ``9bbf05b``, which changes only documents, records and
+the views script after ``7def175``:
+``make THREADS=8 signoff SIGNOFF_ARGS=--record`` gave the same final DEF
+(SHA-256 ``94a37cbaaea90c64...``), the same figures at both levels and
+``SIGNOFF PASS`` at both, and left ``runs/signoff.csv`` unchanged. All 47
+seeds ran on that rebuild, and ``scripts/drc_windows.py`` read them with
+the rebuild's own draw (``--def`` on the final DEF, with ``--occupied``,
+and with ``--marked spare_``)::
 
   release build, default draw: pass, 46 windows (46 not seen before), 0 violations
   drc/seed10: pass, 46 windows (30 not seen before), 0 violations
@@ -655,15 +663,54 @@ cores, on a copy of the release build's final files::
   drc/seed46: pass, 46 windows (5 not seen before), 0 violations
   drc/seed35: pass, 46 windows (4 not seen before), 0 violations
   drc/seed49: pass, 46 windows (2 not seen before), 0 violations
-  167 of the die's 228 windows checked (73.2%)
-  windows with cells or wires: 228, drawn 167
-    not drawn: 0,2 0,5 0,9 0,10 0,11 1,1 1,3 1,4 1,11 2,0 2,1 2,3 2,4 2,10 3,0 3,2 3,11 6,0 7,0 7,1 7,3 8,0 8,1 8,2 8,4 9,4 10,2 10,8 10,9 11,0 11,1 12,0 12,2 12,3 13,1 13,3 15,0 15,1 15,4 16,1 16,2 16,3 16,5 16,7 16,10 16,11 17,0 17,1 17,2 17,8 17,11 18,0 18,1 18,2 18,3 18,6 18,7 18,8 18,9 18,10 18,11
-  windows with spare_* cells: 58, drawn 53
-    not drawn: 3,2 7,1 8,4 9,4 10,8
+  drc/seed63: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed21: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed39: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed13: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed2: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed14: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed3: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed27: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed34: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed60: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed11: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed5: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed7: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed18: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed19: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed23: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed32: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed28: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed38: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed45: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed44: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed40: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed56: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed48: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed47: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed70: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed57: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed75: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed112: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed99: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed84: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed107: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed86: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed132: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed137: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed125: pass, 46 windows (0 not seen before), 0 violations
+  214 of the die's 228 windows checked (93.9%)
+  windows with cells or wires: 228, drawn 214
+    not drawn: 1,3 2,4 7,1 10,8 12,0 12,2 12,3 13,1 13,3 16,2 16,11 18,0 18,10 18,11
+  windows with spare_* cells: 58, drawn 56
+    not drawn: 7,1 10,8
 
-Every draw was clean (0 violations). Together they checked
-167 of the 228 windows (run 19: 215), and the 61 that no draw reached are
-named above.
+Every draw was clean (0 violations), and the 11 seeds that had run on the
+first build gave the same counts of windows as they did there. Together the 48 draws checked
+214 of the 228 windows (run 19: 215 with the same seeds, since the
+command's draw follows the layout). Every window holds cells or wires;
+the 14 that no draw reached are named above, two of them with spare
+cells.
 
 What failed or went unchecked
 -----------------------------
@@ -687,6 +734,9 @@ What failed or went unchecked
 - The memories' timing, power and IR drop rest on typical-only views and
   fixed figures, and are estimates. So is their share of the leakage
   written into the timing models.
+- DRC was drawn over 214 of the die's 228 windows; the 14 that the 48
+  draws did not reach (two with spare cells) were not checked, as run 19
+  left 13.
 - Release 2.0's figures in the tables come from run 19's record and from a
   rebuild of ``837a527`` that gave the same worst setup and SLVT count;
   its sign-off was not repeated.
