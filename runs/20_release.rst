@@ -646,7 +646,9 @@ clean checkout of ``9bbf05b``, which changes only documents, records and
 the views script after ``7def175``:
 ``make THREADS=8 signoff SIGNOFF_ARGS=--record`` gave the same final DEF
 (SHA-256 ``94a37cbaaea90c64...``), the same figures at both levels and
-``SIGNOFF PASS`` at both, and left ``runs/signoff.csv`` unchanged. All 47
+``SIGNOFF PASS`` at both, and left ``runs/signoff.csv`` unchanged;
+``signoff run signoff/tsa1333.toml --release`` and ``signoff run
+signoff/tsa.toml --release`` passed again on it (29 checks each). All 47
 seeds ran on that rebuild, and ``scripts/drc_windows.py`` read them with
 the rebuild's own draw (``--def`` on the final DEF, with ``--occupied``,
 and with ``--marked spare_``)::
