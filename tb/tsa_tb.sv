@@ -3235,6 +3235,57 @@ module tsa_tb;
     wait_frames(2 * taps + 8);
   endtask
 
+  // Dump order run: with trc_tready random during a dump, live records back
+  // up behind it, and each must go out before the next history record is
+  // offered. The monitor checks that at every live record.
+  task automatic dump_with_ready(int percent, string what);
+    int hist_before = u_trace.hist_count;
+    int dumps_before = u_trace.dumps;
+    int waited_before = u_trace.waited_live;
+    int waited;
+
+    for (int i = 0; i < 4000 && u_trace.hist_count == hist_before; i++)
+      wait_frames(1);
+    check(u_trace.hist_count > hist_before, {"no dump began ", what});
+    set_ready(percent);
+    for (int i = 0; i < 2000 && u_trace.dumps == dumps_before; i++)
+      wait_frames(4);
+    set_ready(100);
+    check(u_trace.dumps == dumps_before + 1, {"the dump did not end ", what});
+    waited = u_trace.waited_live - waited_before;
+    $display("%0d live records waited during the dump %s", waited, what);
+    check(waited >= 100, $sformatf("only %0d live records waited during the dump %s", waited, what));
+  endtask
+
+  task automatic run_dump_order();
+    int bank;
+    power_up();
+    load_case("workload");
+    bank = case_regs[0][3:1];
+    for (int c = 0; c < 8; c++)
+      u_ring.coef_write(6'(8 * bank + c), case_coef[8 * bank + c]);
+    for (int a = 0; a < 64; a++)
+      u_ring.stitch_write(6'(a), 32'(case_stitch[a]));
+    set_tones(5.0, 1200.0, 0.0, 0.0, 0.0, 0.0);
+    mix_on = 1;
+
+    // Marker trigger 150 frames after the arm, with the reset POST_TRIGGER
+    start_channelizer(32'(bank) << 1 | 32'h11);
+    arm_history();
+    wait_frames(150);
+    mark_frame(current_frame() + 2);
+    dump_with_ready(33, "after a marker trigger");
+
+    // COMMAND trigger with no post-trigger frames
+    u_ring.reg_write(POST_TRIGGER, 32'h0);
+    u_ring.reg_write(COMMAND, 32'h2);
+    u_trace.hist_open = 1;
+    wait_frames(132);
+    u_ring.reg_write(COMMAND, 32'h1);
+    dump_with_ready(50, "after a COMMAND trigger");
+    mix_on = 0;
+  endtask
+
   // Watchdog, in clk_smp cycles
   int limit_cycles = 120000;
 
@@ -3252,15 +3303,16 @@ module tsa_tb;
     void'($value$plusargs("cases=%s", cases_root));
     $display("test %s", test_name);
     case (test_name)
-      "workload":   run_workload();
-      "stall":      run_stall();
-      "smp_reset":  run_smp_reset();
-      "fab_reset":  run_fab_reset();
-      "ring_reset": run_ring_reset();
-      "all_reset":  run_all_reset();
-      "config":     run_config();
-      "rounding":   run_rounding();
-      "restart":    run_restart();
+      "workload":    run_workload();
+      "stall":       run_stall();
+      "smp_reset":   run_smp_reset();
+      "fab_reset":   run_fab_reset();
+      "ring_reset":  run_ring_reset();
+      "all_reset":   run_all_reset();
+      "config":      run_config();
+      "rounding":    run_rounding();
+      "restart":     run_restart();
+      "dump_order":  run_dump_order();
       "handoff", "crossover", "ratio": begin
         u_ring.ready_percent = 60;
         u_ring.gap_percent = 10;

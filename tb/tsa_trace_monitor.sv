@@ -57,6 +57,7 @@ module tsa_trace_monitor (
   int          max_latency = 0;
   int          clean_records = 0;
   longint      last_hist_edge = -1;
+  int          waited_live = 0;
   longint      last_frame = -1;
   logic [63:0] last_live;
   longint      last_marker_frame = -1;
@@ -94,6 +95,7 @@ module tsa_trace_monitor (
 
   bit          ready_table [TABLE];
   longint      ready_edge [TABLE];
+  longint      hist_offer_edge [TABLE];
   int          marker_position [TABLE];
   longint      marker_frame [TABLE];
   logic [63:0] live_table [TABLE];
@@ -124,8 +126,10 @@ module tsa_trace_monitor (
     debug = $test$plusargs("trace_debug");
     tready = 1;
     clear_tables();
-    for (int i = 0; i < TABLE; i++)
+    for (int i = 0; i < TABLE; i++) begin
       ready_edge[i] = -1;
+      hist_offer_edge[i] = -1;
+    end
   end
 
   function automatic void fail(string text);
@@ -280,6 +284,10 @@ module tsa_trace_monitor (
         fail($sformatf("record changed from %h to %h before it was taken", offered, {tlast, tdata}));
     end
 
+    // History records offered afresh, for the order check at the live records
+    if (tvalid === 1'b1 && !pending && tdata[63:62] === 2'd1)
+      hist_offer_edge[int'(at_edge % TABLE)] = at_edge;
+
     if (tvalid === 1'b1 && tready)
       take({tlast, tdata}, at_edge);
 
@@ -381,6 +389,7 @@ module tsa_trace_monitor (
                        frame));
       if (clean)
         clean_records++;
+      check_waiting(frame, position0 + latency, at_edge);
     end
     if (fresh_pending && !dropped && last_frame >= 0)
       fail("first record after the fabric reset does not carry the dropped flag");
@@ -404,6 +413,21 @@ module tsa_trace_monitor (
     last_frame = frame;
     last_live = record;
     last_live_edge = at_edge;
+  endfunction
+
+  // The write into the live buffer does not show at the ports. A record
+  // must be there by the clk_fab edge before its due edge, so it counts as
+  // waiting from that edge until it is taken, and no history record may be
+  // offered afresh in between. Such an offer is first seen at the sample
+  // before the due edge or later.
+  function automatic void check_waiting(longint frame, longint due, longint at_edge);
+    longint from = due > at_edge - TABLE + 1 ? due : at_edge - TABLE + 1;
+    if (at_edge > due)
+      waited_live++;
+    for (longint at = from; at < at_edge; at++)
+      if (hist_offer_edge[int'(at % TABLE)] == at)
+        fail($sformatf("frame %0d: a history record was offered for edge %0d, while the live record due at %0d waited until %0d",
+                       frame, at, due, at_edge));
   endfunction
 
   // A channel is held only while its own reading lies within 0.75 of a
