@@ -3235,6 +3235,172 @@ module tsa_tb;
     wait_frames(2 * taps + 8);
   endtask
 
+  // Reset pair run: rst_ring_n and rst_smp_n one after the other, after an
+  // odd or an even number of commands since a common reset. The last
+  // command is a write of a stitching entry, a coefficient word or
+  // THRESHOLD. The memories must keep the written value and THRESHOLD must
+  // read its reset value, and no command may be carried out twice.
+  localparam logic [5:0] PAIR_ENTRY = 6'd5;
+  localparam logic [5:0] PAIR_WORD = 6'd3;
+  localparam int PAIR_STEP_PS = 500;
+  localparam int PAIR_LAST_PS = 20000;
+
+  // The first reset rises 0.85 of a clk_ring cycle after an edge. Where
+  // rst_ring_n follows rst_smp_n after a gap, the two meet in the
+  // synchronizers only when rst_ring_n falls before the next clk_ring edge,
+  // so this phase leaves 0.75 ns to meet in, two steps wide. Earlier phases
+  // leave less.
+  localparam real PAIR_PHASE = 0.85;
+
+  logic [31:0]  pair_entry;
+  logic [255:0] pair_word;
+  string        pair_targets [3] = '{"stitching entry 5", "coefficient word 3", "THRESHOLD"};
+
+  // All three resets at once, which clears the handshake of the crossing
+  task automatic common_reset();
+    ring_phase();
+    rst_smp_n = 0;
+    rst_fab_n = 0;
+    rst_ring_n = 0;
+    frame0 = -1;
+    u_trace.smp_reset_seen();
+    wait_ring_cycles(RESET_RING_CYCLES);
+    u_ring.drive_point();
+    rst_ring_n = 1;
+    @(posedge clk_fab);
+    #(quarter_ns);
+    rst_fab_n = 1;
+    wait_cycles(12);
+    rst_smp_n = 1;
+    u_ring.idle(4);
+  endtask
+
+  function automatic void set_domain_reset(bit ring, logic level);
+    if (ring) begin
+      rst_ring_n = level;
+    end else begin
+      rst_smp_n = level;
+      if (!level) begin
+        frame0 = -1;
+        u_trace.smp_reset_seen();
+      end
+    end
+  endfunction
+
+  // Both resets held for RESET_RING_CYCLES of clk_ring. The first rises at
+  // the given fraction of a clk_ring cycle, and the second falls step_ps
+  // before that (overlap) or after it (gap).
+  task automatic reset_pair(bit ring_first, bit overlap, int step_ps, real phase);
+    realtime hold = RESET_RING_CYCLES * ring_period_ns;
+    realtime second = overlap ? hold - step_ps / 1000.0 : hold + step_ps / 1000.0;
+    @(posedge clk_ring);
+    #(ring_period_ns * phase);
+    fork
+      begin
+        set_domain_reset(ring_first, 0);
+        #(hold);
+        set_domain_reset(ring_first, 1);
+      end
+      begin
+        #(second);
+        set_domain_reset(!ring_first, 0);
+        #(hold);
+        set_domain_reset(!ring_first, 1);
+      end
+    join
+  endtask
+
+  task automatic pair_write(int target);
+    logic [31:0] value;
+    case (target)
+      0: begin
+        do
+          value = pair_entry ^ $urandom();
+        while (value[27:0] == pair_entry[27:0] || value[27:0] == 0);
+        pair_entry = value;
+        u_ring.stitch_write(PAIR_ENTRY, pair_entry);
+      end
+      1: begin
+        for (int i = 0; i < 8; i++)
+          pair_word[32 * i +: 32] = $urandom();
+        u_ring.coef_write(PAIR_WORD, pair_word);
+      end
+      default: u_ring.reg_write(THRESHOLD, 32'h800 | ($urandom() & 32'hfffff));
+    endcase
+  endtask
+
+  task automatic pair_read(int target, string what);
+    logic [31:0]  value;
+    logic [255:0] word;
+    logic [7:0]   status;
+    case (target)
+      0: begin
+        u_ring.stitch_read(PAIR_ENTRY, value);
+        check(value === {4'h0, pair_entry[27:0]},
+              $sformatf("stitching entry 5 reads %h %s, expected %h", value, what, {4'h0, pair_entry[27:0]}));
+      end
+      1: begin
+        u_ring.coef_read(PAIR_WORD, word, status);
+        check(status === 0 && word === pair_word,
+              $sformatf("coefficient word 3 reads %h with status %0d %s, expected %h", word, status, what,
+                        pair_word));
+      end
+      default: u_ring.reg_expect(THRESHOLD, RESET_VALUE[THRESHOLD], what);
+    endcase
+  endtask
+
+  // Reset pairs in four orders: rst_ring_n first or rst_smp_n first, the
+  // other falling before the first one rises (overlap) or after it (gap)
+  string pair_first [4] = '{"rst_ring_n", "rst_ring_n", "rst_smp_n", "rst_smp_n"};
+  string pair_second [4] = '{"rst_smp_n", "rst_smp_n", "rst_ring_n", "rst_ring_n"};
+
+  task automatic pair_trial(int target, bit odd, int order, int step_ps, output bit passed);
+    int    errors_before = errors + u_ring.errors;
+    string what;
+
+    what = $sformatf("after %s falls %0.1f ns %s %s rises, %s number of commands since a common reset",
+                     pair_second[order], step_ps / 1000.0, order % 2 == 0 ? "before" : "after", pair_first[order],
+                     odd ? "an odd" : "an even");
+    common_reset();
+    if (!odd)
+      pair_read(target, "before the last write");
+    pair_write(target);
+    u_ring.idle(20);
+    reset_pair(order < 2, order % 2 == 0, step_ps, PAIR_PHASE);
+    u_ring.drive_point();
+    u_ring.expect_quiet(10, what);
+    pair_read(target, what);
+    u_ring.expect_quiet(8, what);
+    passed = errors + u_ring.errors == errors_before;
+  endtask
+
+  task automatic run_reset_pairs();
+    int failed [2];
+    int steps = PAIR_LAST_PS / PAIR_STEP_PS + 1;
+    bit passed;
+
+    power_up();
+    pair_entry = 32'h0abcdef1;
+    u_ring.stitch_write(PAIR_ENTRY, pair_entry);
+    for (int i = 0; i < 8; i++)
+      pair_word[32 * i +: 32] = $urandom();
+    u_ring.coef_write(PAIR_WORD, pair_word);
+
+    for (int target = 0; target < 3; target++)
+      for (int order = 0; order < 4; order++) begin
+        failed = '{0, 0};
+        for (int odd = 1; odd >= 0; odd--)
+          for (int step_ps = 0; step_ps <= PAIR_LAST_PS; step_ps += PAIR_STEP_PS) begin
+            pair_trial(target, odd, order, step_ps, passed);
+            if (!passed)
+              failed[odd]++;
+          end
+        $display("%s last, %s then %s %s: %0d of %0d odd and %0d of %0d even trials failed", pair_targets[target],
+                 pair_first[order], pair_second[order], order % 2 == 0 ? "overlapping" : "after a gap", failed[1],
+                 steps, failed[0], steps);
+      end
+  endtask
+
   // Dump order run: with trc_tready random during a dump, live records back
   // up behind it, and each must go out before the next history record is
   // offered. The monitor checks that at every live record.
@@ -3286,10 +3452,14 @@ module tsa_tb;
     mix_on = 0;
   endtask
 
-  // Watchdog, in clk_smp cycles
+  // Watchdog, in clk_smp cycles. The reset pairs take far longer than any
+  // other run, so they have a limit of their own.
   int limit_cycles = 120000;
 
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "reset_pairs")
+      limit_cycles = 2400000;
     void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
     repeat (limit_cycles)
       @(posedge clk_smp);
@@ -3312,6 +3482,7 @@ module tsa_tb;
       "config":      run_config();
       "rounding":    run_rounding();
       "restart":     run_restart();
+      "reset_pairs": run_reset_pairs();
       "dump_order":  run_dump_order();
       "handoff", "crossover", "ratio": begin
         u_ring.ready_percent = 60;
