@@ -124,8 +124,8 @@ Frame 0 is fixed by the reset. Let edge *E* be the first ``clk_smp`` rising
 edge at which ``rst_smp_n`` is sampled high. Frame 0 starts with the sample
 captured at the first ``clk_smp`` edge at or after *E* + 6 that coincides with
 a ``clk_fab`` rising edge, provided the fabric domain is out of reset by then.
-If it is not, frame 0 starts at the first such coincident edge after the
-fabric domain leaves reset. Frame numbers then count up by one every eight
+If it is not, frame 0 starts at the fourth ``clk_fab`` rising edge at which
+``rst_fab_n`` is sampled high. Frame numbers then count up by one every eight
 ``clk_smp`` cycles, whether the channelizer runs or not. Because frame 0
 always starts on a coincident edge, every reset gives the same phase between
 frames and ``clk_fab`` edges, and so the same record latency.
@@ -291,8 +291,9 @@ so with ``trc_tready`` high a history record never delays a live one. After a
 stall, waiting live records go out back to back and the latency returns to its
 constant.
 
-The live and history buffers hold 128 records each. When a live record finds
-the live buffer full it is lost. The loss is counted in ``DROP_COUNT`` and the
+The live and history buffers hold 128 records each. A live record is lost
+when it finds 128 live records in the live buffer. Records that have moved
+on to the output stages are not counted. The loss is counted in ``DROP_COUNT`` and the
 next live record written carries the dropped flag. A full history buffer
 pauses the dump without losing anything.
 
@@ -378,7 +379,7 @@ ignored.
    * - 2
      - opcode of the command
    * - 3
-     - address of the command
+     - address flit of the command, as received
    * - 4 onwards
      - 4 data flits (32 for COEF_READ), zero unless the status is 0
 
@@ -391,13 +392,18 @@ effect, and the new packet is decoded normally. Flits beyond a command's
 length, and flits that arrive without a first bit while no packet is open,
 are discarded. A node forwards packets flit by flit as they arrive, so a cut
 packet it was forwarding is passed on cut, and the next node abandons it in
-the same way.
+the same way. A forwarded command is passed on up to the length that its
+opcode gives, one with an unknown opcode up to the next first flit, and a
+forwarded response up to the length that its status and opcode give. Flits
+beyond are discarded.
 
 Commands are carried out in the order they arrive. A read takes effect after
-every earlier write to the same node. The node takes the first flit of a
-command only once the command before it has been carried out and answered
-in the sample domain, and it takes at most one flit per ``clk_ring`` cycle,
-so ``ring_in_ready`` falls once two flits wait. Two register writes to one
+every earlier write to the same node. The node takes at most one flit per
+``clk_ring`` cycle into an input buffer of two flits, so ``ring_in_ready``
+falls once two flits wait. The first flit of a command leaves the buffer
+only once the command before it has been carried out and answered in the
+sample domain, so a flit taken on ``ring_in`` does not show that an earlier
+command has been carried out. Two register writes to one
 node are therefore carried out at least ten ``clk_ring`` cycles apart
 (about 60 ``clk_smp`` cycles at 0.833 ns and 67 at 0.750 ns).
 
@@ -502,7 +508,8 @@ Reading an undefined register number returns 0.
      - 0 trigger, 1 arm, 2 clear
      - 0
      - write 1 to trigger the history, to arm it, or to clear STATUS bits 1
-       and 11 and DROP_COUNT; reads as 0
+       and 11 and DROP_COUNT; reads as 0. A write with arm and trigger
+       together arms the history and ignores the trigger.
    * - 10
      - STATUS
      - read
@@ -533,13 +540,15 @@ Reading an undefined register number returns 0.
    * - 1
      - a coefficient write or read was refused while running (sticky)
    * - 2
-     - the history is armed and recording
+     - the history is armed and recording, triggered or not
    * - 3
      - the history has triggered and is recording its post-trigger frames
    * - 4
      - the history is frozen and being dumped
    * - 5
-     - the last dump has finished
+     - the recorder has passed the last record of its last dump to the
+       history buffer (up to 128 records can still wait for the port);
+       cleared by COMMAND arm
    * - 6
      - settled, as in the live record
    * - 7
@@ -660,7 +669,7 @@ own ID:
        both speed grades
 
 Writing CONTROL with run set starts the channelizer at the next frame
-boundary. The first live record belongs to the first frame that starts at
+boundary. Written while it runs, run set does not restart it. The first live record belongs to the first frame that starts at
 least 2 x TAPS + 2 frames after that boundary, so the delay line and the
 pipeline hold only samples taken while running. Clearing run stops it at the
 next frame boundary. A new bank takes effect at a frame boundary too.
@@ -705,7 +714,7 @@ Meeting requests
      - ignored
    * - a marker while the history is dumping
      - ignored by the history; the live record still reports it
-   * - COMMAND arm while a dump is under way
+   * - COMMAND arm while the history is armed, triggered or dumping
      - ignored
    * - a live record and a history record both waiting
      - the live record goes first
@@ -733,7 +742,8 @@ for at least 100 ns with all three clocks running.
        offered on ``trc_tdata`` stays offered until it is taken. Coefficient
        and stitching memories keep their contents. A configuration command
        that reaches the sample domain during the reset waits and is carried
-       out once the reset ends.
+       out once the reset ends. Packets for other nodes are still forwarded,
+       up to the next command for this node.
    * - ``rst_fab_n``
      - ``trc_tvalid`` falls and the record it offered is lost. Both trace
        buffers are emptied and stay empty during the reset. Live records made
