@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "defines": {"TSA_ID": "32'h54534107"},
+    "defines": {"TSA_ID": "32'h54534108"},
     "plusargs": [
       "+test=workload",
       "+test=stall",

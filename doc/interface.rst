@@ -448,9 +448,9 @@ Reading an undefined register number returns 0.
      - ID
      - read
      - 31:0
-     - 0x54534107
+     - 0x54534108
      - design identifier in bits 31:8 (0x545341), revision in bits 7:0
-       (7 for release 2.1, see the table of releases below)
+       (8 for release 2.2, see the table of releases below)
    * - 1
      - CONTROL
      - read, write
@@ -667,6 +667,9 @@ own ID:
      - 0x54534107
      - RTL, from the tie cells (release 2.0's RTL otherwise), the same for
        both speed grades
+   * - 2.2
+     - 0x54534108
+     - RTL, from the tie cells, the same for both speed grades
 
 Writing CONTROL with run set starts the channelizer at the next frame
 boundary. Written while it runs, run set does not restart it. The first live record belongs to the first frame that starts at
@@ -728,7 +731,9 @@ Resets
 
 Each reset input is taken through its own synchronizer, so both its assertion
 and its release act on a clock edge of its domain. A reset must be held low
-for at least 100 ns with all three clocks running.
+for at least 100 ns with all three clocks running. Resets may come in any
+order, overlap or follow each other at any spacing, and no such sequence
+invents or repeats a configuration command.
 
 .. list-table::
    :header-rows: 1

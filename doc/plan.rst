@@ -302,10 +302,16 @@ data held stable until the other side answers.
 Each reset input passes through a two-stage synchronizer in its own domain,
 for assertion as well as release, and only the synchronizer's output reaches
 registers and clock-gate enables. A domain therefore enters and leaves reset
-on one clock edge. The handshake registers on either side of a crossing are
-cleared only while both domains are in reset, which each side sees through a
-synchronizer. A reset of one domain alone leaves them as they are, so it can
-neither invent nor repeat a transfer. The trace buffers are emptied from both
+on one clock edge. The handshake toggles on either side of the crossing are
+cleared only while both domains are in reset, and the ring side alone
+decides when that is, from its own reset and a synchronized copy of the
+sample-domain reset. It sends the decision through a synchronizer of its own
+to the sample side, which clears its toggle by it and starts no command
+while it sees it. The ring side's toggle falls one ``clk_ring`` edge after
+the decision goes out, and the decision stays out one edge longer, so both
+sides always clear together. A reset of one domain alone leaves the toggles
+as they are, so no order or spacing of resets can invent or repeat a
+transfer. The trace buffers are emptied from both
 sides when either ``clk_smp`` or ``clk_fab`` is in reset, which each side sees
 over a timed path.
 
@@ -392,12 +398,16 @@ edges. The ``clk_fab`` edge at 38 still reads it, so the latency stays at 42.
 
 The trace buffers are written on ``clk_smp`` and read on ``clk_fab``. A live
 record is written at a fixed position of the frame, so its read falls on the
-same ``clk_fab`` edge of every frame, 38 cycles after position 0. The read side
-starts no history word on the ``clk_fab`` edge at 36, so no history record
-leaves in the ``clk_fab`` cycle before the live one. On that edge it sees the
-tracker's early strobe for the record. We take the write strobe as well, which
-holds back the right edge when the write falls on a ``clk_fab`` edge, as it
-did before the split.
+same ``clk_fab`` edge of every frame, 38 cycles after position 0. Each buffer
+has two output stages of its own, its read register and a skid register. The
+output register takes a live record first, and a history record only while
+no live record waits in the live buffer or its stages. So no history record
+leaves in the ``clk_fab`` cycle before a live one, and after a stall the
+waiting live records go out ahead of history records that were read before
+them. History words are not read while a live record waits, nor on the
+``clk_fab`` edge at 36, where the read side sees the tracker's early strobe
+for the record. We take the write strobe as well, which holds back the right
+edge when the write falls on a ``clk_fab`` edge, as it did before the split.
 
 Size
 ----

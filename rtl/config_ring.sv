@@ -20,6 +20,7 @@ module config_ring (
   input  logic         ring_out_ready,
 
   output logic         request_toggle,
+  output logic         handshake_clear,
   output logic [2:0]   command_operation,
   output logic [7:0]   command_address,
   output logic [255:0] command_data,
@@ -290,10 +291,23 @@ module config_ring (
   assign answer_wanted = command_opcode == OPCODE_REG_READ || command_opcode == OPCODE_COEF_READ
                          || command_opcode == OPCODE_STITCH_READ;
 
-  // The toggle is cleared only while both domains are in reset, so a reset of
-  // one side alone can neither start nor repeat a transfer.
+  // Handshake clear. This side alone decides when both domains are in reset,
+  // and the sample side clears its answer toggle by following the decision
+  // through its synchronizer. Our toggle falls one edge after the decision
+  // goes out and the decision stays out one edge longer, so the sample side
+  // sees it all the time the toggle it follows may differ from its own.
+  logic both_in_reset;
+  logic clear_decided;
+
+  assign both_in_reset = reset && smp_reset_seen;
+
   always_ff @(posedge clk) begin
-    if (reset && smp_reset_seen)
+    clear_decided <= both_in_reset;
+    handshake_clear <= both_in_reset || clear_decided;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_decided)
       request_toggle <= 1'b0;
     else if (!reset && engine == ENGINE_TOGGLE)
       request_toggle <= ~request_toggle;

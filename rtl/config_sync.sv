@@ -7,7 +7,7 @@
 module config_sync (
   input  logic         clk,
   input  logic         reset,
-  input  logic         ring_reset,
+  input  logic         handshake_clear,
   input  logic         scan_en,
   input  logic [2:0]   frame_position,
 
@@ -66,7 +66,7 @@ module config_sync (
   // ID: the design in the high bytes, and the revision in the low byte from
   // one tie cell per bit (revision_tie), which a metal-only change can set
   localparam logic [23:0] DESIGN_CODE = 24'h545341;
-  localparam logic [7:0] REVISION = 8'h07;
+  localparam logic [7:0] REVISION = 8'h08;
 
   logic [7:0] revision;
 
@@ -96,13 +96,13 @@ module config_sync (
   localparam logic [7:0] REGISTER_SETTLE_TIME = 8'd12;
 
   // other domain
-  logic ring_reset_seen;
+  logic clear_seen;
   logic request_seen;
 
-  synchronizer u_ring_reset_sync (
+  synchronizer u_clear_sync (
     .clk (clk),
-    .d   (ring_reset),
-    .q   (ring_reset_seen)
+    .d   (handshake_clear),
+    .q   (clear_seen)
   );
 
   synchronizer u_request_sync (
@@ -131,11 +131,13 @@ module config_sync (
   logic [31:0] read_value;
 
   // The held command is copied into this domain before it is decoded, so the
-  // paths from clk_ring end at these registers.
+  // paths from clk_ring end at these registers. While the ring side clears the
+  // handshake the two toggles may differ for a while, so nothing is taken or
+  // started then.
   always_ff @(posedge clk) begin
     if (reset || answer)
       captured <= 1'b0;
-    else if (request_seen != answer_toggle)
+    else if (!clear_seen && request_seen != answer_toggle)
       captured <= 1'b1;
   end
 
@@ -147,7 +149,7 @@ module config_sync (
     end
   end
 
-  assign start = !reset && state == IDLE && captured;
+  assign start = !reset && !clear_seen && state == IDLE && captured;
   assign coefficient_busy = run || running;
   assign refuse = start && coefficient_busy
                   && (operation == OPERATION_COEF_WRITE || operation == OPERATION_COEF_READ);
@@ -218,10 +220,10 @@ module config_sync (
     end
   end
 
-  // The answer toggle is cleared only while both domains are in reset. A
-  // command that arrives during a sample-domain reset is carried out after it.
+  // The answer toggle is cleared only when the ring side clears the handshake.
+  // A command that arrives during a sample-domain reset is carried out after it.
   always_ff @(posedge clk) begin
-    if (reset && ring_reset_seen)
+    if (clear_seen)
       answer_toggle <= 1'b0;
     else if (answer)
       answer_toggle <= request_seen;

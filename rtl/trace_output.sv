@@ -1,9 +1,11 @@
 // Read side of the trace buffers and the AXI4-Stream output on clk_fab.
-// A record goes from a buffer's read register to the output register, with a
-// skid register beside it, so trc_tready only steers the enables of those two
-// and the buffer reads depend on registered state alone. Live records always
-// win, and no history word is started on an edge at or just before the write
-// of a live record, which keeps the live latency constant with trc_tready high.
+// Each buffer has two stages of its own, its read register and a skid
+// register, so trc_tready only steers the enables behind the output register
+// and the buffer reads depend on registered state alone. The output register
+// takes a live record first and a history record only while no live record
+// waits in the buffer or its stages, and no history word is read on an edge
+// at or just before the write of a live record, which keeps the live latency
+// constant with trc_tready high.
 module trace_output (
   input  logic        clk,
   input  logic        reset,
@@ -36,19 +38,18 @@ module trace_output (
   end
 
   // buffer reads
-  logic read_valid;
-  logic read_history;
-  logic skid_valid;
-  logic output_valid;
-  logic can_read;
   logic live_waiting;
   logic history_waiting;
+  logic live_valid;
+  logic live_skid_valid;
+  logic history_valid;
+  logic history_skid_valid;
 
-  assign can_read = !smp_reset && (!read_valid || !skid_valid);
   assign live_waiting = live_write_pointer != live_read_pointer;
   assign history_waiting = history_write_pointer != history_read_pointer;
-  assign live_read = can_read && live_waiting;
-  assign history_read = can_read && !live_waiting && history_waiting && !live_soon;
+  assign live_read = !smp_reset && live_waiting && (!live_valid || !live_skid_valid);
+  assign history_read = !smp_reset && history_waiting && (!history_valid || !history_skid_valid)
+                        && !live_waiting && !live_soon;
 
   always_ff @(posedge clk) begin
     if (reset || smp_reset) begin
@@ -62,69 +63,107 @@ module trace_output (
     end
   end
 
-  // The buffer's read register holds its word until the next read and serves
-  // as the first stage. It is emptied whenever the skid is free.
-  always_ff @(posedge clk) begin
-    if (reset || smp_reset)
-      read_valid <= 1'b0;
-    else if (live_read || history_read)
-      read_valid <= 1'b1;
-    else if (!skid_valid)
-      read_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (live_read || history_read)
-      read_history <= history_read;
-  end
-
-  logic [63:0] read_data;
-  logic read_last;
-
-  assign read_data = read_history ? {1'b0, history_read_data[62:0]} : live_read_data;
-  assign read_last = read_history && history_read_data[63];
-
-  // skid register
-  logic skid_clk;
-  logic [63:0] skid_data;
-  logic skid_last;
+  // output choice
+  logic output_valid;
   logic output_free;
+  logic live_ready;
+  logic history_ready;
+  logic history_next;
+  logic take_live;
+  logic take_history;
 
   assign output_free = !output_valid || trc_tready;
+  assign live_ready = live_valid || live_skid_valid;
+  assign history_ready = history_valid || history_skid_valid;
+  assign history_next = !live_ready && !live_waiting && history_ready;
+  assign take_live = output_free && live_ready;
+  assign take_history = output_free && history_next;
+
+  // live stages
+  // A buffer's read register holds its word until the next read and is
+  // emptied whenever its skid is free.
+  always_ff @(posedge clk) begin
+    if (reset || smp_reset)
+      live_valid <= 1'b0;
+    else if (live_read)
+      live_valid <= 1'b1;
+    else if (!live_skid_valid)
+      live_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || smp_reset)
+      live_skid_valid <= 1'b0;
+    else if (live_skid_valid)
+      live_skid_valid <= !take_live;
+    else
+      live_skid_valid <= live_valid && !take_live;
+  end
+
+  logic live_skid_clk;
+  logic [63:0] live_skid_data;
 
   clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (read_valid && !skid_valid),
+    .enable    (live_valid && !live_skid_valid),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (skid_clk)
+    .gated_clk (live_skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= read_data;
-    skid_last <= read_last;
+  always_ff @(posedge live_skid_clk)
+    live_skid_data <= live_read_data;
+
+  // history stages
+  always_ff @(posedge clk) begin
+    if (reset || smp_reset)
+      history_valid <= 1'b0;
+    else if (history_read)
+      history_valid <= 1'b1;
+    else if (!history_skid_valid)
+      history_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (reset || smp_reset)
-      skid_valid <= 1'b0;
-    else if (skid_valid)
-      skid_valid <= !output_free;
+      history_skid_valid <= 1'b0;
+    else if (history_skid_valid)
+      history_skid_valid <= !take_history;
     else
-      skid_valid <= read_valid && !output_free;
+      history_skid_valid <= history_valid && !take_history;
   end
+
+  logic history_skid_clk;
+  logic [63:0] history_skid_data;
+
+  clock_gate u_history_skid_gate (
+    .clk       (clk),
+    .enable    (history_valid && !history_skid_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (history_skid_clk)
+  );
+
+  always_ff @(posedge history_skid_clk)
+    history_skid_data <= history_read_data;
+
+  logic [63:0] live_head;
+  logic [63:0] history_head;
+
+  assign live_head = live_skid_valid ? live_skid_data : live_read_data;
+  assign history_head = history_skid_valid ? history_skid_data : history_read_data;
 
   // output register, kept through a sample-domain reset
   always_ff @(posedge clk) begin
     if (reset)
       output_valid <= 1'b0;
     else if (output_free)
-      output_valid <= !smp_reset && (skid_valid || read_valid);
+      output_valid <= !smp_reset && (live_ready || history_next);
   end
 
   always_ff @(posedge clk) begin
     if (output_free)
-      trc_tdata <= skid_valid ? skid_data : read_data;
+      trc_tdata <= live_ready ? live_head : {1'b0, history_head[62:0]};
   end
 
   // Last is a control output, so it is reset like valid and is taken from a
@@ -133,7 +172,7 @@ module trace_output (
     if (reset)
       trc_tlast <= 1'b0;
     else if (output_free)
-      trc_tlast <= skid_valid ? skid_last : read_valid && read_last;
+      trc_tlast <= history_next && history_head[63];
   end
 
   // The synchronized reset rises one edge before the output register can

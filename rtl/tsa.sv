@@ -335,6 +335,7 @@ module tsa #(
 
   // configuration
   logic request_toggle;
+  logic handshake_clear;
   logic [2:0] command_operation;
   logic [7:0] command_address;
   logic [255:0] command_data;
@@ -356,6 +357,7 @@ module tsa #(
     .ring_out_valid    (ring_out_valid),
     .ring_out_ready    (ring_out_ready),
     .request_toggle    (request_toggle),
+    .handshake_clear   (handshake_clear),
     .command_operation (command_operation),
     .command_address   (command_address),
     .command_data      (command_data),
@@ -367,7 +369,7 @@ module tsa #(
   config_sync u_config_sync (
     .clk                    (clk_smp),
     .reset                  (smp_reset),
-    .ring_reset             (ring_reset),
+    .handshake_clear        (handshake_clear),
     .scan_en                (scan_en),
     .frame_position         (frame_position),
     .request_toggle         (request_toggle),

@@ -41,8 +41,8 @@ reason = "each reset port enters its own domain through a two-stage synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_ring.request_toggle*", "u_config_sync.answer_toggle*", "u_reset_smp.u_sync.stage2*", "u_reset_ring.u_sync.stage2*"]
-reason = "handshake toggles and the other side's reset state between clk_ring and clk_smp, each through a two-stage synchronizer"
+from = ["u_config_ring.request_toggle*", "u_config_sync.answer_toggle*", "u_config_ring.handshake_clear*", "u_reset_smp.u_sync.stage2*"]
+reason = "handshake toggles, the ring side's clear of the handshake and the sample-domain reset state between clk_ring and clk_smp, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
