@@ -3353,14 +3353,16 @@ module tsa_tb;
   // other falling before the first one rises (overlap) or after it (gap)
   string pair_first [4] = '{"rst_ring_n", "rst_ring_n", "rst_smp_n", "rst_smp_n"};
   string pair_second [4] = '{"rst_smp_n", "rst_smp_n", "rst_ring_n", "rst_ring_n"};
+  string pair_side [4] = '{"before", "after", "before", "after"};
+  string pair_kind [4] = '{"overlapping", "after a gap", "overlapping", "after a gap"};
+  string parity_name [2] = '{"an even", "an odd"};
 
   task automatic pair_trial(int target, bit odd, int order, int step_ps, output bit passed);
     int    errors_before = errors + u_ring.errors;
     string what;
 
     what = $sformatf("after %s falls %0.1f ns %s %s rises, %s number of commands since a common reset",
-                     pair_second[order], step_ps / 1000.0, order % 2 == 0 ? "before" : "after", pair_first[order],
-                     odd ? "an odd" : "an even");
+                     pair_second[order], step_ps / 1000.0, pair_side[order], pair_first[order], parity_name[odd]);
     common_reset();
     if (!odd)
       pair_read(target, "before the last write");
@@ -3396,8 +3398,7 @@ module tsa_tb;
               failed[odd]++;
           end
         $display("%s last, %s then %s %s: %0d of %0d odd and %0d of %0d even trials failed", pair_targets[target],
-                 pair_first[order], pair_second[order], order % 2 == 0 ? "overlapping" : "after a gap", failed[1],
-                 steps, failed[0], steps);
+                 pair_first[order], pair_second[order], pair_kind[order], failed[1], steps, failed[0], steps);
       end
   endtask
 
