@@ -887,6 +887,8 @@ module tsa_tb;
     u_ring.reg_expect(DROP_COUNT, 0, "after rst_smp_n");
     u_ring.reg_expect(STATUS, 0, "after rst_smp_n");
     u_ring.reg_expect(SETTLE_TIME, 0, "after rst_smp_n");
+
+    dump_order();
   endtask
 
   // rst_smp_n alone, released once on each clk_fab edge parity
@@ -2237,6 +2239,12 @@ module tsa_tb;
     u_trace.compared_live = 0;
     wait_case(48, 0);
     check(u_trace.compared_live == 48, $sformatf("%0d records compared after the resets", u_trace.compared_live));
+
+    // Reset pairs, with the channelizer stopped and its records out
+    stop_channelizer(case_regs[0]);
+    wait_frames(40);
+    stimulus_start = -1;
+    reset_pairs();
   endtask
 
   // The rounding case, then rst_smp_n at every position of a frame while a
@@ -3235,7 +3243,7 @@ module tsa_tb;
     wait_frames(2 * taps + 8);
   endtask
 
-  // Reset pair run: rst_ring_n and rst_smp_n one after the other, after an
+  // Reset pairs: rst_ring_n and rst_smp_n one after the other, after an
   // odd or an even number of commands since a common reset. The last
   // command is a write of a stitching entry, a coefficient word or
   // THRESHOLD. The memories must keep the written value and THRESHOLD must
@@ -3376,12 +3384,11 @@ module tsa_tb;
     passed = errors + u_ring.errors == errors_before;
   endtask
 
-  task automatic run_reset_pairs();
+  task automatic reset_pairs();
     int failed [2];
     int steps = PAIR_LAST_PS / PAIR_STEP_PS + 1;
     bit passed;
 
-    power_up();
     pair_entry = 32'h0abcdef1;
     u_ring.stitch_write(PAIR_ENTRY, pair_entry);
     for (int i = 0; i < 8; i++)
@@ -3402,7 +3409,7 @@ module tsa_tb;
       end
   endtask
 
-  // Dump order run: with trc_tready random during a dump, live records back
+  // Dump order: with trc_tready random during a dump, live records back
   // up behind it, and each must go out before the next history record is
   // offered. The monitor checks that at every live record.
   task automatic dump_with_ready(int percent, string what);
@@ -3424,10 +3431,9 @@ module tsa_tb;
     check(waited >= 100, $sformatf("only %0d live records waited during the dump %s", waited, what));
   endtask
 
-  task automatic run_dump_order();
+  task automatic dump_order();
     int bank;
-    power_up();
-    load_case("workload");
+    stimulus_start = -1;
     bank = case_regs[0][3:1];
     for (int c = 0; c < 8; c++)
       u_ring.coef_write(6'(8 * bank + c), case_coef[8 * bank + c]);
@@ -3453,13 +3459,13 @@ module tsa_tb;
     mix_on = 0;
   endtask
 
-  // Watchdog, in clk_smp cycles. The reset pairs take far longer than any
-  // other run, so they have a limit of their own.
+  // Watchdog, in clk_smp cycles. The reset pairs make all_reset far longer
+  // than any other run, so it has a limit of its own.
   int limit_cycles = 120000;
 
   initial begin
     string name;
-    if ($value$plusargs("test=%s", name) && name == "reset_pairs")
+    if ($value$plusargs("test=%s", name) && name == "all_reset")
       limit_cycles = 2400000;
     void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
     repeat (limit_cycles)
@@ -3483,8 +3489,6 @@ module tsa_tb;
       "config":      run_config();
       "rounding":    run_rounding();
       "restart":     run_restart();
-      "reset_pairs": run_reset_pairs();
-      "dump_order":  run_dump_order();
       "handoff", "crossover", "ratio": begin
         u_ring.ready_percent = 60;
         u_ring.gap_percent = 10;
