@@ -483,6 +483,25 @@ bench-on-release-1-3:
 	  echo "the bench passes on release 1.3's RTL"; exit 1; \
 	else echo "the bench fails on release 1.3's RTL, as it must"; fi
 
+# Today's bench on release 2.1's RTL, by hand: each run named here must fail
+# there at both grades, on two resets close together and on the order of
+# live and history records after a stall
+RELEASE_2_1 = 7def175
+RELEASE_2_1_RUNS ?= stall all_reset
+.PHONY: bench-on-release-2-1
+bench-on-release-2-1:
+	@status=0; \
+	for level in $(LEVELS); do for run in $(RELEASE_2_1_RUNS); do \
+	  base=design.json; if [ $$level = tsa1333 ]; then base=design_tsa1333.json; fi; \
+	  python3 scripts/release_rtl.py --commit $(RELEASE_2_1) --id 0x54534107 --out build/release_2_1/rtl \
+	    --base $$base --design build/release_2_1/$$level/$$run.json --runs $$run > /dev/null || exit 1; \
+	  signoff run signoff/$$level.toml --only design,bench -D design_file=build/release_2_1/$$level/$$run.json \
+	    --out build/signoff/release_2_1_$${level}_$$run > build/release_2_1/$$level/$$run.log 2>&1; \
+	  if grep -q '^PASS  design' build/release_2_1/$$level/$$run.log && grep -q '^FAIL  bench' build/release_2_1/$$level/$$run.log; then \
+	    echo "$$level $$run: fails on release 2.1's RTL, as it must"; \
+	  else echo "$$level $$run: does not fail on release 2.1's RTL, or did not run"; status=1; fi; \
+	done; done; exit $$status
+
 # The bench at other clk_smp periods, clk_fab twice each, with tb/ as it
 # stands. CI runs none of them, since each grade's own bench runs there.
 BENCH_PERIODS ?= 0.833 0.800 0.750 0.700

@@ -14,6 +14,8 @@ parser.add_argument("--commit", required=True, help="commit of the release")
 parser.add_argument("--id", required=True, help="that release's ID, as 0x54534103")
 parser.add_argument("--out", required=True, help="folder for its RTL, under the project root")
 parser.add_argument("--design", required=True, help="design description to write")
+parser.add_argument("--base", default="design.json", help="today's design description to start from")
+parser.add_argument("--runs", nargs="+", help="bench runs to keep, all of today's by default")
 args = parser.parse_args()
 
 out = Path(args.out)
@@ -30,9 +32,16 @@ with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as tar:
 release_files = json.load(open(out / "design.json"))["files"]
 
 # Everything else is today's: bench, cases, model and memory models
-design = json.load(open("design.json"))
+design = json.load(open(args.base))
 design["files"] = [str(out / path) for path in release_files]
 design["bench"]["defines"]["TSA_ID"] = "32'h%08x" % int(args.id, 0)
+if args.runs:
+    known = design["bench"]["plusargs"]
+    runs = [f"+test={name}" for name in args.runs]
+    unknown = [run for run in runs if run not in known]
+    if unknown:
+        sys.exit(f"release_rtl.py: not a run of today's bench: {' '.join(unknown)}")
+    design["bench"]["plusargs"] = runs
 Path(args.design).parent.mkdir(parents=True, exist_ok=True)
 with open(args.design, "w") as stream:
     json.dump(design, stream, indent=2)
