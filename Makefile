@@ -502,6 +502,39 @@ bench-on-release-2-1:
 	  else echo "$$level $$run: does not fail on release 2.1's RTL, or did not run"; status=1; fi; \
 	done; done; exit $$status
 
+# all_reset at tsa1333 with the handshake's four synchronizers taken from a
+# model whose first stage may resolve a cycle late, by hand: it must pass on
+# the RTL and fail on a copy of config_ring whose handshake clear falls
+# together with the request toggle, each with late resolutions in the log
+JITTER_DIR = build/jitter
+JITTER_PLUSARGS ?= +sync_late_seed=1
+JITTER_CASES = rtl short_clear
+.PHONY: handshake-jitter
+handshake-jitter:
+	@mkdir -p $(JITTER_DIR)
+	@python3 scripts/jitter_design.py --design $(JITTER_DIR)/rtl.json --plusargs "$(JITTER_PLUSARGS)" > /dev/null
+	@python3 scripts/jitter_design.py --design $(JITTER_DIR)/short_clear.json --plusargs "$(JITTER_PLUSARGS)" \
+	  --short-clear $(JITTER_DIR)/short_clear > /dev/null
+	@for case in $(JITTER_CASES); do \
+	  signoff run signoff/tsa1333.toml --only design,bench -j 2 -D design_file=$(JITTER_DIR)/$$case.json \
+	    --out build/signoff/jitter_$$case > $(JITTER_DIR)/$$case.log 2>&1 & \
+	done; wait
+	@status=0; \
+	for case in $(JITTER_CASES); do \
+	  bench=PASS; if [ $$case = short_clear ]; then bench=FAIL; fi; \
+	  run=$$(ls build/signoff/jitter_$$case/bench/run.*.log 2>/dev/null | head -1); \
+	  late=$$(cat $$run /dev/null | grep -cE 'u_config_(ring|sync)\.u_[a-z_]+_sync: late resolution'); \
+	  errors=$$(cat $$run /dev/null | grep -c 'ERROR'); \
+	  design_verdict=$$(grep -oE '^(PASS|FAIL)  design' $(JITTER_DIR)/$$case.log | cut -c1-4); \
+	  bench_verdict=$$(grep -oE '^(PASS|FAIL)  bench' $(JITTER_DIR)/$$case.log | cut -c1-4); \
+	  line="$$case: design $${design_verdict:-not run}, bench $${bench_verdict:-not run} ($$errors errors), $$late late resolutions in the handshake synchronizers"; \
+	  if [ "$$design_verdict" = PASS ] && [ "$$bench_verdict" = $$bench ] && [ $$late -gt 0 ]; then \
+	    echo "PASS  $$line"; \
+	  else \
+	    echo "FAIL  $$line, where the bench must $$bench with late resolutions (log in $(JITTER_DIR)/$$case.log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # The bench at other clk_smp periods, clk_fab twice each, with tb/ as it
 # stands. CI runs none of them, since each grade's own bench runs there.
 BENCH_PERIODS ?= 0.833 0.800 0.750 0.700
