@@ -29,7 +29,7 @@ LEVELS = tsa1333 tsa
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach cordic-check leakage-target-check
+test: grade-check model-test xcheck order-check setting-check signoff-function flow-ci equivalence early check-floorplan check-floorplan-drop spare-reach cordic-check leakage-target-check handshake-jitter
 
 synth: $(FLOW_DIR)/synth/tsa.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -503,9 +503,9 @@ bench-on-release-2-1:
 	done; done; exit $$status
 
 # all_reset at tsa1333 with the handshake's four synchronizers taken from a
-# model whose first stage may resolve a cycle late, by hand: it must pass on
-# the RTL and fail on a copy of config_ring whose handshake clear falls
-# together with the request toggle, each with late resolutions in the log
+# model whose first stage may resolve a cycle late: it must pass on the RTL
+# and fail on a copy of config_ring whose handshake clear falls together
+# with the request toggle, each with late resolutions in the log
 JITTER_DIR = build/jitter
 JITTER_PLUSARGS ?= +sync_late_seed=1
 JITTER_CASES = rtl short_clear
