@@ -3,10 +3,10 @@ Runs
 
 Each row is one pass of the layout flow of ``tsa`` from the placed database
 to the GDS. Timing is setup at SS in func mode and hold at each corner over
-both modes. Rows 2, 4 to 7, 10 to 16 and 19 take slack from the sign-off
+both modes. Rows 2, 4 to 7, 10 to 16, 19 and 21 take slack from the sign-off
 command, and rows 1, 3, 8, 9, 17 and 18 from the flow's own reports on the
-ECO stage's extracted parasitics. Rows 17 to 20 are timed at ``clk_smp``
-750 ps, rows 19 and 20 at 833 ps as well (level ``tsa``).
+ECO stage's extracted parasitics. Rows 17 to 21 are timed at ``clk_smp``
+750 ps, rows 19 to 21 at 833 ps as well (level ``tsa``).
 Insertion is the mean clock arrival at the flops at TT, and skew is the
 spread of those arrivals at the worst corner, both from
 ``scripts/clock_report.py``. Overflow is that of global routing, and DRC
@@ -328,6 +328,19 @@ counts the router's markers and, where a sign-off ran, the deck's.
      - 9.5%
      - 288 / 288
      - 11
+   * - 21
+     - ecc9f6d, release 2.2
+     - full sign-off at both levels, PASS
+     - +16.0 (tsa1333), +61.5 (tsa)
+     - 0
+     - +30.7 / +18.2 / +7.9
+     - 2
+     - 0 / 0
+     - 6,127, 55.9%
+     - 4.9%
+     - 9.9%
+     - 287 / 289
+     - 12
 
 Run 6 repeated ``make signoff`` at the head after the report fix. It rebuilt
 the same layout as run 5, and the record check passed on run 5's figures.
@@ -436,5 +449,10 @@ Records
   and after against run 19, mutant and DRC draws). Row 20 A is its first
   clean build. ``20_layout.png`` is its picture.
 
-``signoff.csv`` holds the main figures of run 20 at both levels, ``tsa1333``
+- ``21_release.rst``: release 2.2, two RTL faults mended and the block
+  laid out again (the handshake clear and the trace output's stages, the
+  bench checks that fail on release 2.1's RTL, sign-off, before and after
+  against run 20). ``21_layout.png`` is its picture.
+
+``signoff.csv`` holds the main figures of run 21 at both levels, ``tsa1333``
 and ``tsa``, for the sign-off's record check.
