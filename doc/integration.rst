@@ -8,8 +8,33 @@ the configuration ring, where a command reaches a node by its hop count (see
 :doc:`interface`). This page gives what the chip needs around each copy:
 pins and budgets, clocks, resets, scan, supplies and the hand-off files.
 
-Unless a figure says otherwise, it comes from run 20, release 2.1 (see
-``runs/20_release.rst``).
+Unless a figure says otherwise, it comes from run 21, release 2.2 (see
+``runs/21_release.rst``).
+
+Release 2.2
+-----------
+
+Release 2.2 mends two faults of release 2.1's RTL and is laid out again.
+For the chip it changes these:
+
+- ID reads 0x54534108 in both grades.
+- ``rst_ring_n`` and ``rst_smp_n`` may meet in any order and at any
+  spacing. In release 2.1, when one fell within about 10 ns of the other's
+  release, the block could carry out the last configuration command again
+  after an odd number of commands, with the last read answer as its data,
+  so one coefficient word, one stitching entry or THRESHOLD could change
+  with nothing flagged. Software that applied these two resets apart need
+  not reload anything on release 2.2.
+- After a stall on the trace port during a history dump, waiting live
+  records now go out before any further history record. Release 2.1 could
+  offer up to two history records ahead of them.
+- Every cell and wire was placed and routed again, so the chip must read
+  release 2.2's timing views, netlist and GDS. The scan chains hold 873 or
+  874 flops (release 2.1: 865 or 866), and which of them deliver their
+  pattern inverted has changed (see `Scan`_).
+
+No port, pin shape, pin order, budget, clock pin, supply strap or outline
+changes, and the abstract LEF has release 2.1's size and pins.
 
 Release 2.1
 -----------
@@ -218,14 +243,14 @@ their setup and hold margins. ``clk_ring``
 The tree is the same in both grades. Sign-off holds the registers on port
 paths within 5% of the period of the clock's mean arrival, so the faster
 grade's 37.5 ps on ``clk_smp`` and 75 ps on ``clk_fab`` bind it. The worst
-such register lies 3.6 ps from the mean (FF, ``clk_smp``).
+such register lies 4.9 ps from the mean (FF, ``clk_smp``).
 
 The insertion from each pin to the registers is given below, as the mean of
 early and late arrival. The chip must balance against the mean: to use the
 ``trc_*`` budgets as written, the chip's register at the far end must see
-``clk_fab`` about 288 ps (TT) after our ``clk_fab`` pin does.
+``clk_fab`` about 289 ps (TT) after our ``clk_fab`` pin does.
 
-.. list-table:: Clock insertion (ps), run 20, both grades
+.. list-table:: Clock insertion (ps), run 21, both grades
    :header-rows: 1
 
    * - corner
@@ -233,24 +258,24 @@ early and late arrival. The chip must balance against the mean: to use the
      - ``clk_fab`` min / mean / max
      - ``clk_fab`` mean less ``clk_smp`` mean
    * - SS
-     - 334.1 / 339.8 / 345.4
-     - 332.7 / 334.9 / 336.7
-     - -4.9
+     - 334.2 / 340.2 / 345.9
+     - 334.0 / 335.8 / 338.6
+     - -4.4
    * - TT
-     - 284.5 / 288.2 / 292.2
-     - 286.6 / 288.1 / 289.8
-     - -0.1
+     - 282.0 / 287.0 / 292.2
+     - 287.1 / 288.9 / 292.9
+     - +1.9
    * - FF
-     - 258.1 / 262.0 / 265.7
-     - 263.1 / 264.6 / 267.4
-     - +2.6
+     - 255.0 / 259.6 / 265.3
+     - 263.1 / 265.0 / 270.1
+     - +5.5
 
 The window is 250 to 350 ps at every corner, and both clocks lie inside it
 at SS, TT and FF. The middle of each tree is set on the routed layout (see
 ``doc/floorplan.rst``, section Clock trees), so the figures above are those
 of the final wires. Since release 2.0 the flow extracts those wires as
 sign-off does, where earlier releases read the lift nets about 20%
-heavier. ``clk_ring`` arrives at 356 ps at SS (release 2.0: 387, release
+heavier. ``clk_ring`` arrives at 377 ps at SS (release 2.0: 387, release
 1.5: 363). ``clk_ring`` has no insertion window, since it crosses only
 through synchronizers and held words.
 
@@ -308,10 +333,10 @@ that start and end in ``clk_smp``, STATUS bit 11's among them since release
 chains, placed after stitching. Within a chain, a third of its ``clk_smp`` flops come
 first, then its ``clk_ring`` flops, the next third of ``clk_smp``, its
 ``clk_fab`` flops and the last third. A DLLx1 lockup latch sits at each
-change of domain. The flops have QN outputs only, and chains 0, 2, 4, 5
-and 7 deliver their pattern inverted at ``scan_out``.
+change of domain. The flops have QN outputs only, and chains 1, 4 and 6
+deliver their pattern inverted at ``scan_out``.
 
-.. list-table:: Chains of the final netlist (run 20), in shift order
+.. list-table:: Chains of the final netlist (run 21), in shift order
    :header-rows: 1
 
    * - chain
@@ -319,35 +344,35 @@ and 7 deliver their pattern inverted at ``scan_out``.
      - lockups
      - domains, in order
    * - 0
-     - 865
-     - 2
-     - smp, ring, smp
+     - 874
+     - 4
+     - smp, ring, smp, fab, smp
    * - 1
-     - 866
+     - 873
      - 4
      - smp, ring, smp, fab, smp
    * - 2
-     - 865
+     - 874
      - 4
      - smp, ring, smp, fab, smp
    * - 3
-     - 866
+     - 874
      - 4
      - smp, ring, smp, fab, smp
    * - 4
-     - 865
+     - 873
      - 2
      - smp, ring, smp
    * - 5
-     - 865
+     - 874
      - 4
      - smp, ring, smp, fab, smp
    * - 6
-     - 866
-     - 2
-     - smp, fab, smp
+     - 873
+     - 0
+     - smp
    * - 7
-     - 865
+     - 874
      - 2
      - smp, ring, smp
 
@@ -370,42 +395,42 @@ doubled on M2, M5 stripes of 0.12 um and M6 stripes of 0.288 um, both at a
 5.4 um pitch. The memories' supply bars on M4 are joined to the M5 stripes
 that pass over them.
 
-At the testbench's sustained workload the block draws 92.3 mW in grade
-``tsa1333`` and 83.6 mW in grade ``tsa``, and the static drop with the
+At the testbench's sustained workload the block draws 92.2 mW in grade
+``tsa1333`` and 83.5 mW in grade ``tsa``, and the static drop with the
 supply fed at the M7 straps is 2.29% (16.0 mV) and 2.06% (14.4 mV)
 against a limit of 3%. The memories make 75.4 and 67.7 mW of that power,
 from their views and fixed figures for each instance of the four memory
 types (8.9, 5.6, 4.5 and 1.7 mW at 1.333 GHz, 8, 5, 4 and 1.5 mW at
 1.2 GHz), so both figures are estimates.
 
-.. list-table:: Power at TT on the workload, run 20 (mW, estimates)
+.. list-table:: Power at TT on the workload, run 21 (mW, estimates)
    :header-rows: 1
 
    * - group
      - ``tsa1333``
      - ``tsa``
    * - registers
-     - 6.87
-     - 6.53
+     - 6.89
+     - 6.55
    * - logic
-     - 4.98
-     - 4.60
+     - 4.93
+     - 4.55
    * - clock trees
-     - 5.03
-     - 4.80
+     - 5.00
+     - 4.77
    * - memories
      - 75.38
      - 67.66
    * - total
-     - 92.27
-     - 83.59
+     - 92.20
+     - 83.53
 
-By kind, the cells and the memories' Liberty figures draw 43.48 and
-39.68 mW internal, 5.67 and 5.30 mW switching and 1.12 mW leakage. The
+By kind, the cells and the memories' Liberty figures draw 43.45 and
+39.64 mW internal, 5.63 and 5.27 mW switching and 1.12 mW leakage. The
 leakage does not follow the period, so it is the same at both grades.
 From the flow's report at each corner with no activity it is:
 
-.. list-table:: Leakage, run 20 (uW)
+.. list-table:: Leakage, run 21 (uW)
    :header-rows: 1
 
    * - corner
@@ -414,24 +439,24 @@ From the flow's report at each corner with no activity it is:
      - memories (estimate)
      - in the timing model
    * - SS
-     - 483.3
-     - 372.0
+     - 501.4
+     - 392.4
      - 1,031
-     - 1,514.5
+     - 1,532.6
    * - TT
-     - 69.7
-     - 59.5
+     - 72.9
+     - 62.9
      - 1,031
-     - 1,100.9
+     - 1,104.1
    * - FF
-     - 43.9
-     - 37.7
+     - 46.0
+     - 39.9
      - 1,031
-     - 1,075.1
+     - 1,077.2
 
-The clock trees' buffers carry 179.4 uW of the cells' leakage at SS, and
-they stay SLVT to hold the insertion window. Release 2.0 leaked 668.0,
-99.3 and 62.5 uW in its cells.
+The clock trees' buffers carry 178.3 uW of the cells' leakage at SS, and
+they stay SLVT to hold the insertion window. Release 2.1 leaked 483.3,
+69.7 and 43.9 uW in its cells, and release 2.0 668.0, 99.3 and 62.5 uW.
 
 Hand-off files
 --------------
@@ -479,7 +504,7 @@ signoff``, or ``make signoff-slack`` with ``SIGNOFF_SLACK=build/signoff/slack_``
      - hold slack and hold buffers by path class, both modes, SS, TT and FF
      - ``scripts/hold_report.py``
 
-.. list-table:: Results on the final layout (run 20, ps)
+.. list-table:: Results on the final layout (run 21, ps)
    :header-rows: 1
 
    * - figure
@@ -487,39 +512,39 @@ signoff``, or ``make signoff-slack`` with ``SIGNOFF_SLACK=build/signoff/slack_``
      - TT
      - FF
    * - setup, functional mode, ``tsa1333`` (sign-off)
-     - +18.4
-     - +135.5
-     - +178.6
+     - +16.0
+     - +108.5
+     - +157.7
    * - setup, functional mode, ``tsa`` (sign-off)
-     - +101.4
-     - +177.0
-     - +220.1
+     - +61.5
+     - +150.0
+     - +199.2
    * - hold, functional mode, both grades (sign-off)
-     - +29.5
-     - +17.4
-     - +7.6
+     - +30.7
+     - +18.2
+     - +7.9
    * - hold, shift mode (sign-off)
-     - +29.5
-     - +17.4
-     - +7.6
+     - +30.7
+     - +18.2
+     - +7.9
    * - setup, functional mode, ``tsa1333``, hand-off SDC and views in OpenSTA
-     - +18.4
-     - +135.5
-     - +178.6
+     - +16.0
+     - +108.5
+     - +157.7
    * - hold, functional mode, hand-off SDC and views in OpenSTA
-     - +29.5
-     - +17.4
-     - +7.7
+     - +30.7
+     - +18.2
+     - +7.9
    * - hold buffers, share of the standard-cell area (limit 8%)
-     - 4.7%
-     - 4.7%
-     - 4.7%
+     - 4.9%
+     - 4.9%
+     - 4.9%
 
 The views' parasitics are sign-off's own extraction since release 2.0, so
 the hand-off SDCs give every worst setup and hold slack to registers
-within 0.1 ps of sign-off's in functional mode, and outputs within 1.2 ps.
+within 0.1 ps of sign-off's in functional mode, and outputs within 1.1 ps.
 In shift mode the plain timer, which keeps the clock gates' test-pin
-condition, reads hold up to 6.8 ps and output hold up to 33 ps more
+condition, reads hold up to 0.7 ps and output hold up to 21.1 ps more
 optimistic than sign-off, and equals it once that condition is dropped (see
 below).
 
@@ -546,6 +571,6 @@ What the views leave out
   plain session leaves the registers behind the 30 gates untimed. Sign-off
   drops the condition on the gate's clock arc that causes it, and the chip's
   timing should do the same. Without that, shift-mode hold reads up to
-  6.8 ps and output hold up to 33 ps too optimistic (run 20). The reference pins of the
+  0.7 ps and output hold up to 21.1 ps too optimistic (run 21). The reference pins of the
   hand-off SDCs are taken from registers that no clock gate drives, so the
   ports stay timed either way.
