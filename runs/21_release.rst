@@ -349,12 +349,88 @@ fails only on the ring master's rule that ``ring_in_ready`` is low two
 ``u_reset_ring.u_sync`` puts the node into reset an edge later. The
 interface gives no latency for that, and it was left as it is.
 
+DRC draws
+---------
+
+The drc check draws 46 of the die's 228 windows (19 columns by 12 rows of
+9.66 x 9.70 um), and ``--seed`` draws others. Run 20's 47 seeds were
+drawn again over this layout's GDS, each in a run of its own with two
+cores, on the rebuild of the release (a clean checkout of ``cc14065``,
+which changes only documents, records and bench checks outside the build
+after ``ecc9f6d``): ``make THREADS=8 signoff`` gave the same final DEF
+(SHA-256 ``44fee7c599dbfad7...``) and ``SIGNOFF PASS`` at both levels
+(29 checks each). Each draw ran as::
+
+  signoff run signoff/tsa1333.toml --only drc --seed N -D flow_dir=FOLDER --out drc/seedN -j 2
+
+``scripts/drc_windows.py`` read them with the rebuild's own draw (``--def``
+on the final DEF, with ``--occupied`` and with ``--marked spare_``)::
+
+  release build, default draw: pass, 46 windows (46 not seen before), 0 violations
+  drc/seed10: pass, 46 windows (31 not seen before), 0 violations
+  drc/seed29: pass, 46 windows (25 not seen before), 0 violations
+  drc/seed37: pass, 46 windows (13 not seen before), 0 violations
+  drc/seed26: pass, 46 windows (14 not seen before), 0 violations
+  drc/seed50: pass, 46 windows (6 not seen before), 0 violations
+  drc/seed74: pass, 46 windows (7 not seen before), 0 violations
+  drc/seed24: pass, 46 windows (6 not seen before), 0 violations
+  drc/seed6: pass, 46 windows (6 not seen before), 0 violations
+  drc/seed46: pass, 46 windows (5 not seen before), 0 violations
+  drc/seed35: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed49: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed63: pass, 46 windows (5 not seen before), 0 violations
+  drc/seed21: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed39: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed13: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed2: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed14: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed3: pass, 46 windows (3 not seen before), 0 violations
+  drc/seed27: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed34: pass, 46 windows (4 not seen before), 0 violations
+  drc/seed60: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed11: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed5: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed7: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed18: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed19: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed23: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed32: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed28: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed38: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed45: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed44: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed40: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed56: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed48: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed47: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed70: pass, 46 windows (2 not seen before), 0 violations
+  drc/seed57: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed75: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed112: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed99: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed84: pass, 46 windows (0 not seen before), 0 violations
+  drc/seed107: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed86: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed132: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed137: pass, 46 windows (1 not seen before), 0 violations
+  drc/seed125: pass, 46 windows (1 not seen before), 0 violations
+  215 of the die's 228 windows checked (94.3%)
+  windows with cells or wires: 228, drawn 215
+    not drawn: 1,3 2,4 4,11 7,1 10,8 12,2 12,3 13,1 13,3 16,8 16,11 18,0 18,11
+  windows with spare_* cells: 59, drawn 58
+    not drawn: 7,1
+
+Every draw was clean (0 violations). Together the 48 draws checked 215
+of the 228 windows (run 20: 214 with the same seeds, since the command's
+draw follows the layout). Every window holds cells or wires; the 13 that
+no draw reached are named above, one of them with spare cells. The script
+exits 1, as it should while occupied windows are left undrawn.
+
 What was not checked
 --------------------
 
-- DRC was drawn only over the 46 windows of sign-off's own draw. Run 20's
-  47 further seeds were not drawn on this layout, so the other windows of
-  this GDS are unchecked.
+- DRC was drawn over 215 of the die's 228 windows (see *DRC draws*); the
+  13 others, all holding cells or wires, are unchecked.
 - The order rule cannot see a history record offered between a live
   record's write and the ``clk_fab`` edge before its due edge (see
   *Tests*).

@@ -452,7 +452,7 @@ Records
 - ``21_release.rst``: release 2.2, two RTL faults mended and the block
   laid out again (the handshake clear and the trace output's stages, the
   bench checks that fail on release 2.1's RTL, sign-off, before and after
-  against run 20). ``21_layout.png`` is its picture.
+  against run 20, mutant and DRC draws). ``21_layout.png`` is its picture.
 
 ``signoff.csv`` holds the main figures of run 21 at both levels, ``tsa1333``
 and ``tsa``, for the sign-off's record check.
