@@ -547,8 +547,8 @@ Reading an undefined register number returns 0.
      - the history is frozen and being dumped
    * - 5
      - the recorder has passed the last record of its last dump to the
-       history buffer (up to 128 records can still wait for the port);
-       cleared by COMMAND arm
+       history buffer (up to 131 of its records may not have been taken
+       yet); cleared by COMMAND arm
    * - 6
      - settled, as in the live record
    * - 7
